@@ -1,0 +1,162 @@
+Union-find engine
+=================
+
+Each engine decodes the residual detection events of its own stabilizer type
+(``Z_TYPE`` 0 for X, 1 for Z) over a sliding window of 22 rounds, commits the
+oldest 11 rounds as a 121-bit data-qubit mask, and moves on by 11 rounds. The
+X engine reports Z corrections and the Z engine X corrections. The decoder is
+a union-find decoder with quick-find clusters, sequential growth over a list
+of active nodes, and peeling of the merge forest from its leaves.
+
+Graph
+-----
+
+A node is one stabilizer ``s`` (0 to 59, in the type's own order) in one
+window round ``t`` (0 to 21). Its root-store address is ``64*t + s``, so the
+addresses 60 to 63 of each round are unused. The boundary is one virtual node
+with address 2047 that has no entry.
+
+Every data qubit ``q`` gives one spatial edge per round. It joins the two
+stabilizers of the engine's type that touch ``q``, or runs from the one that
+touches it to the boundary. A time edge joins ``(t, s)`` to ``(t+1, s)`` for
+``t`` from 0 to 20. That gives 22 x 121 + 21 x 60 = 3,922 edges. The first and
+last rounds of the window have no time edge beyond the window, and only the
+side faces of the lattice reach the boundary.
+
+The edges of a node are taken in a fixed order: its corners ``p = 0`` to 3 as
+the contract numbers them (absent corners skipped), then the time edge down
+(to ``t-1``), then the time edge up (to ``t+1``). A node has at most six.
+
+Window and carry
+----------------
+
+Window ``k`` holds rounds ``11k`` to ``11k+21`` (window round ``t`` is stream
+round ``11k+t``). It starts once ``rounds_written - window_base >= 22`` in
+16-bit arithmetic, where ``window_base`` is ``11k``. A flip on a spatial edge
+with ``t <= 10`` toggles bit ``q`` of the commit mask. Time edges flip no
+qubit, but a flip on the time edge from ``t = 10`` to ``t = 11`` toggles carry
+bit ``s``. Flips on later edges are dropped, because the next window decodes
+those rounds again.
+
+The 60 carry bits are XORed into the defects of window round 0 when the next
+window loads, and are then cleared. A measurement error on stabilizer ``a``
+in stream round 10 thus gives a time-edge flip and carry bit ``a`` in window
+0, cancels the defect ``(a, 11)`` in window 1, and commits nothing in either.
+
+Storage
+-------
+
+The root store (``sram_2048x39``) holds one entry per node.
+
+=========  ========  ======================================================
+bits       field     meaning
+=========  ========  ======================================================
+[10:0]     link      cluster size when the node is a root, else its root
+[11]       is_root   node is the root of its cluster
+[22:12]    active    next node of the active list (2047 ends it)
+[33:23]    member    next node of the cluster's circular member list
+[34]       parity    root only: defect parity of the cluster
+[35]       defect    own defect bit, the running parity during peeling
+[38:36]    degree    forest edges at the node
+=========  ========  ======================================================
+
+Every root holds the address of the cluster root in ``link`` (quick-find), so
+a find is one read of the node and, for a non-root, one read of its root. A
+cluster belongs to the boundary when its root is 2047.
+
+The edge store (``sram_256x64``) holds 4 bits per edge, 16 edges per word.
+
+============  ==========================  ==================================
+edges         word                        nibble
+============  ==========================  ==================================
+spatial       ``8*t + q[6:4]``             ``q[3:0]``
+time          ``176 + (60*t + s)[10:4]``   ``(60*t + s)[3:0]``
+============  ==========================  ==================================
+
+Nibble bits ``[1:0]`` hold the growth (0, 1, or 2 for fully grown) and bit 2
+marks a forest edge. Bit 3 is always 0. Words 0 to 254 are used.
+
+Algorithm
+---------
+
+Load. Window round ``t`` is read from the hand-off at address
+``(11k + t) mod 64``. For every node in order of ``t`` and then ``s``, the
+entry is written as a singleton: ``link = 1``, ``is_root = 1``,
+``member`` = own address, ``parity = defect = d``, ``degree = 0``. A node with
+``d = 1`` is pushed onto the head of the active list (its ``active`` field is
+the old head), and the odd-cluster count is incremented. All 255 edge words
+are cleared at the same time. No entry or word survives from the last window.
+
+Growth. While the odd-cluster count is not zero, a pass walks the active list
+from its head as it stands at the start of the pass. For each node ``v``:
+
+#. Find the root ``r``. If ``r`` is the boundary or its parity is even, skip.
+#. Add 1 to the growth of each edge of ``v`` whose growth is below 2. The
+   edges that reach 2 in this step are newly full.
+#. For each newly full edge in edge order, merge ``v`` with the far end ``w``.
+#. If the odd-cluster count is now zero, growth ends (the pass stops early).
+
+Merge of ``v`` and ``w`` through edge ``e``:
+
+#. Find the roots ``a`` of ``v`` and ``b`` of ``w``. If equal, stop.
+#. Mark ``e`` as a forest edge. Add 1 to the degree of ``v`` and of ``w``
+   (not of the boundary).
+#. The winner is the boundary if either root is the boundary, else ``a`` when
+   ``size(a) >= size(b)``, else ``b``. The loser is the other root.
+#. Odd count: subtract the loser's parity when the winner is the boundary,
+   else subtract 2 when both parities are odd.
+#. Walk the loser's member circle and set every member's ``link`` to the
+   winner. The loser gets ``is_root = 0`` and ``parity = 0``.
+#. Unless the winner is the boundary, add the loser's size and parity to the
+   winner and swap the two roots' ``member`` fields, which joins the circles.
+#. If ``w`` was inactive before the merge (a root of size 1 without a
+   defect), push it onto the head of the active list. It is first visited in
+   the next pass.
+
+Peeling. Passes walk the whole active list. A node with degree 1 is a leaf:
+its one forest edge is the first in edge order with bit 2 set. The leaf clears
+that bit and its own degree and defect. If its defect was 1, the edge is
+flipped (mask or carry as above) and the far end's defect toggles. The far
+end's degree drops by 1. The boundary is never a leaf. Peeling ends after a
+pass that strips no leaf.
+
+Peeling flips exactly the forest edges whose far side, away from the boundary
+or across an even cluster, holds an odd number of defects, so the mask does
+not depend on the order in which the leaves are stripped.
+
+Schedule
+--------
+
+Timing closes by registering the read data of both SRAMs before any logic
+uses it. A dependent read therefore costs two cycles (access, capture) and a
+read-modify-write three (access, capture, write). The sequencer never reads
+an entry while a write to it is still to be issued, so the loop needs no
+write-to-read bypass. The path from a captured entry through the merge and
+growth logic to the SRAM pins is one cycle of flop, logic and the 50 ps
+input setup. The SRAM clock-to-output (240 ps at SS with the derate) ends at
+the capture register.
+
+The edge words of a node (at most four: two spatial, time down, time up) are
+read back to back and written back once after the node's merges, with the
+forest bits added. The root store and edge store work in parallel.
+
+================  ==========================================================
+step              cycles
+================  ==========================================================
+load              about 1,320 (one entry write a cycle)
+growth, per node  4 (find), plus about 10 when its cluster is odd
+merge             about 20, plus 3 per member of the loser
+peel, per node    2 per pass, plus about 14 for a leaf
+commit            1, more while ``commit_ready`` is low
+================  ==========================================================
+
+Measured cycles per window are given in the table below.
+
+Commit and back-pressure
+------------------------
+
+When peeling ends, the engine raises ``commit_valid`` with the mask and
+``commit_window = k mod 16`` and holds them until ``commit_ready``. Only after
+the handshake does ``window_base`` move to ``11(k+1)`` and the next window
+start, so a stalled correction port stalls the engine, which fills the
+hand-off and stalls the rounds behind it. No round is dropped.
