@@ -1,0 +1,141 @@
+Design review
+=============
+
+The block plan was reviewed against the requirements before design work, and
+a second set of cases was read against the plan later. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Run names are the testbench's plusargs (``test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Layer 3 with one operand byte per site either used 2 of 8 lanes
+       (352 cycles a layer, 1,372 a round) or requantized each corner's
+       partial sum on its own, which changes flips (shift 1 with four
+       partials of +1; shift 0 with +300 and -200).
+     - serious
+     - Lane (s, c) makes one corner qubit's X or Z partial sum from site s's
+       own channels. A partial-sum buffer two qubit rows deep adds the INT24
+       partials and requantizes once per output.
+     - ``test=requant`` (both patterns, bit-exact against the model);
+       ``round_cycles`` in ``test=workload``
+   * - R2
+     - All sites of a pass finished together and queued on one activation
+       write port, so site 12 wrote 19 cycles after its last read.
+     - serious
+     - The weight word moves one site a cycle, so sites finish one cycle
+       apart and each writes 8 cycles after its own last read.
+     - the read-to-write latency assertion in the lane array (fails any run
+       above 10 cycles); the lane latency report
+   * - R3
+     - At 6 sites a pass, layers 1 and 2 alone took 1,980 cycles, over the
+       2,100 of a 1.5 us round.
+     - serious
+     - Layer-1 weights sit in registers and a lane adds the three rounds of a
+       spatial tap in one cycle; layer 3 as in R1.
+     - the schedule test of the model for 6, 12 and 16 sites;
+       ``round_cycles`` at the built size
+   * - R4
+     - A reset in mid-traffic left a beat in the skid buffer, whose clock
+       gate was closed during reset, and the beat was written after release.
+     - serious
+     - The internal reset is ORed into every clock gate's enable.
+     - ``test=reset_traffic``; the four-state reset simulation
+   * - R5
+     - A swap took effect at the front end's round boundary while the lane
+       array lagged, so earlier rounds used the new weights, and writes
+       staged after the swap overwrote the unused set.
+     - serious
+     - The swap applies from the round after the swap packet, once the
+       pre-decoder reaches it. Configuration packets wait while a swap is
+       pending.
+     - ``test=config_swap``
+   * - R6
+     - A swap on an unfilled bank, or layer 1 of the first rounds, read
+       SRAM words never written since reset.
+     - serious
+     - A written-word map per bank refuses such a swap and reports it. A
+       reset-cleared round count makes earlier rounds read as zero.
+     - ``test=config_swap``; the four-state reset simulation; gate-level runs
+       from random starts
+   * - R7
+     - A window tag in the root entry matched power-up contents with
+       probability 2^-15 a node and wrapped after 0.36 s.
+     - moderate
+     - Every window writes all 1,320 root entries and clears its edge state.
+     - ``test=windows``; gate-level runs from random starts
+   * - R8
+     - An asynchronous reset dropped ``syn_ready`` and ``cor_valid`` inside
+       the neighbours' capture window.
+     - moderate
+     - The synchronizer takes both reset edges onto ``core_clk``; handshake
+       outputs come from registers.
+     - ``test=reset_phase`` (outputs change only at clock edges)
+   * - R9
+     - A 64 nm clock trunk breaks the kit's M6 and M7 width rule.
+     - moderate
+     - The trunk is 32 nm wide with an empty track on each side, or 160 nm
+       with 72 nm spacing.
+     - the router's check and sign-off DRC on the routed block (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A measurement error straddling the commit boundary (defects at
+       rounds 10 and 11 of a stabilizer) was paired in one window, and its
+       later defect was loaded again alone in the next window.
+     - serious
+     - Each engine keeps 60 carry bits. A committed time edge into the first
+       uncommitted round toggles its stabilizer's bit, and the bits are XORed
+       into that round's defects when the next window loads.
+     - ``test=windows`` (the straddling pair commits nothing)
+   * - S2
+     - A configuration write after a swap packet waited for the next round,
+       which sat behind it in the same stream, so the port hung.
+     - serious
+     - The swap completes once every round accepted before it has finished
+       in the pre-decoder, without the next round.
+     - ``test=config_swap`` (a write right after a swap with no round after
+       it)
+   * - S3
+     - The plan did not say whether syndrome bits are measured values or
+       changes, and the engines and flips are right only for changes.
+     - moderate
+     - The syndrome port carries detection events (changes from the previous
+       round). The interface document says so.
+     - every model-checked run (the model works on detection events)
+   * - S4
+     - One written map accepted a swap to a bank that was never filled,
+       after the other bank had been filled and swapped.
+     - serious
+     - One 117-bit map per physical bank, cleared only by reset. Unwritten
+       words keep that bank's older values.
+     - ``test=config_swap`` (a one-word update to the unfilled bank is
+       refused)
+   * - S5
+     - A full history ring overwrote the two earlier rounds that layer 1 of
+       the oldest unfinished round still needed.
+     - serious
+     - The pre-decoder keeps the two earlier rounds in registers, so a
+       history word is free once read and the ring holds 256 unread rounds.
+     - ``test=backpressure`` (fills the ring)
