@@ -1,0 +1,153 @@
+Cistus-QEC specification
+========================
+
+Cistus-QEC decodes one distance-11 rotated surface-code qubit in real time. A
+round of 120 detection events (60 X, 60 Z) arrives on a 128-bit valid/ready
+port once a microsecond. A small convolutional network flips the data qubits
+that it is sure of, the residual events go to two union-find engines, and
+Pauli-frame updates leave on a second 128-bit port. The block is one flat ASAP7
+macro, ``cistus``, closed at 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, with 12
+SRAM macros.
+
+This document is the block's specification. It is held together with these
+chapters, which carry the detail:
+
+* Cistus-QEC unit contract: names, packet formats, geometry, network
+  definition and the signals between units.
+* Cistus-QEC interface: ports, packets, registers, reset and the outcome of
+  colliding requests.
+* Cistus-QEC pre-decoder: network schedule, bank port use cycle by cycle,
+  lane pipeline and round cycles.
+* Cistus-QEC union-find engines: graph, window, algorithm and cycle budget.
+* Cistus-QEC floorplan: outline, macros, pins, power grid and clock plan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - front end
+     - Skid buffer and packet decode. Rounds go to the history and
+       configuration words to the shadow weight bank. A swap is checked
+       against the shadow bank's written map and applies from the next round.
+   * - syndrome history
+     - X and Z rings of 256 rounds, one round a word. It absorbs
+       back-pressure and feeds the pre-decoder.
+   * - pre-decoder
+     - Sequencer, weight store, lane array of ``8 x LANE_SITES`` INT8 MAC
+       lanes, operand window, layer-1 weight registers, partial-sum buffer and
+       activation banks. It gives each round's X and Z flips.
+   * - residual unit
+     - XORs the applied flips into the round's events, writes the residual to
+       the hand-off and emits the flips as a Pauli-frame update.
+   * - hand-off
+     - X and Z two-port rings of 64 rounds between the residual unit and the
+       engines.
+   * - union-find engines
+     - One for X residuals, one for Z. Growth, merge and peeling over a
+       22-round window, committing the oldest 11 rounds.
+   * - correction output
+     - Merges flip, commit and status packets onto the 128-bit port.
+
+The throughput goal is 1,400 cycles a round (1 us at 1.40 GHz, which is 14
+times the controller's 100 MHz reference). At 12 sites a pass (96 lanes) a
+round takes about 1,060 cycles. The pre-decoder chapter derives the round
+cycles for 6, 12 and 16 sites. The sizing parameter ``LANE_SITES`` may be set
+from 6 to 16; at 6 the block still keeps 1.5 us rounds (2,100 cycles).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - use
+   * - weights, 2
+     - fakeram7_128x64
+     - active and shadow; 117 of 128 words hold 27 + 72 + 8 weight words, 9
+       bias words and 1 shift word
+   * - syndrome history, 2
+     - fakeram_256x64
+     - X and Z, one round a word
+   * - activations, 2
+     - fakeram7_128x64
+     - layer-1 output in one, layer-2 output in the other, one site a word
+   * - residual hand-off, 2
+     - fakeregfile_64x64
+     - X and Z, one round a word, 64-round ring
+   * - cluster roots, 2
+     - fakeram7_2048x39
+     - one per engine, one entry per node
+   * - edge growth, 2
+     - fakeram_256x64
+     - one per engine, 4 bits per edge
+
+The macros' Liberty views are typical only, so every figure that rests on them
+is an estimate and carries a 10% derate. Their inputs need 50 ps of hold at
+every corner.
+
+SRAM contents are never reset, and no word is read before it is written after
+reset. The weight banks are read only after an accepted swap, and a swap is
+accepted only when the shadow bank's map shows all 117 words written. The
+activation banks are written in a round before they are read. The engines
+write every root entry and clear the edge state at the start of each window.
+The history frees a word once the pre-decoder has read it, because the
+pre-decoder keeps the two earlier rounds in registers.
+
+Clock, reset and test
+---------------------
+
+* One clock, ``core_clk``, from a pin at the north-east corner. The target is
+  at most 380 ps of insertion delay and 60 ps of skew over every register and
+  SRAM clock pin.
+* ``core_rst_n`` is asynchronous and active low. A two-stage synchronizer
+  takes both edges onto ``core_clk``, so every register and port output
+  changes only on a clock edge. Every register has a synchronous reset,
+  because the kit's scan flops have none. The minimum reset is 16 cycles.
+* Every register bank is clocked through an ICG behind the ``clock_gate``
+  wrapper, whose enable is ORed with the internal reset so that a reset
+  reaches banks whose enable is off (review R4).
+* Full scan: 16 chains of SDFH flops, swapped in after the floorplan and
+  stitched by location after global placement. SDFH has only QN, so the
+  chains invert. No chain ends on the synchronizer's first stage.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - period
+     - 714 ps
+     - 10 ns
+   * - uncertainty, setup and hold
+     - 21 ps, 10 ps
+     - 21 ps, 10 ps
+   * - derate, cells and nets
+     - 5% early and late
+     - 5% early and late
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+   * - ``syn_*`` outside the block
+     - 285 ps maximum, 0 minimum
+     - not timed
+   * - ``cor_*`` outside the block
+     - 320 ps maximum, 0 minimum
+     - not timed
+   * - ``scan_in*``, ``scan_out*``
+     - not timed
+     - 2 ns
+
+Port delays count from the mean register clock arrival. Inputs are driven by
+a BUFx2 of the LVT library and outputs see 4 fF. ``core_rst_n`` has a maximum
+delay of one period and no hold check, because the synchronizer resolves it.
+Nothing else is an exception.
