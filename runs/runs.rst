@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (slow corner, max RC)
+with 5% OCV and 21 ps setup uncertainty unless the record says otherwise.
+Each run's record is the file of the same name in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
