@@ -1,0 +1,246 @@
+Pre-decoder
+===========
+
+The pre-decoder runs the three-layer network of the Unit contract (section
+Network) once per round, on the events of the round and of the two rounds
+before it. It is output stationary: lane ``(s, c)`` accumulates output channel
+``c`` of the ``s``-th site of a pass, and a pass covers the next ``LANE_SITES``
+sites (``S``) in site order. There are ``8 S`` lanes, 96 at the built size.
+
+The unit contains the sequencer, the weight store (two weight banks, the
+layer-1 weight registers and the bias and shift registers), the round event
+registers, the lane array, the operand window, the shared requantizer, the
+layer-3 partial-sum buffer and the two activation banks. All four banks are
+``sram_128x64``.
+
+Site chain
+----------
+
+Each cycle the sequencer sends a token into site 0. A token holds the layer,
+the step within the pass, first and last flags, the weight word for that step
+and the plaquette coordinates of the site it will reach. Every site registers
+the token and hands it to the next site one cycle later, and it advances the
+coordinates to the next stabilizer on the way. Site ``k`` therefore sees the
+same step sequence ``k`` cycles after site 0, with its own coordinates, and
+the sites of a pass finish one cycle apart. Site coordinates past site 119 are
+marked invalid, and such a site never produces a result.
+
+The operand of a step depends on the layer:
+
+* Layer 1 reads three event bits, one per round age, of the neighbour
+  ``(y+dy, x+dx)``. The event registers hold rounds ``r``, ``r-1`` and
+  ``r-2`` as 144-bit plaquette grids. The token carries the three layer-1
+  weight words of the spatial tap, and the lane adds the weights of the set
+  bits in its multiplier tree.
+* Layer 2 reads byte ``k`` of the neighbour word of tap ``(dy, dx)``. A site
+  loads the whole neighbour word from a window port at ``k = 0`` and shifts
+  one byte out per cycle.
+* Layer 3 reads byte ``k`` of the site's own layer-2 word, loaded from the
+  layer-2 bank in the same way.
+
+Steps are numbered as the weight addresses: ``t`` in layer 1 is the spatial
+tap ``3 (dy+1) + (dx+1)``, ``j = 8 t + k`` in layer 2 and ``k`` in layer 3.
+
+Schedule
+--------
+
+A layer is a run of ``P = ceil(120 / S)`` passes of equal length, followed by
+a drain. All times below are counted in cycles from the first cycle of the
+layer (``m = 0``). Pass ``n`` starts at site 0 at ``T(n) = 3 + n L``, where
+``L`` is the pass length. Step ``i`` of pass ``n`` reaches site ``k`` at
+``T(n) + i + k``.
+
+======  ==============  ============================================
+layer   pass length L   steps
+======  ==============  ============================================
+1       ``max(9, S)``   9 taps; cycles 9 to ``L-1`` carry no step
+2       72              72 weight words, 27 to 98
+3       ``max(8, S)``   8 weight words, 99 to 106
+======  ==============  ============================================
+
+The port use of each bank is fixed by these times. An address register drives
+each bank, and every read word is registered before it is used.
+
+=================  ==========================================================
+bank port          use
+=================  ==========================================================
+weight bank        layer 2 and 3: address of step ``i`` of pass ``n`` at
+                   ``T(n) + i - 2``; the word enters site 0 at ``T(n) + i``.
+                   Layer 1 reads no bank. Idle otherwise, apart from
+                   configuration writes to the shadow bank.
+layer-1 bank       layer 1: write of site ``s`` once per site, seven cycles
+                   after its last operand read. Layer 2: window fill reads,
+                   one word a cycle.
+layer-2 bank       layer 2: write of site ``s`` as above. Layer 3: read of
+                   site ``k`` of pass ``n`` at ``T(n) + k - 2``.
+=================  ==========================================================
+
+Note that the writes of one layer are one word a cycle at most, because sites
+finish one cycle apart and a pass is never shorter than ``S`` cycles. This is
+why layers 1 and 3 take ``max(9, S)`` and ``max(8, S)`` cycles a pass.
+
+Operand window
+--------------
+
+The window holds layer-1 words as a ring of six plaquette rows of 12 columns
+(72 words). Row ``y`` lives in ring row ``y mod 6``. A read outside the grid,
+or at a plaquette that is no stabilizer, gives zero. The fill writes a zero
+word for every non-stabilizer column, so every row takes 12 fill cycles.
+
+* Before pass 0, the fill writes rows 0 to 2. This prefill takes 36 cycles
+  and layer 2 starts right after it.
+* During pass ``n``, from ``T(n) + S`` on, the fill adds every row up to one
+  past the last row of pass ``n + 1``. The start is late enough that the last
+  sites of pass ``n - 1`` have read their last words (``T(n) + S - 10``).
+* The fill address is issued at cycle ``a`` and the window written at
+  ``a + 2``. At most two new rows are needed per pass for every legal ``S``,
+  so the fill ends by ``T(n) + S + 25``, well before pass ``n + 1`` reads at
+  ``T(n) + 71``.
+
+Six ring rows are enough for every ``S`` from 6 to 16: the rows read by pass
+``n`` and those filled for pass ``n + 1`` never span more than six rows.
+
+There are ``ceil(S / 8)`` window ports. Port ``p`` serves sites ``8p`` to
+``8p + 7``, whose ``k = 0`` cycles never coincide. The sequencer computes the
+slot of the site that port ``p`` serves two cycles ahead, the port registers
+the selected word one cycle ahead, and the site loads it at its own ``k = 0``
+cycle. In layer 3 both port registers take the layer-2 bank output instead.
+
+Layer 3 and the partial-sum buffer
+----------------------------------
+
+Lane ``(s, c)`` of a layer-3 pass produces the INT24 partial sum of output
+``c = 2 p + f`` of site ``s``, that is of flip ``f`` of the qubit at corner
+``p``. The partial-sum buffer adds these partials per qubit before any
+requantization, so each output is requantized once, as the contract requires.
+
+The buffer holds two data-qubit rows (``2 x 11 x 2`` INT24 entries). Qubit row
+``i`` collects from plaquette rows ``i`` and ``i + 1``. When the first site of
+plaquette row ``y`` arrives, qubit row ``y - 2`` is complete: its slot is
+copied into a drain register and reused for row ``y``. The drain feeds the
+requantizer eight outputs a cycle for three cycles. Qubit row 10 is drained
+after site 119. Partials for qubits outside the grid are dropped.
+
+Lane pipeline
+-------------
+
+Times are counted from the cycle ``R`` in which an output's last operand is
+read into its ``op_`` register.
+
+=======  =====  ============================================================
+stage    cycle  work
+=======  =====  ============================================================
+read     R      operand select (event grid, port word or shifted byte),
+                Booth recoding
+OP       R+1    weight word and Booth digits in ``op_`` registers, one digit
+                copy per lane
+MUL1     R+2    four Booth partial products summed in pairs; in layer 1 the
+                masked weights of rounds ``r`` and ``r-1``, and ``r-2``
+MUL2     R+3    final product (INT16)
+ACC      R+4    INT24 accumulator, wrapping; the result is held here
+RQ1      R+5    finishing site selected, bias added (INT24, wrapping)
+RQ2      R+6    arithmetic right shift, half and sticky bits
+WR       R+7    round half to even, saturation, ReLU; the word is written
+=======  =====  ============================================================
+
+An output is written seven cycles after its last read, against a limit of ten.
+An assertion in the requantizer checks this for every written word. In layer
+3 the selected partials go to the buffer instead of RQ1, and a flip is written
+at ``R + 11`` for the last qubit row.
+
+Every stage is a register to register path. At 714 ps the logic and wire
+budget of a stage is about 560 ps, after 21 ps of clock uncertainty, about
+70 ps of clock-to-output and 15 ps of setup at SS, and 50 ps for skew. The
+paths that need care are:
+
+* the window port, a 72-to-1 word select feeding eight sites;
+* the weight broadcast from a site register to its eight lanes and to the next
+  site;
+* the RQ1 select of one site out of ``S``, in front of a 24-bit adder;
+* the bank reads, whose 240 ps clock-to-output (218 ps with a 10% derate)
+  leave about 400 ps before the first register.
+
+Round cycles
+------------
+
+The sequencer leaves idle in one cycle. A layer lasts ``P L + 3`` cycles of
+tokens plus ``S + 7`` cycles of drain, so that its last write is done before
+the next layer reads that bank. Layer 3 ends when the last flip is written,
+eleven cycles after the last read of site 119 of the last pass, which is at
+``10 + (P - 1) L3 + k`` with ``k = 119 - (P - 1) S``.
+
+::
+
+    round = 1 + (P L1 + S + 10) + 36 + (72 P + S + 10)
+              + (10 + (P - 1) L3 + k + 12)
+
+====  =====  ======  =======  =====  =======  ======  ==========
+S     lanes  P       layer 1  fill   layer 2  layer 3  round
+====  =====  ======  =======  =====  =======  ======  ==========
+6     48     20      196      36     1,456    179      1,868
+12    96     10      142      36     742      141      1,062
+16    128    8       154      36     602      141      934
+====  =====  ======  =======  =====  =======  ======  ==========
+
+Both bounds are met: 1,868 cycles against 2,100 at 48 lanes and 1,062 against
+1,400 at 96 lanes. The reference schedule model computes the same figures.
+The next round's events are fetched during the current round, so the
+history's latency is hidden.
+
+Rounds, swaps and results
+-------------------------
+
+The event registers shift at the start of a round (``r-2`` takes ``r-1``,
+``r-1`` takes ``r``) and take the prefetched round. They are cleared by reset,
+so rounds before the first read count as zero.
+
+A swap is served when the sequencer is idle and its next round number equals
+``swap_round``. The active bank flips, the 27 layer-1 words, the biases and
+the shifts (words 0 to 26 and 107 to 116) are read from the new bank into
+registers, and ``swap_done`` pulses. This takes 40 cycles. Flips are forced
+to zero until the first swap after reset. After reset bank 0 is active, so
+the first configuration is expected in bank 1.
+
+The flips, the round number and the round's events are held on the result
+interface until ``result_ready``. The next round runs meanwhile and only waits
+before layer 3 if the result is still held.
+
+Ports
+-----
+
+=====================  =====  =========================================
+port                   dir    use
+=====================  =====  =========================================
+``clk``                in     core clock
+``reset``              in     synchronous, active high
+``scan_en``            in     clock gate test enable
+``hist_available``     in     a round is waiting in the history
+``hist_read``          out    pulse, read the next round
+``hist_valid``         in     pulse, the round's words
+``hist_x[59:0]``       in     X events by X index
+``hist_z[59:0]``       in     Z events by Z index
+``cfg_write``          in     pulse, write a configuration word
+``cfg_bank``           in     physical bank written
+``cfg_address[6:0]``   in     word address
+``cfg_data[63:0]``     in     word data
+``swap_request``       in     level, held until ``swap_done``
+``swap_round[15:0]``   in     first round of the new bank
+``swap_done``          out    pulse, the new bank is active
+``result_valid``       out    a round's result is held
+``result_ready``       in     the result is taken
+``result_round[15:0]`` out    round number from reset
+``result_x_events``    out    the round's X events (60 bits)
+``result_z_events``    out    the round's Z events (60 bits)
+``result_x_flips``     out    X flips by qubit (121 bits)
+``result_z_flips``     out    Z flips by qubit (121 bits)
+=====================  =====  =========================================
+
+Verification
+------------
+
+The unit bench drives random configurations and events over several rounds
+and compares every flip mask with the reference network model. It adds the
+cases that stress requantization: four layer-3 partials of +1 at shift 1,
+partials of +300 and -200 at shift 0, exact halves, shifts 0 and 31,
+saturation at both ends and a bias that wraps the accumulator. It prints the
+measured round cycles, which must equal the schedule model.
