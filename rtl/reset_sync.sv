@@ -13,9 +13,6 @@ module reset_sync (
     second_n <= first_n;
   end
 
-  // Assert from the first stage, release from the second. A metastable first
-  // stage can only disturb the first cycle of a reset that then holds for the
-  // whole low time of reset_n, while release always passes both stages.
-  assign reset = ~(first_n & second_n);
+  assign reset = ~second_n;
 
 endmodule
