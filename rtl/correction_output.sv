@@ -44,7 +44,7 @@ module correction_output (
   assign packet[FLIP] = z_phase ? {3'd1, flip_round, flip_z} : {3'd0, flip_round, flip_x};
   assign packet[X_COMMIT] = {3'd2, x_commit_window, x_commit_mask};
   assign packet[Z_COMMIT] = {3'd3, z_commit_window, z_commit_mask};
-  assign packet[STATUS] = {96'd0, status_round, 15'd0, status_accepted};
+  assign packet[STATUS] = {3'd4, 93'd0, status_round, 15'd0, status_accepted};
 
   // ARBITER
   // Round robin: the source after the last one granted has priority
