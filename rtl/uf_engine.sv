@@ -1,0 +1,811 @@
+// Union-find decoder for one stabilizer type over sliding windows of 22 rounds.
+module uf_engine #(
+  parameter int Z_TYPE = 0
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  output logic         read_enable,
+  output logic [5:0]   read_address,
+  input  logic [59:0]  read_data,
+  input  logic [15:0]  rounds_written,
+  output logic [15:0]  window_base,
+  output logic         commit_valid,
+  input  logic         commit_ready,
+  output logic [3:0]   commit_window,
+  output logic [120:0] commit_mask
+);
+
+  localparam logic [10:0] NONE = 11'd2047;    // list end and boundary node
+  localparam logic [7:0]  LAST_EDGE_WORD = 8'd254;
+
+  typedef struct packed {
+    logic [2:0]  degree;
+    logic        defect;
+    logic        parity;
+    logic [10:0] member;
+    logic [10:0] active;
+    logic        is_root;
+    logic [10:0] link;
+  } entry_t;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    LOAD_READ,
+    LOAD_CAPTURE,
+    LOAD_WRITE,
+    PASS_START,
+    VISIT_READ,
+    VISIT_WAIT,
+    VISIT_DECIDE,
+    ROOT_WAIT,
+    ROOT_DECIDE,
+    GROW_WAIT,
+    MERGE_SCAN,
+    FIND_READ,
+    FIND_WAIT,
+    FIND_DECIDE,
+    FIND_ROOT_WAIT,
+    MERGE_DECIDE,
+    WALK_READ,
+    WALK_WAIT,
+    WALK_WRITE,
+    WINNER_WRITE,
+    DEGREE_READ,
+    DEGREE_WAIT,
+    DEGREE_WRITE,
+    WRITE_BACK,
+    PEEL_WAIT,
+    PEEL_STRIP,
+    FAR_READ,
+    FAR_WAIT,
+    FAR_WRITE,
+    COMMIT
+  } state_t;
+
+  // REGISTERS
+  state_t          state;
+  logic            peeling;
+  logic            stripped;
+  logic [4:0]      load_round;
+  logic [5:0]      load_stabilizer;
+  logic [59:0]     load_defects;
+  logic            clearing;
+  logic [7:0]      clear_address;
+  logic [10:0]     head;
+  logic [10:0]     odd_count;
+  entry_t          node_entry;       // visited node, read at the start of its visit
+  entry_t          find_entry;
+  entry_t          entry_a;          // root of the visited node
+  entry_t          entry_b;          // root of the far end
+  logic [10:0]     root_a;
+  logic [10:0]     root_b;
+  logic            find_far;
+  logic            far_inactive;
+  logic            winner_is_a;
+  logic            winner_boundary;
+  logic [10:0]     member;
+  entry_t          walk_entry;
+  logic            degree_far;
+  logic [2:0]      merge_slot;
+  logic [5:0]      full_slots;
+  logic [3:0][63:0] edge_words;
+  logic [2:0]      fetch_count;
+  logic            capture_valid;
+  logic [1:0]      capture_index;
+  logic [1:0]      write_index;
+  logic [10:0]     peel_far;
+  logic            peel_defect;
+  logic [120:0]    mask;
+  logic [59:0]     carry;
+  logic [15:0]     base;
+  logic [3:0]      window_count;
+
+  // SRAM PORTS
+  logic        root_enable;
+  logic        root_write;
+  logic [10:0] root_address;
+  entry_t      root_write_data;
+  logic [38:0] root_read_data;
+  entry_t      root_q;
+  logic        edge_enable;
+  logic        edge_write;
+  logic [7:0]  edge_address;
+  logic [63:0] edge_write_data;
+  logic [63:0] edge_read_data;
+
+  assign root_q = root_read_data;
+
+  sram_2048x39 u_root_store (
+    .clk          (clk),
+    .chip_enable  (root_enable),
+    .write_enable (root_write),
+    .address      (root_address),
+    .write_data   (root_write_data),
+    .read_data    (root_read_data)
+  );
+
+  sram_256x64 u_edge_store (
+    .clk          (clk),
+    .chip_enable  (edge_enable),
+    .write_enable (edge_write),
+    .address      (edge_address),
+    .write_data   (edge_write_data),
+    .read_data    (edge_read_data)
+  );
+
+  // GRAPH OF THE VISITED NODE
+  logic [10:0]      visit_node;
+  logic [3:0][7:0]  word_address;
+  logic [3:0]       word_needed;
+  logic [5:0]       slot_present;
+  logic [5:0][1:0]  slot_word;
+  logic [5:0][3:0]  slot_nibble;
+  logic [5:0][10:0] slot_far;
+  logic [5:0]       slot_commit;
+  logic [3:0][6:0]  corner_qubit;
+
+  uf_graph #(.Z_TYPE(Z_TYPE)) u_graph (
+    .node         (visit_node),
+    .word_address (word_address),
+    .word_needed  (word_needed),
+    .slot_present (slot_present),
+    .slot_word    (slot_word),
+    .slot_nibble  (slot_nibble),
+    .slot_far     (slot_far),
+    .slot_commit  (slot_commit),
+    .corner_qubit (corner_qubit)
+  );
+
+  // WINDOW START
+  logic [15:0] rounds_ahead;
+  logic        start;
+
+  assign rounds_ahead = rounds_written - base;
+  assign start = (state == IDLE) && (rounds_ahead >= 16'd22);
+
+  // EDGE FETCH
+  logic       fetch_issue;
+  logic [1:0] fetch_index;
+  logic       fetch_done;
+
+  assign fetch_index = (state == VISIT_READ) ? 2'd0 : fetch_count[1:0];
+  assign fetch_issue = (state == VISIT_READ) || !fetch_count[2];
+  assign fetch_done = fetch_count[2] && !capture_valid;
+
+  // GROWTH OF THE VISITED NODE
+  logic [3:0][63:0] grown_words;
+  logic [5:0]       grown_full;
+  logic [3:0]       grown_nibble;
+
+  always_comb begin
+    grown_words = edge_words;
+    grown_full = '0;
+    grown_nibble = '0;
+    for (int i = 0; i < 6; i++) begin
+      grown_nibble = grown_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
+      if (slot_present[i] && (grown_nibble[1:0] != 2'd2)) begin
+        grown_words[slot_word[i]][slot_nibble[i] * 4 +: 2] = grown_nibble[1:0] + 2'd1;
+        grown_full[i] = grown_nibble[1:0] == 2'd1;
+      end
+    end
+  end
+
+  // SLOT SELECTION
+  logic [2:0] first_full;
+  logic [5:0] forest_slots;
+  logic [2:0] peel_slot;
+  logic [10:0] merge_far;
+  logic [63:0] peeled_word;
+
+  always_comb begin
+    first_full = '0;
+    for (int i = 5; i >= 0; i--) begin
+      if (full_slots[i]) begin
+        first_full = 3'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    peel_slot = '0;
+    for (int i = 0; i < 6; i++) begin
+      forest_slots[i] = slot_present[i] && edge_words[slot_word[i]][slot_nibble[i] * 4 + 2];
+    end
+    for (int i = 5; i >= 0; i--) begin
+      if (forest_slots[i]) begin
+        peel_slot = 3'(i);
+      end
+    end
+  end
+
+  assign merge_far = slot_far[merge_slot];
+
+  always_comb begin
+    peeled_word = edge_words[slot_word[peel_slot]];
+    peeled_word[slot_nibble[peel_slot] * 4 + 2] = 1'b0;
+  end
+
+  // MERGE DECISION
+  logic        same_root;
+  logic        boundary_merge;
+  logic        a_wins;
+  entry_t      winner_entry;
+  entry_t      loser_entry;
+  logic [10:0] winner;
+  logic [10:0] loser;
+
+  assign same_root = root_a == root_b;
+  assign boundary_merge = (root_a == NONE) || (root_b == NONE);
+  assign a_wins = (root_a == NONE) || ((root_b != NONE) && (entry_a.link >= entry_b.link));
+  assign winner_entry = winner_is_a ? entry_a : entry_b;
+  assign loser_entry = winner_is_a ? entry_b : entry_a;
+  assign winner = winner_is_a ? root_a : root_b;
+  assign loser = winner_is_a ? root_b : root_a;
+
+  // VISIT ADVANCE
+  logic   advance;
+  state_t advance_state;
+  logic   pass_end;
+
+  assign pass_end = node_entry.active == NONE;
+
+  always_comb begin
+    if (!peeling && (odd_count == 11'd0)) begin
+      advance_state = PASS_START;
+    end else if (!pass_end) begin
+      advance_state = VISIT_READ;
+    end else if (!peeling || stripped || (state == PEEL_STRIP)) begin
+      advance_state = PASS_START;
+    end else begin
+      advance_state = COMMIT;
+    end
+  end
+
+  // SEQUENCER
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    advance = 1'b0;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = LOAD_READ;
+        end
+      end
+      LOAD_READ: begin
+        state_next = LOAD_CAPTURE;
+      end
+      LOAD_CAPTURE: begin
+        state_next = LOAD_WRITE;
+      end
+      LOAD_WRITE: begin
+        if (load_stabilizer == 6'd59) begin
+          state_next = (load_round == 5'd21) ? PASS_START : LOAD_READ;
+        end
+      end
+      PASS_START: begin
+        state_next = (head == NONE) ? COMMIT : VISIT_READ;
+      end
+      VISIT_READ: begin
+        state_next = VISIT_WAIT;
+      end
+      VISIT_WAIT: begin
+        state_next = VISIT_DECIDE;
+      end
+      VISIT_DECIDE: begin
+        if (peeling) begin
+          if (node_entry.degree == 3'd1) begin
+            state_next = PEEL_WAIT;
+          end else begin
+            advance = 1'b1;
+          end
+        end else if (node_entry.is_root) begin
+          if (node_entry.parity) begin
+            state_next = GROW_WAIT;
+          end else begin
+            advance = 1'b1;
+          end
+        end else if (node_entry.link == NONE) begin
+          advance = 1'b1;
+        end else begin
+          state_next = ROOT_WAIT;
+        end
+      end
+      ROOT_WAIT: begin
+        state_next = ROOT_DECIDE;
+      end
+      ROOT_DECIDE: begin
+        if (entry_a.parity) begin
+          state_next = GROW_WAIT;
+        end else begin
+          advance = 1'b1;
+        end
+      end
+      GROW_WAIT: begin
+        if (fetch_done) begin
+          state_next = MERGE_SCAN;
+        end
+      end
+      MERGE_SCAN: begin
+        state_next = (full_slots == 6'd0) ? WRITE_BACK : FIND_READ;
+      end
+      FIND_READ: begin
+        if (find_far && (merge_far == NONE)) begin
+          state_next = MERGE_DECIDE;
+        end else begin
+          state_next = FIND_WAIT;
+        end
+      end
+      FIND_WAIT: begin
+        state_next = FIND_DECIDE;
+      end
+      FIND_DECIDE: begin
+        if (!find_entry.is_root && (find_entry.link != NONE)) begin
+          state_next = FIND_ROOT_WAIT;
+        end else begin
+          state_next = find_far ? MERGE_DECIDE : FIND_READ;
+        end
+      end
+      FIND_ROOT_WAIT: begin
+        state_next = find_far ? MERGE_DECIDE : FIND_READ;
+      end
+      MERGE_DECIDE: begin
+        state_next = same_root ? MERGE_SCAN : WALK_READ;
+      end
+      WALK_READ: begin
+        state_next = WALK_WAIT;
+      end
+      WALK_WAIT: begin
+        state_next = WALK_WRITE;
+      end
+      WALK_WRITE: begin
+        if (walk_entry.member != loser) begin
+          state_next = WALK_READ;
+        end else begin
+          state_next = winner_boundary ? DEGREE_READ : WINNER_WRITE;
+        end
+      end
+      WINNER_WRITE: begin
+        state_next = DEGREE_READ;
+      end
+      DEGREE_READ: begin
+        state_next = DEGREE_WAIT;
+      end
+      DEGREE_WAIT: begin
+        state_next = DEGREE_WRITE;
+      end
+      DEGREE_WRITE: begin
+        state_next = (!degree_far && (merge_far != NONE)) ? DEGREE_READ : MERGE_SCAN;
+      end
+      WRITE_BACK: begin
+        if (write_index == 2'd3) begin
+          advance = 1'b1;
+        end
+      end
+      PEEL_WAIT: begin
+        if (fetch_done) begin
+          state_next = PEEL_STRIP;
+        end
+      end
+      PEEL_STRIP: begin
+        if (slot_far[peel_slot] == NONE) begin
+          advance = 1'b1;
+        end else begin
+          state_next = FAR_READ;
+        end
+      end
+      FAR_READ: begin
+        state_next = FAR_WAIT;
+      end
+      FAR_WAIT: begin
+        state_next = FAR_WRITE;
+      end
+      FAR_WRITE: begin
+        advance = 1'b1;
+      end
+      COMMIT: begin
+        if (commit_ready) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+    if (advance) begin
+      state_next = advance_state;
+    end
+  end
+
+  // ROOT STORE ACCESS
+  entry_t load_entry;
+
+  always_comb begin
+    load_entry = '0;
+    load_entry.link = 11'd1;
+    load_entry.is_root = 1'b1;
+    load_entry.active = head;
+    load_entry.member = {load_round, load_stabilizer};
+    load_entry.parity = load_defects[0];
+    load_entry.defect = load_defects[0];
+  end
+
+  always_comb begin
+    root_enable = 1'b0;
+    root_write = 1'b0;
+    root_address = visit_node;
+    root_write_data = walk_entry;
+    case (state)
+      LOAD_WRITE: begin
+        root_enable = 1'b1;
+        root_write = 1'b1;
+        root_address = {load_round, load_stabilizer};
+        root_write_data = load_entry;
+      end
+      VISIT_READ: begin
+        root_enable = 1'b1;
+        root_address = visit_node;
+      end
+      VISIT_DECIDE: begin
+        root_enable = !peeling && !node_entry.is_root && (node_entry.link != NONE);
+        root_address = node_entry.link;
+      end
+      FIND_READ: begin
+        root_enable = !(find_far && (merge_far == NONE));
+        root_address = find_far ? merge_far : visit_node;
+      end
+      FIND_DECIDE: begin
+        root_enable = !find_entry.is_root && (find_entry.link != NONE);
+        root_address = find_entry.link;
+      end
+      WALK_READ: begin
+        root_enable = 1'b1;
+        root_address = member;
+      end
+      WALK_WRITE: begin
+        root_enable = 1'b1;
+        root_write = 1'b1;
+        root_address = member;
+        root_write_data.link = winner;
+        if (member == loser) begin
+          root_write_data.is_root = 1'b0;
+          root_write_data.parity = 1'b0;
+          if (!winner_boundary) begin
+            root_write_data.member = winner_entry.member;
+          end
+        end
+      end
+      WINNER_WRITE: begin
+        root_enable = 1'b1;
+        root_write = 1'b1;
+        root_address = winner;
+        root_write_data = winner_entry;
+        root_write_data.link = winner_entry.link + loser_entry.link;
+        root_write_data.parity = winner_entry.parity ^ loser_entry.parity;
+        root_write_data.member = loser_entry.member;
+      end
+      DEGREE_READ: begin
+        root_enable = 1'b1;
+        root_address = degree_far ? merge_far : visit_node;
+      end
+      DEGREE_WRITE: begin
+        root_enable = 1'b1;
+        root_write = 1'b1;
+        root_address = degree_far ? merge_far : visit_node;
+        root_write_data.degree = walk_entry.degree + 3'd1;
+        if (degree_far && far_inactive) begin
+          root_write_data.active = head;
+        end
+      end
+      PEEL_STRIP: begin
+        root_enable = 1'b1;
+        root_write = 1'b1;
+        root_write_data = node_entry;
+        root_write_data.degree = 3'd0;
+        root_write_data.defect = 1'b0;
+      end
+      FAR_READ: begin
+        root_enable = 1'b1;
+        root_address = peel_far;
+      end
+      FAR_WRITE: begin
+        root_enable = 1'b1;
+        root_write = 1'b1;
+        root_address = peel_far;
+        root_write_data.degree = walk_entry.degree - 3'd1;
+        root_write_data.defect = walk_entry.defect ^ peel_defect;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // EDGE STORE ACCESS
+  always_comb begin
+    edge_enable = 1'b0;
+    edge_write = 1'b0;
+    edge_address = word_address[fetch_index];
+    edge_write_data = '0;
+    if (clearing) begin
+      edge_enable = 1'b1;
+      edge_write = 1'b1;
+      edge_address = clear_address;
+    end else if (state == WRITE_BACK) begin
+      edge_enable = word_needed[write_index];
+      edge_write = 1'b1;
+      edge_address = word_address[write_index];
+      edge_write_data = edge_words[write_index];
+    end else if (state == PEEL_STRIP) begin
+      edge_enable = 1'b1;
+      edge_write = 1'b1;
+      edge_address = word_address[slot_word[peel_slot]];
+      edge_write_data = peeled_word;
+    end else if (fetch_issue) begin
+      edge_enable = word_needed[fetch_index];
+    end
+  end
+
+  // HAND-OFF READ
+  assign read_enable = state == LOAD_READ;
+  assign read_address = base[5:0] + {1'b0, load_round};
+
+  // CLOCK GATES
+  logic core_enable;
+  logic core_clk;
+  logic result_enable;
+  logic result_clk;
+
+  assign core_enable = (state != IDLE) || start;
+  assign result_enable = start || ((state == LOAD_CAPTURE) && (load_round == 5'd0)) || (state == PEEL_STRIP) || ((state == COMMIT) && commit_ready);
+
+  clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (core_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (result_clk)
+  );
+
+  // CONTROL AND DATAPATH
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      state <= IDLE;
+      peeling <= 1'b0;
+      stripped <= 1'b0;
+      load_round <= '0;
+      load_stabilizer <= '0;
+      load_defects <= '0;
+      clearing <= 1'b0;
+      clear_address <= '0;
+      head <= NONE;
+      visit_node <= '0;
+      odd_count <= '0;
+      node_entry <= '0;
+      find_entry <= '0;
+      entry_a <= '0;
+      entry_b <= '0;
+      root_a <= '0;
+      root_b <= '0;
+      find_far <= 1'b0;
+      far_inactive <= 1'b0;
+      winner_is_a <= 1'b0;
+      winner_boundary <= 1'b0;
+      member <= '0;
+      walk_entry <= '0;
+      degree_far <= 1'b0;
+      merge_slot <= '0;
+      full_slots <= '0;
+      edge_words <= '0;
+      fetch_count <= 3'd4;
+      capture_valid <= 1'b0;
+      capture_index <= '0;
+      write_index <= '0;
+      peel_far <= '0;
+      peel_defect <= 1'b0;
+    end else begin
+      state <= state_next;
+
+      // edge fetch and capture
+      capture_valid <= fetch_issue;
+      capture_index <= fetch_index;
+      if (fetch_issue) begin
+        fetch_count <= {1'b0, fetch_index} + 3'd1;
+      end
+      if (capture_valid) begin
+        edge_words[capture_index] <= edge_read_data;
+      end
+
+      // edge clear during the load
+      if (start) begin
+        clearing <= 1'b1;
+        clear_address <= '0;
+      end else if (clearing) begin
+        clear_address <= clear_address + 8'd1;
+        if (clear_address == LAST_EDGE_WORD) begin
+          clearing <= 1'b0;
+        end
+      end
+
+      if (advance) begin
+        visit_node <= node_entry.active;
+        if (!peeling && (odd_count == 11'd0)) begin
+          peeling <= 1'b1;
+          stripped <= 1'b0;
+        end else if (pass_end && peeling) begin
+          stripped <= 1'b0;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            head <= NONE;
+            odd_count <= '0;
+            load_round <= '0;
+            peeling <= 1'b0;
+            stripped <= 1'b0;
+          end
+        end
+        LOAD_CAPTURE: begin
+          load_defects <= (load_round == 5'd0) ? (read_data ^ carry) : read_data;
+          load_stabilizer <= '0;
+        end
+        LOAD_WRITE: begin
+          load_defects <= load_defects >> 1;
+          load_stabilizer <= load_stabilizer + 6'd1;
+          if (load_defects[0]) begin
+            head <= {load_round, load_stabilizer};
+            odd_count <= odd_count + 11'd1;
+          end
+          if (load_stabilizer == 6'd59) begin
+            load_round <= load_round + 5'd1;
+          end
+        end
+        PASS_START: begin
+          visit_node <= head;
+        end
+        VISIT_WAIT: begin
+          node_entry <= root_q;
+          root_a <= visit_node;
+        end
+        VISIT_DECIDE: begin
+          entry_a <= node_entry;
+        end
+        ROOT_WAIT: begin
+          entry_a <= root_q;
+        end
+        GROW_WAIT: begin
+          if (fetch_done) begin
+            edge_words <= grown_words;
+            full_slots <= grown_full;
+          end
+        end
+        MERGE_SCAN: begin
+          merge_slot <= first_full;
+          full_slots[first_full] <= 1'b0;
+          find_far <= 1'b0;
+          write_index <= '0;
+        end
+        FIND_READ: begin
+          if (find_far && (merge_far == NONE)) begin
+            root_b <= NONE;
+            far_inactive <= 1'b0;
+          end
+        end
+        FIND_WAIT: begin
+          find_entry <= root_q;
+        end
+        FIND_DECIDE: begin
+          if (find_far) begin
+            far_inactive <= find_entry.is_root && (find_entry.link == 11'd1) && !find_entry.defect;
+            root_b <= find_entry.is_root ? merge_far : find_entry.link;
+            entry_b <= find_entry;
+          end else begin
+            root_a <= find_entry.is_root ? visit_node : find_entry.link;
+            entry_a <= find_entry;
+          end
+          if (find_entry.is_root || (find_entry.link == NONE)) begin
+            find_far <= 1'b1;
+          end
+        end
+        FIND_ROOT_WAIT: begin
+          find_far <= 1'b1;
+          if (find_far) begin
+            entry_b <= root_q;
+          end else begin
+            entry_a <= root_q;
+          end
+        end
+        MERGE_DECIDE: begin
+          if (!same_root) begin
+            edge_words[slot_word[merge_slot]][slot_nibble[merge_slot] * 4 + 2] <= 1'b1;
+            winner_is_a <= a_wins;
+            winner_boundary <= boundary_merge;
+            member <= a_wins ? root_b : root_a;
+            degree_far <= 1'b0;
+            if (boundary_merge) begin
+              odd_count <= odd_count - {10'd0, a_wins ? entry_b.parity : entry_a.parity};
+            end else if (entry_a.parity && entry_b.parity) begin
+              odd_count <= odd_count - 11'd2;
+            end
+          end
+        end
+        WALK_WAIT: begin
+          walk_entry <= root_q;
+        end
+        WALK_WRITE: begin
+          member <= walk_entry.member;
+        end
+        DEGREE_WAIT: begin
+          walk_entry <= root_q;
+        end
+        DEGREE_WRITE: begin
+          degree_far <= 1'b1;
+          if (degree_far && far_inactive) begin
+            head <= merge_far;
+          end
+        end
+        WRITE_BACK: begin
+          write_index <= write_index + 2'd1;
+        end
+        PEEL_STRIP: begin
+          edge_words[slot_word[peel_slot]] <= peeled_word;
+          if (!advance || !pass_end) begin
+            stripped <= 1'b1;
+          end
+          peel_far <= slot_far[peel_slot];
+          peel_defect <= node_entry.defect;
+        end
+        FAR_WAIT: begin
+          walk_entry <= root_q;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // WINDOW, MASK AND CARRY
+  always_ff @(posedge result_clk) begin
+    if (reset) begin
+      mask <= '0;
+      carry <= '0;
+      base <= '0;
+      window_count <= '0;
+    end else begin
+      if (start) begin
+        mask <= '0;
+      end
+      if ((state == LOAD_CAPTURE) && (load_round == 5'd0)) begin
+        carry <= '0;
+      end
+      if ((state == PEEL_STRIP) && node_entry.defect && slot_commit[peel_slot]) begin
+        if (peel_slot[2]) begin
+          carry[visit_node[5:0]] <= !carry[visit_node[5:0]];
+        end else begin
+          mask[corner_qubit[peel_slot[1:0]]] <= !mask[corner_qubit[peel_slot[1:0]]];
+        end
+      end
+      if ((state == COMMIT) && commit_ready) begin
+        base <= base + 16'd11;
+        window_count <= window_count + 4'd1;
+      end
+    end
+  end
+
+  assign window_base = base;
+  assign commit_valid = state == COMMIT;
+  assign commit_window = window_count;
+  assign commit_mask = mask;
+
+endmodule

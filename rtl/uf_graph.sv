@@ -1,0 +1,144 @@
+// Edge slots of one decoding-graph node: edge-store words, nibbles and far ends.
+module uf_graph #(
+  parameter int Z_TYPE = 0
+) (
+  input  logic [10:0]     node,           // {round, stabilizer}
+  output logic [3:0][7:0] word_address,   // spatial low, spatial high, time down, time up
+  output logic [3:0]      word_needed,
+  output logic [5:0]      slot_present,   // corners 0 to 3, time down, time up
+  output logic [5:0][1:0] slot_word,
+  output logic [5:0][3:0] slot_nibble,
+  output logic [5:0][10:0] slot_far,
+  output logic [5:0]      slot_commit,    // flip changes the mask (corners) or the carry (time)
+  output logic [3:0][6:0] corner_qubit
+);
+
+  localparam logic [10:0] BOUNDARY = 11'd2047;
+
+  // GEOMETRY TABLES
+  function automatic logic is_stabilizer(input int y, input int x);
+    logic interior;
+    logic side;
+    if (y < 0 || y > 11 || x < 0 || x > 11) begin
+      return 1'b0;
+    end
+    if (((y + x) % 2) != Z_TYPE) begin
+      return 1'b0;
+    end
+    interior = (y >= 1) && (y <= 10) && (x >= 1) && (x <= 10);
+    if (Z_TYPE == 0) begin
+      side = ((y == 0) || (y == 11)) && (x >= 1) && (x <= 10);
+    end else begin
+      side = ((x == 0) || (x == 11)) && (y >= 1) && (y <= 10);
+    end
+    return interior || side;
+  endfunction
+
+  function automatic int stabilizer_index(input int y, input int x);
+    int count;
+    count = 0;
+    for (int py = 0; py < 12; py++) begin
+      for (int px = 0; px < 12; px++) begin
+        if (py == y && px == x) begin
+          return count;
+        end
+        if (is_stabilizer(py, px)) begin
+          count++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // per stabilizer and corner: {present, boundary, far stabilizer[5:0], qubit[6:0]}
+  function automatic logic [60*4*15-1:0] corner_table();
+    logic [60*4*15-1:0] table_bits;
+    int s;
+    int i;
+    int j;
+    int far_y;
+    int far_x;
+    table_bits = '0;
+    s = 0;
+    for (int y = 0; y < 12; y++) begin
+      for (int x = 0; x < 12; x++) begin
+        if (is_stabilizer(y, x)) begin
+          for (int p = 0; p < 4; p++) begin
+            i = y - 1 + p / 2;
+            j = x - 1 + p % 2;
+            if (i >= 0 && i <= 10 && j >= 0 && j <= 10) begin
+              far_y = y - 1 + 2 * (p / 2);
+              far_x = x - 1 + 2 * (p % 2);
+              table_bits[(4 * s + p) * 15 + 14] = 1'b1;
+              table_bits[(4 * s + p) * 15 + 7 +: 7] = is_stabilizer(far_y, far_x) ? 7'(stabilizer_index(far_y, far_x)) : 7'h40;
+              table_bits[(4 * s + p) * 15 +: 7] = 7'(11 * i + j);
+            end
+          end
+          s++;
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [60*4*15-1:0] CORNERS = corner_table();
+
+  // SLOT DECODE
+  logic [4:0]  round;
+  logic [5:0]  stabilizer;
+  logic [59:0] corners;
+  logic [2:0]  low_word;
+  logic [10:0] time_down_index;
+  logic [10:0] time_up_index;
+  logic [3:0]  corner_high;
+
+  assign round = node[10:6];
+  assign stabilizer = node[5:0];
+  assign corners = CORNERS[stabilizer * 60 +: 60];
+
+  always_comb begin
+    low_word = 3'd7;
+    for (int p = 3; p >= 0; p--) begin
+      if (corners[p * 15 + 14]) begin
+        low_word = corners[p * 15 + 4 +: 3];
+      end
+    end
+  end
+
+  assign time_up_index = {round, 6'd0} - {4'd0, round, 2'd0} + {5'd0, stabilizer};
+  assign time_down_index = time_up_index - 11'd60;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      corner_qubit[p] = corners[p * 15 +: 7];
+      corner_high[p] = corners[p * 15 + 4 +: 3] != low_word;
+      slot_present[p] = corners[p * 15 + 14];
+      slot_word[p] = {1'b0, corner_high[p]};
+      slot_nibble[p] = corners[p * 15 +: 4];
+      slot_far[p] = corners[p * 15 + 13] ? BOUNDARY : {round, corners[p * 15 + 7 +: 6]};
+      slot_commit[p] = round <= 5'd10;
+    end
+  end
+
+  assign slot_present[4] = round != 5'd0;
+  assign slot_word[4] = 2'd2;
+  assign slot_nibble[4] = time_down_index[3:0];
+  assign slot_far[4] = {round - 5'd1, stabilizer};
+  assign slot_commit[4] = round == 5'd11;
+
+  assign slot_present[5] = round != 5'd21;
+  assign slot_word[5] = 2'd3;
+  assign slot_nibble[5] = time_up_index[3:0];
+  assign slot_far[5] = {round + 5'd1, stabilizer};
+  assign slot_commit[5] = round == 5'd10;
+
+  assign word_address[0] = {round, low_word};
+  assign word_address[1] = {round, low_word + 3'd1};
+  assign word_address[2] = 8'd176 + {1'b0, time_down_index[10:4]};
+  assign word_address[3] = 8'd176 + {1'b0, time_up_index[10:4]};
+  assign word_needed[0] = 1'b1;
+  assign word_needed[1] = |(corner_high & slot_present[3:0]);
+  assign word_needed[2] = slot_present[4];
+  assign word_needed[3] = slot_present[5];
+
+endmodule
