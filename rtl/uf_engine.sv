@@ -55,6 +55,7 @@ module uf_engine #(
     DEGREE_WAIT,
     DEGREE_WRITE,
     WRITE_BACK,
+    PEEL_FETCH,
     PEEL_WAIT,
     PEEL_STRIP,
     FAR_READ,
@@ -75,6 +76,7 @@ module uf_engine #(
   logic [10:0]     head;
   logic [10:0]     odd_count;
   entry_t          node_entry;       // visited node, read at the start of its visit
+  logic [10:0]     next_node;        // successor of the visit in the active list
   entry_t          find_entry;
   entry_t          entry_a;          // root of the visited node
   entry_t          entry_b;          // root of the far end
@@ -169,8 +171,11 @@ module uf_engine #(
   logic [1:0] fetch_index;
   logic       fetch_done;
 
-  assign fetch_index = (state == VISIT_READ) ? 2'd0 : fetch_count[1:0];
-  assign fetch_issue = (state == VISIT_READ) || !fetch_count[2];
+  logic fetch_start;
+
+  assign fetch_start = (state == VISIT_WAIT) || (state == PEEL_FETCH);
+  assign fetch_index = fetch_start ? 2'd0 : fetch_count[1:0];
+  assign fetch_issue = fetch_start || !fetch_count[2];
   assign fetch_done = fetch_count[2] && !capture_valid;
 
   // GROWTH OF THE VISITED NODE
@@ -248,7 +253,12 @@ module uf_engine #(
   state_t advance_state;
   logic   pass_end;
 
-  assign pass_end = node_entry.active == NONE;
+  logic   quick_advance;
+  logic   chain_peel;
+
+  assign pass_end = next_node == NONE;
+  assign quick_advance = advance && (advance_state == VISIT_READ) && ((state == VISIT_DECIDE) || (state == ROOT_DECIDE));
+  assign chain_peel = (state == FAR_WRITE) && (walk_entry.degree == 3'd2);
 
   always_comb begin
     if (!peeling && (odd_count == 11'd0)) begin
@@ -403,7 +413,14 @@ module uf_engine #(
         state_next = FAR_WRITE;
       end
       FAR_WRITE: begin
-        advance = 1'b1;
+        if (chain_peel) begin
+          state_next = PEEL_FETCH;
+        end else begin
+          advance = 1'b1;
+        end
+      end
+      PEEL_FETCH: begin
+        state_next = PEEL_WAIT;
       end
       COMMIT: begin
         if (commit_ready) begin
@@ -415,7 +432,7 @@ module uf_engine #(
       end
     endcase
     if (advance) begin
-      state_next = advance_state;
+      state_next = quick_advance ? VISIT_WAIT : advance_state;
     end
   end
 
@@ -449,8 +466,12 @@ module uf_engine #(
         root_address = visit_node;
       end
       VISIT_DECIDE: begin
-        root_enable = !peeling && !node_entry.is_root && (node_entry.link != NONE);
-        root_address = node_entry.link;
+        root_enable = quick_advance || (!peeling && !node_entry.is_root && (node_entry.link != NONE));
+        root_address = quick_advance ? next_node : node_entry.link;
+      end
+      ROOT_DECIDE: begin
+        root_enable = quick_advance;
+        root_address = next_node;
       end
       FIND_READ: begin
         root_enable = !(find_far && (merge_far == NONE));
@@ -591,6 +612,7 @@ module uf_engine #(
       visit_node <= '0;
       odd_count <= '0;
       node_entry <= '0;
+      next_node <= NONE;
       find_entry <= '0;
       entry_a <= '0;
       entry_b <= '0;
@@ -637,7 +659,7 @@ module uf_engine #(
       end
 
       if (advance) begin
-        visit_node <= node_entry.active;
+        visit_node <= next_node;
         if (!peeling && (odd_count == 11'd0)) begin
           peeling <= 1'b1;
           stripped <= 1'b0;
@@ -676,6 +698,7 @@ module uf_engine #(
         end
         VISIT_WAIT: begin
           node_entry <= root_q;
+          next_node <= root_q.active;
           root_a <= visit_node;
         end
         VISIT_DECIDE: begin
@@ -768,6 +791,12 @@ module uf_engine #(
         end
         FAR_WAIT: begin
           walk_entry <= root_q;
+        end
+        FAR_WRITE: begin
+          if (chain_peel) begin
+            visit_node <= peel_far;
+            node_entry <= root_write_data;
+          end
         end
         default: begin
         end
