@@ -4,8 +4,9 @@
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "bench": {"top": "cistus_tb", "files": ["tb/cistus_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "cistus_tb", "files": ["tb/cistus_tb.sv"], "inc": [], "seconds": 40,
+            "data": ["tests/cases/backpressure.hex", "tests/cases/config_swap.hex", "tests/cases/density.hex", "tests/cases/overrun.hex", "tests/cases/requant.hex", "tests/cases/reset_phase.hex", "tests/cases/reset_traffic.hex", "tests/cases/windows.hex", "tests/cases/workload.hex"],
+            "plusargs": ["+test=workload", "+test=config_swap", "+test=reset_traffic", "+test=reset_phase", "+test=backpressure", "+test=overrun", "+test=density", "+test=requant", "+test=windows"]},
   "spec": "doc/specification.rst",
   "model": "model/cistus.py",
   "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeram7_2048x39", "fakeregfile_64x64"],

@@ -5,8 +5,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import cistus
 import network
 import union_find
+from packets import config_packet, reserved_packet, round_packet, swap_packet
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -36,84 +38,11 @@ ROUND_CYCLES = 1200     # a round in the pre-decoder, with margin
 WINDOW_CYCLES = 60000   # a dense union-find window, with margin
 
 
-# SYNDROME PACKETS
-
-def round_packet(x_events, z_events):
-    return z_events << 60 | x_events
-
-
-def config_packet(address, data):
-    return 1 << 126 | address << 64 | data
-
-
-def swap_packet():
-    return 2 << 126
-
-
-def reserved_packet(payload):
-    return 3 << 126 | payload
-
-
 # REFERENCE STREAM
 
-def toggles(flips, z_type):
-    """Stabilizers of one type that a qubit mask toggles, as a 60-bit word."""
-    word = 0
-    for index, (y, x) in enumerate(union_find.stabilizers(z_type)):
-        for _, q in network.corners(y, x):
-            if flips >> q & 1:
-                word ^= 1 << index
-    return word
-
-
-def reference(packets):
-    """Correction packets by kind for the syndrome packets of one reset epoch."""
-    banks = [[0] * WORDS, [0] * WORDS]
-    written = [set(), set()]
-    shadow = 1
-    schedule = []       # (first round, words) of every accepted swap
-    rounds = []
-    output = [[] for _ in range(KINDS)]
-    for packet in packets:
-        kind = packet >> 126 & 3
-        if kind == 0:
-            rounds.append((packet & (1 << 60) - 1, packet >> 60 & (1 << 60) - 1))
-        elif kind == 1:
-            address = packet >> 64 & 127
-            if address < WORDS:
-                banks[shadow][address] = packet & (1 << 64) - 1
-                written[shadow].add(address)
-        elif kind == 2:
-            first = len(rounds) & 0xFFFF
-            if len(written[shadow]) == WORDS:
-                schedule.append((len(rounds), list(banks[shadow])))
-                shadow ^= 1
-                output[4].append(4 << 125 | first << 16 | 1)
-            else:
-                output[4].append(4 << 125)
-
-    x_residual = []
-    z_residual = []
-    for r, (x_events, z_events) in enumerate(rounds):
-        words = None
-        for first, bank in schedule:
-            if first <= r:
-                words = bank
-        x_flips = z_flips = 0
-        if words is not None:
-            history = [rounds[r - t] if r - t >= 0 else (0, 0) for t in range(3)]
-            x_flips, z_flips = network.predecode(words, history)
-        tag = (r & 15) << 121
-        output[0].append(0 << 125 | tag | x_flips)
-        output[1].append(1 << 125 | tag | z_flips)
-        x_residual.append(x_events ^ toggles(z_flips, 0))
-        z_residual.append(z_events ^ toggles(x_flips, 1))
-
-    for window, mask in union_find.run_stream(0, x_residual):
-        output[2].append(2 << 125 | (window & 15) << 121 | mask)
-    for window, mask in union_find.run_stream(1, z_residual):
-        output[3].append(3 << 125 | (window & 15) << 121 | mask)
-    return output
+def reference(epoch):
+    """Correction packets by kind for the syndrome packets taken in one run."""
+    return cistus.run([cistus.RESET] + epoch)[0]
 
 
 # CASE BUILDER
@@ -252,14 +181,6 @@ def silent_config():
 
 # EVENT STREAMS
 
-def neighbours_of(q, z_type):
-    result = []
-    for index, (y, x) in enumerate(union_find.stabilizers(z_type)):
-        if q in [qubit for _, qubit in network.corners(y, x)]:
-            result.append(index)
-    return result
-
-
 class Noise:
     """Data and measurement errors at rate p, turned into detection events."""
 
@@ -278,8 +199,7 @@ class Noise:
                 self.x_errors ^= 1 << q
             if rng.random() < self.rate:
                 self.z_errors ^= 1 << q
-        x_state = toggles(self.z_errors, 0)
-        z_state = toggles(self.x_errors, 1)
+        x_state, z_state = cistus.residual(0, 0, self.x_errors, self.z_errors)
         for s in range(60):
             if rng.random() < self.rate:
                 x_state ^= 1 << s
@@ -465,6 +385,198 @@ def case_density(seed):
     return case
 
 
+# REQUANTIZATION CORNERS
+# Each corner comes with a faulty arithmetic that the vectors must expose.
+
+def sparse_config(w1=(), w2=(), w3=(), b1=(), b2=(), b3=(0, 0), shifts=(0, 0, 0)):
+    """A network with the given weights set and every other weight zero.
+    w1 entries are (tap word, channel, weight), w2 (tap, input, output,
+    weight), w3 (input channel, corner, flip, weight)."""
+    layer1 = [[0] * 8 for _ in range(27)]
+    layer2 = [[0] * 8 for _ in range(72)]
+    layer3 = [[0] * 8 for _ in range(8)]
+    for word, c, weight in w1:
+        layer1[word][c] = weight
+    for tap, k, c, weight in w2:
+        layer2[8 * tap + k][c] = weight
+    for k, corner, flip, weight in w3:
+        layer3[k][2 * corner + flip] = weight
+    biases1 = list(b1) + [0] * (8 - len(b1))
+    biases2 = list(b2) + [0] * (8 - len(b2))
+    return config_words(layer1, layer2, layer3, biases1, biases2, list(b3), *shifts)
+
+
+CENTRE = 4          # tap (dy, dx) = (0, 0)
+ALL_CORNERS = [(corner, flip) for corner in range(4) for flip in range(2)]
+
+
+def pass_through(weight=1):
+    """Channel 0 of both hidden layers carries weight times the site's event."""
+    return dict(w1=[(CENTRE, 0, weight)], w2=[(CENTRE, 0, 0, 1)])
+
+
+def separate_partials(config, a2):
+    """Layer 3 that requantizes each site's partial sum on its own."""
+    sums = [[0, 0] for _ in range(network.QUBITS)]
+    for s, (y, x) in enumerate(network.SITE_COORDS):
+        for p, q in network.corners(y, x):
+            for f in range(2):
+                partial = sum(config.w3[k][2 * p + f] * a2[s][k] for k in range(8))
+                sums[q][f] += network.requant(partial, config.s3)
+    masks = [0, 0]
+    for q in range(network.QUBITS):
+        for f in range(2):
+            if sums[q][f] + network.requant(config.b3[f], config.s3) > 0:
+                masks[f] |= 1 << q
+    return masks[0], masks[1]
+
+
+def half_up(value, shift):
+    value = network.signed(value, 24)
+    if shift:
+        value += 1 << (shift - 1)
+    return max(-128, min(127, value >> shift))
+
+
+def short_shift(value, shift):
+    return CORRECT_REQUANT(value, shift & 15)
+
+
+def wrapped_byte(value, shift):
+    value = network.signed(value, 24)
+    rounded = (value + (1 << (shift - 1))) >> shift if shift else value
+    return network.signed(rounded, 8)
+
+
+def wide_accumulator(value, shift):
+    quotient = value >> shift
+    if shift:
+        remainder = value - (quotient << shift)
+        half = 1 << (shift - 1)
+        if remainder > half or (remainder == half and quotient & 1):
+            quotient += 1
+    return max(-128, min(127, quotient))
+
+
+CORRECT_REQUANT = network.requant
+CORRECT_LAYER3 = network.layer3
+
+
+def with_fault(fault, function):
+    """Run function under a faulty requantizer or layer 3."""
+    if fault is separate_partials:
+        network.layer3 = fault
+    else:
+        network.requant = fault
+    try:
+        return function()
+    finally:
+        network.requant = CORRECT_REQUANT
+        network.layer3 = CORRECT_LAYER3
+
+
+REQUANT_CORNERS = [
+    ("four partials of +1 at shift 1", separate_partials,
+     sparse_config(**pass_through(), w3=[(0, c, f, 1) for c, f in ALL_CORNERS], shifts=(0, 0, 1))),
+    ("partials +300 and -200 at shift 0", separate_partials,
+     sparse_config(**pass_through(100),
+                   w3=[(0, c, f, 3 if c in (0, 3) else -2) for c, f in ALL_CORNERS], shifts=(0, 0, 0))),
+    ("exact halves", half_up,
+     sparse_config(w1=[(CENTRE, 0, 3), (CENTRE, 1, 1), (CENTRE, 2, 5), (CENTRE, 3, -3), (9 + CENTRE, 4, 1),
+                       (18 + CENTRE, 5, 3)],
+                   w2=[(CENTRE, k, 0, 1) for k in range(6)] + [(CENTRE, k, 1, 1) for k in (0, 2, 4)],
+                   w3=[(0, c, 0, 2) for c in range(4)] + [(1, c, 1, 1) for c in range(4)],
+                   b2=[1, 0], b3=(-4, -3), shifts=(1, 1, 1))),
+    ("shift 31 and shift 0", short_shift,
+     sparse_config(w1=[(CENTRE, 0, 1)], w2=[(CENTRE, 0, 0, 1), (CENTRE, 1, 1, 1)],
+                   w3=[(0, c, f, 1) for c, f in ALL_CORNERS] + [(1, c, 1, 1) for c in range(4)],
+                   b1=[0x600000, 1], b3=(-1, -1), shifts=(31, 0, 0))),
+    ("saturation both ways", wrapped_byte,
+     sparse_config(w1=[(CENTRE, 0, 100), (CENTRE, 1, -100)],
+                   w2=[(CENTRE, 0, 0, 1), (CENTRE, 1, 1, 1), (1, 0, 2, 100), (7, 0, 2, 100)],
+                   w3=[(0, c, 0, 1) for c in range(4)] + [(1, c, 1, 1) for c in range(4)]
+                   + [(2, c, f, -1) for c, f in ALL_CORNERS],
+                   b1=[100, 100], b2=[0, 0, -20], b3=(-300, -20), shifts=(0, 0, 0))),
+    ("bias wraps the accumulator", wide_accumulator,
+     sparse_config(w1=[(CENTRE, 0, 100), (CENTRE, 1, 1)],
+                   w2=[(CENTRE, 0, 0, 1), (CENTRE, 1, 1, 1)],
+                   w3=[(0, c, 0, 1) for c in range(4)] + [(1, c, 1, 100) for c in range(4)],
+                   b1=[0x7FFFF0, 0], b3=(-1, 0x7FFFFF), shifts=(0, 0, 0))),
+]
+
+
+def case_requant(seed):
+    case = Case("requant", seed)
+    rng = case.random
+    full = (1 << 60) - 1
+    case.reset(20)
+    for name, fault, words in REQUANT_CORNERS:
+        case.load(words)
+        case.send(swap_packet())
+        case.send(round_packet(full, full))
+        for _ in range(3):
+            case.send(round_packet(random_bits(rng, 0.12), random_bits(rng, 0.12)))
+    expected = reference(case.epochs[0])
+    for index, (name, fault, words) in enumerate(REQUANT_CORNERS):
+        faulty = with_fault(fault, lambda: reference(case.epochs[0]))
+        own = slice(4 * index, 4 * index + 4)
+        differ = sum(a != b for kind in (0, 1) for a, b in zip(expected[kind][own], faulty[kind][own]))
+        if not differ:
+            raise SystemExit(f"requant: the corner '{name}' does not expose its fault")
+        print(f"requant: {name}: {differ} flip packets change under the fault")
+    case.drain(dense_windows=2)
+    case.idle(400)
+    return case
+
+
+# UNION-FIND WINDOWS
+
+def case_windows(seed):
+    case = Case("windows", seed)
+    rng = case.random
+    rounds = [[0, 0] for _ in range(55)]
+
+    # a lone measurement error across each commit boundary
+    for k, z_type, stabilizer in ((0, 0, 17), (1, 1, 42), (2, 0, 33), (3, 1, 8)):
+        rounds[11 * k + 10][z_type] ^= 1 << stabilizer
+        rounds[11 * k + 11][z_type] ^= 1 << stabilizer
+
+    # data errors whose defects use different stabilizers in every window
+    used = set()
+    for k in range(5):
+        for z_type in (0, 1):
+            for _ in range(2):
+                while True:
+                    q = rng.randrange(121)
+                    x_flips, z_flips = (0, 1 << q) if z_type == 0 else (1 << q, 0)
+                    word = cistus.residual(0, 0, x_flips, z_flips)[z_type]
+                    nodes = {(z_type, b) for b in range(60) if word >> b & 1}
+                    if not nodes & used:
+                        break
+                used |= nodes
+                rounds[11 * k + rng.randrange(10)][z_type] ^= word
+
+    case.reset(20)
+    for x_events, z_events in rounds:
+        case.send(round_packet(x_events, z_events))
+
+    # without the carry the straddling errors commit a correction
+    expected = reference(case.epochs[0])
+    correct_flip = union_find.Engine.flip
+    union_find.Engine.flip = lambda engine, edge: edge[0] == "s" and correct_flip(engine, edge)
+    try:
+        faulty = reference(case.epochs[0])
+    finally:
+        union_find.Engine.flip = correct_flip
+    differ = sum(a != b for kind in (2, 3) for a, b in zip(expected[kind], faulty[kind]))
+    if not differ:
+        raise SystemExit("windows: the straddling errors do not expose a lost carry")
+    print(f"windows: {differ} commit packets change without the carry")
+    case.drain()
+    case.idle(400)
+    return case
+
+
 CASES = {
     "workload": (case_workload, 3),
     "config_swap": (case_config_swap, 4),
@@ -473,6 +585,8 @@ CASES = {
     "backpressure": (case_backpressure, 7),
     "overrun": (case_overrun, 8),
     "density": (case_density, 9),
+    "requant": (case_requant, 10),
+    "windows": (case_windows, 11),
 }
 
 

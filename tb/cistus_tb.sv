@@ -90,6 +90,7 @@ module cistus_tb;
   real change_time;
   longint unsigned release_cycle;
   bit timing_first;                     // report when the first packet after a reset is taken
+  bit rising;                           // syn_ready must rise at the second edge after release
 
   // FAULT REPORTING
   task automatic fault(input string text);
@@ -161,20 +162,10 @@ module cistus_tb;
   end
 
   // CORRECTION PORT MONITOR
-  function automatic logic [127:0] field_mask(input int kind, input logic [127:0] expected);
-    if (kind != 4)
-      return '1;
-    else if (expected[0])
-      return {3'b111, 93'd0, 16'hffff, 15'd0, 1'b1};
-    else
-      return {3'b111, 124'd0, 1'b1};
-  endfunction
-
   task automatic take_packet();
     int kind;
     int index;
     logic [127:0] expected;
-    logic [127:0] mask;
     kind = int'(cor_data[127:125]);
     delivered++;
     if (epoch < 0)
@@ -197,14 +188,13 @@ module cistus_tb;
       return;
     end
     expected = vectors[epoch_base[epoch][kind] + index][127:0];
-    mask = field_mask(kind, expected);
-    if ($isunknown(cor_data & mask) || ((cor_data ^ expected) & mask) != '0) begin
+    if (cor_data !== expected) begin
       mismatches++;
       if (mismatches <= SHOWN) begin
         $display("MISMATCH cycle %0d epoch %0d: kind %0d packet %0d", cycle, epoch, kind, index);
         $display("  got      %032h", cor_data);
         $display("  expected %032h", expected);
-        $display("  differ   %032h", (cor_data ^ expected) & mask);
+        $display("  differ   %032h", cor_data ^ expected);
       end
     end
   endtask
@@ -216,8 +206,15 @@ module cistus_tb;
       if (judging) begin
         if ($isunknown(cor_valid) || $isunknown(syn_ready))
           fault($sformatf("unknown value on syn_ready (%b) or cor_valid (%b)", syn_ready, cor_valid));
-        if (in_reset && reset_edges > 3 && (cor_valid !== 1'b0 || syn_ready !== 1'b0))
-          fault("syn_ready or cor_valid high while reset is held");
+        if (in_reset && reset_edges >= 3 && (cor_valid !== 1'b0 || syn_ready !== 1'b0))
+          fault("syn_ready or cor_valid high from the third edge of reset on");
+        if (rising && cycle - release_cycle < 3 && syn_ready !== 1'b0)
+          fault($sformatf("syn_ready high %0d edges after the release, before edge B+2", cycle - release_cycle - 1));
+        if (rising && cycle - release_cycle >= 3) begin
+          if (syn_ready !== 1'b1)
+            fault("syn_ready still low at edge B+2 after the release");
+          rising = 1'b0;
+        end
         if (syn_valid === 1'b1 && syn_ready !== 1'b1 && !in_reset)
           stall_cycles++;
         if (cor_valid === 1'b1 && cor_ready === 1'b1)
@@ -311,6 +308,7 @@ module cistus_tb;
     core_rst_n = 1'b1;
     in_reset = 1'b0;
     release_cycle = cycle;
+    rising = 1'b1;
     start_epoch();
     judging = 1'b1;
     next_edge();
