@@ -23,13 +23,35 @@ module handoff (
 );
 
   // A round is written only while both engines leave a free slot, so a round
-  // still inside either window is never overwritten.
+  // still inside either window is never overwritten. The ready register looks
+  // at the bases one cycle late, which only errs on the safe side because a
+  // base never moves back.
   logic [15:0] x_held;
   logic [15:0] z_held;
+  logic [15:0] limit;
+  logic        ready;
 
   assign x_held = rounds_written - x_window_base;
   assign z_held = rounds_written - z_window_base;
-  assign handoff_ready = (x_held < 16'd64) & (z_held < 16'd64);
+  assign limit = handoff_write ? 16'd63 : 16'd64;
+  assign handoff_ready = ready;
+
+  logic ready_clk;
+
+  clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (~ready | handoff_write),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    if (reset)
+      ready <= 1'b0;
+    else
+      ready <= (x_held < limit) & (z_held < limit);
+  end
 
   // WRITE COUNT
   logic count_clk;

@@ -85,10 +85,12 @@ module skid_buffer #(
     .gated_clk   (head_clk)
   );
 
+  // The head loads from the tail exactly when the tail is full, so the
+  // select is a register and the far side's ready only reaches the gate.
   always_ff @(posedge head_clk) begin
     if (reset)
       head_data <= '0;
-    else if (pop & tail_valid)
+    else if (tail_valid)
       head_data <= tail_data;
     else
       head_data <= in_data;

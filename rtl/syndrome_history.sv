@@ -20,16 +20,18 @@ module syndrome_history (
   logic [8:0] read_count;
   logic       read_issue;    // SRAM read cycle, one after hist_read
   logic       read_returned; // SRAM data valid, captured this cycle
-  logic       full;
+  logic       full;          // 256 rounds stored and not yet read
   logic       write;
+  logic [8:0] stored_next;
 
-  assign full = (write_count[8] != read_count[8]) & (write_count[7:0] == read_count[7:0]);
   assign hist_available = write_count != read_count;
 
   // The pre-decoder's read has the SRAM first. A round offered in the read
   // cycle waits one cycle with round_ready low.
   assign round_ready = ~full & ~read_issue;
   assign write = round_valid & round_ready;
+
+  assign stored_next = write_count - read_count + {8'd0, write} - {8'd0, hist_read};
 
   // POINTERS
   logic pointer_clk;
@@ -46,7 +48,9 @@ module syndrome_history (
     if (reset) begin
       write_count <= '0;
       read_count <= '0;
+      full <= 1'b0;
     end else begin
+      full <= stored_next[8];
       if (write)
         write_count <= write_count + 9'd1;
       if (hist_read)
