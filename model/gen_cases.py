@@ -265,7 +265,7 @@ def case_config_swap(seed):
     case.load(second)
 
     # swap while the lane array lags, second set right behind it
-    case.ready(READY_LOW, hold=6000)
+    case.ready(READY_HIGH, hold=6000)
     send_rounds(case, 6, noise.next)
     case.send(swap_packet())
     case.load(third)
@@ -348,7 +348,7 @@ def case_backpressure(seed):
     case.reset(20)
     case.load(decoder_config(rng))
     case.send(swap_packet())
-    case.ready(READY_LOW, hold=3000)
+    case.ready(READY_HIGH, hold=3000)
     send_rounds(case, 264, noise.next)
     case.stalls(500)
     case.drain()
