@@ -50,9 +50,9 @@ module uf_graph #(
     return 0;
   endfunction
 
-  // per stabilizer and corner: {present, boundary, far stabilizer[5:0], qubit[6:0]}
-  function automatic logic [60*4*15-1:0] corner_table();
-    logic [60*4*15-1:0] table_bits;
+  // per stabilizer and corner: {present, boundary, far stabilizer[5:0], qubit[6:0]}, padded to 64 stabilizers
+  function automatic logic [64*4*15-1:0] corner_table();
+    logic [64*4*15-1:0] table_bits;
     int s;
     int i;
     int j;
@@ -81,7 +81,7 @@ module uf_graph #(
     return table_bits;
   endfunction
 
-  localparam logic [60*4*15-1:0] CORNERS = corner_table();
+  localparam logic [64*4*15-1:0] CORNERS = corner_table();
 
   // SLOT DECODE
   logic [4:0]  round;
