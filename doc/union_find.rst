@@ -60,8 +60,10 @@ bits       field     meaning
 [38:36]    degree    forest edges at the node
 =========  ========  ======================================================
 
-Every root holds the address of the cluster root in ``link`` (quick-find), so
-a find is one read of the node and, for a non-root, one read of its root. A
+Every member that is not a root holds the address of its cluster root in
+``link`` (quick-find), so a find is one read of the node and, for a non-root,
+one read of its root. Only defects and the boundary are ever roots, because a
+node reached by growth has size 1 and loses every tie. A
 cluster belongs to the boundary when its root is 2047.
 
 The edge store (``sram_256x64``) holds 4 bits per edge, 16 edges per word.
@@ -117,8 +119,9 @@ Peeling. Passes walk the whole active list. A node with degree 1 is a leaf:
 its one forest edge is the first in edge order with bit 2 set. The leaf clears
 that bit and its own degree and defect. If its defect was 1, the edge is
 flipped (mask or carry as above) and the far end's defect toggles. The far
-end's degree drops by 1. The boundary is never a leaf. Peeling ends after a
-pass that strips no leaf.
+end's degree drops by 1, and when that leaves the far end with degree 1 it is
+stripped at once, so a chain peels in one go. The boundary is never a leaf.
+Peeling ends after a pass that strips no leaf.
 
 Peeling flips exactly the forest edges whose far side, away from the boundary
 or across an even cluster, holds an odd number of defects, so the mask does
@@ -127,30 +130,54 @@ not depend on the order in which the leaves are stripped.
 Schedule
 --------
 
-Timing closes by registering the read data of both SRAMs before any logic
-uses it. A dependent read therefore costs two cycles (access, capture) and a
-read-modify-write three (access, capture, write). The sequencer never reads
-an entry while a write to it is still to be issued, so the loop needs no
-write-to-read bypass. The path from a captured entry through the merge and
-growth logic to the SRAM pins is one cycle of flop, logic and the 50 ps
-input setup. The SRAM clock-to-output (240 ps at SS with the derate) ends at
-the capture register.
+The read data of both SRAMs is registered before any logic uses it, so timing
+closes without a path from the macro outputs through the merge logic. A
+dependent read costs two cycles (access, capture) and a read-modify-write
+three (access, capture, write). The sequencer never reads an entry while a
+write to it is still to be issued, so the loop needs no write-to-read bypass.
+The SRAM clock-to-output (240 ps at SS with the derate) ends at the capture
+register, and the path from a captured entry through the merge and growth
+logic to the SRAM pins has the rest of the cycle less the 50 ps setup.
 
 The edge words of a node (at most four: two spatial, time down, time up) are
-read back to back and written back once after the node's merges, with the
-forest bits added. The root store and edge store work in parallel.
+read back to back from the cycle after the node's own read and written back
+once after its merges, with the forest bits added. When a visit ends without
+work, the read of the next node is issued in its decide cycle.
 
-================  ==========================================================
-step              cycles
-================  ==========================================================
-load              about 1,320 (one entry write a cycle)
-growth, per node  4 (find), plus about 10 when its cluster is odd
-merge             about 20, plus 3 per member of the loser
-peel, per node    2 per pass, plus about 14 for a leaf
-commit            1, more while ``commit_ready`` is low
-================  ==========================================================
+=====================  =====================================================
+step                   cycles
+=====================  =====================================================
+load                   1,364 (22 hand-off reads, 1,320 entry writes)
+skipped visit          2, or 4 when the node is not a root
+grown visit            about 12, plus its merges
+merge                  about 19, plus 3 per member of the losing cluster
+peel visit             2, plus about 10 for each stripped leaf
+commit                 1, more while ``commit_ready`` is low
+=====================  =====================================================
 
-Measured cycles per window are given in the table below.
+Over the unit bench's streams the cycles per window fit
+
+    cycles = 1,367 + 2.8 x (active nodes x growth passes) + 38 x merges
+
+where the active nodes are the defects and the nodes reached by growth. The
+second term is the walk of the whole active list in every growth pass, and
+it dominates when one cluster needs many passes to reach the boundary.
+
+==========================  ===========  ===============  ==============
+stream (X and Z engines)    defects      median cycles    worst cycles
+==========================  ===========  ===============  ==============
+no defects                  0            1,367            1,367
+error rate 0.5%             33 to 58     4,265            12,650
+error rate 1%               61 to 81     6,597            12,890
+30% of nodes set            386 to 401   37,754           38,854
+==========================  ===========  ===============  ==============
+
+The error-rate streams flip each data qubit and each measurement with the
+given probability in every round. With the 11,600-cycle budget the median
+window keeps up with margin, but one window in twelve at 0.5% and one in
+seven at 1% run over. The hand-off and the history absorb such a window, and
+the following short windows catch up. A sustained rate above the budget
+stalls the residual unit.
 
 Commit and back-pressure
 ------------------------
