@@ -1,0 +1,97 @@
+// One output channel of a site: Booth multiplier, adder tree and accumulator.
+module lane (
+  input  logic        mul1_clk,
+  input  logic        mul2_clk,
+  input  logic        acc_clk,
+  input  logic        reset,
+  input  logic        op_layer1,       // digits are event bits, one weight per round age
+  input  logic [11:0] op_digits,       // {neg, two, one} per radix-4 digit
+  input  logic [7:0]  op_weight0,
+  input  logic [7:0]  op_weight1,
+  input  logic [7:0]  op_weight2,
+  input  logic        mul1_layer1,
+  input  logic        mul2_first,
+  output logic [23:0] acc_value
+);
+
+  logic signed [9:0]  partial [4];
+  logic signed [11:0] low_sum;
+  logic signed [11:0] high_sum;
+  logic signed [11:0] mul1_low;
+  logic signed [11:0] mul1_high;
+  logic signed [15:0] product;
+  logic signed [15:0] mul2_product;
+  logic signed [23:0] addend;
+
+  // PARTIAL PRODUCTS
+  always_comb begin
+    logic [7:0]        weight;
+    logic signed [9:0] magnitude;
+    for (int i = 0; i < 4; i++) begin
+      weight = op_weight0;
+      if (op_layer1 && i == 1)
+        weight = op_weight1;
+      if (op_layer1 && i == 2)
+        weight = op_weight2;
+      magnitude = '0;
+      if (op_digits[3*i+1])
+        magnitude = {weight[7], weight, 1'b0};
+      else if (op_digits[3*i])
+        magnitude = {{2{weight[7]}}, weight};
+      partial[i] = op_digits[3*i+2] ? -magnitude : magnitude;
+    end
+  end
+
+  // MUL1
+  always_comb begin
+    logic signed [11:0] upper1;
+    logic signed [11:0] upper3;
+    upper1 = 12'(partial[1]);
+    upper3 = 12'(partial[3]);
+    if (!op_layer1) begin
+      upper1 = upper1 <<< 2;
+      upper3 = upper3 <<< 2;
+    end
+    low_sum = 12'(partial[0]) + upper1;
+    high_sum = 12'(partial[2]) + upper3;
+  end
+
+  always_ff @(posedge mul1_clk) begin
+    if (reset) begin
+      mul1_low <= '0;
+      mul1_high <= '0;
+    end else begin
+      mul1_low <= low_sum;
+      mul1_high <= high_sum;
+    end
+  end
+
+  // MUL2
+  always_comb begin
+    logic signed [15:0] upper;
+    upper = 16'(mul1_high);
+    if (!mul1_layer1)
+      upper = upper <<< 4;
+    product = 16'(mul1_low) + upper;
+  end
+
+  always_ff @(posedge mul2_clk) begin
+    if (reset)
+      mul2_product <= '0;
+    else
+      mul2_product <= product;
+  end
+
+  // ACC
+  assign addend = 24'(mul2_product);
+
+  always_ff @(posedge acc_clk) begin
+    if (reset)
+      acc_value <= '0;
+    else if (mul2_first)
+      acc_value <= addend;
+    else
+      acc_value <= acc_value + addend;
+  end
+
+endmodule

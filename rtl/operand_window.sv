@@ -1,0 +1,132 @@
+// Ring of six rows of layer-1 words and the ports that feed the sites in layer 2 and 3.
+module operand_window #(
+  parameter int PORTS = 2
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_en,
+  input  logic               fill_valid,       // fill address cycle
+  input  logic [6:0]         fill_slot,
+  input  logic               fill_zero,
+  input  logic [63:0]        layer1_word,      // layer-1 bank read data
+  input  logic [63:0]        layer2_word,      // layer-2 bank read data
+  input  logic [PORTS-1:0]   port_load,
+  input  logic [7*PORTS-1:0] port_slot,
+  input  logic [PORTS-1:0]   port_zero,
+  input  logic               port_from_bank,
+  output logic [64*PORTS-1:0] port_words
+);
+
+  localparam int ROWS = 6;
+  localparam int COLUMNS = 12;
+
+  logic        data_valid;
+  logic [6:0]  data_slot;
+  logic        data_zero;
+  logic        write_valid;
+  logic [6:0]  write_slot;
+  logic [63:0] fill_data;
+  logic [63:0] word [ROWS*COLUMNS];
+  logic        fill_clk;
+  logic        data_clk;
+  logic        port_clk;
+  logic [ROWS-1:0] row_clk;
+
+  // FILL PIPELINE
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid | data_valid | write_valid),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (fill_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (reset) begin
+      data_valid <= 1'b0;
+      data_slot <= '0;
+      data_zero <= 1'b0;
+      write_valid <= 1'b0;
+      write_slot <= '0;
+    end else begin
+      data_valid <= fill_valid;
+      data_slot <= fill_slot;
+      data_zero <= fill_zero;
+      write_valid <= data_valid;
+      write_slot <= data_slot;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (reset)
+      fill_data <= '0;
+    else if (data_zero)
+      fill_data <= '0;
+    else
+      fill_data <= layer1_word;
+  end
+
+  // WINDOW ROWS
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic        row_write;
+    logic [63:0] row_word [COLUMNS];
+
+    assign row_write = write_valid & (write_slot / 7'(COLUMNS) == 7'(r));
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_write),
+      .test_enable (scan_en),
+      .reset       (reset),
+      .gated_clk   (row_clk[r])
+    );
+
+    always_ff @(posedge row_clk[r]) begin
+      if (reset) begin
+        for (int c = 0; c < COLUMNS; c++)
+          row_word[c] <= '0;
+      end else begin
+        for (int c = 0; c < COLUMNS; c++)
+          if (write_slot == 7'(COLUMNS * r + c))
+            row_word[c] <= fill_data;
+      end
+    end
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      assign word[COLUMNS*r+c] = row_word[c];
+    end
+  end
+
+  // PORTS
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      ((|port_load) | port_from_bank),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (reset) begin
+      port_words <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_from_bank)
+          port_words[64*p+:64] <= layer2_word;
+        else if (port_load[p] && port_zero[p])
+          port_words[64*p+:64] <= '0;
+        else if (port_load[p])
+          port_words[64*p+:64] <= word[port_slot[7*p+:7]];
+      end
+    end
+  end
+
+endmodule
