@@ -86,8 +86,7 @@ module cistus_tb;
   longint unsigned ready_hold;          // cycles left of a timed cor_ready low
   logic held_valid;
   logic [127:0] held_data;
-  real edge_time;
-  real change_time;
+  real rise_time;
   longint unsigned release_cycle;
   bit timing_first;                     // report when the first packet after a reset is taken
   bit rising;                           // syn_ready must rise at the second edge after release
@@ -115,12 +114,16 @@ module cistus_tb;
   // CLOCK
   initial begin
     core_clk = 1'b0;
+    rise_time = 0.0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.714;
     sample_ns = period_ns / 4.0;
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      rise_time = $realtime;
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
     end
   end
 
@@ -136,17 +139,11 @@ module cistus_tb;
   end
 
   // OUTPUTS CHANGE ONLY AT CLOCK EDGES
-  // A change is logged with its time and judged at the next sample point, and
-  // again at the next rising edge, so that a change in the same time step as an
-  // edge never races the record of that edge.
+  // The clock process stamps each rising edge before it raises the clock, so
+  // an output that a register drives sees its own edge's stamp.
   always @(syn_ready or cor_valid)
-    change_time = $realtime;
-
-  always @(posedge core_clk) begin
-    if (judging && change_time > edge_time && change_time < $realtime)
-      fault($sformatf("syn_ready or cor_valid changed at %0.3f ns, between clock edges", change_time));
-    edge_time = $realtime;
-  end
+    if (judging && $realtime != rise_time)
+      fault($sformatf("syn_ready or cor_valid changed at %0.3f ns, between clock edges", $realtime));
 
   // COR_READY DRIVER
   always @(negedge core_clk) begin
@@ -451,8 +448,6 @@ module cistus_tb;
     ready_hold = 0;
     held_valid = 1'b0;
     held_data = '0;
-    edge_time = 0.0;
-    change_time = 0.0;
     stalled = 1'b0;
     release_cycle = 0;
     stall_cycles = 0;
