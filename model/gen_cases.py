@@ -25,6 +25,7 @@ OP_WAIT = 0x07
 OP_FIGURE = 0x08
 OP_NOTE = 0x09
 OP_STALLS = 0x0A
+OP_PACE = 0x0B
 OP_EPOCH = 0xE0
 OP_PACKET = 0xF0
 
@@ -100,6 +101,9 @@ class Case:
 
     def figure(self, first_round, last_round, first_window, last_window):
         self.command(OP_FIGURE, 0, first_round | last_round << 16 | first_window << 32 | last_window << 48)
+
+    def pace(self, first, last, slowest):
+        self.command(OP_PACE, 0, first | last << 16 | slowest << 32)
 
     def stalls(self, minimum):
         self.command(OP_STALLS, minimum)
@@ -362,8 +366,9 @@ def case_overrun(seed):
     case.reset(20)
     case.load(silent_config())
     case.send(swap_packet())
-    send_rounds(case, 44, lambda: (random_bits(rng, 0.3), random_bits(rng, 0.3)))
-    case.drain(dense_windows=6)
+    send_rounds(case, 88, lambda: (random_bits(rng, 0.3), random_bits(rng, 0.3)))
+    case.drain(dense_windows=8)
+    case.pace(70, 85, 2000)
     case.idle(400)
     return case
 

@@ -20,6 +20,7 @@ module cistus_tb;
   localparam logic [7:0] OP_FIGURE = 8'h08;
   localparam logic [7:0] OP_NOTE = 8'h09;
   localparam logic [7:0] OP_STALLS = 8'h0A;
+  localparam logic [7:0] OP_PACE = 8'h0B;
   localparam logic [7:0] OP_EPOCH = 8'hE0;
   localparam logic [7:0] OP_PACKET = 8'hF0;
 
@@ -384,6 +385,28 @@ module cistus_tb;
     $display("FIGURE round_cycles %0d", predecoder > engines ? predecoder : engines);
   endtask
 
+  // Flip packets that leave slower than the pre-decoder can make them show
+  // that the hand-off is full and the engines hold the pre-decoder back.
+  task automatic check_pace(input logic [127:0] bounds);
+    int first;
+    int last;
+    longint unsigned slowest;
+    longint unsigned pace;
+    first = int'(bounds[15:0]);
+    last = int'(bounds[31:16]);
+    slowest = longint'(bounds[63:32]);
+    if (last <= first || last >= ARRIVALS || received[0] <= last) begin
+      fault("the pace check needs more flip packets than arrived");
+      return;
+    end
+    pace = spacing(arrival[0][last] - arrival[0][first], longint'(last - first));
+    if (pace < slowest)
+      fault($sformatf("X flip packets %0d to %0d left every %0d cycles, the engines never held the pre-decoder back",
+                      first, last, pace));
+    else
+      $display("STEP cycle %0d: X flip packets %0d to %0d left every %0d cycles", cycle, first, last, pace);
+  endtask
+
   // VECTOR TABLE
   task automatic load_vectors();
     int position;
@@ -503,6 +526,9 @@ module cistus_tb;
         end
         OP_FIGURE: begin
           report_figure(command[127:0]);
+        end
+        OP_PACE: begin
+          check_pace(command[127:0]);
         end
         OP_STALLS: begin
           if (stall_cycles < longint'(argument))
