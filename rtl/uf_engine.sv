@@ -95,7 +95,7 @@ module uf_engine #(
   logic [2:0]      fetch_count;
   logic            capture_valid;
   logic [1:0]      capture_index;
-  logic [1:0]      write_index;
+  logic [3:0]      word_dirty;
   logic [10:0]     peel_far;
   logic            peel_defect;
   logic [120:0]    mask;
@@ -182,19 +182,39 @@ module uf_engine #(
   logic [3:0][63:0] grown_words;
   logic [5:0]       grown_full;
   logic [3:0]       grown_nibble;
+  logic [3:0]       grown_dirty;
 
   always_comb begin
     grown_words = edge_words;
     grown_full = '0;
     grown_nibble = '0;
+    grown_dirty = '0;
     for (int i = 0; i < 6; i++) begin
       grown_nibble = grown_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
       if (slot_present[i] && (grown_nibble[1:0] != 2'd2)) begin
         grown_words[slot_word[i]][slot_nibble[i] * 4 +: 2] = grown_nibble[1:0] + 2'd1;
         grown_full[i] = grown_nibble[1:0] == 2'd1;
       end
+      if (slot_present[i] && (edge_words[slot_word[i]][slot_nibble[i] * 4 +: 2] != 2'd2)) begin
+        grown_dirty[slot_word[i]] = 1'b1;
+      end
     end
   end
+
+  // DIRTY WORD WRITE-BACK
+  logic [1:0] dirty_index;
+  logic       dirty_last;
+
+  always_comb begin
+    dirty_index = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (word_dirty[i]) begin
+        dirty_index = 2'(i);
+      end
+    end
+  end
+
+  assign dirty_last = (word_dirty & ~(4'd1 << dirty_index)) == 4'd0;
 
   // SLOT SELECTION
   logic [2:0] first_full;
@@ -257,7 +277,7 @@ module uf_engine #(
   logic   chain_peel;
 
   assign pass_end = next_node == NONE;
-  assign quick_advance = advance && (advance_state == VISIT_READ) && ((state == VISIT_DECIDE) || (state == ROOT_DECIDE));
+  assign quick_advance = advance && (advance_state == VISIT_READ) && ((state == VISIT_DECIDE) || (state == ROOT_DECIDE) || (state == MERGE_SCAN) || (state == WRITE_BACK));
   assign chain_peel = (state == FAR_WRITE) && (walk_entry.degree == 3'd2);
 
   always_comb begin
@@ -339,7 +359,13 @@ module uf_engine #(
         end
       end
       MERGE_SCAN: begin
-        state_next = (full_slots == 6'd0) ? WRITE_BACK : FIND_READ;
+        if (full_slots != 6'd0) begin
+          state_next = FIND_READ;
+        end else if (word_dirty != 4'd0) begin
+          state_next = WRITE_BACK;
+        end else begin
+          advance = 1'b1;
+        end
       end
       FIND_READ: begin
         if (find_far && (merge_far == NONE)) begin
@@ -390,9 +416,7 @@ module uf_engine #(
         state_next = (!degree_far && (merge_far != NONE)) ? DEGREE_READ : MERGE_SCAN;
       end
       WRITE_BACK: begin
-        if (write_index == 2'd3) begin
-          advance = 1'b1;
-        end
+        advance = dirty_last;
       end
       PEEL_WAIT: begin
         if (fetch_done) begin
@@ -469,7 +493,7 @@ module uf_engine #(
         root_enable = quick_advance || (!peeling && !node_entry.is_root && (node_entry.link != NONE));
         root_address = quick_advance ? next_node : node_entry.link;
       end
-      ROOT_DECIDE: begin
+      ROOT_DECIDE, MERGE_SCAN, WRITE_BACK: begin
         root_enable = quick_advance;
         root_address = next_node;
       end
@@ -554,10 +578,10 @@ module uf_engine #(
       edge_write = 1'b1;
       edge_address = clear_address;
     end else if (state == WRITE_BACK) begin
-      edge_enable = word_needed[write_index];
+      edge_enable = 1'b1;
       edge_write = 1'b1;
-      edge_address = word_address[write_index];
-      edge_write_data = edge_words[write_index];
+      edge_address = word_address[dirty_index];
+      edge_write_data = edge_words[dirty_index];
     end else if (state == PEEL_STRIP) begin
       edge_enable = 1'b1;
       edge_write = 1'b1;
@@ -631,7 +655,7 @@ module uf_engine #(
       fetch_count <= 3'd4;
       capture_valid <= 1'b0;
       capture_index <= '0;
-      write_index <= '0;
+      word_dirty <= '0;
       peel_far <= '0;
       peel_defect <= 1'b0;
     end else begin
@@ -711,13 +735,13 @@ module uf_engine #(
           if (fetch_done) begin
             edge_words <= grown_words;
             full_slots <= grown_full;
+            word_dirty <= grown_dirty;
           end
         end
         MERGE_SCAN: begin
           merge_slot <= first_full;
           full_slots[first_full] <= 1'b0;
           find_far <= 1'b0;
-          write_index <= '0;
         end
         FIND_READ: begin
           if (find_far && (merge_far == NONE)) begin
@@ -779,7 +803,7 @@ module uf_engine #(
           end
         end
         WRITE_BACK: begin
-          write_index <= write_index + 2'd1;
+          word_dirty[dirty_index] <= 1'b0;
         end
         PEEL_STRIP: begin
           edge_words[slot_word[peel_slot]] <= peeled_word;
