@@ -140,42 +140,46 @@ register, and the path from a captured entry through the merge and growth
 logic to the SRAM pins has the rest of the cycle less the 50 ps setup.
 
 The edge words of a node (at most four: two spatial, time down, time up) are
-read back to back from the cycle after the node's own read and written back
-once after its merges, with the forest bits added. When a visit ends without
-work, the read of the next node is issued in its decide cycle.
+read back to back from the cycle after the node's own read. After its merges,
+only the words in which an edge grew are written back, with the forest bits
+added, and a visit in which no edge grew writes nothing. The read of the next
+node is issued in the last cycle of a visit (the decide cycle of a skipped
+visit, the merge scan or the last write-back of a grown one), because the root
+store is idle there.
 
 =====================  =====================================================
 step                   cycles
 =====================  =====================================================
 load                   1,364 (22 hand-off reads, 1,320 entry writes)
 skipped visit          2, or 4 when the node is not a root
-grown visit            about 12, plus its merges
+grown visit            about 7, plus 1 per grown word and its merges
 merge                  about 19, plus 3 per member of the losing cluster
 peel visit             2, plus about 10 for each stripped leaf
 commit                 1, more while ``commit_ready`` is low
 =====================  =====================================================
 
-Over the unit bench's streams the cycles per window fit
+A least-squares fit over the 36 noise windows of the unit bench (the first
+window of each engine left out) gives
 
-    cycles = 1,367 + 2.8 x (active nodes x growth passes) + 38 x merges
+    cycles = 1,367 + 2.1 x (active nodes x growth passes) + 42 x merges
 
-where the active nodes are the defects and the nodes reached by growth. The
-second term is the walk of the whole active list in every growth pass, and
+within 3,800 cycles, where the active nodes are the defects and the nodes
+reached by growth. The second term is the walk of the whole active list in every growth pass, and
 it dominates when one cluster needs many passes to reach the boundary.
 
 ==========================  ===========  ===============  ==============
 stream (X and Z engines)    defects      median cycles    worst cycles
 ==========================  ===========  ===============  ==============
 no defects                  0            1,367            1,367
-error rate 0.5%             33 to 58     4,265            12,650
-error rate 1%               61 to 81     6,597            12,890
-30% of nodes set            386 to 401   37,754           38,854
+error rate 0.5%             33 to 58     4,167            11,930
+error rate 1%               61 to 81     6,213            12,218
+30% of nodes set            386 to 401   36,272           38,056
 ==========================  ===========  ===============  ==============
 
 The error-rate streams flip each data qubit and each measurement with the
 given probability in every round. With the 11,600-cycle budget the median
-window keeps up with margin, but one window in twelve at 0.5% and one in
-seven at 1% run over. The hand-off and the history absorb such a window, and
+window keeps up with margin, but one window of the 22 at 0.5% and one of the
+14 at 1% still run over. The hand-off and the history absorb such a window, and
 the following short windows catch up. A sustained rate above the budget
 stalls the residual unit.
 
