@@ -94,6 +94,12 @@ module front_end (
   assign round_z = packet[119:60];
 
   // ROUND COUNT
+  // Split increment, so the carry crosses the upper byte once
+  logic [15:0] count_next;
+
+  assign count_next[7:0] = rounds_accepted[7:0] + 8'd1;
+  assign count_next[15:8] = rounds_accepted[15:8] + {7'd0, &rounds_accepted[7:0]};
+
   logic count_clk;
 
   clock_gate u_count_gate (
@@ -108,7 +114,7 @@ module front_end (
     if (reset)
       rounds_accepted <= '0;
     else
-      rounds_accepted <= rounds_accepted + 16'd1;
+      rounds_accepted <= count_next;
   end
 
   // WRITTEN MAPS

@@ -54,6 +54,12 @@ module handoff (
   end
 
   // WRITE COUNT
+  // Split increment, so the carry crosses the upper byte once
+  logic [15:0] count_next;
+
+  assign count_next[7:0] = rounds_written[7:0] + 8'd1;
+  assign count_next[15:8] = rounds_written[15:8] + {7'd0, &rounds_written[7:0]};
+
   logic count_clk;
 
   clock_gate u_count_gate (
@@ -68,7 +74,7 @@ module handoff (
     if (reset)
       rounds_written <= '0;
     else
-      rounds_written <= rounds_written + 16'd1;
+      rounds_written <= count_next;
   end
 
   // RINGS

@@ -22,7 +22,8 @@ module syndrome_history (
   logic       read_returned; // SRAM data valid, captured this cycle
   logic       full;          // 256 rounds stored and not yet read
   logic       write;
-  logic [8:0] stored_next;
+  logic [8:0] stored;
+  logic       full_next;
 
   assign hist_available = write_count != read_count;
 
@@ -31,31 +32,60 @@ module syndrome_history (
   assign round_ready = ~full & ~read_issue;
   assign write = round_valid & round_ready;
 
-  assign stored_next = write_count - read_count + {8'd0, write} - {8'd0, hist_read};
+  // Compare first so that write and hist_read arrive at the last gate
+  assign stored = write_count - read_count;
+  assign full_next = ~hist_read & ((stored == 9'd256) | ((stored == 9'd255) & write));
 
   // POINTERS
-  logic pointer_clk;
+  logic write_clk;
 
-  clock_gate u_pointer_gate (
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (reset)
+      write_count <= '0;
+    else
+      write_count <= write_count + 9'd1;
+  end
+
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (hist_read),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset)
+      read_count <= '0;
+    else
+      read_count <= read_count + 9'd1;
+  end
+
+  logic full_clk;
+
+  clock_gate u_full_gate (
     .clk         (clk),
     .enable      (write | hist_read),
     .test_enable (scan_en),
     .reset       (reset),
-    .gated_clk   (pointer_clk)
+    .gated_clk   (full_clk)
   );
 
-  always_ff @(posedge pointer_clk) begin
-    if (reset) begin
-      write_count <= '0;
-      read_count <= '0;
+  always_ff @(posedge full_clk) begin
+    if (reset)
       full <= 1'b0;
-    end else begin
-      full <= stored_next[8];
-      if (write)
-        write_count <= write_count + 9'd1;
-      if (hist_read)
-        read_count <= read_count + 9'd1;
-    end
+    else
+      full <= full_next;
   end
 
   // READ PIPELINE
