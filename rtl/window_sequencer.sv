@@ -160,8 +160,10 @@ module window_sequencer #(
     logic [3:0] now_tap;
     logic [4:0] now_pass;
     logic [6:0] now_base;
+    logic [6:0] now_index;
     logic       index_valid;
-    logic [6:0] index;
+    logic [3:0] index_row;
+    logic [3:0] index_column;
     logic [3:0] index_tap;
     logic [4:0] tap_row;
     logic [4:0] row;
@@ -178,8 +180,9 @@ module window_sequencer #(
     assign now_base = start ? 7'd0 : base;
 
     assign tap_row = index_tap >= 4'd6 ? 5'd2 : (index_tap >= 4'd3 ? 5'd1 : 5'd0);
-    assign row = 5'(site_row(index)) + tap_row - 5'd1;
-    assign column = 5'(site_column(index)) + 5'(index_tap) - 5'd3 * tap_row - 5'd1;
+    assign now_index = now_base + 7'(8 * p) + 7'(now_offset);
+    assign row = 5'(index_row) + tap_row - 5'd1;
+    assign column = 5'(index_column) + 5'(index_tap) - 5'd3 * tap_row - 5'd1;
 
     always_ff @(posedge control_clk) begin
       if (reset) begin
@@ -189,7 +192,8 @@ module window_sequencer #(
         pass <= '0;
         base <= '0;
         index_valid <= 1'b0;
-        index <= '0;
+        index_row <= '0;
+        index_column <= '0;
         index_tap <= '0;
         load <= 1'b0;
         slot <= '0;
@@ -210,9 +214,10 @@ module window_sequencer #(
           end
         end
 
-        // site index
+        // site coordinates
         index_valid <= now_run & (8 * p + int'(now_offset) < LANE_SITES) & (int'(now_base) + 8 * p + int'(now_offset) < 120);
-        index <= now_base + 7'(8 * p) + 7'(now_offset);
+        index_row <= site_row(now_index);
+        index_column <= site_column(now_index);
         index_tap <= now_tap;
 
         // window slot

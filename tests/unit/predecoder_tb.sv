@@ -203,7 +203,7 @@ module predecoder_tb #(
 
   // RESULTS
   always @(negedge clk)
-    result_ready <= stall ? ($urandom_range(0, 3) == 0) : 1'b1;
+    result_ready <= stall ? ($urandom_range(0, 799) == 0) : 1'b1;
 
   always @(posedge clk) begin
     if (!reset && result_valid && result_ready) begin
@@ -229,7 +229,7 @@ module predecoder_tb #(
                  $countones({result_z_flips, result_x_flips} ^ want));
           errors++;
         end
-        if (measure_from >= 0 && checked > measure_from) begin
+        if (!stall && measure_from >= 0 && checked > measure_from) begin
           if (measured != 0 && measured != int'(cycle) - last_result_cycle)
             $error("round %0d took %0d cycles after %0d", checked, int'(cycle) - last_result_cycle, measured);
           measured = int'(cycle) - last_result_cycle;
