@@ -21,9 +21,7 @@ OP_READY = 0x03
 OP_RESET = 0x04
 OP_DRAIN = 0x05
 OP_STALL = 0x06
-OP_WAIT = 0x07
 OP_FIGURE = 0x08
-OP_NOTE = 0x09
 OP_STALLS = 0x0A
 OP_PACE = 0x0B
 OP_EPOCH = 0xE0
@@ -59,10 +57,6 @@ class Case:
     def command(self, op, argument=0, data=0):
         self.commands.append((op, argument, data))
 
-    def note(self, text):
-        data = int.from_bytes(text[:16].encode().rjust(16, b"\0"), "big")
-        self.command(OP_NOTE, 0, data)
-
     def reset(self, cycles=20, offer_next=False, expect_stall=False):
         self.command(OP_RESET, cycles | expect_stall << 30 | offer_next << 31)
         self.epochs.append([])
@@ -93,10 +87,6 @@ class Case:
         rounds = self.rounds_sent()
         limit = ROUND_CYCLES * 2 * rounds + WINDOW_CYCLES * (2 + dense_windows) + 20000
         self.command(OP_DRAIN, limit // 16)
-        self.budget += limit
-
-    def wait_kind(self, kind, count, limit):
-        self.command(OP_WAIT, count | (limit // 1024) << 16 | kind << 28)
         self.budget += limit
 
     def figure(self, first_round, last_round, first_window, last_window):

@@ -16,9 +16,7 @@ module cistus_tb;
   localparam logic [7:0] OP_RESET = 8'h04;
   localparam logic [7:0] OP_DRAIN = 8'h05;
   localparam logic [7:0] OP_STALL = 8'h06;
-  localparam logic [7:0] OP_WAIT = 8'h07;
   localparam logic [7:0] OP_FIGURE = 8'h08;
-  localparam logic [7:0] OP_NOTE = 8'h09;
   localparam logic [7:0] OP_STALLS = 8'h0A;
   localparam logic [7:0] OP_PACE = 8'h0B;
   localparam logic [7:0] OP_EPOCH = 8'hE0;
@@ -100,8 +98,6 @@ module cistus_tb;
   endtask
 
   task automatic finish_run();
-    int missing;
-    missing = 0;
     $display("SUMMARY test=%s cycles %0d accepted %0d delivered %0d mismatches %0d faults %0d",
              test_name, cycle, accepted, delivered, mismatches, faults);
     $display("FIGURE cycles %0d", cycle);
@@ -335,19 +331,6 @@ module cistus_tb;
     end
   endtask
 
-  task automatic wait_kind(input int kind, input int count, input longint unsigned limit);
-    longint unsigned waited;
-    waited = 0;
-    while (received[kind] < count) begin
-      if (waited >= limit) begin
-        fault($sformatf("kind %0d reached %0d of %0d packets in %0d cycles", kind, received[kind], count, limit));
-        finish_run();
-      end
-      waited++;
-      next_edge();
-    end
-  endtask
-
   // Steady-state cycles per round. Every round is offered at once and
   // cor_ready stays high, so neither the port nor the history holds the
   // pre-decoder back. The pre-decoder's rate is the spacing of the X flip
@@ -438,6 +421,12 @@ module cistus_tb;
       for (int kind = 0; kind < KINDS; kind++) begin
         epoch_count[index][kind] = int'(word[16*kind +: 16]);
         epoch_base[index][kind] = position;
+        for (int offset = 0; offset < epoch_count[index][kind]; offset++)
+          if (vectors[position + offset][167:160] !== (OP_PACKET | 8'(kind))) begin
+            $display("FAULT: word %0d should hold an expected kind %0d packet", position + offset, kind);
+            faults++;
+            finish_run();
+          end
         position += epoch_count[index][kind];
       end
     end
@@ -521,9 +510,6 @@ module cistus_tb;
         OP_DRAIN: begin
           drain(longint'(argument) * 16);
         end
-        OP_WAIT: begin
-          wait_kind(int'(argument[31:28]), int'(argument[15:0]), longint'(argument[27:16]) * 1024);
-        end
         OP_FIGURE: begin
           report_figure(command[127:0]);
         end
@@ -536,9 +522,6 @@ module cistus_tb;
           else
             $display("STEP cycle %0d: syn_ready held the port back %0d cycles", cycle, stall_cycles);
           stall_cycles = 0;
-        end
-        OP_NOTE: begin
-          $display("STEP cycle %0d: %0s", cycle, command[127:0]);
         end
         default: begin
           $display("FAULT: unknown command %02h at word %0d", command[167:160], index);
