@@ -198,8 +198,9 @@ A swap is served when the sequencer is idle and its next round number equals
 ``swap_round``. The active bank flips, the 27 layer-1 words, the biases and
 the shifts (words 0 to 26 and 107 to 116) are read from the new bank into
 registers, and ``swap_done`` pulses. This takes 40 cycles. Flips are forced
-to zero until the first swap after reset. After reset bank 0 is active, so
-the first configuration is expected in bank 1.
+to zero until the first swap after reset, and until then the sequencer issues
+no weight-bank reads, so a bank that was never written is never read. After
+reset bank 0 is active, so the first configuration is expected in bank 1.
 
 The flips, the round number and the round's events are held on the result
 interface until ``result_ready``. The next round runs meanwhile and only waits
@@ -238,9 +239,61 @@ port                   dir    use
 Verification
 ------------
 
-The unit bench drives random configurations and events over several rounds
-and compares every flip mask with the reference network model. It adds the
-cases that stress requantization: four layer-3 partials of +1 at shift 1,
-partials of +300 and -200 at shift 0, exact halves, shifts 0 and 31,
-saturation at both ends and a bias that wraps the accumulator. It prints the
-measured round cycles, which must equal the schedule model.
+The unit bench drives random configurations and events over 26 rounds and
+compares every flip mask, round number and event word with the reference
+network model. Seven swaps are taken on the way, three of them with round
+``w`` held back until ``swap_done``. The bench adds the cases that stress
+requantization: four layer-3 partials of +1 at shift 1, partials of +300 and
+-200 at shift 0, exact halves, shifts 0 and 31, saturation at both ends and a
+bias that wraps the accumulator. It measures the steady-state round and fails
+if it differs from the schedule model given as a plusarg. A ``+stall`` run
+holds each result for about 800 cycles, so that layer 3 waits for the result
+interface.
+
+==========  ==============  ============  =====================================
+S           rounds checked  round cycles  result
+==========  ==============  ============  =====================================
+6           26              1,868         pass, equal to the schedule model
+12          26              1,062         pass, equal to the schedule model
+12 stalled  26              not measured  pass
+16          26              934           pass, equal to the schedule model
+==========  ==============  ============  =====================================
+
+The size-12 run also passes in the four-state simulator. The latency assertion
+was seen to fail when its limit was lowered to six, and the bench was seen to
+fail on one wrong expected bit and on a wrong round-cycle figure.
+
+Size and timing
+---------------
+
+A first synthesis at SS with LVT cells, without placement, gives the figures
+below. The clock of 714 ps is met by an estimate of 8 ps. The worst path runs
+from a site's ``op_layer1`` register into MUL1 of its lanes.
+
+===================  =======  =========
+part                 cells    registers
+===================  =======  =========
+pre-decoder          115,628  20,308
+one lane site        5,964    817
+operand window       16,258   4,817
+partial-sum buffer   10,977   1,793
+requantizer          5,244    722
+===================  =======  =========
+
+The unit alone is larger than the block plan allows for it. The twelve lane
+sites hold about 62% of the cells. The synchronous reset costs a gate on each
+of the 20,308 registers, and the window's 72-to-1 ports and the buffer's 44
+adders are the next largest items. These are the first candidates for
+reduction, together with one Booth digit register per lane pair instead of per
+lane.
+
+Open points
+-----------
+
+* Nothing checks that synthesis keeps the cloned Booth digit registers. Where
+  it merges equal registers, they must be kept by the synthesis settings.
+* The window's port and fill reads and the layer-1 event select index arrays
+  past their ends on paths whose result is masked. Synthesis warns about these
+  reads.
+* The unit bench covers one reset. Reset in the middle of a round is not
+  tested.
