@@ -174,13 +174,13 @@ eleven cycles after the last read of site 119 of the last pass, which is at
     round = 1 + (P L1 + S + 10) + 36 + (72 P + S + 10)
               + (10 + (P - 1) L3 + k + 12)
 
-====  =====  ======  =======  =====  =======  ======  ==========
-S     lanes  P       layer 1  fill   layer 2  layer 3  round
-====  =====  ======  =======  =====  =======  ======  ==========
-6     48     20      196      36     1,456    179      1,868
-12    96     10      142      36     742      141      1,062
-16    128    8       154      36     602      141      934
-====  =====  ======  =======  =====  =======  ======  ==========
+====  =====  ==  =======  ====  =======  =======  =====
+S     lanes  P   layer 1  fill  layer 2  layer 3  round
+====  =====  ==  =======  ====  =======  =======  =====
+6     48     20  196      36    1,456    179      1,868
+12    96     10  142      36    742      141      1,062
+16    128    8   154      36    602      141      934
+====  =====  ==  =======  ====  =======  =======  =====
 
 Both bounds are met: 1,868 cycles against 2,100 at 48 lanes and 1,062 against
 1,400 at 96 lanes. The reference schedule model computes the same figures.
