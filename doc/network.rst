@@ -209,32 +209,32 @@ before layer 3 if the result is still held.
 Ports
 -----
 
-=====================  =====  =========================================
-port                   dir    use
-=====================  =====  =========================================
-``clk``                in     core clock
-``reset``              in     synchronous, active high
-``scan_en``            in     clock gate test enable
-``hist_available``     in     a round is waiting in the history
-``hist_read``          out    pulse, read the next round
-``hist_valid``         in     pulse, the round's words
-``hist_x[59:0]``       in     X events by X index
-``hist_z[59:0]``       in     Z events by Z index
-``cfg_write``          in     pulse, write a configuration word
-``cfg_bank``           in     physical bank written
-``cfg_address[6:0]``   in     word address
-``cfg_data[63:0]``     in     word data
-``swap_request``       in     level, held until ``swap_done``
-``swap_round[15:0]``   in     first round of the new bank
-``swap_done``          out    pulse, the new bank is active
-``result_valid``       out    a round's result is held
-``result_ready``       in     the result is taken
-``result_round[15:0]`` out    round number from reset
-``result_x_events``    out    the round's X events (60 bits)
-``result_z_events``    out    the round's Z events (60 bits)
-``result_x_flips``     out    X flips by qubit (121 bits)
-``result_z_flips``     out    Z flips by qubit (121 bits)
-=====================  =====  =========================================
+========================  =====  =========================================
+port                      dir    use
+========================  =====  =========================================
+``clk``                   in     core clock
+``reset``                 in     synchronous, active high
+``scan_en``               in     clock gate test enable
+``hist_available``        in     a round is waiting in the history
+``hist_read``             out    pulse, read the next round
+``hist_valid``            in     pulse, the round's words
+``hist_x[59:0]``          in     X events by X index
+``hist_z[59:0]``          in     Z events by Z index
+``cfg_write``             in     pulse, write a configuration word
+``cfg_bank``              in     physical bank written
+``cfg_address[6:0]``      in     word address
+``cfg_data[63:0]``        in     word data
+``swap_request``          in     level, held until ``swap_done``
+``swap_round[15:0]``      in     first round of the new bank
+``swap_done``             out    pulse, the new bank is active
+``result_valid``          out    a round's result is held
+``result_ready``          in     the result is taken
+``result_round[15:0]``    out    round number from reset
+``result_x_events``       out    the round's X events (60 bits)
+``result_z_events``       out    the round's Z events (60 bits)
+``result_x_flips``        out    X flips by qubit (121 bits)
+``result_z_flips``        out    Z flips by qubit (121 bits)
+========================  =====  =========================================
 
 Verification
 ------------
