@@ -27,9 +27,12 @@ throughput figure           the bench prints ``FIGURE round_cycles N``
 Clock, reset and gating
 -----------------------
 
-* One clock. Every register is rising-edge, with a synchronous reset from the
-  internal active-high ``reset`` (output of ``reset_sync``). No register has an
-  asynchronous reset.
+* One clock. Every register is rising-edge. Every control register (valids,
+  counters, state, maps, flags, and any register whose value can reach an
+  output or a decision before it is written after reset) has a synchronous
+  reset from the internal active-high ``reset`` (output of ``reset_sync``).
+  Datapath registers that are always written before they are used after reset
+  carry no reset, to save area. No register has an asynchronous reset.
 * ``reset_sync`` synchronizes both edges of ``core_rst_n`` with two stages.
   The minimum ``core_rst_n`` low time is 16 cycles.
 * Every register bank is clocked through ``clock_gate`` (ports ``clk``,
@@ -144,7 +147,7 @@ the order between kinds is free.
 Swap and configuration rules
 ----------------------------
 
-* Config writes go to the shadow bank. Each physical bank has a 117-bit map of
+* Bank 0 is the active weight bank after reset. Config writes go to the shadow bank. Each physical bank has a 117-bit map of
   written words, cleared only by reset. A word that is not written again keeps
   that bank's older value.
 * A swap packet is checked against the shadow bank's map. An incomplete bank

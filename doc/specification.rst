@@ -107,8 +107,12 @@ Clock, reset and test
   SRAM clock pin.
 * ``core_rst_n`` is asynchronous and active low. A two-stage synchronizer
   takes both edges onto ``core_clk``, so every register and port output
-  changes only on a clock edge. Every register has a synchronous reset,
-  because the kit's scan flops have none. The minimum reset is 16 cycles.
+  changes only on a clock edge. Resets are synchronous, because the kit's
+  scan flops have none. Every control register is reset. Datapath registers
+  that are always written before they are read after reset (pipeline data,
+  window words, weight chain words) carry no reset, because a reset gate on
+  each of them cost about a sixth of the first synthesis's cells. The minimum
+  reset is 16 cycles.
 * Every register bank is clocked through an ICG behind the ``clock_gate``
   wrapper, whose enable is ORed with the internal reset so that a reset
   reaches banks whose enable is off (review R4).
