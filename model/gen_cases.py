@@ -529,16 +529,17 @@ def case_requant(seed):
 def case_windows(seed):
     case = Case("windows", seed)
     rng = case.random
-    rounds = [[0, 0] for _ in range(55)]
+    rounds = [[0, 0] for _ in range(66)]
 
     # a lone measurement error across each commit boundary
     for k, z_type, stabilizer in ((0, 0, 17), (1, 1, 42), (2, 0, 33), (3, 1, 8)):
         rounds[11 * k + 10][z_type] ^= 1 << stabilizer
         rounds[11 * k + 11][z_type] ^= 1 << stabilizer
 
-    # data errors whose defects use different stabilizers in every window
+    # data errors whose defects use different stabilizers in every window, and
+    # none after round 43, so that the carry leaves the last window empty
     used = set()
-    for k in range(5):
+    for k in range(4):
         for z_type in (0, 1):
             for _ in range(2):
                 while True:
@@ -552,6 +553,7 @@ def case_windows(seed):
                 rounds[11 * k + rng.randrange(10)][z_type] ^= word
 
     case.reset(20)
+    case.ready(READY_RANDOM, percent=40)
     for x_events, z_events in rounds:
         case.send(round_packet(x_events, z_events))
 
