@@ -32,7 +32,6 @@ READY_LOW = 1
 READY_RANDOM = 2
 
 KINDS = 5
-WORDS = 117
 ROUND_CYCLES = 1200     # a round in the pre-decoder, with margin
 WINDOW_CYCLES = 60000   # a dense union-find window, with margin
 
@@ -150,12 +149,12 @@ def config_words(w1, w2, w3, b1, b2, b3, s1, s2, s3):
     return words + pack_biases(b1, b2, b3, s1, s2, s3)
 
 
-def decoder_config(rng, spread=1):
+def decoder_config(rng):
     """Channel 0 passes each site's event through and flips a qubit when two
-    of its stabilizers fire. The other channels add random terms of the given
-    weight so that every lane, tap and bias carries a value."""
+    of its stabilizers fire. The other channels add small random terms so
+    that every lane, tap and bias carries a value."""
     def noise(limit):
-        return rng.randint(-limit * spread, limit * spread)
+        return rng.randint(-limit, limit)
     w1 = [[0] + [noise(12) for _ in range(7)] for _ in range(27)]
     w1[4][0] = 16
     w2 = [[noise(2) if k else 0] + [noise(4) for _ in range(7)] for tap in range(9) for k in range(8)]
