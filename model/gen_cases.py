@@ -357,7 +357,7 @@ def case_overrun(seed):
     case.send(swap_packet())
     send_rounds(case, 88, lambda: (random_bits(rng, 0.3), random_bits(rng, 0.3)))
     case.drain(dense_windows=8)
-    case.pace(70, 85, 2000)
+    case.pace(70, 85, 1300)
     case.idle(400)
     return case
 
