@@ -1,0 +1,49 @@
+export CISTUS_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR = $(CISTUS_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME = cistus
+export DESIGN_NICKNAME = cistus
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(CISTUS_ROOT)/build/flow/synth/cistus.v
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers and fillers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Core 1.6:1 at 63% utilization with scan flops and macros, see the floorplan note.
+export DIE_AREA = 0 0 283.608 178.2
+export CORE_AREA = 1.08 1.08 282.528 177.12
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+
+# ROUTING LAYERS
+# M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,151 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+
+# Find one macro by master and instance path
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Place on the pin grid, stepping back a track where the snap leaves the core
+proc put {inst x y orientation} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set step 0.048
+    for {set tries 0} {$tries < 4} {incr tries} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin]} { set x [expr {$x + $step}]; continue }
+        if {[$box yMin] < [$core yMin]} { set y [expr {$y + $step}]; continue }
+        if {[$box xMax] > [$core xMax]} { set x [expr {$x - $step}]; continue }
+        if {[$box yMax] > [$core yMax]} { set y [expr {$y - $step}]; continue }
+        break
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# HISTORY
+# Mirrored so that the pins face east, towards the front end between them.
+set history_x [find_macro fakeram_256x64 {^u_history\..*x_ring}]
+set history_z [find_macro fakeram_256x64 {^u_history\..*z_ring}]
+lassign [size_of $history_x] history_width history_height
+put $history_x $core_left [expr {$core_top - $history_height}] MY
+put $history_z $core_left $core_bottom MY
+
+# ROOTS
+# Too tall for the core, so they lie on their side with the pins facing inward.
+set root_x [find_macro fakeram7_2048x39 {^u_x_engine\.}]
+set root_z [find_macro fakeram7_2048x39 {^u_z_engine\.}]
+lassign [size_of $root_x] root_depth root_length
+set root_west [expr {$core_right - $root_length}]
+put $root_x $root_west [expr {$core_top - $root_depth}] R90
+put $root_z $root_west $core_bottom R270
+
+# EDGE GROWTH
+# A root's pin channel of 12 um separates each from its root memory.
+set edge_x [find_macro fakeram_256x64 {^u_x_engine\.}]
+set edge_z [find_macro fakeram_256x64 {^u_z_engine\.}]
+lassign [size_of $edge_x] edge_width edge_height
+set edge_left [expr {$root_west + 0.45 * $root_length}]
+put $edge_x $edge_left [expr {$core_top - $root_depth - 12 - $edge_height}] R0
+put $edge_z $edge_left [expr {$core_bottom + $root_depth + 12}] R0
+
+# HAND-OFF
+# At the west end of the engines, pins facing east to their readers.
+set handoff_x [find_macro fakeregfile_64x64 {^u_handoff\..*x_ring}]
+set handoff_z [find_macro fakeregfile_64x64 {^u_handoff\..*z_ring}]
+lassign [size_of $handoff_x] handoff_width handoff_height
+set handoff_left [expr {$root_west + 8}]
+put $handoff_x $handoff_left [expr {$core_middle + 3}] MY
+put $handoff_z $handoff_left [expr {$core_middle - 3 - $handoff_height}] MY
+
+# PRE-DECODER
+# Weights on top facing west, activations below facing east, so that both
+# halves of the lane array have a memory edge.
+set weights {}
+set activations {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64" || ![string match u_predecoder.* [$inst getName]]} continue
+    if {[string match -nocase *weight* [$inst getName]]} {
+        lappend weights $inst
+    } else {
+        lappend activations $inst
+    }
+}
+set column [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $weights] \
+    [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $activations]]
+if {[llength $column] != 4} {
+    error "expected four pre-decoder memories, found [llength $column]"
+}
+lassign [size_of [lindex $column 0]] lane_width lane_height
+set column_gap 6.0
+set column_left [expr {$core_left + 0.18 * $core_width}]
+set column_height [expr {4 * $lane_height + 3 * $column_gap}]
+set y [expr {$core_middle + $column_height / 2 - $lane_height}]
+foreach inst $column {
+    put $inst $column_left $y [expr {$inst in $weights ? "R0" : "MY"}]
+    set y [expr {$y - $lane_height - $column_gap}]
+}
+
+# KEEP-OUTS
+# Global placement keeps a 4 um strip along each macro's pin edge free, so that
+# the hold buffers of its inputs find room next to the pins. The strips are soft,
+# because a hard one would also shut out the row's end caps.
+set strip 4.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        incr sum_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        incr sum_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        incr count
+    }
+    set pin_x [expr {$sum_x / $count}]
+    set pin_y [expr {$sum_y / $count}]
+    set depth [expr {round($strip * $dbu)}]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    set right [$box xMax]
+    set top [$box yMax]
+    set offsets [list [expr {$pin_x - $left}] [expr {$right - $pin_x}] [expr {$pin_y - $bottom}] [expr {$top - $pin_y}]]
+    switch [lsearch $offsets [tcl::mathfunc::min {*}$offsets]] {
+        0 { set area [list [expr {$left - $depth}] $bottom $left $top] }
+        1 { set area [list $right $bottom [expr {$right + $depth}] $top] }
+        2 { set area [list $left [expr {$bottom - $depth}] $right $bottom] }
+        3 { set area [list $left $top $right [expr {$top + $depth}]] }
+    }
+    lassign $area x1 y1 x2 y2
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    set keepout [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $keepout setSoft
+}

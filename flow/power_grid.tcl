@@ -1,0 +1,37 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, fine straps on M5 and M6, M7 to stack up, and wide M8 and
+# M9 straps that take the current from the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 cuts stand 34 nm apart where the rules want 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# Default V8 cuts break the GDS rules, so they are spread to 114 nm.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# Upright macros have horizontal M4 rails, which the M5 straps cross.
+define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid upright_macros -layers {M4 M5}
+
+# The root memories lie on their side, so their M4 rails run vertically, along
+# the M5 straps; M6 straps cross them through stacked vias instead.
+define_pdn_grid -name turned_macros -voltage_domains CORE -macro \
+    -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid turned_macros -layers {M4 M6}
