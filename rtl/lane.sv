@@ -3,7 +3,6 @@ module lane (
   input  logic        mul1_clk,
   input  logic        mul2_clk,
   input  logic        acc_clk,
-  input  logic        reset,
   input  logic        op_layer1,       // digits are event bits, one weight per round age
   input  logic [11:0] op_digits,       // {neg, two, one} per radix-4 digit
   input  logic [7:0]  op_weight0,
@@ -24,6 +23,7 @@ module lane (
   logic signed [23:0] addend;
 
   // PARTIAL PRODUCTS
+  // A negative digit inverts its magnitude here and adds the missing one in MUL1.
   always_comb begin
     logic [7:0]        weight;
     logic signed [9:0] magnitude;
@@ -38,7 +38,7 @@ module lane (
         magnitude = {weight[7], weight, 1'b0};
       else if (op_digits[3*i])
         magnitude = {{2{weight[7]}}, weight};
-      partial[i] = op_digits[3*i+2] ? -magnitude : magnitude;
+      partial[i] = magnitude ^ {10{op_digits[3*i+2]}};
     end
   end
 
@@ -52,18 +52,13 @@ module lane (
       upper1 = upper1 <<< 2;
       upper3 = upper3 <<< 2;
     end
-    low_sum = 12'(partial[0]) + upper1;
-    high_sum = 12'(partial[2]) + upper3;
+    low_sum = 12'(partial[0]) + upper1 + 12'({op_digits[5], 1'b0, op_digits[2]});
+    high_sum = 12'(partial[2]) + upper3 + 12'({op_digits[11], 1'b0, op_digits[8]});
   end
 
   always_ff @(posedge mul1_clk) begin
-    if (reset) begin
-      mul1_low <= '0;
-      mul1_high <= '0;
-    end else begin
-      mul1_low <= low_sum;
-      mul1_high <= high_sum;
-    end
+    mul1_low <= low_sum;
+    mul1_high <= high_sum;
   end
 
   // MUL2
@@ -76,19 +71,14 @@ module lane (
   end
 
   always_ff @(posedge mul2_clk) begin
-    if (reset)
-      mul2_product <= '0;
-    else
-      mul2_product <= product;
+    mul2_product <= product;
   end
 
   // ACC
   assign addend = 24'(mul2_product);
 
   always_ff @(posedge acc_clk) begin
-    if (reset)
-      acc_value <= '0;
-    else if (mul2_first)
+    if (mul2_first)
       acc_value <= addend;
     else
       acc_value <= acc_value + addend;

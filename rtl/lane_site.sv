@@ -52,7 +52,7 @@ module lane_site (
   logic         next_valid;
 
   logic         op_layer1;
-  logic [11:0]  op_digits [8];
+  logic [11:0]  op_digits [4];   // one copy per lane pair
   logic [55:0]  op_rest;         // bytes 1 to 7 of the neighbour word
   logic         last_site_valid;
   logic         mul1_valid;
@@ -231,11 +231,7 @@ module lane_site (
       op_row <= '0;
       op_column <= '0;
       op_site_valid <= 1'b0;
-      op_weight <= '0;
       op_layer1 <= 1'b0;
-      op_rest <= '0;
-      for (int c = 0; c < 8; c++)
-        op_digits[c] <= '0;
     end else begin
       op_layer <= in_layer;
       op_step <= in_step;
@@ -244,29 +240,31 @@ module lane_site (
       op_row <= next_row;
       op_column <= next_column;
       op_site_valid <= next_valid;
-      op_weight <= in_weight;
       op_layer1 <= in_layer == 2'd1;
-      op_rest <= load_word ? port_word[63:8] : {8'd0, op_rest[55:8]};
-      for (int c = 0; c < 8; c++)
-        op_digits[c] <= digits;
     end
+  end
+
+  // OP DATA
+  always_ff @(posedge operand_clk) begin
+    op_weight <= in_weight;
+    op_rest <= load_word ? port_word[63:8] : {8'd0, op_rest[55:8]};
+    for (int c = 0; c < 4; c++)
+      op_digits[c] <= digits;
   end
 
   // RESULT TAG
   always_ff @(posedge last_clk) begin
-    if (reset) begin
-      done_layer <= '0;
-      done_row <= '0;
-      done_column <= '0;
-      done_stamp <= '0;
+    if (reset)
       last_site_valid <= 1'b0;
-    end else begin
-      done_layer <= in_layer;
-      done_row <= in_row;
-      done_column <= in_column;
-      done_stamp <= stamp;
+    else
       last_site_valid <= in_site_valid;
-    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    done_layer <= in_layer;
+    done_row <= in_row;
+    done_column <= in_column;
+    done_stamp <= stamp;
   end
 
   // LANES
@@ -275,9 +273,8 @@ module lane_site (
       .mul1_clk    (mul1_clk),
       .mul2_clk    (mul2_clk),
       .acc_clk     (acc_clk),
-      .reset       (reset),
       .op_layer1   (op_layer1),
-      .op_digits   (op_digits[c]),
+      .op_digits   (op_digits[c/2]),
       .op_weight0  (op_weight[8*c+:8]),
       .op_weight1  (op_weight[64+8*c+:8]),
       .op_weight2  (op_weight[128+8*c+:8]),

@@ -30,7 +30,6 @@ module operand_window #(
   logic        fill_clk;
   logic        data_clk;
   logic        port_clk;
-  logic [ROWS-1:0] row_clk;
 
   // FILL PIPELINE
   clock_gate u_fill_gate (
@@ -66,42 +65,27 @@ module operand_window #(
   end
 
   always_ff @(posedge data_clk) begin
-    if (reset)
-      fill_data <= '0;
-    else if (data_zero)
+    if (data_zero)
       fill_data <= '0;
     else
       fill_data <= layer1_word;
   end
 
-  // WINDOW ROWS
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic        row_write;
-    logic [63:0] row_word [COLUMNS];
+  // WINDOW WORDS
+  // Every word has its own gate, so a fill writes without a select in front of the flops.
+  for (genvar a = 0; a < ROWS * COLUMNS; a++) begin : g_word
+    logic word_clk;
 
-    assign row_write = write_valid & (write_slot / 7'(COLUMNS) == 7'(r));
-
-    clock_gate u_row_gate (
+    clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (row_write),
+      .enable      (write_valid & (write_slot == 7'(a))),
       .test_enable (scan_en),
       .reset       (reset),
-      .gated_clk   (row_clk[r])
+      .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge row_clk[r]) begin
-      if (reset) begin
-        for (int c = 0; c < COLUMNS; c++)
-          row_word[c] <= '0;
-      end else begin
-        for (int c = 0; c < COLUMNS; c++)
-          if (write_slot == 7'(COLUMNS * r + c))
-            row_word[c] <= fill_data;
-      end
-    end
-
-    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-      assign word[COLUMNS*r+c] = row_word[c];
+    always_ff @(posedge word_clk) begin
+      word[a] <= fill_data;
     end
   end
 
@@ -115,17 +99,13 @@ module operand_window #(
   );
 
   always_ff @(posedge port_clk) begin
-    if (reset) begin
-      port_words <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (port_from_bank)
-          port_words[64*p+:64] <= layer2_word;
-        else if (port_load[p] && port_zero[p])
-          port_words[64*p+:64] <= '0;
-        else if (port_load[p])
-          port_words[64*p+:64] <= word[port_slot[7*p+:7]];
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_from_bank)
+        port_words[64*p+:64] <= layer2_word;
+      else if (port_load[p] && port_zero[p])
+        port_words[64*p+:64] <= '0;
+      else if (port_load[p])
+        port_words[64*p+:64] <= word[port_slot[7*p+:7]];
     end
   end
 

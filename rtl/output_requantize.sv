@@ -187,53 +187,48 @@ module output_requantize (
   always_ff @(posedge rq1_clk) begin
     if (reset) begin
       rq1_kind <= '0;
-      rq1_value <= '0;
-      rq1_shift <= '0;
-      rq1_stamp <= '0;
       rq1_row <= '0;
       rq1_group <= '0;
     end else begin
       rq1_kind <= load_kind;
-      rq1_value <= biased;
-      rq1_shift <= shifts[4:0];
-      if (load_kind == KIND_LAYER2)
-        rq1_shift <= shifts[9:5];
-      if (load_kind == KIND_FLIPS)
-        rq1_shift <= shifts[14:10];
-      rq1_stamp <= select_stamp;
       rq1_row <= drain_row;
       rq1_group <= drain_group;
     end
+  end
+
+  always_ff @(posedge rq1_clk) begin
+    rq1_value <= biased;
+    rq1_shift <= shifts[4:0];
+    if (load_kind == KIND_LAYER2)
+      rq1_shift <= shifts[9:5];
+    if (load_kind == KIND_FLIPS)
+      rq1_shift <= shifts[14:10];
+    rq1_stamp <= select_stamp;
   end
 
   // RQ2
   always_ff @(posedge rq2_clk) begin
     if (reset) begin
       rq2_kind <= '0;
-      rq2_shifted <= '0;
-      rq2_round_up <= '0;
-      rq2_stamp <= '0;
       rq2_row <= '0;
       rq2_group <= '0;
     end else begin
       rq2_kind <= rq1_kind;
-      rq2_shifted <= shifted;
-      rq2_round_up <= round_up;
-      rq2_stamp <= rq1_stamp;
       rq2_row <= rq1_row;
       rq2_group <= rq1_group;
     end
   end
 
+  always_ff @(posedge rq2_clk) begin
+    rq2_shifted <= shifted;
+    rq2_round_up <= round_up;
+    rq2_stamp <= rq1_stamp;
+  end
+
   // WR
   always_ff @(posedge wr_clk) begin
-    if (reset) begin
-      wr_data <= '0;
-      wr_stamp <= '0;
-    end else begin
-      wr_data <= packed_bytes;
-      wr_stamp <= rq2_stamp;
-    end
+    wr_data <= packed_bytes;
+    wr_stamp <= rq2_stamp;
   end
 
   // Output e of a drain group is qubit column 4 * group + e / 2, flip e % 2.

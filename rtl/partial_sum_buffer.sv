@@ -127,24 +127,19 @@ module partial_sum_buffer (
     if (reset) begin
       psb_row <= '0;
       psb_column <= '0;
-      psb_value <= '0;
     end else begin
       psb_row <= select_row;
       psb_column <= select_column;
-      psb_value <= select_value;
     end
+  end
+
+  always_ff @(posedge input_clk) begin
+    psb_value <= select_value;
   end
 
   // ENTRIES
   always_ff @(posedge entry_clk) begin
-    if (reset) begin
-      for (int s = 0; s < 2; s++)
-        for (int j = 0; j < 11; j++)
-          for (int f = 0; f < 2; f++)
-            entry[s][j][f] <= '0;
-    end else begin
-      entry <= entry_next;
-    end
+    entry <= entry_next;
   end
 
   // CONTROL
@@ -170,15 +165,9 @@ module partial_sum_buffer (
   end
 
   always_ff @(posedge drained_clk) begin
-    if (reset) begin
-      for (int j = 0; j < 11; j++)
-        for (int f = 0; f < 2; f++)
-          drained[j][f] <= '0;
-    end else begin
-      for (int j = 0; j < 11; j++)
-        for (int f = 0; f < 2; f++)
-          drained[j][f] <= entry[drain_slot][j][f];
-    end
+    for (int j = 0; j < 11; j++)
+      for (int f = 0; f < 2; f++)
+        drained[j][f] <= entry[drain_slot][j][f];
   end
 
 endmodule

@@ -83,9 +83,7 @@ module weight_store (
   );
 
   always_ff @(posedge entry_clk) begin
-    if (reset)
-      entry_weight <= '0;
-    else if (entry_layer1)
+    if (entry_layer1)
       entry_weight <= {layer1_weight[5'd18+5'(entry_tap)], layer1_weight[5'd9+5'(entry_tap)], layer1_weight[5'(entry_tap)]};
     else
       entry_weight <= {128'd0, read_word};
@@ -101,25 +99,19 @@ module weight_store (
   );
 
   // Word 107 + b holds biases 2b at [23:0] and 2b + 1 at [55:32].
+  // These registers are not reset. Until the first swap loads them, flips are forced to zero.
   always_ff @(posedge copy_clk) begin
-    if (reset) begin
-      for (int a = 0; a < 27; a++)
-        layer1_weight[a] <= '0;
-      biases <= '0;
-      shifts <= '0;
-    end else begin
-      for (int a = 0; a < 27; a++)
-        if (copy_address == 7'(a))
-          layer1_weight[a] <= read_word;
-      for (int b = 0; b < 9; b++) begin
-        if (copy_address == 7'(107 + b)) begin
-          biases[48*b+:24] <= read_word[23:0];
-          biases[48*b+24+:24] <= read_word[55:32];
-        end
+    for (int a = 0; a < 27; a++)
+      if (copy_address == 7'(a))
+        layer1_weight[a] <= read_word;
+    for (int b = 0; b < 9; b++) begin
+      if (copy_address == 7'(107 + b)) begin
+        biases[48*b+:24] <= read_word[23:0];
+        biases[48*b+24+:24] <= read_word[55:32];
       end
-      if (copy_address == 7'd116)
-        shifts <= {read_word[20:16], read_word[12:8], read_word[4:0]};
     end
+    if (copy_address == 7'd116)
+      shifts <= {read_word[20:16], read_word[12:8], read_word[4:0]};
   end
 
 endmodule
