@@ -190,13 +190,19 @@ module uf_engine #(
     grown_nibble = '0;
     grown_dirty = '0;
     for (int i = 0; i < 6; i++) begin
-      grown_nibble = grown_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
+      grown_nibble = edge_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
       if (slot_present[i] && (grown_nibble[1:0] != 2'd2)) begin
-        grown_words[slot_word[i]][slot_nibble[i] * 4 +: 2] = grown_nibble[1:0] + 2'd1;
         grown_full[i] = grown_nibble[1:0] == 2'd1;
-      end
-      if (slot_present[i] && (edge_words[slot_word[i]][slot_nibble[i] * 4 +: 2] != 2'd2)) begin
         grown_dirty[slot_word[i]] = 1'b1;
+      end
+
+      // Constant indexes on the write side, because some readers mishandle a variable part-select on the left of a blocking assignment.
+      for (int word = 0; word < 4; word++) begin
+        for (int nibble = 0; nibble < 16; nibble++) begin
+          if (slot_present[i] && (grown_nibble[1:0] != 2'd2) && (slot_word[i] == 2'(word)) && (slot_nibble[i] == 4'(nibble))) begin
+            grown_words[word][nibble * 4 +: 2] = grown_nibble[1:0] + 2'd1;
+          end
+        end
       end
     end
   end
