@@ -116,7 +116,7 @@ module lane_site (
       digits[2:0] = booth_digit({operand_byte[1:0], 1'b0});
       digits[5:3] = booth_digit(operand_byte[3:1]);
       digits[8:6] = booth_digit(operand_byte[5:3]);
-      digits[11:9] = booth_digit(operand_byte[7:5]);
+      digits[11:9] = booth_digit({1'b0, operand_byte[6:5]});
     end
   end
 

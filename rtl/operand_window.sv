@@ -25,11 +25,23 @@ module operand_window #(
   logic        data_zero;
   logic        write_valid;
   logic [6:0]  write_slot;
-  logic [63:0] fill_data;
-  logic [63:0] word [ROWS*COLUMNS];
+  logic [55:0] fill_data;
+  logic [55:0] word [ROWS*COLUMNS];
+  logic [55:0] port_data [PORTS];
   logic        fill_clk;
   logic        data_clk;
   logic        port_clk;
+
+  // Activations are never negative, so bit 7 of every byte is zero and is not stored.
+  function automatic logic [55:0] pack(input logic [63:0] full);
+    for (int b = 0; b < 8; b++)
+      pack[7*b+:7] = full[8*b+:7];
+  endfunction
+
+  function automatic logic [63:0] unpack(input logic [55:0] packed_word);
+    for (int b = 0; b < 8; b++)
+      unpack[8*b+:8] = {1'b0, packed_word[7*b+:7]};
+  endfunction
 
   // FILL PIPELINE
   clock_gate u_fill_gate (
@@ -68,13 +80,14 @@ module operand_window #(
     if (data_zero)
       fill_data <= '0;
     else
-      fill_data <= layer1_word;
+      fill_data <= pack(layer1_word);
   end
 
   // WINDOW WORDS
   // Every word has its own gate, so a fill writes without a select in front of the flops.
   for (genvar a = 0; a < ROWS * COLUMNS; a++) begin : g_word
-    logic word_clk;
+    logic        word_clk;
+    logic [55:0] stored;
 
     clock_gate u_word_gate (
       .clk         (clk),
@@ -85,8 +98,10 @@ module operand_window #(
     );
 
     always_ff @(posedge word_clk) begin
-      word[a] <= fill_data;
+      stored <= fill_data;
     end
+
+    assign word[a] = stored;
   end
 
   // PORTS
@@ -101,12 +116,16 @@ module operand_window #(
   always_ff @(posedge port_clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (port_from_bank)
-        port_words[64*p+:64] <= layer2_word;
+        port_data[p] <= pack(layer2_word);
       else if (port_load[p] && port_zero[p])
-        port_words[64*p+:64] <= '0;
+        port_data[p] <= '0;
       else if (port_load[p])
-        port_words[64*p+:64] <= word[port_slot[7*p+:7]];
+        port_data[p] <= word[port_slot[7*p+:7]];
     end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    assign port_words[64*p+:64] = unpack(port_data[p]);
   end
 
 endmodule
