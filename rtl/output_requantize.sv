@@ -40,11 +40,15 @@ module output_requantize (
   logic [3:0]   rq1_stamp;
   logic [3:0]   rq1_row;
   logic [1:0]   rq1_group;
-  logic [191:0] shifted;
+  logic [55:0]  shifted_low;
+  logic [7:0]   shifted_large;
+  logic [7:0]   shifted_negative;
   logic [7:0]   round_up;
   logic         rq2_valid;
   logic [1:0]   rq2_kind;
-  logic [191:0] rq2_shifted;
+  logic [55:0]  rq2_low;         // bits 6:0 of the shifted value
+  logic [7:0]   rq2_large;       // bits 22:7 not all zero
+  logic [7:0]   rq2_negative;
   logic [7:0]   rq2_round_up;
   logic [3:0]   rq2_stamp;
   logic [3:0]   rq2_row;
@@ -95,26 +99,26 @@ module output_requantize (
         half = extended[rq1_shift-5'd1];
         sticky = (32'(extended) & ((32'd1 << (rq1_shift - 5'd1)) - 32'd1)) != 32'd0;
       end
-      shifted[24*e+:24] = quotient[23:0];
+      shifted_low[7*e+:7] = quotient[6:0];
+      shifted_large[e] = quotient[22:7] != 16'd0;
+      shifted_negative[e] = quotient[23];
       round_up[e] = half & (sticky | quotient[0]);
     end
   end
 
   // WR ROUND AND SATURATE
+  // Only a positive value survives ReLU, so the shifted value is kept as its sign, its low seven bits
+  // and a flag for anything above 127.
   always_comb begin
-    logic signed [24:0] rounded;
-    logic signed [7:0]  saturated;
+    logic [7:0] rounded;
     for (int e = 0; e < 8; e++) begin
-      rounded = 25'(signed'(rq2_shifted[24*e+:24])) + 25'(rq2_round_up[e]);
-      saturated = rounded[7:0];
-      if (rounded > 25'sd127)
-        saturated = 8'sd127;
-      if (rounded < -25'sd128)
-        saturated = -8'sd128;
-      if (saturated < 0)
-        saturated = '0;
-      packed_bytes[8*e+:8] = saturated;
-      positive[e] = rounded > 25'sd0;
+      rounded = {1'b0, rq2_low[7*e+:7]} + 8'(rq2_round_up[e]);
+      packed_bytes[8*e+:8] = rounded;
+      if (rq2_large[e] || rounded[7])
+        packed_bytes[8*e+:8] = 8'd127;
+      if (rq2_negative[e])
+        packed_bytes[8*e+:8] = 8'd0;
+      positive[e] = !rq2_negative[e] && (rq2_large[e] || rounded != 8'd0);
     end
   end
 
@@ -220,7 +224,9 @@ module output_requantize (
   end
 
   always_ff @(posedge rq2_clk) begin
-    rq2_shifted <= shifted;
+    rq2_low <= shifted_low;
+    rq2_large <= shifted_large;
+    rq2_negative <= shifted_negative;
     rq2_round_up <= round_up;
     rq2_stamp <= rq1_stamp;
   end
