@@ -17,3 +17,12 @@ Each run's record is the file of the same name in this folder.
      - overflow
      - DRC
      - area (um2)
+   * - place-1
+     - 4eda261
+     - placement
+     - -207
+     - -157.3
+     - --
+     - --
+     - --
+     - 20,445
