@@ -23,15 +23,16 @@ module lane (
   logic signed [23:0] addend;
 
   // PARTIAL PRODUCTS
+  // Outside layer 1 the three weight words are equal, so partials 1 and 2 need no select.
   // A negative digit inverts its magnitude here and adds the missing one in MUL1.
   always_comb begin
     logic [7:0]        weight;
     logic signed [9:0] magnitude;
     for (int i = 0; i < 4; i++) begin
       weight = op_weight0;
-      if (op_layer1 && i == 1)
+      if (i == 1)
         weight = op_weight1;
-      if (op_layer1 && i == 2)
+      if (i == 2)
         weight = op_weight2;
       magnitude = '0;
       if (op_digits[3*i+1])

@@ -51,14 +51,14 @@ module lane_site (
   logic [3:0]   next_column;
   logic         next_valid;
 
-  logic         op_layer1;
+  logic [7:0]   op_layer1;       // one copy per lane
   logic [11:0]  op_digits [4];   // one copy per lane pair
   logic [55:0]  op_rest;         // bytes 1 to 7 of the neighbour word
   logic         last_site_valid;
   logic         mul1_valid;
   logic         mul1_first;
   logic         mul1_last;
-  logic         mul1_layer1;
+  logic [7:0]   mul1_layer1;     // one copy per lane
   logic         mul2_valid;
   logic         mul2_first;
   logic         mul2_last;
@@ -203,7 +203,7 @@ module lane_site (
       mul1_valid <= 1'b0;
       mul1_first <= 1'b0;
       mul1_last <= 1'b0;
-      mul1_layer1 <= 1'b0;
+      mul1_layer1 <= '0;
       mul2_valid <= 1'b0;
       mul2_first <= 1'b0;
       mul2_last <= 1'b0;
@@ -231,7 +231,7 @@ module lane_site (
       op_row <= '0;
       op_column <= '0;
       op_site_valid <= 1'b0;
-      op_layer1 <= 1'b0;
+      op_layer1 <= '0;
     end else begin
       op_layer <= in_layer;
       op_step <= in_step;
@@ -240,7 +240,7 @@ module lane_site (
       op_row <= next_row;
       op_column <= next_column;
       op_site_valid <= next_valid;
-      op_layer1 <= in_layer == 2'd1;
+      op_layer1 <= {8{in_layer == 2'd1}};
     end
   end
 
@@ -273,12 +273,12 @@ module lane_site (
       .mul1_clk    (mul1_clk),
       .mul2_clk    (mul2_clk),
       .acc_clk     (acc_clk),
-      .op_layer1   (op_layer1),
+      .op_layer1   (op_layer1[c]),
       .op_digits   (op_digits[c/2]),
       .op_weight0  (op_weight[8*c+:8]),
       .op_weight1  (op_weight[64+8*c+:8]),
       .op_weight2  (op_weight[128+8*c+:8]),
-      .mul1_layer1 (mul1_layer1),
+      .mul1_layer1 (mul1_layer1[c]),
       .mul2_first  (mul2_first),
       .acc_value   (done_value[24*c+:24])
     );

@@ -86,7 +86,7 @@ module weight_store (
     if (entry_layer1)
       entry_weight <= {layer1_weight[5'd18+5'(entry_tap)], layer1_weight[5'd9+5'(entry_tap)], layer1_weight[5'(entry_tap)]};
     else
-      entry_weight <= {128'd0, read_word};
+      entry_weight <= {read_word, read_word, read_word};
   end
 
   // SWAP COPY
