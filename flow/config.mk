@@ -23,8 +23,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # Core 1.6:1 at 63% utilization with scan flops and macros, see the floorplan note.
-export DIE_AREA = 0 0 283.608 178.2
-export CORE_AREA = 1.08 1.08 282.528 177.12
+export DIE_AREA = 0 0 271.404 170.64
+export CORE_AREA = 1.08 1.08 270.324 169.56
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

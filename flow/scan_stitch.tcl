@@ -43,6 +43,24 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A buffer at the pin from one net to another, new if none is given
+proc port_buffer {bterm input name {output NULL}} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    [$buffer findITerm A] connect $input
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block ${name}_out]
+    }
+    [$buffer findITerm Y] connect $output
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -107,17 +125,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set head [$scan_in getNet]
-    if {$head eq "NULL"} {
-        set head [odb::dbNet_create $block "scan_in\[$index\]"]
-        $scan_in connect $head
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $port_net
     }
-    # Past the port buffer, if the port has one
-    foreach iterm [$head getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set head [net_of [[$iterm getInst] findITerm Y]]
-        }
-    }
+    set head [port_buffer $scan_in $port_net scan_in_buffer_$index]
     [[lindex $chain 0] findITerm SI] connect $head
 
     for {set k 1} {$k < [llength $chain]} {incr k} {
@@ -125,30 +138,17 @@ for {set index 0} {$index < $chain_count} {incr index} {
         [[lindex $chain $k] findITerm SI] connect $previous
     }
 
-    # The RTL ties scan_out low; the tie gives way to the last flop.
+    # The RTL ties scan_out low; a port buffer on the last flop takes its place.
     set tail [net_of [[lindex $chain end] findITerm QN]]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set port_net [$scan_out getNet]
-    set driver ""
     if {$port_net ne "NULL"} {
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        lappend tie_nets $port_net
+        $scan_out disconnect
     }
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set input [[$driver getInst] findITerm A]
-        lappend tie_nets [$input getNet]
-        $input disconnect
-        $input connect $tail
-    } else {
-        if {$port_net ne "NULL"} {
-            lappend tie_nets $port_net
-            $scan_out disconnect
-        }
-        $scan_out connect $tail
-    }
+    set port_net [odb::dbNet_create $block scan_out_port_$index]
+    $scan_out connect $port_net
+    port_buffer $scan_out $tail scan_out_buffer_$index $port_net
 }
 
 # Ties that drove nothing but scan_out go
