@@ -24,14 +24,24 @@ proc microns {value} {
 }
 
 # INPUTS
-# A database from the floorplan or from placement, and the flow's settings
+# A database or DEF from the floorplan or from placement, and the flow's settings
 foreach name {CHECK_DB FLOW_CONFIG} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "FAIL $name is not given or cannot be read"
         exit 1
     }
 }
-read_db $::env(CHECK_DB)
+if {[file extension $::env(CHECK_DB)] eq ".def"} {
+    set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+    set lefs $flow_home/platforms/asap7/lef
+    read_lef $lefs/asap7_tech_1x_201209.lef
+    foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64} {
+        read_lef $lefs/$lef.lef
+    }
+    read_def $::env(CHECK_DB)
+} else {
+    read_db $::env(CHECK_DB)
+}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
