@@ -1,10 +1,10 @@
-ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
-BUILD ?= $(ROOT)/build/flow
-STAMPS := $(BUILD)/stamps
-SYNTH := $(BUILD)/synth
-RESULTS := $(BUILD)/results/asap7/cistus/base
-REPORTS := $(BUILD)/reports/asap7/cistus/base
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_SYNTH := $(FLOW_BUILD)/synth
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/cistus/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/cistus/base
 NUM_CORES ?= 8
 SYNTH_THREADS ?= 4
 
@@ -16,12 +16,12 @@ OPENROAD ?= openroad
 # here because its config overwrites the design's.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-ORFS = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place def report picture check-floorplan FORCE
+.PHONY: synth floorplan place def report picture flow-check FORCE
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -32,74 +32,74 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_SOURCES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
-FLOW_SDC = $(ROOT)/flow/flow.sdc $(ROOT)/constraints/func.sdc
-FLOORPLAN_SCRIPTS = $(addprefix $(ROOT)/flow/,config.mk pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
-PLACE_SCRIPTS = $(addprefix $(ROOT)/flow/,place.tcl scan_stitch.tcl)
+SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl)
 
-$(STAMPS)/synth: FORCE
-	$(call stamp,$(SYNTH_SOURCES) $(ROOT)/tools/synth.tcl $(ROOT)/constraints/func.sdc,$(DONT_USE))
+$(FLOW_STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/func.sdc,$(DONT_USE))
 
-$(STAMPS)/floorplan: $(SYNTH)/cistus.v FORCE
-	$(call stamp,$(SYNTH)/cistus.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE))
+$(FLOW_STAMPS)/floorplan: $(FLOW_SYNTH)/cistus.v FORCE
+	$(call stamp,$(FLOW_SYNTH)/cistus.v $(FLOW_SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE))
 
-$(STAMPS)/place: $(STAMPS)/floorplan $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(STAMPS)/floorplan $(PLACE_SCRIPTS))
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/floorplan $(PLACE_SCRIPTS))
 
 # SYNTHESIS
-synth: $(SYNTH)/cistus.v
+synth: $(FLOW_SYNTH)/cistus.v
 
-$(SYNTH)/cistus.v: $(STAMPS)/synth
-	@mkdir -p $(SYNTH)
-	cd $(ROOT) && FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
+$(FLOW_SYNTH)/cistus.v: $(FLOW_STAMPS)/synth
+	@mkdir -p $(FLOW_SYNTH)
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(FLOW_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
 		SYNTH_SDC=constraints/func.sdc SYNTH_SOURCES='$(SYNTH_SOURCES)' \
-		$(GATESYN) tools/synth.tcl > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
-	grep -E '^(cells|registers|area|worst slack)' $(SYNTH)/synth.log
+		$(GATESYN) tools/synth.tcl > $(FLOW_SYNTH)/synth.log 2>&1 || { tail -20 $(FLOW_SYNTH)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(FLOW_SYNTH)/synth.log
 
 # FLOORPLAN
 # The netlist and the layout's constraints go straight to the flow's results,
 # so the flow never synthesizes.
-floorplan: $(RESULTS)/2_floorplan.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
-	@mkdir -p $(RESULTS)
-	cp $(SYNTH)/cistus.v $(RESULTS)/1_2_yosys.v
-	cp $(ROOT)/flow/flow.sdc $(RESULTS)/1_2_yosys.sdc
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_SYNTH)/cistus.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_ROOT)/flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # PLACEMENT
-place: $(RESULTS)/3_place.odb $(BUILD)/3_place.def
+place: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/3_place.def
 
-$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place | $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
-def: $(BUILD)/3_place.def
+def: $(FLOW_BUILD)/3_place.def
 
-$(BUILD)/3_place.def: $(RESULTS)/3_place.odb
-	cd $(BUILD) && $(LAYPNR) -exit -no_init $(ROOT)/flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
+$(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_BUILD) && $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
 
 # REPORTS
-report: $(REPORTS)/place_summary.rpt
+report: $(FLOW_REPORTS)/place_summary.rpt
 
-$(REPORTS)/place_summary.rpt: $(RESULTS)/3_place.odb
-	cd $(BUILD) && FLOW_HOME=$(FLOW_HOME) CISTUS_ROOT=$(ROOT) REPORT_DIR=$(REPORTS) PLACED_DB=$< \
-		$(LAYPNR) -threads $(NUM_CORES) -exit -no_init $(ROOT)/flow/report_place.tcl > $(BUILD)/report_place.log 2>&1
+$(FLOW_REPORTS)/place_summary.rpt: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_BUILD) && FLOW_HOME=$(FLOW_HOME) CISTUS_ROOT=$(FLOW_ROOT) REPORT_DIR=$(FLOW_REPORTS) PLACED_DB=$< \
+		$(LAYPNR) -threads $(NUM_CORES) -exit -no_init $(FLOW_ROOT)/flow/report_place.tcl > $(FLOW_BUILD)/report_place.log 2>&1
 	cat $@
 
 # CHECKS AND PICTURE
 # The floorplan is checked before placement and again once the chains are stitched.
-check-floorplan: $(RESULTS)/3_place.odb
-	cd $(ROOT) && CHECK_DB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
-		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
-		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(BUILD)/check_floorplan.log; exit 1; }
-	cd $(ROOT) && CHECK_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
-		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/check_placed.log 2>&1 \
-		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(BUILD)/check_placed.log; exit 1; }
-	grep -h '^check_floorplan' $(BUILD)/check_floorplan.log $(BUILD)/check_placed.log
+flow-check: $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_ROOT) && CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1 \
+		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_floorplan.log; exit 1; }
+	cd $(FLOW_ROOT) && CHECK_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
+		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_placed.log 2>&1 \
+		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_placed.log; exit 1; }
+	grep -h '^check_floorplan' $(FLOW_BUILD)/check_floorplan.log $(FLOW_BUILD)/check_placed.log
 
-picture: $(BUILD)/3_place.png
+picture: $(FLOW_BUILD)/3_place.png
 
-$(BUILD)/3_place.png: $(BUILD)/3_place.def
-	rm -f $(BUILD)/3_place_full.png
-	cd $(BUILD) && FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(ROOT)/flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/3_place_full.png -resize 1000x -colors 32 $@
+$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def
+	rm -f $(FLOW_BUILD)/3_place_full.png
+	cd $(FLOW_BUILD) && FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	convert $(FLOW_BUILD)/3_place_full.png -resize 1000x -colors 32 $@
