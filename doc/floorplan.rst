@@ -1,0 +1,153 @@
+Floorplan
+=========
+
+The block is one flat ASAP7 core, 269.2 um wide and 168.5 um tall, with the
+data flowing from west to east. Syndromes enter on the west edge, the
+pre-decoder fills the west part around a column of its four memories, and the
+union-find back end sits in the east part between the two root memories, which
+lie on their side along the north and south edges. Corrections leave on the
+east edge. The figure below is the placed design of run ``place-2``.
+
+.. image:: ../runs/place-2.png
+   :width: 100%
+
+Outline
+-------
+
+We size the core from the synthesis of the RTL at ``69ef869``
+(LANE_SITES = 12), at 63% utilization and 1.6:1 width to height. Scan flops are counted at their own
+size, since the swap to SDFH comes after the floorplan.
+
+=====================================  ============
+item                                   area (um2)
+=====================================  ============
+standard cells after synthesis         15,217
+SDFH over DFFHQN, 22,729 flops         1,657
+sizing in the floorplan's repair       210
+standard cells with scan               17,084
+macros (12)                            11,496
+total                                  28,580
+core at 63%                            45,365
+=====================================  ============
+
+The height is the square root of 45,365 / 1.6, 168.4 um, which rounds to 624
+rows of 0.27 um (168.48 um). The width is 269.244 um (4,986 sites of 0.054 um),
+so the core holds 45,362 um2 at an aspect ratio of 1.598, and the floorplan
+reads 63.0%. The die adds 1.08 um on every side for the pins, 271.404 by
+170.64 um.
+
+The outline follows the netlist. When LANE_SITES changes, ``CORE_AREA`` and
+``DIE_AREA`` in the flow settings are derived again in the same way, and the
+floorplan check fails until they are.
+
+Macro placement
+---------------
+
+The macro script finds each memory by its master and its instance path, and
+places it relative to the core, so the same script serves every outline.
+
+==========================  ===================  ===========  ======================
+memory                      master               orientation  place
+==========================  ===================  ===========  ======================
+X and Z history             fakeram_256x64       MY           north-west, south-west
+weights (2)                 fakeram7_128x64      R0           pre-decoder column
+activations (2)             fakeram7_128x64      MY           pre-decoder column
+X and Z hand-off            fakeregfile_64x64    MY           west end of the engines
+X and Z edge growth         fakeram_256x64       R0           middle of the engines
+X root                      fakeram7_2048x39     R90          north edge, east part
+Z root                      fakeram7_2048x39     R270         south edge, east part
+==========================  ===================  ===========  ======================
+
+* The history memories sit in the west corners, mirrored so that their pins
+  face east. The front end lies between them, at the syndrome pins.
+* The pre-decoder's memories stand in one column at 18% of the core width, with
+  6 um between them. The weights face west and the activations east, so both
+  halves of the lane array, the operand window and the layer-1 registers have a
+  memory edge close by.
+* The root memories are 166.6 um tall and cannot stand in the core. Turned on
+  their side they are 20.3 um deep and run along the north and south edges,
+  flush with the east edge, with their pins facing inward. Their west ends
+  (x = 103.7 um) mark the start of the east part.
+* The hand-off register files stand 8 um inside the east part, facing east to
+  the engines that read them. The edge-growth memories sit 12 um inside their
+  root's pin channel, at 45% of the root's length.
+* Every macro is flush with the core edge or leaves a gap of 14 um or more, so
+  no short row is left without a tap. Rows stop 1 um short of each macro.
+* About 1,000 SRAM inputs will need hold buffers (50 ps at every corner). Each
+  macro has a soft keep-out 4 um deep along its pin edge, which global placement
+  leaves empty and repair can fill later, about 5 buffers an input.
+
+Pins
+----
+
+==================================  ======  ====================================
+ports                               edge    span
+==================================  ======  ====================================
+``syn_valid``, ``syn_ready``,       west    between the history memories
+``syn_data[127:0]``, ``core_rst_n``
+``cor_valid``, ``cor_ready``,       east    between the root memories
+``cor_data[127:0]``
+``scan_en``, ``scan_in``,           south   x = 25 um to the Z root's west end
+``scan_out``
+``core_clk``                        east    3 um under the X root, 24 um from
+                                            the north-east corner
+==================================  ======  ====================================
+
+Pins are on M4 on the east and west edges and on M5 on the south edge, two
+tracks apart at least.
+
+Power grid
+----------
+
+The grid takes the current from bumps on M9 down to the M1 and M2 rails.
+
+=======  ========================  ==========  =========  ========
+layer    use                       width (um)  pitch      offset
+=======  ========================  ==========  =========  ========
+M1, M2   rails along the rows      0.018       0.54       0
+M5       fine straps               0.12        5.4        0.3
+M6       fine straps               0.288       5.4        0.513
+M7       stacking straps           0.544       10.8       2.0
+M8       wide straps               1.6         21.6       4.0
+M9       wide straps, bump layer   1.6         21.6       4.0
+=======  ========================  ==========  =========  ========
+
+* Upright macros have horizontal M4 rails, which the M5 straps cross.
+* The root memories, turned on their side, have vertical M4 rails that run
+  along the M5 straps. The M6 straps cross them and join them through stacked
+  vias from M4 to M6.
+* Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at
+  0.114 um, because the default arrays break the V6 spacing and the GDS rules.
+* Signals route on M2 to M7. M8 and M9 carry only the grid.
+
+IR drop
+-------
+
+A first estimate of power at the typical corner, from the placed netlist of
+``place-1`` with 10% input activity and no clock tree, is 250 mW, of which
+55 mW is in the memories. With the clock tree we expect about 300 mW, which is
+about 6 W/mm2 over the core. That is close to four times the density at which a grid like this one,
+fed at one point per bump with bumps 50 um apart on each rail, dropped 2.7%.
+We therefore plan the power sources at a 25 um pitch on each rail, placed on
+the M9 straps, and will widen the M8 and M9 straps if the first full run with
+the real workload drops more than 3% on either rail. The estimate is weak on
+activity, and signoff's drop at the workload's power decides.
+
+Clock plan
+----------
+
+The clock enters at the north-east corner and must reach the registers with at
+most 380 ps of insertion and 60 ps of skew. The plan for the tree is as
+follows:
+
+* A trunk runs on M5 and M6 from the pin to the middle of the west part, where
+  the pre-decoder's registers are densest, with branches to the east part.
+* Leaves are LVT BUFx12 on M5 wires, since the platform's default clock wire
+  (51 ohm/um) overstates M5 (19 ohm/um) and inflates the insertion delay.
+  Placement already estimates clock wires on M5.
+* The memories' clock pins are taken off the tree before it is built and hung
+  on the register tree afterwards, so that they are not clocked ahead of the
+  flops they talk to.
+* The tree is bounded by ``-max_skew``. Port budgets follow the tree through
+  the mean register arrival, so the constraints are read again after the
+  tree, before timing repair.
