@@ -214,15 +214,15 @@ module predecoder_tb #(
       end else begin
         want = expected.pop_front();
         events = sent_events.pop_front();
-        if (result_round != 16'(checked)) begin
+        if (result_round !== 16'(checked)) begin
           $error("round %0d: result_round %0d", checked, result_round);
           errors++;
         end
-        if ({result_z_events, result_x_events} != events) begin
+        if ({result_z_events, result_x_events} !== events) begin
           $error("round %0d: events differ", checked);
           errors++;
         end
-        if (result_x_flips != want[120:0] || result_z_flips != want[241:121]) begin
+        if (result_x_flips !== want[120:0] || result_z_flips !== want[241:121]) begin
           $error("round %0d: flips differ, x %0d of %0d and z %0d of %0d bits set, %0d bits wrong", checked,
                  $countones(result_x_flips), $countones(want[120:0]),
                  $countones(result_z_flips), $countones(want[241:121]),
