@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/cistus/synth/synth.v"
-def = "build/cistus/final/final.def"
-gds = "build/cistus/final/final.gds"
+synth = "build/flow/synth/cistus.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
