@@ -83,8 +83,12 @@ Operand window
 --------------
 
 The window holds layer-1 words as a ring of six plaquette rows of 12 columns
-(72 words). Row ``y`` lives in ring row ``y mod 6``. A read outside the grid,
-or at a plaquette that is no stabilizer, gives zero. The fill writes a zero
+(72 words). Row ``y`` lives in ring row ``y mod 6``. Activations are never
+negative after ReLU, so bit 7 of every byte is zero. The window and its port
+registers store seven bits a byte (56 bits a word) and put the zeros back on
+the way to the sites. Every word has its own clock gate, so a fill write needs
+no select in front of the flops. A read outside the grid, or at a plaquette
+that is no stabilizer, gives zero. The fill writes a zero
 word for every non-stabilizer column, so every row takes 12 fill cycles.
 
 * Before pass 0, the fill writes rows 0 to 2. This prefill takes 36 cycles
@@ -115,11 +119,24 @@ Lane ``(s, c)`` of a layer-3 pass produces the INT24 partial sum of output
 requantization, so each output is requantized once, as the contract requires.
 
 The buffer holds two data-qubit rows (``2 x 11 x 2`` INT24 entries). Qubit row
-``i`` collects from plaquette rows ``i`` and ``i + 1``. When the first site of
-plaquette row ``y`` arrives, qubit row ``y - 2`` is complete: its slot is
-copied into a drain register and reused for row ``y``. The drain feeds the
-requantizer eight outputs a cycle for three cycles. Qubit row 10 is drained
-after site 119. Partials for qubits outside the grid are dropped.
+``i`` lives in slot ``i mod 2`` and collects from plaquette rows ``i`` and
+``i + 1``. Corner ``2h + d`` of plaquette ``(y, x)`` is qubit
+``(y - 1 + h, x - 1 + d)``. Sites arrive one a cycle at most, so eight shared
+adders serve all entries. Each adder reads its target entry, adds the partial
+and writes the entry back through a clock gate per column. Partials for qubits
+outside the grid are dropped.
+
+When the first site of plaquette row ``y`` arrives, qubit row ``y - 2`` is
+complete and slot ``y mod 2`` starts to collect row ``y``. The slot keeps its
+old sums, so a flag per entry records whether it was written since. An entry
+without the flag, and every entry of the new row in the row's first cycle, is
+read as zero. The flags are reset, the entries are not.
+
+The drain of row ``y - 2`` starts in the cycle in which the first site of row
+``y`` is added, and reads the slot directly, eight outputs a cycle for three
+cycles. Group ``g`` holds columns ``4g`` to ``4g + 3``, and the new row reaches
+column ``4g`` no earlier than its ``4g``-th site, so every group is read before
+it is overwritten. Qubit row 10 is drained two cycles after site 119 is added.
 
 Lane pipeline
 -------------
@@ -132,16 +149,26 @@ stage    cycle  work
 =======  =====  ============================================================
 read     R      operand select (event grid, port word or shifted byte),
                 Booth recoding
-OP       R+1    weight word and Booth digits in ``op_`` registers, one digit
-                copy per lane
+OP       R+1    weight words and Booth digits in ``op_`` registers, one digit
+                copy per lane pair
 MUL1     R+2    four Booth partial products summed in pairs; in layer 1 the
                 masked weights of rounds ``r`` and ``r-1``, and ``r-2``
 MUL2     R+3    final product (INT16)
 ACC      R+4    INT24 accumulator, wrapping; the result is held here
 RQ1      R+5    finishing site selected, bias added (INT24, wrapping)
-RQ2      R+6    arithmetic right shift, half and sticky bits
+RQ2      R+6    arithmetic right shift, half and sticky bits; the sign, bits
+                6 to 0 and a flag for bits 22 to 7 are kept
 WR       R+7    round half to even, saturation, ReLU; the word is written
 =======  =====  ============================================================
+
+A negative Booth digit inverts its partial product, and MUL1 adds the missing
+ones at bits 0 and 2 of each pair sum. Outside layer 1 the weight store sends
+the step's word three times along the chain, so partials 1 and 2 take weight
+words 1 and 2 in every layer and need no select. The top Booth digit is never
+negative, because the operand byte is at most 127. One copy of the Booth
+digits serves two lanes, so a digit register drives about 20 partial-product
+inputs. Every lane has its own copy of the layer flags ``op_layer1`` and
+``mul1_layer1``. No broadcast register drives more than 24 sinks.
 
 An output is written seven cycles after its last read, against a limit of ten.
 An assertion in the requantizer checks this for every written word. In layer
@@ -202,9 +229,46 @@ to zero until the first swap after reset, and until then the sequencer issues
 no weight-bank reads, so a bank that was never written is never read. After
 reset bank 0 is active, so the first configuration is expected in bank 1.
 
+A request is ignored in the cycle in which ``swap_done`` pulses, so a
+``swap_request`` that is still high then does not start a second swap.
+
 The flips, the round number and the round's events are held on the result
 interface until ``result_ready``. The next round runs meanwhile and only waits
 before layer 3 if the result is still held.
+
+Reset
+-----
+
+Control registers take the synchronous reset: valids, counters, state, slot
+and coordinate tags, the layer flags, the active bank, the round events, the
+partial-sum flags and the flip registers. Datapath registers carry no reset
+and are each clocked through a gate whose enable marks a real write. Every one
+is written before it is used after reset, as listed below.
+
+=================================  ==========================================
+bank                               first use after reset
+=================================  ==========================================
+site weight words and digits       loaded as the token enters the site
+site operand bytes                 loaded at the first step of a word
+``mul1_``, ``mul2_`` data          loaded from the stage before, under its
+                                   valid
+``acc_value``                      loaded on the first step of a pass
+site result tags                   loaded with the last step, read with
+                                   ``done``
+window words and fill word         filled before the first port read
+port registers                     loaded before the site reads them
+partial-sum input and entries      read only under the entry flags
+requantizer data and stamps        loaded under the stage valid
+layer-1 words, biases, shifts      loaded by the first swap
+site-0 weight word                 loaded a cycle before it enters site 0
+=================================  ==========================================
+
+The layer-1 words, biases and shifts are read before the first swap, as are
+the unwritten weight banks. Their values are unknown in four-state simulation
+and arbitrary in silicon, and they reach only activations and flips. Flips are
+forced to zero until the first swap, so no output depends on them. No
+unknown value reaches a valid, a select or a clock-gate enable. The unit bench
+passes in the four-state simulator, which starts every register unknown.
 
 Ports
 -----
@@ -259,41 +323,69 @@ S           rounds checked  round cycles  result
 16          26              934           pass, equal to the schedule model
 ==========  ==============  ============  =====================================
 
-The size-12 run also passes in the four-state simulator. The latency assertion
-was seen to fail when its limit was lowered to six, and the bench was seen to
-fail on one wrong expected bit and on a wrong round-cycle figure.
+The size-12 run also passes in the four-state simulator, which starts every
+register unknown. The bench compares with four-state inequality, so an unknown
+flip, round number or event bit fails. The latency assertion was seen to fail
+when its limit was lowered to six, and the bench was seen to fail on one wrong
+expected bit and on a wrong round-cycle figure. In the four-state simulator it
+failed on a partial-sum buffer that ignored its written flags (24 of 26 rounds
+wrong). Three faults that leave registers unknown were not caught: a window
+that skips its zero writes (those words are only read under the port zero
+flag), a buffer ``final_drain`` without reset (it is defined at the first
+clock edge after reset) and event registers without reset. The last one breaks
+the rule that rounds before the first read count as zero, but the bench's
+first swap comes after two rounds, so those flips are forced to zero.
 
 Size and timing
 ---------------
 
-A first synthesis at SS with LVT cells, without placement, gives the figures
-below. The clock of 714 ps is met by an estimate of 8 ps. The worst path runs
-from a site's ``op_layer1`` register into MUL1 of its lanes.
+We synthesize at SS with LVT cells, without placement. The figures below are
+for the unit at ``S = 12`` and for each part synthesized alone. The clock of
+714 ps is met by an estimate of 3 ps. The worst path runs from a site's
+``mul1_layer1`` register into the MUL2 adder of its lanes.
 
-===================  =======  =========
-part                 cells    registers
-===================  =======  =========
-pre-decoder          115,628  20,308
-one lane site        5,964    817
-operand window       16,258   4,817
-partial-sum buffer   10,977   1,793
-requantizer          5,244    722
-===================  =======  =========
+===================  ===============  ==============  =========
+part                 cells, first     cells, now      registers
+===================  ===============  ==============  =========
+pre-decoder          115,628          90,362          19,001
+one lane site        5,964            4,674           809
+operand window       16,258           10,071          4,217
+partial-sum buffer   10,977           8,337           1,302
+requantizer          5,244            3,962           602
+===================  ===============  ==============  =========
 
-The unit alone is larger than the block plan allows for it. The twelve lane
-sites hold about 62% of the cells. The synchronous reset costs a gate on each
-of the 20,308 registers, and the window's 72-to-1 ports and the buffer's 44
-adders are the next largest items. These are the first candidates for
-reduction, together with one Booth digit register per lane pair instead of per
-lane.
+The site was 5,868 cells when first synthesized alone; the 5,964 above is its
+share of the first unit run. The gains come from these changes:
+
+* Datapath registers have no reset (see Reset). 17,437 of the 19,001 flops
+  now have none, which removes a gate in front of each.
+* The window stores seven bits a byte and gives every word its own clock
+  gate, so its 4,032 word flops have no select in front of them.
+* The partial-sum buffer uses eight shared adders instead of 44, and drains a
+  slot directly instead of through a copy of it.
+* The requantizer keeps 10 bits per output between RQ2 and WR instead of 25.
+* The lanes take partial products by inversion and need no weight select
+  outside layer 1.
+
+Each flop costs two cells in this library (a flop with an inverted output and
+an inverter), so registers still account for about 40% of the unit. The twelve
+lane sites hold 62% of the cells. The unit remains about 32,000 cells above its
+share of the block.
 
 Open points
 -----------
 
-* Nothing checks that synthesis keeps the cloned Booth digit registers. Where
-  it merges equal registers, they must be kept by the synthesis settings.
+* The unit is above its planned size. The largest remaining items are the
+  lane registers (64 a lane), the 192-bit weight chain in every site, the
+  three 144-to-1 event selects of each site (about 550 cells a site) and the
+  window's 72-to-1 ports.
+* Unit synthesis merges equal registers, so the Booth digit copies and the
+  layer flags are counted once a site, and its timing estimate sees one flag
+  driving eight lanes. The register policy of the block synthesis keeps the
+  copies, which adds about 50 flops a site to the figures above.
 * The window's port and fill reads and the layer-1 event select index arrays
   past their ends on paths whose result is masked. Synthesis warns about these
   reads.
 * The unit bench covers one reset. Reset in the middle of a round is not
-  tested.
+  tested, and no check sees the cleared event history of the first two rounds
+  after reset (see Verification). A swap before round 0 would cover it.
