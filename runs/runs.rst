@@ -26,3 +26,12 @@ Each run's record is the file of the same name in this folder.
      - --
      - --
      - 20,445
+   * - place-2
+     - f77b395
+     - placement
+     - -149
+     - -36.5
+     - --
+     - --
+     - --
+     - 17,677
