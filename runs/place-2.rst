@@ -67,9 +67,9 @@ Checks
   in OpenROAD on the placed DEF: 16 chains cover all 22,729 scan flops and end
   on scan port buffers.
 * The early signoff run on the placed DEF passed lock, placement (taps on all
-  110,414 cells), constrained, exceptions and sdc in both modes,, given port entries for the
-  drivers, loads, scan ports in the functional mode and functional ports in the
-  shift mode. Verdict SIGNOFF PARTIAL, no failures.
+  110,414 cells), constrained, exceptions and sdc in both modes, given port
+  entries for the drivers, the loads, the scan ports in the functional mode and
+  the functional ports in the shift mode. Verdict SIGNOFF PARTIAL, no failures.
 * ``make place`` from a fresh clone with an empty build folder reached the same
   placed design (28,580 um2 at the floorplan).
 
