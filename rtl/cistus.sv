@@ -1,5 +1,7 @@
 // Real-time surface-code decoder for one distance-11 logical qubit.
-module cistus (
+module cistus #(
+  parameter int LANE_SITES = 10    // sites per pass, 6 to 16
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -15,8 +17,6 @@ module cistus (
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
 );
-
-  localparam int LANE_SITES = 12;
 
   // Chains are stitched after placement
   assign scan_out = '0;
