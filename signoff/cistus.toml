@@ -48,3 +48,27 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset pin, taken through the two-stage reset synchronizer; scan shift bypasses no reset"
+
+# PORT ELECTRICALS AND THE OTHER MODE'S BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "syn_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "cor_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
