@@ -96,7 +96,15 @@ module uf_engine #(
   logic            capture_valid;
   logic [1:0]      capture_index;
   logic [3:0]      word_dirty;
+  logic            window_ready;     // enough rounds for the next window, seen in IDLE
+  logic [10:0]     merge_far;
+  logic            merge_boundary;
+  logic [1:0]      peel_word;
+  logic [3:0]      peel_nibble;
   logic [10:0]     peel_far;
+  logic            peel_commit;
+  logic            peel_time;
+  logic [6:0]      peel_qubit;
   logic            peel_defect;
   logic [120:0]    mask;
   logic [59:0]     carry;
@@ -137,7 +145,19 @@ module uf_engine #(
   );
 
   // GRAPH OF THE VISITED NODE
+  // The decode is registered, so its outputs are valid from the second cycle of a
+  // visit. A chained peel decodes peel_far in FAR_WRITE, a cycle before it
+  // becomes the visited node.
   logic [10:0]      visit_node;
+  logic [10:0]      graph_node;
+  logic [3:0][7:0]  graph_word_address;
+  logic [3:0]       graph_word_needed;
+  logic [5:0]       graph_slot_present;
+  logic [5:0][1:0]  graph_slot_word;
+  logic [5:0][3:0]  graph_slot_nibble;
+  logic [5:0][10:0] graph_slot_far;
+  logic [5:0]       graph_slot_commit;
+  logic [3:0][6:0]  graph_corner_qubit;
   logic [3:0][7:0]  word_address;
   logic [3:0]       word_needed;
   logic [5:0]       slot_present;
@@ -147,16 +167,18 @@ module uf_engine #(
   logic [5:0]       slot_commit;
   logic [3:0][6:0]  corner_qubit;
 
+  assign graph_node = (state == FAR_WRITE) ? peel_far : visit_node;
+
   uf_graph #(.Z_TYPE(Z_TYPE)) u_graph (
-    .node         (visit_node),
-    .word_address (word_address),
-    .word_needed  (word_needed),
-    .slot_present (slot_present),
-    .slot_word    (slot_word),
-    .slot_nibble  (slot_nibble),
-    .slot_far     (slot_far),
-    .slot_commit  (slot_commit),
-    .corner_qubit (corner_qubit)
+    .node         (graph_node),
+    .word_address (graph_word_address),
+    .word_needed  (graph_word_needed),
+    .slot_present (graph_slot_present),
+    .slot_word    (graph_slot_word),
+    .slot_nibble  (graph_slot_nibble),
+    .slot_far     (graph_slot_far),
+    .slot_commit  (graph_slot_commit),
+    .corner_qubit (graph_corner_qubit)
   );
 
   // WINDOW START
@@ -164,7 +186,7 @@ module uf_engine #(
   logic        start;
 
   assign rounds_ahead = rounds_written - base;
-  assign start = (state == IDLE) && (rounds_ahead >= 16'd22);
+  assign start = (state == IDLE) && window_ready;
 
   // EDGE FETCH
   logic       fetch_issue;
@@ -173,7 +195,7 @@ module uf_engine #(
 
   logic fetch_start;
 
-  assign fetch_start = (state == VISIT_WAIT) || (state == PEEL_FETCH);
+  assign fetch_start = (state == VISIT_DECIDE) || (state == PEEL_FETCH);
   assign fetch_index = fetch_start ? 2'd0 : fetch_count[1:0];
   assign fetch_issue = fetch_start || !fetch_count[2];
   assign fetch_done = fetch_count[2] && !capture_valid;
@@ -223,10 +245,9 @@ module uf_engine #(
   assign dirty_last = (word_dirty & ~(4'd1 << dirty_index)) == 4'd0;
 
   // SLOT SELECTION
-  logic [2:0] first_full;
-  logic [5:0] forest_slots;
-  logic [2:0] peel_slot;
-  logic [10:0] merge_far;
+  logic [2:0]  first_full;
+  logic [5:0]  forest_slots;
+  logic [2:0]  first_forest;
   logic [63:0] peeled_word;
 
   always_comb begin
@@ -239,23 +260,18 @@ module uf_engine #(
   end
 
   always_comb begin
-    peel_slot = '0;
+    first_forest = '0;
     for (int i = 0; i < 6; i++) begin
       forest_slots[i] = slot_present[i] && edge_words[slot_word[i]][slot_nibble[i] * 4 + 2];
     end
     for (int i = 5; i >= 0; i--) begin
       if (forest_slots[i]) begin
-        peel_slot = 3'(i);
+        first_forest = 3'(i);
       end
     end
   end
 
-  assign merge_far = slot_far[merge_slot];
-
-  always_comb begin
-    peeled_word = edge_words[slot_word[peel_slot]];
-    peeled_word[slot_nibble[peel_slot] * 4 + 2] = 1'b0;
-  end
+  assign peeled_word = edge_words[peel_word] & ~(64'd4 << {peel_nibble, 2'd0});
 
   // MERGE DECISION
   logic        same_root;
@@ -374,7 +390,7 @@ module uf_engine #(
         end
       end
       FIND_READ: begin
-        if (find_far && (merge_far == NONE)) begin
+        if (find_far && merge_boundary) begin
           state_next = MERGE_DECIDE;
         end else begin
           state_next = FIND_WAIT;
@@ -419,7 +435,7 @@ module uf_engine #(
         state_next = DEGREE_WRITE;
       end
       DEGREE_WRITE: begin
-        state_next = (!degree_far && (merge_far != NONE)) ? DEGREE_READ : MERGE_SCAN;
+        state_next = (!degree_far && !merge_boundary) ? DEGREE_READ : MERGE_SCAN;
       end
       WRITE_BACK: begin
         advance = dirty_last;
@@ -430,7 +446,7 @@ module uf_engine #(
         end
       end
       PEEL_STRIP: begin
-        if (slot_far[peel_slot] == NONE) begin
+        if (peel_far == NONE) begin
           advance = 1'b1;
         end else begin
           state_next = FAR_READ;
@@ -504,7 +520,7 @@ module uf_engine #(
         root_address = next_node;
       end
       FIND_READ: begin
-        root_enable = !(find_far && (merge_far == NONE));
+        root_enable = !(find_far && merge_boundary);
         root_address = find_far ? merge_far : visit_node;
       end
       FIND_DECIDE: begin
@@ -591,7 +607,7 @@ module uf_engine #(
     end else if (state == PEEL_STRIP) begin
       edge_enable = 1'b1;
       edge_write = 1'b1;
-      edge_address = word_address[slot_word[peel_slot]];
+      edge_address = word_address[peel_word];
       edge_write_data = peeled_word;
     end else if (fetch_issue) begin
       edge_enable = word_needed[fetch_index];
@@ -608,7 +624,7 @@ module uf_engine #(
   logic result_enable;
   logic result_clk;
 
-  assign core_enable = (state != IDLE) || start;
+  assign core_enable = (state != IDLE) || (rounds_ahead >= 16'd22);
   assign result_enable = start || ((state == LOAD_CAPTURE) && (load_round == 5'd0)) || (state == PEEL_STRIP) || ((state == COMMIT) && commit_ready);
 
   clock_gate u_core_gate (
@@ -662,10 +678,37 @@ module uf_engine #(
       capture_valid <= 1'b0;
       capture_index <= '0;
       word_dirty <= '0;
+      window_ready <= 1'b0;
+      merge_far <= '0;
+      merge_boundary <= 1'b0;
+      peel_word <= '0;
+      peel_nibble <= '0;
       peel_far <= '0;
+      peel_commit <= 1'b0;
+      peel_time <= 1'b0;
+      peel_qubit <= '0;
       peel_defect <= 1'b0;
+      word_address <= '0;
+      word_needed <= '0;
+      slot_present <= '0;
+      slot_word <= '0;
+      slot_nibble <= '0;
+      slot_far <= '0;
+      slot_commit <= '0;
+      corner_qubit <= '0;
     end else begin
       state <= state_next;
+      window_ready <= (state == IDLE) && (rounds_ahead >= 16'd22);
+
+      // graph decode
+      word_address <= graph_word_address;
+      word_needed <= graph_word_needed;
+      slot_present <= graph_slot_present;
+      slot_word <= graph_slot_word;
+      slot_nibble <= graph_slot_nibble;
+      slot_far <= graph_slot_far;
+      slot_commit <= graph_slot_commit;
+      corner_qubit <= graph_corner_qubit;
 
       // edge fetch and capture
       capture_valid <= fetch_issue;
@@ -746,11 +789,13 @@ module uf_engine #(
         end
         MERGE_SCAN: begin
           merge_slot <= first_full;
+          merge_far <= slot_far[first_full];
+          merge_boundary <= slot_far[first_full] == NONE;
           full_slots[first_full] <= 1'b0;
           find_far <= 1'b0;
         end
         FIND_READ: begin
-          if (find_far && (merge_far == NONE)) begin
+          if (find_far && merge_boundary) begin
             root_b <= NONE;
             far_inactive <= 1'b0;
           end
@@ -811,12 +856,19 @@ module uf_engine #(
         WRITE_BACK: begin
           word_dirty[dirty_index] <= 1'b0;
         end
+        PEEL_WAIT: begin
+          peel_word <= slot_word[first_forest];
+          peel_nibble <= slot_nibble[first_forest];
+          peel_far <= slot_far[first_forest];
+          peel_commit <= slot_commit[first_forest];
+          peel_time <= first_forest[2];
+          peel_qubit <= corner_qubit[first_forest[1:0]];
+        end
         PEEL_STRIP: begin
-          edge_words[slot_word[peel_slot]] <= peeled_word;
+          edge_words[peel_word] <= peeled_word;
           if (!advance || !pass_end) begin
             stripped <= 1'b1;
           end
-          peel_far <= slot_far[peel_slot];
           peel_defect <= node_entry.defect;
         end
         FAR_WAIT: begin
@@ -825,7 +877,9 @@ module uf_engine #(
         FAR_WRITE: begin
           if (chain_peel) begin
             visit_node <= peel_far;
-            node_entry <= root_write_data;
+            node_entry <= walk_entry;
+            node_entry.degree <= walk_entry.degree - 3'd1;
+            node_entry.defect <= walk_entry.defect ^ peel_defect;
           end
         end
         default: begin
@@ -848,11 +902,11 @@ module uf_engine #(
       if ((state == LOAD_CAPTURE) && (load_round == 5'd0)) begin
         carry <= '0;
       end
-      if ((state == PEEL_STRIP) && node_entry.defect && slot_commit[peel_slot]) begin
-        if (peel_slot[2]) begin
+      if ((state == PEEL_STRIP) && node_entry.defect && peel_commit) begin
+        if (peel_time) begin
           carry[visit_node[5:0]] <= !carry[visit_node[5:0]];
         end else begin
-          mask[corner_qubit[peel_slot[1:0]]] <= !mask[corner_qubit[peel_slot[1:0]]];
+          mask[peel_qubit] <= !mask[peel_qubit];
         end
       end
       if ((state == COMMIT) && commit_ready) begin
