@@ -104,7 +104,13 @@ module uf_engine #(
   logic [10:0]     peel_far;
   logic            peel_commit;
   logic            peel_time;
-  logic [6:0]      peel_qubit;
+  logic [7:0]      peel_qubit_high;  // one-hot qubit[6:4]
+  logic [15:0]     peel_qubit_low;   // one-hot qubit[3:0]
+  logic            far_decode;       // graph decodes peel_far, set for FAR_WRITE
+  logic            odd_none;         // odd_count is zero, a cycle late
+  logic            fetch_ready;      // fetch_done a cycle late
+  logic [5:0][1:0] slot_growth;
+  logic [5:0]      slot_forest;
   logic            peel_defect;
   logic [120:0]    mask;
   logic [59:0]     carry;
@@ -167,7 +173,7 @@ module uf_engine #(
   logic [5:0]       slot_commit;
   logic [3:0][6:0]  corner_qubit;
 
-  assign graph_node = (state == FAR_WRITE) ? peel_far : visit_node;
+  assign graph_node = far_decode ? peel_far : visit_node;
 
   uf_graph #(.Z_TYPE(Z_TYPE)) u_graph (
     .node         (graph_node),
@@ -205,24 +211,33 @@ module uf_engine #(
   logic [5:0]       grown_full;
   logic [3:0]       grown_nibble;
   logic [3:0]       grown_dirty;
+  logic [5:0][1:0]  growth_taken;
+  logic [5:0]       forest_taken;
+
+  // The nibbles are taken out of the fetched words a cycle before they grow.
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      grown_nibble = edge_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
+      growth_taken[i] = grown_nibble[1:0];
+      forest_taken[i] = slot_present[i] && grown_nibble[2];
+    end
+  end
 
   always_comb begin
     grown_words = edge_words;
     grown_full = '0;
-    grown_nibble = '0;
     grown_dirty = '0;
     for (int i = 0; i < 6; i++) begin
-      grown_nibble = edge_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
-      if (slot_present[i] && (grown_nibble[1:0] != 2'd2)) begin
-        grown_full[i] = grown_nibble[1:0] == 2'd1;
+      if (slot_present[i] && (slot_growth[i] != 2'd2)) begin
+        grown_full[i] = slot_growth[i] == 2'd1;
         grown_dirty[slot_word[i]] = 1'b1;
       end
 
       // Constant indexes on the write side, because some readers mishandle a variable part-select on the left of a blocking assignment.
       for (int word = 0; word < 4; word++) begin
         for (int nibble = 0; nibble < 16; nibble++) begin
-          if (slot_present[i] && (grown_nibble[1:0] != 2'd2) && (slot_word[i] == 2'(word)) && (slot_nibble[i] == 4'(nibble))) begin
-            grown_words[word][nibble * 4 +: 2] = grown_nibble[1:0] + 2'd1;
+          if (slot_present[i] && (slot_growth[i] != 2'd2) && (slot_word[i] == 2'(word)) && (slot_nibble[i] == 4'(nibble))) begin
+            grown_words[word][nibble * 4 +: 2] = slot_growth[i] + 2'd1;
           end
         end
       end
@@ -246,7 +261,6 @@ module uf_engine #(
 
   // SLOT SELECTION
   logic [2:0]  first_full;
-  logic [5:0]  forest_slots;
   logic [2:0]  first_forest;
   logic [63:0] peeled_word;
 
@@ -261,11 +275,8 @@ module uf_engine #(
 
   always_comb begin
     first_forest = '0;
-    for (int i = 0; i < 6; i++) begin
-      forest_slots[i] = slot_present[i] && edge_words[slot_word[i]][slot_nibble[i] * 4 + 2];
-    end
     for (int i = 5; i >= 0; i--) begin
-      if (forest_slots[i]) begin
+      if (slot_forest[i]) begin
         first_forest = 3'(i);
       end
     end
@@ -303,7 +314,7 @@ module uf_engine #(
   assign chain_peel = (state == FAR_WRITE) && (walk_entry.degree == 3'd2);
 
   always_comb begin
-    if (!peeling && (odd_count == 11'd0)) begin
+    if (!peeling && odd_none) begin
       advance_state = PASS_START;
     end else if (!pass_end) begin
       advance_state = VISIT_READ;
@@ -376,7 +387,7 @@ module uf_engine #(
         end
       end
       GROW_WAIT: begin
-        if (fetch_done) begin
+        if (fetch_ready) begin
           state_next = MERGE_SCAN;
         end
       end
@@ -441,7 +452,7 @@ module uf_engine #(
         advance = dirty_last;
       end
       PEEL_WAIT: begin
-        if (fetch_done) begin
+        if (fetch_ready) begin
           state_next = PEEL_STRIP;
         end
       end
@@ -686,7 +697,13 @@ module uf_engine #(
       peel_far <= '0;
       peel_commit <= 1'b0;
       peel_time <= 1'b0;
-      peel_qubit <= '0;
+      peel_qubit_high <= '0;
+      peel_qubit_low <= '0;
+      far_decode <= 1'b0;
+      odd_none <= 1'b1;
+      fetch_ready <= 1'b0;
+      slot_growth <= '0;
+      slot_forest <= '0;
       peel_defect <= 1'b0;
       word_address <= '0;
       word_needed <= '0;
@@ -699,6 +716,9 @@ module uf_engine #(
     end else begin
       state <= state_next;
       window_ready <= (state == IDLE) && (rounds_ahead >= 16'd22);
+      far_decode <= state == FAR_WAIT;
+      odd_none <= odd_count == 11'd0;
+      fetch_ready <= fetch_done && !fetch_start;
 
       // graph decode
       word_address <= graph_word_address;
@@ -733,7 +753,7 @@ module uf_engine #(
 
       if (advance) begin
         visit_node <= next_node;
-        if (!peeling && (odd_count == 11'd0)) begin
+        if (!peeling && odd_none) begin
           peeling <= 1'b1;
           stripped <= 1'b0;
         end else if (pass_end && peeling) begin
@@ -781,7 +801,8 @@ module uf_engine #(
           entry_a <= root_q;
         end
         GROW_WAIT: begin
-          if (fetch_done) begin
+          slot_growth <= growth_taken;
+          if (fetch_ready) begin
             edge_words <= grown_words;
             full_slots <= grown_full;
             word_dirty <= grown_dirty;
@@ -857,12 +878,14 @@ module uf_engine #(
           word_dirty[dirty_index] <= 1'b0;
         end
         PEEL_WAIT: begin
+          slot_forest <= forest_taken;
           peel_word <= slot_word[first_forest];
           peel_nibble <= slot_nibble[first_forest];
           peel_far <= slot_far[first_forest];
           peel_commit <= slot_commit[first_forest];
           peel_time <= first_forest[2];
-          peel_qubit <= corner_qubit[first_forest[1:0]];
+          peel_qubit_high <= 8'd1 << corner_qubit[first_forest[1:0]][6:4];
+          peel_qubit_low <= 16'd1 << corner_qubit[first_forest[1:0]][3:0];
         end
         PEEL_STRIP: begin
           edge_words[peel_word] <= peeled_word;
@@ -906,7 +929,11 @@ module uf_engine #(
         if (peel_time) begin
           carry[visit_node[5:0]] <= !carry[visit_node[5:0]];
         end else begin
-          mask[peel_qubit] <= !mask[peel_qubit];
+          for (int q = 0; q < 121; q++) begin
+            if (peel_qubit_high[q / 16] && peel_qubit_low[q % 16]) begin
+              mask[q] <= !mask[q];
+            end
+          end
         end
       end
       if ((state == COMMIT) && commit_ready) begin

@@ -83,13 +83,27 @@ module uf_graph #(
 
   localparam logic [64*4*15-1:0] CORNERS = corner_table();
 
+  // per round: 60 * (round + shift) plus the 176-word offset of the time edges, in nibbles
+  function automatic logic [32*12-1:0] time_table(input int shift);
+    logic [32*12-1:0] table_bits;
+    for (int t = 0; t < 32; t++) begin
+      table_bits[t * 12 +: 12] = 12'(16 * 176 + 60 * (t + shift));
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [32*12-1:0] TIME_UP = time_table(0);
+  localparam logic [32*12-1:0] TIME_DOWN = time_table(-1);
+
   // SLOT DECODE
   logic [4:0]  round;
   logic [5:0]  stabilizer;
   logic [59:0] corners;
   logic [2:0]  low_word;
-  logic [10:0] time_down_index;
-  logic [10:0] time_up_index;
+  logic [11:0] time_up_base;
+  logic [11:0] time_down_base;
+  logic [11:0] time_down_index;
+  logic [11:0] time_up_index;
   logic [3:0]  corner_high;
 
   assign round = node[10:6];
@@ -105,8 +119,11 @@ module uf_graph #(
     end
   end
 
-  assign time_up_index = {round, 6'd0} - {4'd0, round, 2'd0} + {5'd0, stabilizer};
-  assign time_down_index = time_up_index - 11'd60;
+  // Both sums come from a table, so that no adder follows another.
+  assign time_up_base = TIME_UP[round * 12 +: 12];
+  assign time_down_base = TIME_DOWN[round * 12 +: 12];
+  assign time_up_index = time_up_base + {6'd0, stabilizer};
+  assign time_down_index = time_down_base + {6'd0, stabilizer};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -134,8 +151,8 @@ module uf_graph #(
 
   assign word_address[0] = {round, low_word};
   assign word_address[1] = {round, low_word + 3'd1};
-  assign word_address[2] = 8'd176 + {1'b0, time_down_index[10:4]};
-  assign word_address[3] = 8'd176 + {1'b0, time_up_index[10:4]};
+  assign word_address[2] = time_down_index[11:4];
+  assign word_address[3] = time_up_index[11:4];
   assign word_needed[0] = 1'b1;
   assign word_needed[1] = |(corner_high & slot_present[3:0]);
   assign word_needed[2] = slot_present[4];
