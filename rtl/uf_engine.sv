@@ -852,11 +852,6 @@ module uf_engine #(
             winner_boundary <= boundary_merge;
             member <= a_wins ? root_b : root_a;
             degree_far <= 1'b0;
-            if (boundary_merge) begin
-              odd_count <= odd_count - {10'd0, a_wins ? entry_b.parity : entry_a.parity};
-            end else if (entry_a.parity && entry_b.parity) begin
-              odd_count <= odd_count - 11'd2;
-            end
           end
         end
         WALK_WAIT: begin
@@ -864,6 +859,13 @@ module uf_engine #(
         end
         WALK_WRITE: begin
           member <= walk_entry.member;
+        end
+        DEGREE_READ: begin
+          if (!degree_far && winner_boundary) begin
+            odd_count <= odd_count - {10'd0, loser_entry.parity};
+          end else if (!degree_far && entry_a.parity && entry_b.parity) begin
+            odd_count <= odd_count - 11'd2;
+          end
         end
         DEGREE_WAIT: begin
           walk_entry <= root_q;
