@@ -1,0 +1,73 @@
+set utilization 0.63
+set aspect_ratio 1.6
+set margin 1.08
+# The floorplan's repair sizes cells up by about 1.2% of the scan netlist's area.
+set sizing_allowance 0.012
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc area_of {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
+# NETLIST AREA
+# Flops are counted at the size of the SDFH that the scan swap puts in their place.
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_of $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [area_of $master]}]
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} [$master getName] -> drive vt]} {
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        if {$scan_master eq "NULL"} {
+            error "no scan flop SDFHx${drive}_ASAP7_75t_$vt for [$inst getName]"
+        }
+        set scan_area [expr {$scan_area + [area_of $scan_master] - [area_of $master]}]
+        incr flops
+    }
+}
+set sizing_area [expr {$sizing_allowance * ($cell_area + $scan_area)}]
+set total [expr {$cell_area + $scan_area + $sizing_area + $macro_area}]
+
+# OUTLINE
+# Height in whole rows and width in whole sites, as close to the ratio as the grid allows.
+set site NULL
+foreach library [$db getLibs] {
+    if {[$library findSite $::env(PLACE_SITE)] ne "NULL"} {
+        set site [$library findSite $::env(PLACE_SITE)]
+    }
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set core_target [expr {$total / $utilization}]
+set rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
+set height [expr {$rows * $row_height}]
+set sites [expr {round($core_target / $height / $site_width)}]
+set width [expr {$sites * $site_width}]
+
+set core_right [expr {$margin + $width}]
+set core_top [expr {$margin + $height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
+
+set report [open $::env(REPORTS_DIR)/outline.rpt w]
+puts $report [format "standard cells after synthesis  %10.0f um2" $cell_area]
+puts $report [format "SDFH over DFFHQN, %d flops  %10.0f um2" $flops $scan_area]
+puts $report [format "sizing in the floorplan repair  %10.0f um2" $sizing_area]
+puts $report [format "macros                          %10.0f um2" $macro_area]
+puts $report [format "total                           %10.0f um2" $total]
+puts $report [format "core at %.0f%%                     %10.0f um2" [expr {100 * $utilization}] $core_target]
+puts $report [format "core %d rows by %d sites, %.3f by %.3f um, ratio %.3f" $rows $sites $width $height [expr {$width / $height}]]
+puts $report "CORE_AREA $::env(CORE_AREA)"
+puts $report "DIE_AREA $::env(DIE_AREA)"
+close $report
+puts "Outline: core $::env(CORE_AREA), die $::env(DIE_AREA)"
