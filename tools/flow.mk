@@ -34,8 +34,8 @@ endef
 
 SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
-FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
-PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
 
 $(FLOW_STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/func.sdc,$(DONT_USE))

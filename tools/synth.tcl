@@ -40,7 +40,8 @@ read_rtl -top cistus {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -effort medium
+# Inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 # RESULTS
 report_results
