@@ -155,3 +155,27 @@ Port delays count from the mean register clock arrival. Inputs are driven by
 a BUFx2 of the LVT library and outputs see 4 fF. ``core_rst_n`` has a maximum
 delay of one period and no hold check, because the synchronizer resolves it.
 Nothing else is an exception.
+
+Size and the sizing parameter
+-----------------------------
+
+The requirements estimate about 82,000 placed cells at 96 lanes. The first
+full synthesis at 12 sites a pass gave 129,583 cells (24,415 registers), and
+the same RTL gave 118,944 cells at 10 sites and 106,702 at 8. So each site
+cost about 5,700 cells and about 61,000 cells did not scale with the site
+count, most of them in the operand window, the partial-sum buffer, the
+requantizer and the layer-1 weight registers.
+
+We then took the reset off datapath registers that are always written before
+use, narrowed the window to seven bits a byte, shared eight adders in the
+partial-sum buffer and narrowed the requantizer's last stage. That brought the
+block to 101,935 cells at 12 sites (run ``place-2``), still about 110,000 once
+placed. No setting of ``LANE_SITES`` from 6 to 16 reaches 82,000 placed cells
+while keeping the 1,400-cycle round: 9 sites is the least that does (1,350
+cycles), and 6 sites would still leave about 80,000 synthesized cells.
+
+We build at 10 sites (80 lanes). A round takes 1,202 cycles, which leaves 14%
+of the round budget for union-find back-pressure, and the block stays inside
+the size at which the whole sign-off fits this machine. The planned size is
+corrected to about 100,000 placed cells; the run records give the measured
+count of each run.
