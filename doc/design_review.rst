@@ -36,7 +36,7 @@ Plan review
      - The weight word moves one site a cycle, so sites finish one cycle
        apart and each writes 8 cycles after its own last read.
      - the read-to-write latency assertion in the lane array (fails any run
-       above 10 cycles); the lane latency report
+       above 10 cycles); the lane latency report (not written yet)
    * - R3
      - At 6 sites a pass, layers 1 and 2 alone took 1,980 cycles, over the
        2,100 of a 1.5 us round.
@@ -50,7 +50,7 @@ Plan review
        gate was closed during reset, and the beat was written after release.
      - serious
      - The internal reset is ORed into every clock gate's enable.
-     - ``test=reset_traffic``; the four-state reset simulation
+     - ``test=reset_traffic``; the four-state reset simulation (not written yet)
    * - R5
      - A swap took effect at the front end's round boundary while the lane
        array lagged, so earlier rounds used the new weights, and writes
@@ -66,14 +66,13 @@ Plan review
      - serious
      - A written-word map per bank refuses such a swap and reports it. A
        reset-cleared round count makes earlier rounds read as zero.
-     - ``test=config_swap``; the four-state reset simulation; gate-level runs
-       from random starts
+     - ``test=config_swap``; the four-state reset simulation and gate-level runs from random starts (neither run yet)
    * - R7
      - A window tag in the root entry matched power-up contents with
        probability 2^-15 a node and wrapped after 0.36 s.
      - moderate
      - Every window writes all 1,320 root entries and clears its edge state.
-     - ``test=windows``; gate-level runs from random starts
+     - ``test=windows``; gate-level runs from random starts (not run yet)
    * - R8
      - An asynchronous reset dropped ``syn_ready`` and ``cor_valid`` inside
        the neighbours' capture window.
