@@ -106,7 +106,6 @@ module uf_engine #(
   logic            peel_time;
   logic [7:0]      peel_qubit_high;  // one-hot qubit[6:4]
   logic [15:0]     peel_qubit_low;   // one-hot qubit[3:0]
-  logic            far_decode;       // graph decodes peel_far, set for FAR_WRITE
   logic            odd_none;         // odd_count is zero, a cycle late
   logic            fetch_ready;      // fetch_done a cycle late
   logic [5:0][1:0] slot_growth;
@@ -152,8 +151,7 @@ module uf_engine #(
 
   // GRAPH OF THE VISITED NODE
   // The decode is registered, so its outputs are valid from the second cycle of a
-  // visit. A chained peel decodes peel_far in FAR_WRITE, a cycle before it
-  // becomes the visited node.
+  // visit. graph_node is a copy of visit_node that drives the decode alone.
   logic [10:0]      visit_node;
   logic [10:0]      graph_node;
   logic [3:0][7:0]  graph_word_address;
@@ -172,8 +170,6 @@ module uf_engine #(
   logic [5:0][10:0] slot_far;
   logic [5:0]       slot_commit;
   logic [3:0][6:0]  corner_qubit;
-
-  assign graph_node = far_decode ? peel_far : visit_node;
 
   uf_graph #(.Z_TYPE(Z_TYPE)) u_graph (
     .node         (graph_node),
@@ -625,10 +621,6 @@ module uf_engine #(
     end
   end
 
-  // HAND-OFF READ
-  assign read_enable = state == LOAD_READ;
-  assign read_address = base[5:0] + {1'b0, load_round};
-
   // CLOCK GATES
   logic core_enable;
   logic core_clk;
@@ -667,6 +659,7 @@ module uf_engine #(
       clear_address <= '0;
       head <= NONE;
       visit_node <= '0;
+      graph_node <= '0;
       odd_count <= '0;
       node_entry <= '0;
       next_node <= NONE;
@@ -690,6 +683,8 @@ module uf_engine #(
       capture_index <= '0;
       word_dirty <= '0;
       window_ready <= 1'b0;
+      read_enable <= 1'b0;
+      read_address <= '0;
       merge_far <= '0;
       merge_boundary <= 1'b0;
       peel_word <= '0;
@@ -699,7 +694,6 @@ module uf_engine #(
       peel_time <= 1'b0;
       peel_qubit_high <= '0;
       peel_qubit_low <= '0;
-      far_decode <= 1'b0;
       odd_none <= 1'b1;
       fetch_ready <= 1'b0;
       slot_growth <= '0;
@@ -716,9 +710,16 @@ module uf_engine #(
     end else begin
       state <= state_next;
       window_ready <= (state == IDLE) && (rounds_ahead >= 16'd22);
-      far_decode <= state == FAR_WAIT;
       odd_none <= odd_count == 11'd0;
       fetch_ready <= fetch_done && !fetch_start;
+
+      // hand-off read, issued from registers for LOAD_READ
+      read_enable <= start || ((state == LOAD_WRITE) && (load_stabilizer == 6'd59) && (load_round != 5'd21));
+      if (start) begin
+        read_address <= base[5:0];
+      end else if ((state == LOAD_WRITE) && (load_stabilizer == 6'd59)) begin
+        read_address <= read_address + 6'd1;
+      end
 
       // graph decode
       word_address <= graph_word_address;
@@ -753,6 +754,7 @@ module uf_engine #(
 
       if (advance) begin
         visit_node <= next_node;
+        graph_node <= next_node;
         if (!peeling && odd_none) begin
           peeling <= 1'b1;
           stripped <= 1'b0;
@@ -788,6 +790,7 @@ module uf_engine #(
         end
         PASS_START: begin
           visit_node <= head;
+          graph_node <= head;
         end
         VISIT_WAIT: begin
           node_entry <= root_q;
@@ -895,13 +898,16 @@ module uf_engine #(
             stripped <= 1'b1;
           end
           peel_defect <= node_entry.defect;
+          if (peel_far != NONE) begin
+            visit_node <= peel_far;
+            graph_node <= peel_far;
+          end
         end
         FAR_WAIT: begin
           walk_entry <= root_q;
         end
         FAR_WRITE: begin
           if (chain_peel) begin
-            visit_node <= peel_far;
             node_entry <= walk_entry;
             node_entry.degree <= walk_entry.degree - 3'd1;
             node_entry.defect <= walk_entry.defect ^ peel_defect;

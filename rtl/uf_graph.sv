@@ -13,8 +13,6 @@ module uf_graph #(
   output logic [3:0][6:0] corner_qubit
 );
 
-  localparam logic [10:0] BOUNDARY = 11'd2047;
-
   // GEOMETRY TABLES
   function automatic logic is_stabilizer(input int y, input int x);
     logic interior;
@@ -51,6 +49,7 @@ module uf_graph #(
   endfunction
 
   // per stabilizer and corner: {present, boundary, far stabilizer[5:0], qubit[6:0]}, padded to 64 stabilizers
+  // A boundary corner holds far stabilizer 63, so that its far end needs no select.
   function automatic logic [64*4*15-1:0] corner_table();
     logic [64*4*15-1:0] table_bits;
     int s;
@@ -70,7 +69,7 @@ module uf_graph #(
               far_y = y - 1 + 2 * (p / 2);
               far_x = x - 1 + 2 * (p % 2);
               table_bits[(4 * s + p) * 15 + 14] = 1'b1;
-              table_bits[(4 * s + p) * 15 + 7 +: 7] = is_stabilizer(far_y, far_x) ? 7'(stabilizer_index(far_y, far_x)) : 7'h40;
+              table_bits[(4 * s + p) * 15 + 7 +: 7] = is_stabilizer(far_y, far_x) ? 7'(stabilizer_index(far_y, far_x)) : 7'h7f;
               table_bits[(4 * s + p) * 15 +: 7] = 7'(11 * i + j);
             end
           end
@@ -82,6 +81,34 @@ module uf_graph #(
   endfunction
 
   localparam logic [64*4*15-1:0] CORNERS = corner_table();
+
+  // per stabilizer: {second word needed, corner in the second word[3:0], second word[2:0], first word[2:0]}
+  function automatic logic [64*11-1:0] word_table();
+    logic [64*11-1:0] table_bits;
+    logic [59:0]      row;
+    logic [2:0]       low;
+    logic [3:0]       high;
+    table_bits = '0;
+    for (int s = 0; s < 64; s++) begin
+      row = CORNERS[s * 60 +: 60];
+      low = 3'd7;
+      for (int p = 3; p >= 0; p--) begin
+        if (row[p * 15 + 14]) begin
+          low = row[p * 15 + 4 +: 3];
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        high[p] = row[p * 15 + 4 +: 3] != low;
+      end
+      table_bits[s * 11 +: 3] = low;
+      table_bits[s * 11 + 3 +: 3] = low + 3'd1;
+      table_bits[s * 11 + 6 +: 4] = high;
+      table_bits[s * 11 + 10] = |(high & {row[59], row[44], row[29], row[14]});
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [64*11-1:0] WORDS = word_table();
 
   // per round: 60 * (round + shift) plus the 176-word offset of the time edges, in nibbles
   function automatic logic [32*12-1:0] time_table(input int shift);
@@ -99,6 +126,7 @@ module uf_graph #(
   logic [4:0]  round;
   logic [5:0]  stabilizer;
   logic [59:0] corners;
+  logic [10:0] words;
   logic [2:0]  low_word;
   logic [11:0] time_up_base;
   logic [11:0] time_down_base;
@@ -109,15 +137,9 @@ module uf_graph #(
   assign round = node[10:6];
   assign stabilizer = node[5:0];
   assign corners = CORNERS[stabilizer * 60 +: 60];
-
-  always_comb begin
-    low_word = 3'd7;
-    for (int p = 3; p >= 0; p--) begin
-      if (corners[p * 15 + 14]) begin
-        low_word = corners[p * 15 + 4 +: 3];
-      end
-    end
-  end
+  assign words = WORDS[stabilizer * 11 +: 11];
+  assign low_word = words[2:0];
+  assign corner_high = words[9:6];
 
   // Both sums come from a table, so that no adder follows another.
   assign time_up_base = TIME_UP[round * 12 +: 12];
@@ -128,11 +150,10 @@ module uf_graph #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       corner_qubit[p] = corners[p * 15 +: 7];
-      corner_high[p] = corners[p * 15 + 4 +: 3] != low_word;
       slot_present[p] = corners[p * 15 + 14];
       slot_word[p] = {1'b0, corner_high[p]};
       slot_nibble[p] = corners[p * 15 +: 4];
-      slot_far[p] = corners[p * 15 + 13] ? BOUNDARY : {round, corners[p * 15 + 7 +: 6]};
+      slot_far[p] = {round | {5{corners[p * 15 + 13]}}, corners[p * 15 + 7 +: 6]};
       slot_commit[p] = round <= 5'd10;
     end
   end
@@ -150,11 +171,11 @@ module uf_graph #(
   assign slot_commit[5] = round == 5'd10;
 
   assign word_address[0] = {round, low_word};
-  assign word_address[1] = {round, low_word + 3'd1};
+  assign word_address[1] = {round, words[5:3]};
   assign word_address[2] = time_down_index[11:4];
   assign word_address[3] = time_up_index[11:4];
   assign word_needed[0] = 1'b1;
-  assign word_needed[1] = |(corner_high & slot_present[3:0]);
+  assign word_needed[1] = words[10];
   assign word_needed[2] = slot_present[4];
   assign word_needed[3] = slot_present[5];
 
