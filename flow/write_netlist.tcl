@@ -1,0 +1,13 @@
+read_db $::env(PLACED_DB)
+
+# The RTL ties scan_out low and the chains drive it, so the equivalence check
+# compares the design without these ports.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        $bterm disconnect
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
+write_verilog -remove_cells TAPCELL_ASAP7_75t_L $::env(NETLIST)
