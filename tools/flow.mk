@@ -9,6 +9,7 @@ NUM_CORES ?= 8
 SYNTH_THREADS ?= 4
 
 GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 
@@ -21,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place def report picture flow-check FORCE
+.PHONY: synth floorplan place def report picture flow-check equivalence FORCE
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -103,3 +104,56 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def
 	rm -f $(FLOW_BUILD)/3_place_full.png
 	cd $(FLOW_BUILD) && FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	convert $(FLOW_BUILD)/3_place_full.png -resize 1000x -colors 32 $@
+
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder and reads from folders below it.
+# Only exit 0 passes; 2 (no answer) can hide a real fault.
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+EQUIVALENCE_BUDGET ?= 1800
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STDCELL_LIBS := $(foreach vt,LVT SLVT,asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123 asap7sc7p5t_AO_$(vt)_SS_nldm_211120 \
+	asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120)
+MACRO_LIBS := fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64
+EQUIVALENCE_LIBS := $(addprefix equivalence/lib/,$(addsuffix .lib,$(STDCELL_LIBS) $(MACRO_LIBS)))
+comma := ,
+space := $() $()
+
+$(EQUIVALENCE_DIR)/net.v: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	PLACED_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
+
+# The reference keeps the clock gate and the memories as library cells.
+$(EQUIVALENCE_DIR)/ref.v: $(FLOW_SYNTH)/cistus.v
+	@mkdir -p $(@D)
+	cd $(FLOW_ROOT) && $(GATESYN) ref --top cistus --lib $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+		$(foreach macro,$(MACRO_LIBS),--lib $(PLATFORM_LIBS)/$(macro).lib) --remove-port scan_out \
+		--findings $(EQUIVALENCE_DIR)/findings.txt -o $@ $(SYNTH_SOURCES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+		|| { tail -5 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+
+$(EQUIVALENCE_DIR)/lib/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(PLATFORM_LIBS)/$*.lib ]; then cp $(PLATFORM_LIBS)/$*.lib $@; else gunzip -c $(PLATFORM_LIBS)/$*.lib.gz > $@; fi
+
+$(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/ref.v
+	{ echo "input_paths:"; \
+	  echo "  - ['equivalence/ref.v', 'equivalence/ref.v.boxes']"; \
+	  echo "  - ['equivalence/net.v', 'equivalence/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'cistus'"; \
+	  echo "verilog_design2_top: 'cistus'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['synth/stages']"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "report_json: 'equivalence/report.json'"; \
+	  echo "log_file: 'equivalence/eqcheck.log'"; } > $@
+
+equivalence: $(EQUIVALENCE_DIR)/net.v $(EQUIVALENCE_DIR)/ref.v $(EQUIVALENCE_DIR)/job.yaml \
+		$(addprefix $(FLOW_BUILD)/,$(EQUIVALENCE_LIBS))
+	cd $(realpath $(FLOW_BUILD)) && $(EQCHECK) --config equivalence/job.yaml > equivalence/result.txt 2>&1; \
+		status=$$?; tail -5 equivalence/result.txt; echo "equivalence exit $$status"; [ $$status -eq 0 ]
