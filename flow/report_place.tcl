@@ -46,7 +46,7 @@ puts $summary [format "core_area_um2 %.0f" [expr {[$core dx] * [$core dy] / doub
 
 # WORST PATH BY UNIT
 # A unit is the instance path down to the second level in the pre-decoder and
-# the first elsewhere.
+# the first elsewhere. Units within 100 ps of failing are listed too.
 proc unit_of {name} {
     set parts [split [string map {\\ ""} $name] .]
     if {[lindex $parts 0] eq "u_predecoder" && [llength $parts] > 2} {
@@ -56,12 +56,12 @@ proc unit_of {name} {
 }
 set worst {}
 set failing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 50000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 50000 -endpoint_path_count 1 -slack_max 100] {
     set end [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
     set slack [get_property $path slack]
     set unit [unit_of $end]
-    dict incr failing $unit
+    dict incr failing $unit [expr {$slack < 0}]
     if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
         dict set worst $unit [list $slack $start $end]
     }
