@@ -8,23 +8,25 @@ module lane (
   input  logic [7:0]  op_weight0,
   input  logic [7:0]  op_weight1,
   input  logic [7:0]  op_weight2,
-  input  logic        mul1_layer1,
   input  logic        mul2_first,
   output logic [23:0] acc_value
 );
 
   logic signed [9:0]  partial [4];
-  logic signed [11:0] low_sum;
-  logic signed [11:0] high_sum;
-  logic signed [11:0] mul1_low;
-  logic signed [11:0] mul1_high;
-  logic signed [15:0] product;
-  logic signed [15:0] mul2_product;
-  logic signed [23:0] addend;
+  logic [15:0]        term [4];
+  logic [15:0]        first_sum;
+  logic [15:0]        first_carry;
+  logic [15:0]        second_sum;
+  logic [15:0]        second_carry;
+  logic [15:0]        mul1_sum;
+  logic [15:1]        mul1_carry;      // bit 0 is always zero
+  logic [15:0]        product;
+  logic [15:0]        mul2_product;
+  logic [23:0]        addend;
 
   // PARTIAL PRODUCTS
   // Outside layer 1 the three weight words are equal, so partials 1 and 2 need no select.
-  // A negative digit inverts its magnitude here and adds the missing one in MUL1.
+  // A negative digit inverts its magnitude here, and its missing one goes into a free low bit of the next term.
   always_comb begin
     logic [7:0]        weight;
     logic signed [9:0] magnitude;
@@ -43,40 +45,42 @@ module lane (
     end
   end
 
-  // MUL1
+  // Layer 1 adds the three weights unshifted. The top digit and every negative flag are zero there,
+  // and the top digit is never negative, since operands are seven bits.
   always_comb begin
-    logic signed [11:0] upper1;
-    logic signed [11:0] upper3;
-    upper1 = 12'(partial[1]);
-    upper3 = 12'(partial[3]);
-    if (!op_layer1) begin
-      upper1 = upper1 <<< 2;
-      upper3 = upper3 <<< 2;
+    logic [15:0] extended [4];
+    for (int i = 0; i < 4; i++)
+      extended[i] = 16'(partial[i]);
+    term[0] = extended[0];
+    term[1] = {extended[1][13:0], 1'b0, op_digits[2]};
+    term[2] = {extended[2][11:0], 1'b0, op_digits[5], 2'd0};
+    term[3] = {extended[3][9:0], 1'b0, op_digits[8], 4'd0};
+    if (op_layer1) begin
+      term[1] = extended[1];
+      term[2] = extended[2];
     end
-    low_sum = 12'(partial[0]) + upper1 + 12'({op_digits[5], 1'b0, op_digits[2]});
-    high_sum = 12'(partial[2]) + upper3 + 12'({op_digits[11], 1'b0, op_digits[8]});
   end
 
+  // MUL1 CARRY-SAVE
+  assign first_sum = term[0] ^ term[1] ^ term[2];
+  assign first_carry = {(term[0][14:0] & term[1][14:0]) | (term[0][14:0] & term[2][14:0]) | (term[1][14:0] & term[2][14:0]), 1'b0};
+  assign second_sum = first_sum ^ first_carry ^ term[3];
+  assign second_carry = {(first_sum[14:0] & first_carry[14:0]) | (first_sum[14:0] & term[3][14:0]) | (first_carry[14:0] & term[3][14:0]), 1'b0};
+
   always_ff @(posedge mul1_clk) begin
-    mul1_low <= low_sum;
-    mul1_high <= high_sum;
+    mul1_sum <= second_sum;
+    mul1_carry <= second_carry[15:1];
   end
 
   // MUL2
-  always_comb begin
-    logic signed [15:0] upper;
-    upper = 16'(mul1_high);
-    if (!mul1_layer1)
-      upper = upper <<< 4;
-    product = 16'(mul1_low) + upper;
-  end
+  assign product = mul1_sum + {mul1_carry, 1'b0};
 
   always_ff @(posedge mul2_clk) begin
     mul2_product <= product;
   end
 
   // ACC
-  assign addend = 24'(mul2_product);
+  assign addend = 24'(signed'(mul2_product));
 
   always_ff @(posedge acc_clk) begin
     if (mul2_first)

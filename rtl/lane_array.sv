@@ -106,8 +106,8 @@ module lane_array #(
         select_row = select_row | done_row[k];
         select_column = select_column | done_column[k];
         select_stamp = select_stamp | done_stamp[k];
-        select_value = select_value | done_value[k];
       end
+      select_value = select_value | done_value[k];
     end
   end
 

@@ -58,10 +58,11 @@ module lane_site (
   logic         mul1_valid;
   logic         mul1_first;
   logic         mul1_last;
-  logic [7:0]   mul1_layer1;     // one copy per lane
   logic         mul2_valid;
   logic         mul2_first;
   logic         mul2_last;
+  logic [7:0]   done_lanes;      // one copy per lane
+  logic [191:0] acc_values;
 
   // LAYER-1 OPERAND
   always_comb begin
@@ -203,21 +204,21 @@ module lane_site (
       mul1_valid <= 1'b0;
       mul1_first <= 1'b0;
       mul1_last <= 1'b0;
-      mul1_layer1 <= '0;
       mul2_valid <= 1'b0;
       mul2_first <= 1'b0;
       mul2_last <= 1'b0;
       done <= 1'b0;
+      done_lanes <= '0;
     end else begin
       op_valid <= in_valid;
       mul1_valid <= op_valid;
       mul1_first <= op_first;
       mul1_last <= op_last;
-      mul1_layer1 <= op_layer1;
       mul2_valid <= mul1_valid;
       mul2_first <= mul1_first;
       mul2_last <= mul1_last;
       done <= mul2_valid & mul2_last & last_site_valid;
+      done_lanes <= {8{mul2_valid & mul2_last & last_site_valid}};
     end
   end
 
@@ -278,10 +279,11 @@ module lane_site (
       .op_weight0  (op_weight[8*c+:8]),
       .op_weight1  (op_weight[64+8*c+:8]),
       .op_weight2  (op_weight[128+8*c+:8]),
-      .mul1_layer1 (mul1_layer1[c]),
       .mul2_first  (mul2_first),
-      .acc_value   (done_value[24*c+:24])
+      .acc_value   (acc_values[24*c+:24])
     );
+
+    assign done_value[24*c+:24] = acc_values[24*c+:24] & {24{done_lanes[c]}};
   end
 
 endmodule
