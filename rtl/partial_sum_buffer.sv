@@ -27,7 +27,8 @@ module partial_sum_buffer (
   logic         final_drain;
   logic         drain_load;
   logic [4:0]   next_drain_row;
-  logic         drain_slot;
+  logic [1:0]   read_group [8];  // one copy per output
+  logic [7:0]   read_slot;       // one copy per output
   logic [23:0]  entry   [2][11][2];
   logic         touched [2][11];   // written since the slot took its qubit row
   logic         target_slot   [2];
@@ -123,10 +124,10 @@ module partial_sum_buffer (
   always_comb begin
     int column;
     for (int e = 0; e < 8; e++) begin
-      column = 4 * int'(drain_group) + e / 2;
+      column = 4 * int'(read_group[e]) + e / 2;
       drain_value[24*e+:24] = '0;
       if (column <= 10)
-        drain_value[24*e+:24] = entry[drain_slot][column][e%2];
+        drain_value[24*e+:24] = entry[read_slot[e]][column][e%2];
     end
   end
 
@@ -186,7 +187,9 @@ module partial_sum_buffer (
       drain_valid <= 1'b0;
       drain_row <= '0;
       drain_group <= '0;
-      drain_slot <= 1'b0;
+      read_slot <= '0;
+      for (int e = 0; e < 8; e++)
+        read_group[e] <= '0;
       for (int s = 0; s < 2; s++)
         for (int j = 0; j < 11; j++)
           touched[s][j] <= 1'b0;
@@ -197,10 +200,14 @@ module partial_sum_buffer (
         drain_valid <= (next_drain_row <= 5'd10);
         drain_row <= next_drain_row[3:0];
         drain_group <= '0;
-        drain_slot <= final_drain ? 1'b0 : select_row[0];
+        read_slot <= {8{~final_drain & select_row[0]}};
+        for (int e = 0; e < 8; e++)
+          read_group[e] <= '0;
       end else if (drain_valid) begin
         drain_valid <= drain_group != 2'd2;
         drain_group <= drain_group + 2'd1;
+        for (int e = 0; e < 8; e++)
+          read_group[e] <= drain_group + 2'd1;
       end
       for (int s = 0; s < 2; s++) begin
         for (int j = 0; j < 11; j++) begin
