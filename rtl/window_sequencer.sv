@@ -155,12 +155,17 @@ module window_sequencer #(
     logic [3:0] tap;
     logic [4:0] pass;
     logic [6:0] base;
+    logic [6:0] index;    // base + 8p + offset, 8p while idle
     logic       now_run;
     logic [2:0] now_offset;
     logic [3:0] now_tap;
     logic [4:0] now_pass;
     logic [6:0] now_base;
-    logic [6:0] now_index;
+    logic       finish;
+    logic [2:0] next_offset;
+    logic [3:0] next_tap;
+    logic [4:0] next_pass;
+    logic [6:0] next_base;
     logic       index_valid;
     logic [3:0] index_row;
     logic [3:0] index_column;
@@ -180,9 +185,32 @@ module window_sequencer #(
     assign now_base = start ? 7'd0 : base;
 
     assign tap_row = index_tap >= 4'd6 ? 5'd2 : (index_tap >= 4'd3 ? 5'd1 : 5'd0);
-    assign now_index = now_base + 7'(8 * p) + 7'(now_offset);
     assign row = 5'(index_row) + tap_row - 5'd1;
     assign column = 5'(index_column) + 5'(index_tap) - 5'd3 * tap_row - 5'd1;
+
+    // COUNT
+    // The counters return to zero at the end of a run, so the index register already holds the first
+    // index when the run starts and the site decode below needs no start select.
+    assign finish = (now_offset == 3'd7) & (now_tap == 4'd8) & (now_pass == 5'(PASSES - 1));
+
+    always_comb begin
+      next_offset = now_offset + 3'd1;
+      next_tap = now_tap;
+      next_pass = now_pass;
+      next_base = now_base;
+      if (now_offset == 3'd7) begin
+        next_tap = now_tap + 4'd1;
+        if (now_tap == 4'd8) begin
+          next_tap = '0;
+          next_pass = now_pass + 5'd1;
+          next_base = now_base + 7'(LANE_SITES);
+        end
+      end
+      if (finish) begin
+        next_pass = '0;
+        next_base = '0;
+      end
+    end
 
     always_ff @(posedge control_clk) begin
       if (reset) begin
@@ -191,6 +219,7 @@ module window_sequencer #(
         tap <= '0;
         pass <= '0;
         base <= '0;
+        index <= 7'(8 * p);
         index_valid <= 1'b0;
         index_row <= '0;
         index_column <= '0;
@@ -199,25 +228,19 @@ module window_sequencer #(
         slot <= '0;
         zero <= 1'b0;
       end else begin
-        // count
-        run <= now_run & ~((now_offset == 3'd7) & (now_tap == 4'd8) & (now_pass == 5'(PASSES - 1)));
-        offset <= now_offset + 3'd1;
-        tap <= now_tap;
-        pass <= now_pass;
-        base <= now_base;
-        if (now_offset == 3'd7) begin
-          tap <= now_tap + 4'd1;
-          if (now_tap == 4'd8) begin
-            tap <= '0;
-            pass <= now_pass + 5'd1;
-            base <= now_base + 7'(LANE_SITES);
-          end
+        run <= now_run & ~finish;
+        if (now_run) begin
+          offset <= next_offset;
+          tap <= next_tap;
+          pass <= next_pass;
+          base <= next_base;
+          index <= next_base + 7'(8 * p) + 7'(next_offset);
         end
 
         // site coordinates
-        index_valid <= now_run & (8 * p + int'(now_offset) < LANE_SITES) & (int'(now_base) + 8 * p + int'(now_offset) < 120);
-        index_row <= site_row(now_index);
-        index_column <= site_column(now_index);
+        index_valid <= now_run & (8 * p + int'(now_offset) < LANE_SITES) & (index < 7'd120);
+        index_row <= site_row(index);
+        index_column <= site_column(index);
         index_tap <= now_tap;
 
         // window slot
@@ -225,6 +248,11 @@ module window_sequencer #(
         zero <= ~index_valid | (row > 5'd11) | (column > 5'd11) | ~is_stabilizer(row[3:0], column[3:0]);
         slot <= 7'd12 * 7'(row % 5'd6) + 7'(column);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset)
+        assert (!(start && run)) else $error("window port %0d restarted while running", p);
     end
 
     assign port_load[p] = load;
