@@ -139,41 +139,59 @@ The SRAM clock-to-output (240 ps at SS with the derate) ends at the capture
 register, and the path from a captured entry through the merge and growth
 logic to the SRAM pins has the rest of the cycle less the 50 ps setup.
 
-The edge words of a node (at most four: two spatial, time down, time up) are
-read back to back from the cycle after the node's own read. After its merges,
-only the words in which an edge grew are written back, with the forest bits
-added, and a visit in which no edge grew writes nothing. The read of the next
-node is issued in the last cycle of a visit (the decide cycle of a skipped
-visit, the merge scan or the last write-back of a grown one), because the root
-store is idle there.
+The graph of the visited node (edge words, nibbles, far ends, qubits) comes
+from constant tables indexed by the stabilizer and is registered. The tables
+also hold the second spatial word and its corners, and a boundary corner holds
+far stabilizer 63. The decode is then a table read with no logic behind it. It
+is driven by ``graph_node``, a copy of ``visit_node`` that feeds nothing else.
+The decoded graph is valid from the second cycle of a visit, and the edge words
+are read back to back from the decide cycle. When a leaf is stripped towards
+a far end, the visited node moves to that end in the strip cycle, and a chained
+peel finds its graph decoded when it fetches.
+
+After the fetch, one cycle takes the growth and forest bits of the six slots
+out of the four words into registers. Growth then works on those six nibbles,
+and peeling registers its slot, word, nibble, far end and a predecoded qubit
+(one-hot in ``qubit[6:4]`` and ``qubit[3:0]``), so that the mask update is a
+two-input AND per qubit. After its merges, only the words in which an edge
+grew are written back, with the forest bits added, and a visit in which no
+edge grew writes nothing. The read of the next node is issued in the last
+cycle of a visit (the decide cycle of a skipped visit, the merge scan or the
+last write-back of a grown one), because the root store is idle there.
+
+The odd-cluster count is updated in the first degree read of a merge, from
+the registered winner and parities, and the test for zero is registered. The
+count is never tested within two cycles of an update, so the late test gives
+the same result. The window start and the hand-off read address and enable
+come from registers too, which costs one cycle per window.
 
 =====================  =====================================================
 step                   cycles
 =====================  =====================================================
-load                   1,364 (22 hand-off reads, 1,320 entry writes)
+start and load         1,365 (22 hand-off reads, 1,320 entry writes)
 skipped visit          2, or 4 when the node is not a root
-grown visit            about 7, plus 1 per grown word and its merges
+grown visit            about 9, plus 1 per grown word and its merges
 merge                  about 19, plus 3 per member of the losing cluster
-peel visit             2, plus about 10 for each stripped leaf
+peel visit             2, plus about 12 for each stripped leaf
 commit                 1, more while ``commit_ready`` is low
 =====================  =====================================================
 
 A least-squares fit over the 36 noise windows of the unit bench (the first
 window of each engine left out) gives
 
-    cycles = 1,367 + 2.1 x (active nodes x growth passes) + 42 x merges
+    cycles = 1,368 + 2.2 x (active nodes x growth passes) + 46 x merges
 
-within 3,800 cycles, where the active nodes are the defects and the nodes
+within 4,200 cycles, where the active nodes are the defects and the nodes
 reached by growth. The second term is the walk of the whole active list in every growth pass, and
 it dominates when one cluster needs many passes to reach the boundary.
 
 ==========================  ===========  ===============  ==============
 stream (X and Z engines)    defects      median cycles    worst cycles
 ==========================  ===========  ===============  ==============
-no defects                  0            1,367            1,367
-error rate 0.5%             33 to 58     4,167            11,930
-error rate 1%               61 to 81     6,213            12,218
-30% of nodes set            386 to 401   36,272           38,056
+no defects                  0            1,368            1,368
+error rate 0.5%             33 to 58     4,404            12,727
+error rate 1%               61 to 81     6,807            12,991
+30% of nodes set            386 to 401   39,147           40,375
 ==========================  ===========  ===============  ==============
 
 The error-rate streams flip each data qubit and each measurement with the
