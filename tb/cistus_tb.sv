@@ -286,6 +286,7 @@ module cistus_tb;
         assert_ps++;
       #(assert_ps * 0.001);
       core_rst_n = 1'b0;
+      $display("STEP cycle %0d: reset asserted", cycle);
     end
     in_reset = 1'b1;
     reset_edges = 0;
