@@ -50,6 +50,7 @@
     "inc": [],
     "seconds": 40,
     "data": [
+      "tests/cases/arrival.hex",
       "tests/cases/backpressure.hex",
       "tests/cases/config_swap.hex",
       "tests/cases/density.hex",
@@ -66,6 +67,7 @@
       "+test=reset_traffic",
       "+test=reset_phase",
       "+test=backpressure",
+      "+test=arrival",
       "+test=overrun",
       "+test=density",
       "+test=requant",

@@ -243,7 +243,11 @@ def case_config_swap(seed):
     third = decoder_config(rng)
     case.reset(20)
 
-    # swap on an incomplete bank, then complete it
+    # swap on an incomplete bank, then complete it, both status packets
+    # arriving while flip packets fill the output and cor_ready is low
+    case.ready(READY_HIGH, hold=9000)
+    send_rounds(case, 4, noise.next)
+    case.idle(2800)
     case.load(first, skip={57})
     case.send(reserved_packet(rng.getrandbits(120)))
     case.send(config_packet(121, rng.getrandbits(64)))
@@ -324,11 +328,56 @@ def case_reset_phase(seed):
         send_rounds(case, 3, noise.next)
         case.idle(1500 + rng.randrange(2000))
         case.reset(16 + rng.randrange(8))
+
+    # Reset inside layer 2, then inside layer 3, of the second round. The
+    # delays are timed for the 1,202-cycle round of ten lane sites and must
+    # follow the round schedule when the site count changes.
+    for delay in (1500 + rng.randrange(300), 2320 + rng.randrange(30)):
+        noise = Noise(rng, 0.01)
+        case.ready(READY_HIGH)
+        case.load(decoder_config(rng))
+        case.send(swap_packet())
+        send_rounds(case, 2, noise.next)
+        case.idle(delay)
+        case.reset(16 + rng.randrange(8))
     case.ready(READY_RANDOM, percent=50)
     noise = Noise(rng, 0.01)
     case.load(decoder_config(rng))
     case.send(swap_packet())
     send_rounds(case, 22, noise.next)
+    case.drain()
+    case.idle(400)
+    return case
+
+
+def case_arrival(seed):
+    case = Case("arrival", seed)
+    rng = case.random
+    noise = Noise(rng, 0.01)
+    case.reset(20)
+    case.load(decoder_config(rng))
+    case.send(swap_packet())
+
+    # one round at a time, the pre-decoder waiting on an empty history
+    for _ in range(8):
+        send_rounds(case, 1, noise.next)
+        case.idle(1500 + rng.randrange(1200))
+
+    # rounds that arrive as the previous one finishes
+    for _ in range(8):
+        send_rounds(case, 1, noise.next)
+        case.idle(1150 + rng.randrange(120))
+
+    # rounds that arrive while results are held at the end of layer 3
+    case.ready(READY_HIGH, hold=5000)
+    for _ in range(6):
+        send_rounds(case, 1, noise.next)
+        case.idle(500 + rng.randrange(300))
+
+    # slow rounds across the loads of windows 0 and 1
+    for _ in range(14):
+        send_rounds(case, 1, noise.next)
+        case.idle(1100 + rng.randrange(600))
     case.drain()
     case.idle(400)
     return case
@@ -452,7 +501,32 @@ def wide_accumulator(value, shift):
     return max(-128, min(127, quotient))
 
 
+def north_row_fill(config, a1):
+    """Layer 2 whose window takes the gaps between the north-edge
+    stabilizers for sites, each holding a neighbour's activations."""
+    borrowed = {}
+    for x in range(1, network.GRID, 2):
+        neighbour = (0, x + 1) if (0, x + 1) in network.SITE_INDEX else (0, x - 1)
+        borrowed[(0, x)] = network.SITE_INDEX[neighbour]
+    result = []
+    for y, x in network.SITE_COORDS:
+        channels = []
+        for c in range(network.CHANNELS):
+            total = 0
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    s = network.SITE_INDEX.get((y + dy, x + dx), borrowed.get((y + dy, x + dx)))
+                    if s is None:
+                        continue
+                    tap = 3 * (dy + 1) + dx + 1
+                    total += sum(config.w2[8 * tap + k][c] * a1[s][k] for k in range(network.CHANNELS))
+            channels.append(network.act(total + config.b2[c], config.s2))
+        result.append(channels)
+    return result
+
+
 CORRECT_REQUANT = network.requant
+CORRECT_LAYER2 = network.layer2
 CORRECT_LAYER3 = network.layer3
 
 
@@ -460,12 +534,15 @@ def with_fault(fault, function):
     """Run function under a faulty requantizer or layer 3."""
     if fault is separate_partials:
         network.layer3 = fault
+    elif fault is north_row_fill:
+        network.layer2 = fault
     else:
         network.requant = fault
     try:
         return function()
     finally:
         network.requant = CORRECT_REQUANT
+        network.layer2 = CORRECT_LAYER2
         network.layer3 = CORRECT_LAYER3
 
 
@@ -496,6 +573,9 @@ REQUANT_CORNERS = [
                    w2=[(CENTRE, 0, 0, 1), (CENTRE, 1, 1, 1)],
                    w3=[(0, c, 0, 1) for c in range(4)] + [(1, c, 1, 100) for c in range(4)],
                    b1=[0x7FFFF0, 0], b3=(-1, 0x7FFFFF), shifts=(0, 0, 0))),
+    ("north edge window", north_row_fill,
+     sparse_config(w1=[(CENTRE, 0, 1)], w2=[(3, 0, 0, 1), (5, 0, 0, 1), (1, 0, 0, 1)],
+                   w3=[(0, c, f, 1) for c, f in ALL_CORNERS], shifts=(0, 0, 0))),
 ]
 
 
@@ -579,6 +659,7 @@ CASES = {
     "reset_traffic": (case_reset_traffic, 5),
     "reset_phase": (case_reset_phase, 6),
     "backpressure": (case_backpressure, 7),
+    "arrival": (case_arrival, 12),
     "overrun": (case_overrun, 8),
     "density": (case_density, 9),
     "requant": (case_requant, 10),
