@@ -108,7 +108,8 @@ module uf_engine #(
   logic [15:0]     peel_qubit_low;   // one-hot qubit[3:0]
   logic            odd_none;         // odd_count is zero, a cycle late
   logic            fetch_ready;      // fetch_done a cycle late
-  logic [5:0][1:0] slot_growth;
+  logic [5:0]      slot_grows;       // present and not yet full
+  logic [5:0][1:0] slot_growth;      // growth after this visit
   logic [5:0]      slot_forest;
   logic            peel_defect;
   logic [120:0]    mask;
@@ -207,6 +208,7 @@ module uf_engine #(
   logic [5:0]       grown_full;
   logic [3:0]       grown_nibble;
   logic [3:0]       grown_dirty;
+  logic [5:0]       grows_taken;
   logic [5:0][1:0]  growth_taken;
   logic [5:0]       forest_taken;
 
@@ -214,7 +216,8 @@ module uf_engine #(
   always_comb begin
     for (int i = 0; i < 6; i++) begin
       grown_nibble = edge_words[slot_word[i]][slot_nibble[i] * 4 +: 4];
-      growth_taken[i] = grown_nibble[1:0];
+      grows_taken[i] = slot_present[i] && (grown_nibble[1:0] != 2'd2);
+      growth_taken[i] = grown_nibble[1:0] + 2'd1;
       forest_taken[i] = slot_present[i] && grown_nibble[2];
     end
   end
@@ -224,16 +227,16 @@ module uf_engine #(
     grown_full = '0;
     grown_dirty = '0;
     for (int i = 0; i < 6; i++) begin
-      if (slot_present[i] && (slot_growth[i] != 2'd2)) begin
-        grown_full[i] = slot_growth[i] == 2'd1;
-        grown_dirty[slot_word[i]] = 1'b1;
-      end
+      grown_full[i] = slot_grows[i] && (slot_growth[i] == 2'd2);
 
       // Constant indexes on the write side, because some readers mishandle a variable part-select on the left of a blocking assignment.
       for (int word = 0; word < 4; word++) begin
+        if (slot_grows[i] && (slot_word[i] == 2'(word))) begin
+          grown_dirty[word] = 1'b1;
+        end
         for (int nibble = 0; nibble < 16; nibble++) begin
-          if (slot_present[i] && (slot_growth[i] != 2'd2) && (slot_word[i] == 2'(word)) && (slot_nibble[i] == 4'(nibble))) begin
-            grown_words[word][nibble * 4 +: 2] = slot_growth[i] + 2'd1;
+          if (slot_grows[i] && (slot_word[i] == 2'(word)) && (slot_nibble[i] == 4'(nibble))) begin
+            grown_words[word][nibble * 4 +: 2] = slot_growth[i];
           end
         end
       end
@@ -696,6 +699,7 @@ module uf_engine #(
       peel_qubit_low <= '0;
       odd_none <= 1'b1;
       fetch_ready <= 1'b0;
+      slot_grows <= '0;
       slot_growth <= '0;
       slot_forest <= '0;
       peel_defect <= 1'b0;
@@ -804,6 +808,7 @@ module uf_engine #(
           entry_a <= root_q;
         end
         GROW_WAIT: begin
+          slot_grows <= grows_taken;
           slot_growth <= growth_taken;
           if (fetch_ready) begin
             edge_words <= grown_words;
