@@ -8,7 +8,7 @@ module lane (
   input  logic [7:0]  op_weight0,
   input  logic [7:0]  op_weight1,
   input  logic [7:0]  op_weight2,
-  input  logic        mul2_first,
+  input  logic        mul2_first,      // own copy per lane
   output logic [23:0] acc_value
 );
 
@@ -23,6 +23,7 @@ module lane (
   logic [15:0]        product;
   logic [15:0]        mul2_product;
   logic [23:0]        addend;
+  logic [23:0]        kept;
 
   // PARTIAL PRODUCTS
   // Outside layer 1 the three weight words are equal, so partials 1 and 2 need no select.
@@ -80,13 +81,29 @@ module lane (
   end
 
   // ACC
+  // The accumulate loop is written as a parallel-prefix adder, because synthesis built a slow ripple
+  // chain from the plain sum.
+  function automatic logic [23:0] prefix_sum(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] generated;
+    logic [23:0] propagated;
+    logic [23:0] half;
+    half = left ^ right;
+    generated = left & right;
+    propagated = half;
+    for (int distance = 1; distance < 24; distance *= 2) begin
+      for (int i = 23; i >= distance; i--) begin
+        generated[i] = generated[i] | (propagated[i] & generated[i-distance]);
+        propagated[i] = propagated[i] & propagated[i-distance];
+      end
+    end
+    return half ^ {generated[22:0], 1'b0};
+  endfunction
+
   assign addend = 24'(signed'(mul2_product));
+  assign kept = acc_value & {24{~mul2_first}};
 
   always_ff @(posedge acc_clk) begin
-    if (mul2_first)
-      acc_value <= addend;
-    else
-      acc_value <= acc_value + addend;
+    acc_value <= prefix_sum(kept, addend);
   end
 
 endmodule
