@@ -35,14 +35,26 @@ module window_sequencer #(
     return 4'(7'd1 + (index - 7'd5) / 7'd11);
   endfunction
 
-  function automatic logic [3:0] site_column(input logic [6:0] index);
-    logic [3:0] row;
-    if (index < 7'd5)
-      return 4'(7'd2 + 7'd2 * index);
-    if (index >= 7'd115)
-      return 4'(7'd1 + 7'd2 * (index - 7'd115));
-    row = site_row(index);
-    return 4'((index - 7'd5) % 7'd11) + (row[0] ? 4'd0 : 4'd1);
+  // Rows are found by comparing against the first index of every row at once, which is shallower
+  // than a division by the row length.
+  function automatic logic [7:0] site_place(input logic [6:0] index);
+    logic [6:0] first;
+    logic [6:0] next;
+    logic [6:0] offset;
+    logic [3:0] column;
+    site_place = '0;
+    for (int row = 0; row < 12; row++) begin
+      first = row == 0 ? 7'd0 : 7'(5 + 11 * (row - 1));
+      next = 7'(5 + 11 * row);
+      offset = index - first;
+      column = 4'(offset) + ((row % 2 == 0) ? 4'd1 : 4'd0);
+      if (row == 0)
+        column = 4'(7'd2 + 7'd2 * offset);
+      if (row == 11)
+        column = 4'(7'd1 + 7'd2 * offset);
+      if (index >= first && (row == 11 || index < next))
+        site_place = site_place | {4'(row), column};
+    end
   endfunction
 
   function automatic logic is_stabilizer(input logic [3:0] row, input logic [3:0] column);
@@ -146,6 +158,17 @@ module window_sequencer #(
     end
   end
 
+  // CHECKS
+  // The check flag starts clear and is set by the first reset, so that a random start state cannot
+  // fire the assertions before the reset synchronizer has settled. It feeds only assertions and is
+  // dropped by synthesis.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // PORTS
   // Port p serves sites 8p to 8p + 7; its count at layer-2 cycle m is for the site's k = 0 cycle m + 3.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -239,8 +262,7 @@ module window_sequencer #(
 
         // site coordinates
         index_valid <= now_run & (8 * p + int'(now_offset) < LANE_SITES) & (index < 7'd120);
-        index_row <= site_row(index);
-        index_column <= site_column(index);
+        {index_row, index_column} <= site_place(index);
         index_tap <= now_tap;
 
         // window slot
@@ -251,7 +273,7 @@ module window_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-      if (!reset)
+      if (checks_on && !reset)
         assert (!(start && run)) else $error("window port %0d restarted while running", p);
     end
 
