@@ -32,8 +32,19 @@ module activation_store (
     .read_data    (layer2_word)
   );
 
+  // CHECKS
+  // The check flag starts clear and is set by the first reset, so that a random start state cannot
+  // fire the assertions before the reset synchronizer has settled. It feeds only assertions and is
+  // dropped by synthesis.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!(wr_layer1 && fill_read)) else $error("layer-1 bank read and written in one cycle");
       assert (!(wr_layer2 && layer3_read)) else $error("layer-2 bank read and written in one cycle");
     end

@@ -113,8 +113,19 @@ module lane_array #(
 
   assign select_valid = |done;
 
+  // CHECKS
+  // The check flag starts clear and is set by the first reset, so that a random start state cannot
+  // fire the assertions before the reset synchronizer has settled. It feeds only assertions and is
+  // dropped by synthesis.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset)
       assert ($onehot0(done)) else $error("two sites finished in one cycle");
   end
 

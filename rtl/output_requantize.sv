@@ -254,11 +254,22 @@ module output_requantize (
     end
   end
 
+  // CHECKS
+  // The check flag starts clear and is set by the first reset, so that a random start state cannot
+  // fire the assertions before the reset synchronizer has settled. It feeds only assertions and is
+  // dropped by synthesis.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // READ TO WRITE LATENCY
   assign latency = stamp - wr_stamp;
 
   always_ff @(posedge clk) begin
-    if (!reset && (wr_layer1 || wr_layer2))
+    if (checks_on && !reset && (wr_layer1 || wr_layer2))
       assert (latency <= 4'd10) else $error("activation written %0d cycles after its last read", latency);
   end
 

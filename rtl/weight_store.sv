@@ -68,8 +68,19 @@ module weight_store (
     end
   end
 
+  // CHECKS
+  // The check flag starts clear and is set by the first reset, so that a random start state cannot
+  // fire the assertions before the reset synchronizer has settled. It feeds only assertions and is
+  // dropped by synthesis.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset)
       assert (!(cfg_write && read_enable && cfg_bank == active_bank)) else $error("configuration write to the bank being read");
   end
 
