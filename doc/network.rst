@@ -151,24 +151,31 @@ read     R      operand select (event grid, port word or shifted byte),
                 Booth recoding
 OP       R+1    weight words and Booth digits in ``op_`` registers, one digit
                 copy per lane pair
-MUL1     R+2    four Booth partial products summed in pairs; in layer 1 the
-                masked weights of rounds ``r`` and ``r-1``, and ``r-2``
-MUL2     R+3    final product (INT16)
-ACC      R+4    INT24 accumulator, wrapping; the result is held here
+MUL1     R+2    four Booth partial products reduced to a sum and a carry
+                vector by two carry-save levels; in layer 1 the masked
+                weights of rounds ``r``, ``r-1`` and ``r-2``, unshifted
+MUL2     R+3    one carry-propagate add of the two vectors, the product
+                (INT16)
+ACC      R+4    INT24 accumulator, wrapping, a single-cycle loop through a
+                parallel-prefix adder; the result is held here
 RQ1      R+5    finishing site selected, bias added (INT24, wrapping)
 RQ2      R+6    arithmetic right shift, half and sticky bits; the sign, bits
                 6 to 0 and a flag for bits 22 to 7 are kept
 WR       R+7    round half to even, saturation, ReLU; the word is written
 =======  =====  ============================================================
 
-A negative Booth digit inverts its partial product, and MUL1 adds the missing
-ones at bits 0 and 2 of each pair sum. Outside layer 1 the weight store sends
+A negative Booth digit inverts its partial product, and its missing one goes
+into a free low bit of the next partial product (bits 0, 2 and 4), so MUL1
+adds no constant. Outside layer 1 the weight store sends
 the step's word three times along the chain, so partials 1 and 2 take weight
 words 1 and 2 in every layer and need no select. The top Booth digit is never
 negative, because the operand byte is at most 127. One copy of the Booth
 digits serves two lanes, so a digit register drives about 20 partial-product
-inputs. Every lane has its own copy of the layer flags ``op_layer1`` and
-``mul1_layer1``. No broadcast register drives more than 24 sinks.
+inputs. Every lane has its own copy of the layer flag ``op_layer1`` and of
+the first-step flag ``mul2_first``, and a site keeps one copy of ``done`` per
+lane to mask its result into the site select. The partial-sum buffer keeps a
+copy of its drain group and slot per output. No broadcast register drives more
+than 24 sinks.
 
 An output is written seven cycles after its last read, against a limit of ten.
 An assertion in the requantizer checks this for every written word. In layer
@@ -184,6 +191,8 @@ paths that need care are:
 * the weight broadcast from a site register to its eight lanes and to the next
   site;
 * the RQ1 select of one site out of ``S``, in front of a 24-bit adder;
+* the accumulate loop, which synthesis built as a ripple chain from a plain
+  sum, so it is written as a parallel-prefix adder;
 * the bank reads, whose 240 ps clock-to-output (218 ps with a 10% derate)
   leave about 400 ps before the first register.
 
@@ -238,6 +247,14 @@ before layer 3 if the result is still held.
 
 Reset
 -----
+
+The unit's assertions are armed by a check flag that starts clear in
+simulation and is set by the first reset. From a random two-state start the
+synchronized reset is itself random for two clock edges, and the assertions
+in the lane array, requantizer and activation store then fired on random
+state at the first edge (seeds 7, 8 and 9 of nine seeds of the top-level
+bench). With the flag, nine seeds including those three pass. The flag feeds only assertions, so
+synthesis drops it, and it does not change a run that begins in reset.
 
 Control registers take the synchronous reset: valids, counters, state, slot
 and coordinate tags, the layer flags, the active bank, the round events, the
@@ -318,12 +335,13 @@ interface.
 S           rounds checked  round cycles  result
 ==========  ==============  ============  =====================================
 6           26              1,868         pass, equal to the schedule model
+10          26              1,202         pass, equal to the schedule model
 12          26              1,062         pass, equal to the schedule model
 12 stalled  26              not measured  pass
 16          26              934           pass, equal to the schedule model
 ==========  ==============  ============  =====================================
 
-The size-12 run also passes in the four-state simulator, which starts every
+Every size also passes in the four-state simulator, which starts every
 register unknown. The bench compares with four-state inequality, so an unknown
 flip, round number or event bit fails. The latency assertion was seen to fail
 when its limit was lowered to six, and the bench was seen to fail on one wrong
@@ -342,7 +360,27 @@ Size and timing
 We synthesize at SS with LVT cells, without placement. The figures below are
 for the unit at ``S = 12`` and for each part synthesized alone. The clock of
 714 ps is met by an estimate of 3 ps. The worst path runs from a site's
-``mul1_layer1`` register into the MUL2 adder of its lanes.
+``mul1_layer1`` register into the MUL2 adder of its lanes. These figures
+predate the carry-save MUL1 below.
+
+After placement of the whole block at 10 sites (SS, 5% derates, 21 ps of
+clock uncertainty, ideal clocks), the unit's worst paths changed as follows.
+
+=====================  ===========================  ========  =======
+part                   path before                  before    after
+=====================  ===========================  ========  =======
+lanes                  ``op_digits`` to MUL1        -149 ps   +15 ps
+window sequencer       ``layer_cycle`` to index     -69 ps    +41 ps
+requantizer            ``done`` to ``rq1_value``    -54 ps    +22 ps
+partial-sum buffer                                  -15 ps    +39 ps
+sequencer                                           -10 ps    +26 ps
+operand window                                      -2 ps     +52 ps
+=====================  ===========================  ========  =======
+
+The lanes' worst path is now the MUL2 add of the sum and carry vectors, about
+590 ps for 16 bits, so it wants the same prefix form as the accumulator. The
+accumulator loop no longer appears among the worst paths. The sequencer was
+not changed, and its gain comes from the new placement.
 
 ===================  ===============  ==============  =========
 part                 cells, first     cells, now      registers
