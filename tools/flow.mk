@@ -147,6 +147,8 @@ $(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/ref.v
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['synth/stages']"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 	  echo "threads: $(SYNTH_THREADS)"; \
