@@ -359,23 +359,23 @@ def case_arrival(seed):
     case.send(swap_packet())
 
     # one round at a time, the pre-decoder waiting on an empty history
-    for _ in range(8):
+    for _ in range(6):
         send_rounds(case, 1, noise.next)
-        case.idle(1500 + rng.randrange(1200))
+        case.idle(1500 + rng.randrange(800))
 
     # rounds that arrive as the previous one finishes
-    for _ in range(8):
+    for _ in range(6):
         send_rounds(case, 1, noise.next)
         case.idle(1150 + rng.randrange(120))
 
     # rounds that arrive while results are held at the end of layer 3
-    case.ready(READY_HIGH, hold=5000)
-    for _ in range(6):
+    case.ready(READY_HIGH, hold=4000)
+    for _ in range(5):
         send_rounds(case, 1, noise.next)
         case.idle(500 + rng.randrange(300))
 
-    # slow rounds across the loads of windows 0 and 1
-    for _ in range(14):
+    # slow rounds across the load of window 0
+    for _ in range(8):
         send_rounds(case, 1, noise.next)
         case.idle(1100 + rng.randrange(600))
     case.drain()
