@@ -1,44 +1,59 @@
 Floorplan
 =========
 
-The block is one flat ASAP7 core, 269.2 um wide and 168.5 um tall, with the
+The block is one flat ASAP7 core, 266.6 um wide and 166.6 um tall, with the
 data flowing from west to east. Syndromes enter on the west edge, the
 pre-decoder fills the west part around a column of its four memories, and the
 union-find back end sits in the east part between the two root memories, which
 lie on their side along the north and south edges. Corrections leave on the
-east edge. The figure below is the placed design of run ``place-2``.
+east edge. The figure below is the placed design of run ``place-3``.
 
-.. image:: ../runs/place-2.png
+.. image:: ../runs/place-3.png
    :width: 100%
 
 Outline
 -------
 
-We size the core from the synthesis of the RTL at ``69ef869``
-(LANE_SITES = 12), at 63% utilization and 1.6:1 width to height. Scan flops are counted at their own
-size, since the swap to SDFH comes after the floorplan.
+The core is sized for 63% utilization at 1.6:1 width to height, counting the
+scan flops at their own size and the macros at theirs. The floorplan stage
+derives it from the netlist that it reads, before the floorplan is made, so
+the outline follows every change of the RTL without a hand edit. The steps
+are as follows:
+
+* The standard-cell and macro areas are summed over the netlist.
+* Each DFFHQN is counted at the size of the SDFH that the scan swap puts in
+  its place, since the swap comes after the floorplan.
+* An allowance of 1.2% of the scan netlist's area is added for the sizing
+  done by the floorplan's own repair. That is what the repair added in
+  ``place-2`` (210 um2 on 17,084 um2).
+* The core area is the total over 0.63. Its height is the square root of the
+  core area over 1.6, rounded to whole rows of 0.27 um, and its width is the
+  core area over that height, rounded to whole sites of 0.054 um.
+* The die adds 1.08 um on every side for the pins.
+
+For the RTL of ``place-3`` (LANE_SITES = 10) the stage wrote the following:
 
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-standard cells after synthesis         15,217
-SDFH over DFFHQN, 22,729 flops         1,657
-sizing in the floorplan's repair       210
-standard cells with scan               17,084
+standard cells after synthesis         14,722
+SDFH over DFFHQN, 21,511 flops         1,568
+sizing in the floorplan's repair       195
+standard cells with scan               16,485
 macros (12)                            11,496
-total                                  28,580
-core at 63%                            45,365
+total                                  27,981
+core at 63%                            44,415
 =====================================  ============
 
-The height is the square root of 45,365 / 1.6, 168.4 um, which rounds to 624
-rows of 0.27 um (168.48 um). The width is 269.244 um (4,986 sites of 0.054 um),
-so the core holds 45,362 um2 at an aspect ratio of 1.598, and the floorplan
-reads 63.0%. The die adds 1.08 um on every side for the pins, 271.404 by
-170.64 um.
+The core is 617 rows (166.59 um) by 4,937 sites (266.598 um), an aspect ratio
+of 1.600, and the die is 268.758 by 168.75 um. The floorplan check then reads
+62.9% at the floorplan. The figures go to ``outline.rpt`` in the flow's
+reports on every run.
 
-The outline follows the netlist. When LANE_SITES changes, ``CORE_AREA`` and
-``DIE_AREA`` in the flow settings are derived again in the same way, and the
-floorplan check fails until they are.
+In the east part each root memory, its 12 um pin channel and its edge-growth
+memory stack 74.3 um deep from the core edge, so the core must be at least
+148.7 um tall. The derived outline stays above that while the cells with scan
+exceed about 10,800 um2.
 
 Macro placement
 ---------------
