@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] read_placed.tcl]
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set limit_ps 107.0
+
+# SLOW CORNER
+set libs $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro $macro_names {
+    read_liberty $libs/$macro.lib
+}
+read_sdc $root/constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# WORST PATH INTO EACH STAGE
+# Stages are found by the register name prefixes of the lane pipeline.
+set stages {
+    OP   u_predecoder.u_lanes.*.op_*
+    MUL1 u_predecoder.u_lanes.*.mul1_*
+    MUL2 u_predecoder.u_lanes.*.mul2_*
+    ACC  u_predecoder.u_lanes.*.acc_*
+    RQ1  u_predecoder.u_requantize.rq1_*
+    RQ2  u_predecoder.u_requantize.rq2_*
+    WR   u_predecoder.u_requantize.wr_*
+}
+set period [get_property [get_clocks core_clk] period]
+set failures 0
+set rows {}
+foreach {stage pattern} $stages {
+    set pins [get_pins -quiet $pattern/D]
+    if {[llength $pins] == 0} {
+        puts "FAIL stage $stage: no register input matches $pattern"
+        incr failures
+        continue
+    }
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        puts "FAIL stage $stage: [llength $pins] register inputs but no timed path"
+        incr failures
+        continue
+    }
+    set arrival [get_property [lindex [get_property $worst points] end] arrival]
+    lappend rows [list $stage [llength $pins] $arrival [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
+# REPORT
+puts "stage_balance: $::env(CHECK_DB), SS, clock period [format %.0f $period] ps"
+puts [format "%-5s %6s %12s %10s  %s" stage inputs arrival_ps slack_ps "startpoint -> endpoint"]
+foreach row $rows {
+    lassign $row stage count arrival slack start end
+    puts [format "%-5s %6d %12.1f %10.1f  %s -> %s" $stage $count $arrival $slack $start $end]
+}
+if {$failures || [llength $rows] != [llength $stages] / 2} {
+    puts "FAIL $failures stages could not be measured"
+    exit 1
+}
+
+# SPREAD
+# The spread is taken on slack, so that a stage ending on a slower setup arc is not favoured.
+set slacks [lsort -real [lmap row $rows {lindex $row 3}]]
+set arrivals [lsort -real [lmap row $rows {lindex $row 2}]]
+set spread [expr {[lindex $slacks end] - [lindex $slacks 0]}]
+puts [format "arrival spread %.1f ps" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+puts [format "slack spread %.1f ps, from %.1f to %.1f ps" $spread [lindex $slacks 0] [lindex $slacks end]]
+if {$spread > $limit_ps} {
+    puts [format "FAIL stages spread over %.1f ps, limit %.0f ps" $spread $limit_ps]
+    exit 1
+}
+puts [format "PASS stages within %.1f ps, limit %.0f ps" $spread $limit_ps]
