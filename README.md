@@ -26,11 +26,11 @@ setup uncertainty.
 | placed cells | about 82,000 | 105,508 | `place-3` |
 | outline | 1.6:1 at 63% | 1.60:1, 62.9% at the floorplan | `place-3` |
 | SLVT share | 28% of cells at most | 12.2% | `place-3` |
-| lane latency | 10 cycles at most | 7 cycles, RTL assertion on every output | bench and the pre-decoder chapter |
+| lane latency | 10 cycles at most | 7 cycles in layers 1 and 2 (RTL assertion); 11 for the last qubit row of layer 3, not asserted | bench, `checks-1` |
 | insertion delay, skew | 380 ps, 60 ps | not run | |
 | static IR drop | 3% per rail | not run | |
-| broadcast fanout after cloning | 24 sinks | not measured yet | |
-| stage balance | 107 ps | not measured yet | |
+| broadcast fanout after cloning | 24 sinks | 621 (349 registers over 24) | `checks-1` |
+| stage balance | 107 ps | 145.9 ps spread of worst stage slack | `checks-1` |
 | pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check, `place-3` |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
 
@@ -38,9 +38,12 @@ setup uncertainty.
 
 The block is **not signed off**. It has reached a placed database at full
 size; clock tree, routing, GDS and the whole sign-off run have not been run.
-From the sign-off command, `lock`, `design` and `bench` pass, and the mutant
-check is open (see `tb/pending`). The open items stand in `tb/pending` and
-`signoff/pending` with their figures.
+From the sign-off command, `lock`, `design`, `bench` and `mutants` pass
+(26 of 30 drawn mutants and 19 of 20 in control logic caught); coverage,
+gate-level simulation and every layout, timing and deck check have not been
+run. Our own placed-design reports meet the SLVT share and miss stage balance
+and clone fanout (run `checks-1`). Every open item stands in `signoff/pending`
+with its figure.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 join.
