@@ -126,17 +126,25 @@ adders serve all entries. Each adder reads its target entry, adds the partial
 and writes the entry back through a clock gate per column. Partials for qubits
 outside the grid are dropped.
 
-When the first site of plaquette row ``y`` arrives, qubit row ``y - 2`` is
-complete and slot ``y mod 2`` starts to collect row ``y``. The slot keeps its
-old sums, so a flag per entry records whether it was written since. An entry
-without the flag, and every entry of the new row in the row's first cycle, is
-read as zero. The flags are reset, the entries are not.
+When the first site of plaquette row ``y`` arrives, slot ``y mod 2`` starts
+to collect qubit row ``y``. The slot keeps its old sums, so a flag per entry
+records whether it was written since. An entry without the flag, and every
+entry of the new row in the row's first cycle, is read as zero. The flags are
+reset, the entries are not.
 
-The drain of row ``y - 2`` starts in the cycle in which the first site of row
-``y`` is added, and reads the slot directly, eight outputs a cycle for three
-cycles. Group ``g`` holds columns ``4g`` to ``4g + 3``, and the new row reaches
-column ``4g`` no earlier than its ``4g``-th site, so every group is read before
-it is overwritten. Qubit row 10 is drained two cycles after site 119 is added.
+A qubit is sent to the requantizer by the site that adds its last partial,
+straight from the adders, one cycle after the site arrives. Since sites come
+in site order, site ``(y, x)`` is the last contributor of these qubits:
+
+* qubit ``(y - 1, x - 1)``, always;
+* qubit ``(y - 1, x)`` when ``(y, x + 1)`` is no stabilizer, which is the
+  last site of an odd row and every site of row 11;
+* qubit ``(10, 10)`` for site ``(10, 11)``.
+
+A site therefore completes at most two qubits, four outputs, and every one of
+the 121 qubits is completed by exactly one site. The drain register holds the
+two sums of each qubit, its index and a presence flag, and the round ends with
+the two qubits of site ``(11, 9)``.
 
 Lane pipeline
 -------------
@@ -173,14 +181,28 @@ negative, because the operand byte is at most 127. One copy of the Booth
 digits serves two lanes, so a digit register drives about 20 partial-product
 inputs. Every lane has its own copy of the layer flag ``op_layer1`` and of
 the first-step flag ``mul2_first``, and a site keeps one copy of ``done`` per
-lane to mask its result into the site select. The partial-sum buffer keeps a
-copy of its drain group and slot per output. No broadcast register drives more
-than 24 sinks.
+lane to mask its result into the site select. The partial-sum buffer decodes
+its adder targets and slot selects when a site is loaded and keeps a copy of
+the slot select per slot, column and flip. It sends two copies of
+``drain_valid`` per output, and the requantizer keeps two copies of its shift
+per output, one for the shifter and one for the half and sticky bits.
 
-An output is written seven cycles after its last read, against a limit of ten.
-An assertion in the requantizer checks this for every written word. In layer
-3 the selected partials go to the buffer instead of RQ1, and a flip is written
-at ``R + 11`` for the last qubit row.
+In layer 3 the selected partials go to the partial-sum buffer instead of RQ1.
+The buffer adds them at ``R + 5`` and holds a completed qubit in its drain
+register at ``R + 6``. RQ1 and RQ2 follow at ``R + 7`` and ``R + 8``, and the
+flip register holds the result at ``R + 9``.
+
+===========  =======  =====
+output       latency  limit
+===========  =======  =====
+layers 1, 2  7        10
+layer 3      9        10
+===========  =======  =====
+
+An assertion in the requantizer checks every written word and every flip. It
+compares an 8-bit cycle stamp taken at the last read with the stamp at the
+write, which counts a flip as written in the cycle after its register is
+loaded. Any latency up to 255 cycles is seen without wrapping.
 
 Every stage is a register to register path. At 714 ps the logic and wire
 budget of a stage is about 560 ps, after 21 ps of clock uncertainty, about
@@ -201,24 +223,24 @@ Round cycles
 
 The sequencer leaves idle in one cycle. A layer lasts ``P L + 3`` cycles of
 tokens plus ``S + 7`` cycles of drain, so that its last write is done before
-the next layer reads that bank. Layer 3 ends when the last flip is written,
-eleven cycles after the last read of site 119 of the last pass, which is at
+the next layer reads that bank. Layer 3 ends when the last flip is loaded,
+eight cycles after the last read of site 119 of the last pass, which is at
 ``10 + (P - 1) L3 + k`` with ``k = 119 - (P - 1) S``.
 
 ::
 
     round = 1 + (P L1 + S + 10) + 36 + (72 P + S + 10)
-              + (10 + (P - 1) L3 + k + 12)
+              + (10 + (P - 1) L3 + k + 9)
 
 ====  =====  ==  =======  ====  =======  =======  =====
 S     lanes  P   layer 1  fill  layer 2  layer 3  round
 ====  =====  ==  =======  ====  =======  =======  =====
-6     48     20  196      36    1,456    179      1,868
-12    96     10  142      36    742      141      1,062
-16    128    8   154      36    602      141      934
+6     48     20  196      36    1,456    176      1,865
+12    96     10  142      36    742      138      1,059
+16    128    8   154      36    602      138      931
 ====  =====  ==  =======  ====  =======  =======  =====
 
-Both bounds are met: 1,868 cycles against 2,100 at 48 lanes and 1,062 against
+Both bounds are met: 1,865 cycles against 2,100 at 48 lanes and 1,059 against
 1,400 at 96 lanes. The reference schedule model computes the same figures.
 The next round's events are fetched during the current round, so the
 history's latency is hidden.
@@ -275,6 +297,8 @@ site result tags                   loaded with the last step, read with
 window words and fill word         filled before the first port read
 port registers                     loaded before the site reads them
 partial-sum input and entries      read only under the entry flags
+partial-sum drain sums and stamp   loaded with a completed qubit, read
+                                   under ``drain_valid``
 requantizer data and stamps        loaded under the stage valid
 layer-1 words, biases, shifts      loaded by the first swap
 site-0 weight word                 loaded a cycle before it enters site 0
@@ -334,11 +358,11 @@ interface.
 ==========  ==============  ============  =====================================
 S           rounds checked  round cycles  result
 ==========  ==============  ============  =====================================
-6           26              1,868         pass, equal to the schedule model
-10          26              1,202         pass, equal to the schedule model
-12          26              1,062         pass, equal to the schedule model
+6           26              1,865         pass, equal to the schedule model
+10          26              1,199         pass, equal to the schedule model
+12          26              1,059         pass, equal to the schedule model
 12 stalled  26              not measured  pass
-16          26              934           pass, equal to the schedule model
+16          26              931           pass, equal to the schedule model
 ==========  ==============  ============  =====================================
 
 Every size also passes in the four-state simulator, which starts every

@@ -8,7 +8,7 @@ PIPELINE = 7            # last operand read to activation write
 PREFILL_ROWS = 3        # window rows before the first layer-2 pass
 COLUMNS = 12
 LAYER2_STEPS = 72
-OUTPUT_TAIL = 11        # last layer-3 read to the last flip written
+OUTPUT_TAIL = 8         # last layer-3 read to the last flip written
 
 
 def passes(sites):

@@ -18,12 +18,12 @@ module lane_array #(
   input  logic [143:0]      events_newest,
   input  logic [143:0]      events_middle,
   input  logic [143:0]      events_oldest,
-  input  logic [3:0]        stamp,
+  input  logic [7:0]        stamp,
   output logic              select_valid,
   output logic [1:0]        select_layer,
   output logic [3:0]        select_row,
   output logic [3:0]        select_column,
-  output logic [3:0]        select_stamp,
+  output logic [7:0]        select_stamp,
   output logic [191:0]      select_value
 );
 
@@ -41,7 +41,7 @@ module lane_array #(
   logic [1:0]         done_layer  [LANE_SITES];
   logic [3:0]         done_row    [LANE_SITES];
   logic [3:0]         done_column [LANE_SITES];
-  logic [3:0]         done_stamp  [LANE_SITES];
+  logic [7:0]         done_stamp  [LANE_SITES];
   logic [191:0]       done_value  [LANE_SITES];
 
   // ENTRY

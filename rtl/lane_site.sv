@@ -25,12 +25,12 @@ module lane_site (
   input  logic [143:0] events_newest,
   input  logic [143:0] events_middle,
   input  logic [143:0] events_oldest,
-  input  logic [3:0]   stamp,
+  input  logic [7:0]   stamp,
   output logic         done,
   output logic [1:0]   done_layer,
   output logic [3:0]   done_row,
   output logic [3:0]   done_column,
-  output logic [3:0]   done_stamp,
+  output logic [7:0]   done_stamp,
   output logic [191:0] done_value
 );
 

@@ -5,15 +5,18 @@ module output_requantize (
   input  logic         scan_en,
   input  logic         select_valid,
   input  logic [1:0]   select_layer,
-  input  logic [3:0]   select_stamp,
+  input  logic [7:0]   select_stamp,
   input  logic [191:0] select_value,
   input  logic         drain_valid,
-  input  logic [3:0]   drain_row,
-  input  logic [1:0]   drain_group,
-  input  logic [191:0] drain_value,
+  input  logic [7:0]   drain_select,    // copies of drain_valid, two per output
+  input  logic [1:0]   drain_present,
+  input  logic [13:0]  drain_qubit,
+  input  logic         drain_last,
+  input  logic [7:0]   drain_stamp,
+  input  logic [95:0]  drain_value,
   input  logic [431:0] biases,          // 18 x INT24, contract order
   input  logic [14:0]  shifts,          // layer 3, 2, 1
-  input  logic [3:0]   stamp,
+  input  logic [7:0]   stamp,
   input  logic         write_restart,
   input  logic         flips_enable,
   output logic         wr_layer1,
@@ -36,10 +39,11 @@ module output_requantize (
   logic         rq1_valid;
   logic [1:0]   rq1_kind;
   logic [191:0] rq1_value;
-  logic [4:0]   rq1_shift;
-  logic [3:0]   rq1_stamp;
-  logic [3:0]   rq1_row;
-  logic [1:0]   rq1_group;
+  logic [4:0]   rq1_shift [16];  // two copies per output
+  logic [7:0]   rq1_stamp;
+  logic [1:0]   rq1_present;
+  logic [13:0]  rq1_qubit;
+  logic         rq1_last;
   logic [55:0]  shifted_low;
   logic [7:0]   shifted_large;
   logic [7:0]   shifted_negative;
@@ -50,38 +54,50 @@ module output_requantize (
   logic [7:0]   rq2_large;       // bits 22:7 not all zero
   logic [7:0]   rq2_negative;
   logic [7:0]   rq2_round_up;
-  logic [3:0]   rq2_stamp;
-  logic [3:0]   rq2_row;
-  logic [1:0]   rq2_group;
+  logic [7:0]   rq2_stamp;
+  logic [1:0]   rq2_present;
+  logic [13:0]  rq2_qubit;
+  logic         rq2_last;
   logic [63:0]  packed_bytes;
   logic [7:0]   positive;
   logic         wr_write;
   logic         flip_write;
-  logic [3:0]   wr_stamp;
+  logic [7:0]   wr_stamp;
   logic         control_clk;
   logic         rq1_clk;
   logic         rq2_clk;
   logic         wr_clk;
   logic         flips_clk;
-  logic [3:0]   latency;
+  logic [4:0]   next_shift;
 
   // RQ1 BIAS
   assign site_load = select_valid & (select_layer != 2'd3);
   assign rq1_load = site_load | drain_valid;
   assign load_kind = drain_valid ? KIND_FLIPS : select_layer;
 
+  // A drain uses outputs 0 to 3 only, so outputs 4 to 7 ignore it.
   always_comb begin
     logic [23:0] operand;
     logic [23:0] bias;
     for (int e = 0; e < 8; e++) begin
-      operand = drain_valid ? drain_value[24*e+:24] : select_value[24*e+:24];
+      operand = select_value[24*e+:24];
       bias = biases[24*e+:24];
       if (select_layer == 2'd2)
         bias = biases[24*(8+e)+:24];
-      if (drain_valid)
+      if (e < 4 && drain_select[2*e])
+        operand = drain_value[24*e+:24];
+      if (e < 4 && drain_select[2*e+1])
         bias = biases[24*(16+(e%2))+:24];
       biased[24*e+:24] = operand + bias;
     end
+  end
+
+  always_comb begin
+    next_shift = shifts[4:0];
+    if (load_kind == KIND_LAYER2)
+      next_shift = shifts[9:5];
+    if (load_kind == KIND_FLIPS)
+      next_shift = shifts[14:10];
   end
 
   // RQ2 SHIFT
@@ -92,12 +108,12 @@ module output_requantize (
     logic sticky;
     for (int e = 0; e < 8; e++) begin
       extended = 32'(signed'(rq1_value[24*e+:24]));
-      quotient = extended >>> rq1_shift;
+      quotient = extended >>> rq1_shift[2*e];
       half = 1'b0;
       sticky = 1'b0;
-      if (rq1_shift != 5'd0) begin
-        half = extended[rq1_shift-5'd1];
-        sticky = (32'(extended) & ((32'd1 << (rq1_shift - 5'd1)) - 32'd1)) != 32'd0;
+      if (rq1_shift[2*e+1] != 5'd0) begin
+        half = extended[rq1_shift[2*e+1]-5'd1];
+        sticky = (32'(extended) & ((32'd1 << (rq1_shift[2*e+1] - 5'd1)) - 32'd1)) != 32'd0;
       end
       shifted_low[7*e+:7] = quotient[6:0];
       shifted_large[e] = quotient[22:7] != 16'd0;
@@ -124,7 +140,7 @@ module output_requantize (
 
   assign wr_write = rq2_valid & (rq2_kind != KIND_FLIPS);
   assign flip_write = rq2_valid & (rq2_kind == KIND_FLIPS);
-  assign round_done = flip_write & (rq2_row == 4'd10) & (rq2_group == 2'd2);
+  assign round_done = flip_write & rq2_last;
 
   // CLOCK GATES
   clock_gate u_control_gate (
@@ -191,35 +207,36 @@ module output_requantize (
   always_ff @(posedge rq1_clk) begin
     if (reset) begin
       rq1_kind <= '0;
-      rq1_row <= '0;
-      rq1_group <= '0;
+      rq1_present <= '0;
+      rq1_qubit <= '0;
+      rq1_last <= 1'b0;
     end else begin
       rq1_kind <= load_kind;
-      rq1_row <= drain_row;
-      rq1_group <= drain_group;
+      rq1_present <= drain_present & {2{drain_valid}};
+      rq1_qubit <= drain_qubit;
+      rq1_last <= drain_last;
     end
   end
 
   always_ff @(posedge rq1_clk) begin
     rq1_value <= biased;
-    rq1_shift <= shifts[4:0];
-    if (load_kind == KIND_LAYER2)
-      rq1_shift <= shifts[9:5];
-    if (load_kind == KIND_FLIPS)
-      rq1_shift <= shifts[14:10];
-    rq1_stamp <= select_stamp;
+    for (int copy = 0; copy < 16; copy++)
+      rq1_shift[copy] <= next_shift;
+    rq1_stamp <= drain_valid ? drain_stamp : select_stamp;
   end
 
   // RQ2
   always_ff @(posedge rq2_clk) begin
     if (reset) begin
       rq2_kind <= '0;
-      rq2_row <= '0;
-      rq2_group <= '0;
+      rq2_present <= '0;
+      rq2_qubit <= '0;
+      rq2_last <= 1'b0;
     end else begin
       rq2_kind <= rq1_kind;
-      rq2_row <= rq1_row;
-      rq2_group <= rq1_group;
+      rq2_present <= rq1_present;
+      rq2_qubit <= rq1_qubit;
+      rq2_last <= rq1_last;
     end
   end
 
@@ -237,18 +254,16 @@ module output_requantize (
     wr_stamp <= rq2_stamp;
   end
 
-  // Output e of a drain group is qubit column 4 * group + e / 2, flip e % 2.
+  // Output 2q + f of a drain is flip f of qubit q of the drain.
   always_ff @(posedge flips_clk) begin
     if (reset) begin
       flips_x <= '0;
       flips_z <= '0;
     end else begin
-      for (int e = 0; e < 8; e++) begin
-        if (4 * int'(rq2_group) + e / 2 <= 10) begin
-          if (e % 2 == 0)
-            flips_x[11*int'(rq2_row)+4*int'(rq2_group)+e/2] <= positive[e] & flips_enable;
-          else
-            flips_z[11*int'(rq2_row)+4*int'(rq2_group)+e/2] <= positive[e] & flips_enable;
+      for (int q = 0; q < 2; q++) begin
+        if (rq2_present[q]) begin
+          flips_x[rq2_qubit[7*q+:7]] <= positive[2*q] & flips_enable;
+          flips_z[rq2_qubit[7*q+:7]] <= positive[2*q+1] & flips_enable;
         end
       end
     end
@@ -266,11 +281,26 @@ module output_requantize (
   end
 
   // READ TO WRITE LATENCY
-  assign latency = stamp - wr_stamp;
+  // A flip counts as written in the cycle after its register is loaded. The stamp wraps at 256,
+  // far above any latency the pipeline can reach.
+  logic       flip_written = 1'b0;
+  logic [7:0] flip_stamp;
+  logic [7:0] word_latency;
+  logic [7:0] flip_latency;
+
+  always_ff @(posedge clk) begin
+    flip_written <= flip_write;
+    flip_stamp <= rq2_stamp;
+  end
+
+  assign word_latency = stamp - wr_stamp;
+  assign flip_latency = stamp - flip_stamp;
 
   always_ff @(posedge clk) begin
     if (checks_on && !reset && (wr_layer1 || wr_layer2))
-      assert (latency <= 4'd10) else $error("activation written %0d cycles after its last read", latency);
+      assert (word_latency <= 8'd10) else $error("activation written %0d cycles after its last read", word_latency);
+    if (checks_on && !reset && flip_written)
+      assert (flip_latency <= 8'd10) else $error("flip written %0d cycles after its last read", flip_latency);
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Layer-3 partial sums of two data-qubit rows, drained row by row to the requantizer.
+// Layer-3 partial sums of two data-qubit rows, each qubit sent to the requantizer with its last partial.
 module partial_sum_buffer (
   input  logic         clk,
   input  logic         reset,
@@ -7,36 +7,43 @@ module partial_sum_buffer (
   input  logic [1:0]   select_layer,
   input  logic [3:0]   select_row,
   input  logic [3:0]   select_column,
+  input  logic [7:0]   select_stamp,
   input  logic [191:0] select_value,
   output logic         drain_valid,
-  output logic [3:0]   drain_row,
-  output logic [1:0]   drain_group,
-  output logic [191:0] drain_value
+  output logic [7:0]   drain_select,    // copies of drain_valid, two per output
+  output logic [1:0]   drain_present,
+  output logic [13:0]  drain_qubit,     // two qubit indices
+  output logic         drain_last,
+  output logic [7:0]   drain_stamp,
+  output logic [95:0]  drain_value      // qubit q, flip f at 24 (2q + f)
 );
 
   logic         load;
   logic         psb_valid;
-  logic [3:0]   psb_row;
-  logic [3:0]   psb_column;
   logic [191:0] psb_value;
-  logic         psb_start;       // first site of its plaquette row
-  logic [1:0]   psb_row_valid;   // qubit row y - 1 + h on the grid
+  logic [7:0]   psb_stamp;
+  logic         psb_start;           // first site of its plaquette row
+  logic [1:0]   psb_clear;           // slot s takes a new qubit row
+  logic         psb_target [2][2];   // adder h writes slot s
+  logic         psb_read   [2][2];   // adder h reads slot s
+  logic [7:0]   psb_high;            // copies of the slot select, one per slot, column and flip
   logic [10:0]  psb_column_hot [2];  // qubit column x - 1 + d
+  logic [1:0]   psb_second_high;     // second qubit comes from adder h = 1, one copy per flip
+  logic [1:0]   psb_present;
+  logic [13:0]  psb_qubit;
+  logic         psb_last;
   logic         select_start;
-  logic         last_site;
-  logic         final_drain;
-  logic         drain_load;
-  logic [4:0]   next_drain_row;
-  logic [1:0]   read_group [8];  // one copy per output
-  logic [7:0]   read_slot;       // one copy per output
+  logic         second_middle;
+  logic         second_corner;
+  logic         pick  [2][2][2][11];  // adder h, d targets entry s, j
+  logic         taken [2][2][2][11];  // adder h, d adds entry s, j
   logic [23:0]  entry   [2][11][2];
-  logic         touched [2][11];   // written since the slot took its qubit row
-  logic         target_slot   [2];
-  logic         pick [2][2][2][11];  // adder h, d targets entry s, j
+  logic         touched [2][11];      // written since the slot took its qubit row
   logic [23:0]  sum      [2][2][2];
   logic [23:0]  slot_sum [2][2][2];
   logic         input_clk;
   logic         control_clk;
+  logic         drain_clk;
 
   function automatic logic [3:0] first_column(input logic [3:0] row);
     first_column = row[0] ? 4'd0 : 4'd1;
@@ -48,20 +55,23 @@ module partial_sum_buffer (
 
   assign load = select_valid & (select_layer == 2'd3);
   assign select_start = load & (select_column == first_column(select_row));
-  assign last_site = psb_valid & (psb_row == 4'd11) & (psb_column == 4'd9);
+
+  // COMPLETION
+  // Site (y, x) is the last contributor of qubit (y - 1, x - 1). It also completes qubit (y - 1, x)
+  // when (y, x + 1) is no stabilizer, and site (10, 11) completes qubit (10, 10).
+  assign second_middle = (select_row == 4'd11) | (select_row[0] & (select_column == 4'd10));
+  assign second_corner = (select_row == 4'd10) & (select_column == 4'd11);
 
   // TARGETS
   // Corner 2h + d of plaquette (y, x) is qubit (y - 1 + h, x - 1 + d), kept in slot (y - 1 + h) % 2.
-  // Row and column are decoded when the site is loaded, so the adders see one-hot selects.
-  assign target_slot[0] = ~psb_row[0];
-  assign target_slot[1] = psb_row[0];
-
   always_comb begin
     for (int h = 0; h < 2; h++)
       for (int d = 0; d < 2; d++)
         for (int s = 0; s < 2; s++)
-          for (int j = 0; j < 11; j++)
-            pick[h][d][s][j] = psb_valid & psb_row_valid[h] & psb_column_hot[d][j] & (target_slot[h] == s[0]);
+          for (int j = 0; j < 11; j++) begin
+            pick[h][d][s][j] = psb_target[h][s] & psb_column_hot[d][j];
+            taken[h][d][s][j] = psb_read[h][s] & psb_column_hot[d][j] & touched[s][j];
+          end
   end
 
   // SHARED ADDERS
@@ -74,7 +84,7 @@ module partial_sum_buffer (
           base = '0;
           for (int s = 0; s < 2; s++)
             for (int j = 0; j < 11; j++)
-              if (pick[h][d][s][j] && touched[s][j] && !(h == 1 && psb_start))
+              if (taken[h][d][s][j])
                 base = base | entry[s][j][f];
           sum[h][d][f] = base + psb_value[24*(2*(2*h+d)+f)+:24];
         end
@@ -83,7 +93,7 @@ module partial_sum_buffer (
     for (int s = 0; s < 2; s++)
       for (int d = 0; d < 2; d++)
         for (int f = 0; f < 2; f++)
-          slot_sum[s][d][f] = (target_slot[1] == s[0]) ? sum[1][d][f] : sum[0][d][f];
+          slot_sum[s][d][f] = psb_high[4*s+2*d+f] ? sum[1][d][f] : sum[0][d][f];
   end
 
   // ENTRIES
@@ -114,23 +124,6 @@ module partial_sum_buffer (
     end
   end
 
-  // DRAIN
-  // The drain of qubit row y - 2 starts with the first site of plaquette row y and reads its slot
-  // directly. Columns 4g and up are not rewritten before group g is read, because the sites of the
-  // new row arrive one a cycle at most.
-  assign drain_load = select_start | final_drain;
-  assign next_drain_row = final_drain ? 5'd10 : 5'(select_row) - 5'd2;
-
-  always_comb begin
-    int column;
-    for (int e = 0; e < 8; e++) begin
-      column = 4 * int'(read_group[e]) + e / 2;
-      drain_value[24*e+:24] = '0;
-      if (column <= 10)
-        drain_value[24*e+:24] = entry[read_slot[e]][column][e%2];
-    end
-  end
-
   // CLOCK GATES
   clock_gate u_input_gate (
     .clk         (clk),
@@ -142,76 +135,94 @@ module partial_sum_buffer (
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (load | psb_valid | final_drain | drain_valid),
+    .enable      (load | psb_valid | drain_valid),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (control_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (psb_valid & (psb_present != 2'd0)),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (drain_clk)
   );
 
   // INPUT
   always_ff @(posedge input_clk) begin
     logic [4:0] qubit_row;
     logic [4:0] qubit_column;
+    logic [3:0] slot_row;
     if (reset) begin
-      psb_row <= '0;
-      psb_column <= '0;
       psb_start <= 1'b0;
-      psb_row_valid <= '0;
+      psb_clear <= '0;
+      psb_high <= '0;
+      psb_second_high <= '0;
+      psb_present <= '0;
+      psb_qubit <= '0;
+      psb_last <= 1'b0;
+      for (int h = 0; h < 2; h++)
+        for (int s = 0; s < 2; s++)
+          psb_read[h][s] <= 1'b0;
       for (int d = 0; d < 2; d++)
         psb_column_hot[d] <= '0;
     end else begin
-      psb_row <= select_row;
-      psb_column <= select_column;
       psb_start <= select_start;
+      psb_clear <= {select_start & select_row[0], select_start & ~select_row[0]};
+      psb_high <= {{4{select_row[0]}}, {4{~select_row[0]}}};
+      psb_second_high <= {2{second_corner}};
+      psb_last <= (select_row == 4'd11) & (select_column == 4'd9);
       for (int h = 0; h < 2; h++) begin
         qubit_row = 5'(select_row) + 5'(h) - 5'd1;
-        psb_row_valid[h] <= qubit_row <= 5'd10;
+        for (int s = 0; s < 2; s++) begin
+          psb_read[h][s] <= (qubit_row <= 5'd10) & (qubit_row[0] == s[0]) & !(h == 1 && select_start);
+        end
       end
       for (int d = 0; d < 2; d++) begin
         qubit_column = 5'(select_column) + 5'(d) - 5'd1;
         for (int j = 0; j < 11; j++)
           psb_column_hot[d][j] <= qubit_column == 5'(j);
       end
+      slot_row = select_row - 4'd1;
+      psb_present[0] <= (select_row != 4'd0) & (select_column != 4'd0);
+      psb_present[1] <= ((select_row != 4'd0) & second_middle) | second_corner;
+      psb_qubit[6:0] <= 7'(11 * int'(slot_row) + int'(select_column) - 1);
+      psb_qubit[13:7] <= second_corner ? 7'd120 : 7'(11 * int'(slot_row) + int'(select_column));
     end
   end
 
   always_ff @(posedge input_clk) begin
     psb_value <= select_value;
+    psb_stamp <= select_stamp;
   end
 
   // CONTROL
+  // The adder targets are cleared between sites, so that a stale target never writes an entry.
   always_ff @(posedge control_clk) begin
+    logic [4:0] qubit_row;
     if (reset) begin
       psb_valid <= 1'b0;
-      final_drain <= 1'b0;
+      for (int h = 0; h < 2; h++)
+        for (int s = 0; s < 2; s++)
+          psb_target[h][s] <= 1'b0;
       drain_valid <= 1'b0;
-      drain_row <= '0;
-      drain_group <= '0;
-      read_slot <= '0;
-      for (int e = 0; e < 8; e++)
-        read_group[e] <= '0;
+      drain_select <= '0;
       for (int s = 0; s < 2; s++)
         for (int j = 0; j < 11; j++)
           touched[s][j] <= 1'b0;
     end else begin
       psb_valid <= load;
-      final_drain <= last_site;
-      if (drain_load) begin
-        drain_valid <= (next_drain_row <= 5'd10);
-        drain_row <= next_drain_row[3:0];
-        drain_group <= '0;
-        read_slot <= {8{~final_drain & select_row[0]}};
-        for (int e = 0; e < 8; e++)
-          read_group[e] <= '0;
-      end else if (drain_valid) begin
-        drain_valid <= drain_group != 2'd2;
-        drain_group <= drain_group + 2'd1;
-        for (int e = 0; e < 8; e++)
-          read_group[e] <= drain_group + 2'd1;
+      for (int h = 0; h < 2; h++) begin
+        qubit_row = 5'(select_row) + 5'(h) - 5'd1;
+        for (int s = 0; s < 2; s++)
+          psb_target[h][s] <= load & (qubit_row <= 5'd10) & (qubit_row[0] == s[0]);
       end
+      drain_valid <= psb_valid & (psb_present != 2'd0);
+      drain_select <= {8{psb_valid & (psb_present != 2'd0)}};
       for (int s = 0; s < 2; s++) begin
         for (int j = 0; j < 11; j++) begin
-          if (psb_valid && psb_start && psb_row[0] == s[0])
+          if (psb_valid && psb_clear[s])
             touched[s][j] <= 1'b0;
           for (int h = 0; h < 2; h++)
             for (int d = 0; d < 2; d++)
@@ -222,20 +233,25 @@ module partial_sum_buffer (
     end
   end
 
-  // CHECKS
-  // The check flag starts clear and is set by the first reset, so that a random start state cannot
-  // fire the assertions before the reset synchronizer has settled. It feeds only assertions and is
-  // dropped by synthesis.
-  logic checks_on = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      checks_on <= 1'b1;
+  // DRAIN
+  always_ff @(posedge drain_clk) begin
+    if (reset) begin
+      drain_present <= '0;
+      drain_qubit <= '0;
+      drain_last <= 1'b0;
+    end else begin
+      drain_present <= psb_present;
+      drain_qubit <= psb_qubit;
+      drain_last <= psb_last;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (checks_on && !reset)
-      assert (!(select_start && final_drain)) else $error("row drain and final drain in one cycle");
+  always_ff @(posedge drain_clk) begin
+    drain_stamp <= psb_stamp;
+    for (int f = 0; f < 2; f++) begin
+      drain_value[24*f+:24] <= sum[0][0][f];
+      drain_value[24*(2+f)+:24] <= psb_second_high[f] ? sum[1][0][f] : sum[0][1][f];
+    end
   end
 
 endmodule

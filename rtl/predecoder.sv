@@ -52,7 +52,7 @@ module predecoder #(
   logic         layer3_run;
   logic [10:0]  layer_cycle;
   logic         write_restart;
-  logic [3:0]   stamp;
+  logic [7:0]   stamp;
   logic         round_done;
   logic         result_load;
 
@@ -208,7 +208,7 @@ module predecoder #(
   logic [1:0]   select_layer;
   logic [3:0]   select_row;
   logic [3:0]   select_column;
-  logic [3:0]   select_stamp;
+  logic [7:0]   select_stamp;
   logic [191:0] select_value;
 
   lane_array #(
@@ -240,9 +240,12 @@ module predecoder #(
 
   // OUTPUT
   logic         drain_valid;
-  logic [3:0]   drain_row;
-  logic [1:0]   drain_group;
-  logic [191:0] drain_value;
+  logic [7:0]   drain_select;
+  logic [1:0]   drain_present;
+  logic [13:0]  drain_qubit;
+  logic         drain_last;
+  logic [7:0]   drain_stamp;
+  logic [95:0]  drain_value;
   logic         wr_layer1;
   logic         wr_layer2;
   logic [6:0]   wr_address;
@@ -256,10 +259,14 @@ module predecoder #(
     .select_layer  (select_layer),
     .select_row    (select_row),
     .select_column (select_column),
+    .select_stamp  (select_stamp),
     .select_value  (select_value),
     .drain_valid   (drain_valid),
-    .drain_row     (drain_row),
-    .drain_group   (drain_group),
+    .drain_select  (drain_select),
+    .drain_present (drain_present),
+    .drain_qubit   (drain_qubit),
+    .drain_last    (drain_last),
+    .drain_stamp   (drain_stamp),
     .drain_value   (drain_value)
   );
 
@@ -272,8 +279,11 @@ module predecoder #(
     .select_stamp  (select_stamp),
     .select_value  (select_value),
     .drain_valid   (drain_valid),
-    .drain_row     (drain_row),
-    .drain_group   (drain_group),
+    .drain_select  (drain_select),
+    .drain_present (drain_present),
+    .drain_qubit   (drain_qubit),
+    .drain_last    (drain_last),
+    .drain_stamp   (drain_stamp),
     .drain_value   (drain_value),
     .biases        (biases),
     .shifts        (shifts),

@@ -31,7 +31,7 @@ module sequencer #(
   output logic         layer3_run,
   output logic [10:0]  layer_cycle,
   output logic         write_restart,
-  output logic [3:0]   stamp,
+  output logic [7:0]   stamp,
   input  logic         round_done,
   output logic         result_load,
   output logic         result_valid,
@@ -128,7 +128,7 @@ module sequencer #(
       result_round <= '0;
       stamp <= '0;
     end else begin
-      stamp <= stamp + 4'd1;
+      stamp <= stamp + 8'd1;
       layer_cycle <= layer_cycle + 11'd1;
       swap_done <= 1'b0;
       if (result_valid && result_ready)
