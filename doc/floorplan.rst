@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is one flat ASAP7 core, 266.6 um wide and 166.6 um tall, with the
+The block is one flat ASAP7 core, 267.3 um wide and 166.9 um tall, with the
 data flowing from west to east. Syndromes enter on the west edge, the
 pre-decoder fills the west part around a column of its four memories, and the
 union-find back end sits in the east part between the two root memories, which
@@ -36,17 +36,17 @@ For the RTL of ``place-3`` (LANE_SITES = 10) the stage wrote the following:
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-standard cells after synthesis         14,722
-SDFH over DFFHQN, 21,511 flops         1,568
-sizing in the floorplan's repair       195
-standard cells with scan               16,485
+standard cells after synthesis         14,786
+SDFH over DFFHQN, 22,224 flops         1,620
+sizing in the floorplan's repair       197
+standard cells with scan               16,603
 macros (12)                            11,496
-total                                  27,981
-core at 63%                            44,415
+total                                  28,099
+core at 63%                            44,602
 =====================================  ============
 
-The core is 617 rows (166.59 um) by 4,937 sites (266.598 um), an aspect ratio
-of 1.600, and the die is 268.758 by 168.75 um. The floorplan check then reads
+The core is 618 rows (166.86 um) by 4,950 sites (267.3 um), an aspect ratio
+of 1.602, and the die is 269.46 by 169.02 um. The floorplan check then reads
 62.9% at the floorplan. The figures go to ``outline.rpt`` in the flow's
 reports on every run.
 

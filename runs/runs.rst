@@ -35,3 +35,12 @@ Each run's record is the file of the same name in this folder.
      - --
      - --
      - 17,677
+   * - place-3
+     - 7d89cd4
+     - placement
+     - 16.6
+     - 0.0
+     - --
+     - --
+     - --
+     - 16,856
