@@ -158,11 +158,11 @@ stage    cycle  work
 read     R      operand select (event grid, port word or shifted byte),
                 Booth recoding
 OP       R+1    weight words and Booth digits in ``op_`` registers, one digit
-                copy per lane pair
+                copy per lane
 MUL1     R+2    four Booth partial products reduced to a sum and a carry
                 vector by two carry-save levels; in layer 1 the masked
                 weights of rounds ``r``, ``r-1`` and ``r-2``, unshifted
-MUL2     R+3    one carry-propagate add of the two vectors, the product
+MUL2     R+3    one parallel-prefix add of the two vectors, the product
                 (INT16)
 ACC      R+4    INT24 accumulator, wrapping, a single-cycle loop through a
                 parallel-prefix adder; the result is held here
@@ -177,15 +177,29 @@ into a free low bit of the next partial product (bits 0, 2 and 4), so MUL1
 adds no constant. Outside layer 1 the weight store sends
 the step's word three times along the chain, so partials 1 and 2 take weight
 words 1 and 2 in every layer and need no select. The top Booth digit is never
-negative, because the operand byte is at most 127. One copy of the Booth
-digits serves two lanes, so a digit register drives about 20 partial-product
-inputs. Every lane has its own copy of the layer flag ``op_layer1`` and of
-the first-step flag ``mul2_first``, and a site keeps one copy of ``done`` per
-lane to mask its result into the site select. The partial-sum buffer decodes
-its adder targets and slot selects when a site is loaded and keeps a copy of
-the slot select per slot, column and flip. It sends two copies of
-``drain_valid`` per output, and the requantizer keeps two copies of its shift
-per output, one for the shifter and one for the half and sticky bits.
+negative, because the operand byte is at most 127.
+
+Broadcast registers are copied so that no copy drives more than 24 sinks,
+counted at the bit level after synthesis. The block synthesis keeps every
+copy.
+
+=====================  ==============================  =========================
+register               copies                          each copy drives
+=====================  ==============================  =========================
+``op_digits``          one per lane                    its lane's partial
+                                                       products
+``op_layer1``          four per lane                   one byte of term 1 or 2
+``mul2_first``         two per lane                    12 accumulator bits
+``done_lanes``         two per lane                    12 bits of the site
+                                                       select
+``psb_target``,        one per adder row and slot      22 entry selects
+``psb_read``
+``psb_high``           one per slot, column and flip   24 entry input bits
+``drain_select``       two per output                  the RQ1 operand or bias
+                                                       select
+``rq1_shift``          two per output                  the shifter, or the half
+                                                       and sticky bits
+=====================  ==============================  =========================
 
 In layer 3 the selected partials go to the partial-sum buffer instead of RQ1.
 The buffer adds them at ``R + 5`` and holds a completed qubit in its drain
@@ -401,8 +415,8 @@ sequencer                                           -10 ps    +26 ps
 operand window                                      -2 ps     +52 ps
 =====================  ===========================  ========  =======
 
-The lanes' worst path is now the MUL2 add of the sum and carry vectors, about
-590 ps for 16 bits, so it wants the same prefix form as the accumulator. The
+The lanes' worst path was then the MUL2 add of the sum and carry vectors,
+about 590 ps for 16 bits, which now uses the accumulator's prefix adder. The
 accumulator loop no longer appears among the worst paths. The sequencer was
 not changed, and its gain comes from the new placement.
 
@@ -433,6 +447,44 @@ Each flop costs two cells in this library (a flop with an inverted output and
 an inverter), so registers still account for about 40% of the unit. The twelve
 lane sites hold 62% of the cells. The unit remains about 32,000 cells above its
 share of the block.
+
+Stage balance and fanout after placement
+----------------------------------------
+
+We place the whole block at 10 sites with the flow's own settings and run the
+stage-balance and fanout reports on the placed DEF. The worst setup slack per
+lane stage is given below, before and after the streamed layer-3 drain, the
+register copies and the MUL2 prefix adder. The figures before are those of the
+placed-design reports run on ``61826d4``, where WR was read from the database
+(+186.3 ps from the DEF).
+
+=====  =========  =========
+stage  before     after
+=====  =========  =========
+OP     +18.3 ps   +22.4 ps
+MUL1   +86.9 ps   +89.9 ps
+MUL2   +16.6 ps   +37.3 ps
+ACC    +47.6 ps   +6.7 ps
+RQ1    +24.6 ps   +22.5 ps
+RQ2    +76.1 ps   +30.4 ps
+WR     +162.5 ps  +112.7 ps
+=====  =========  =========
+
+The spread is 106.0 ps against the limit of 107 ps, so the stage target is met
+with no margin. WR's worst path is not a data path, it runs from the front
+end's ``swap_round`` to ``wr_address``, and the WR data path was not changed.
+The accumulate loop lost 41 ps with no change to its logic, so the spread
+depends on the placement. The block's worst slack is +6.3 ps (the accumulate
+loop), with 105,566 cells.
+
+Registers of the pre-decoder that drive more than 24 sinks went from 349 to
+218. The lane copies of ``op_layer1``, ``done_lanes`` and ``op_digits`` are
+now within 24, and ``psb_row`` is gone. A 24-bit select counts about two sinks
+a bit (both polarities), so ``mul2_first`` (31), ``drain_select`` (52),
+``psb_high`` (67), ``psb_second_high`` (65) and ``rq1_shift`` (59) are still
+over. Outside the lanes, the window's ``fill_data`` (72), the sequencer's
+``b_step`` (140), the weight store's ``read_bank`` (132) and two window
+controls were not copied.
 
 Open points
 -----------

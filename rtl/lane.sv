@@ -3,12 +3,12 @@ module lane (
   input  logic        mul1_clk,
   input  logic        mul2_clk,
   input  logic        acc_clk,
-  input  logic        op_layer1,       // digits are event bits, one weight per round age
+  input  logic [3:0]  op_layer1,       // digits are event bits, one copy per term half
   input  logic [11:0] op_digits,       // {neg, two, one} per radix-4 digit
   input  logic [7:0]  op_weight0,
   input  logic [7:0]  op_weight1,
   input  logic [7:0]  op_weight2,
-  input  logic        mul2_first,      // own copy per lane
+  input  logic [1:0]  mul2_first,      // one copy per accumulator half
   output logic [23:0] acc_value
 );
 
@@ -24,6 +24,25 @@ module lane (
   logic [15:0]        mul2_product;
   logic [23:0]        addend;
   logic [23:0]        kept;
+
+  // PREFIX ADDER
+  // MUL2 and the accumulate loop use a parallel-prefix adder, because synthesis built a slow ripple
+  // chain from the plain sum.
+  function automatic logic [23:0] prefix_sum(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] generated;
+    logic [23:0] propagated;
+    logic [23:0] half;
+    half = left ^ right;
+    generated = left & right;
+    propagated = half;
+    for (int distance = 1; distance < 24; distance *= 2) begin
+      for (int i = 23; i >= distance; i--) begin
+        generated[i] = generated[i] | (propagated[i] & generated[i-distance]);
+        propagated[i] = propagated[i] & propagated[i-distance];
+      end
+    end
+    return half ^ {generated[22:0], 1'b0};
+  endfunction
 
   // PARTIAL PRODUCTS
   // Outside layer 1 the three weight words are equal, so partials 1 and 2 need no select.
@@ -56,10 +75,14 @@ module lane (
     term[1] = {extended[1][13:0], 1'b0, op_digits[2]};
     term[2] = {extended[2][11:0], 1'b0, op_digits[5], 2'd0};
     term[3] = {extended[3][9:0], 1'b0, op_digits[8], 4'd0};
-    if (op_layer1) begin
-      term[1] = extended[1];
-      term[2] = extended[2];
-    end
+    if (op_layer1[0])
+      term[1][7:0] = extended[1][7:0];
+    if (op_layer1[1])
+      term[1][15:8] = extended[1][15:8];
+    if (op_layer1[2])
+      term[2][7:0] = extended[2][7:0];
+    if (op_layer1[3])
+      term[2][15:8] = extended[2][15:8];
   end
 
   // MUL1 CARRY-SAVE
@@ -74,33 +97,15 @@ module lane (
   end
 
   // MUL2
-  assign product = mul1_sum + {mul1_carry, 1'b0};
+  assign product = 16'(prefix_sum(24'(mul1_sum), 24'({mul1_carry, 1'b0})));
 
   always_ff @(posedge mul2_clk) begin
     mul2_product <= product;
   end
 
   // ACC
-  // The accumulate loop is written as a parallel-prefix adder, because synthesis built a slow ripple
-  // chain from the plain sum.
-  function automatic logic [23:0] prefix_sum(input logic [23:0] left, input logic [23:0] right);
-    logic [23:0] generated;
-    logic [23:0] propagated;
-    logic [23:0] half;
-    half = left ^ right;
-    generated = left & right;
-    propagated = half;
-    for (int distance = 1; distance < 24; distance *= 2) begin
-      for (int i = 23; i >= distance; i--) begin
-        generated[i] = generated[i] | (propagated[i] & generated[i-distance]);
-        propagated[i] = propagated[i] & propagated[i-distance];
-      end
-    end
-    return half ^ {generated[22:0], 1'b0};
-  endfunction
-
   assign addend = 24'(signed'(mul2_product));
-  assign kept = acc_value & {24{~mul2_first}};
+  assign kept = acc_value & {{12{~mul2_first[1]}}, {12{~mul2_first[0]}}};
 
   always_ff @(posedge acc_clk) begin
     acc_value <= prefix_sum(kept, addend);

@@ -51,17 +51,17 @@ module lane_site (
   logic [3:0]   next_column;
   logic         next_valid;
 
-  logic [7:0]   op_layer1;       // one copy per lane
-  logic [11:0]  op_digits [4];   // one copy per lane pair
+  logic [31:0]  op_layer1;       // four copies per lane
+  logic [11:0]  op_digits [8];   // one copy per lane
   logic [55:0]  op_rest;         // bytes 1 to 7 of the neighbour word
   logic         last_site_valid;
   logic         mul1_valid;
   logic         mul1_first;
   logic         mul1_last;
   logic         mul2_valid;
-  logic [7:0]   mul2_first;      // one copy per lane
+  logic [15:0]  mul2_first;      // two copies per lane
   logic         mul2_last;
-  logic [7:0]   done_lanes;      // one copy per lane
+  logic [15:0]  done_lanes;      // two copies per lane
   logic [191:0] acc_values;
 
   // LAYER-1 OPERAND
@@ -215,10 +215,10 @@ module lane_site (
       mul1_first <= op_first;
       mul1_last <= op_last;
       mul2_valid <= mul1_valid;
-      mul2_first <= {8{mul1_first}};
+      mul2_first <= {16{mul1_first}};
       mul2_last <= mul1_last;
       done <= mul2_valid & mul2_last & last_site_valid;
-      done_lanes <= {8{mul2_valid & mul2_last & last_site_valid}};
+      done_lanes <= {16{mul2_valid & mul2_last & last_site_valid}};
     end
   end
 
@@ -241,7 +241,7 @@ module lane_site (
       op_row <= next_row;
       op_column <= next_column;
       op_site_valid <= next_valid;
-      op_layer1 <= {8{in_layer == 2'd1}};
+      op_layer1 <= {32{in_layer == 2'd1}};
     end
   end
 
@@ -249,7 +249,7 @@ module lane_site (
   always_ff @(posedge operand_clk) begin
     op_weight <= in_weight;
     op_rest <= load_word ? port_word[63:8] : {8'd0, op_rest[55:8]};
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 8; c++)
       op_digits[c] <= digits;
   end
 
@@ -274,16 +274,16 @@ module lane_site (
       .mul1_clk    (mul1_clk),
       .mul2_clk    (mul2_clk),
       .acc_clk     (acc_clk),
-      .op_layer1   (op_layer1[c]),
-      .op_digits   (op_digits[c/2]),
+      .op_layer1   (op_layer1[4*c+:4]),
+      .op_digits   (op_digits[c]),
       .op_weight0  (op_weight[8*c+:8]),
       .op_weight1  (op_weight[64+8*c+:8]),
       .op_weight2  (op_weight[128+8*c+:8]),
-      .mul2_first  (mul2_first[c]),
+      .mul2_first  (mul2_first[2*c+:2]),
       .acc_value   (acc_values[24*c+:24])
     );
 
-    assign done_value[24*c+:24] = acc_values[24*c+:24] & {24{done_lanes[c]}};
+    assign done_value[24*c+:24] = acc_values[24*c+:24] & {{12{done_lanes[2*c+1]}}, {12{done_lanes[2*c]}}};
   end
 
 endmodule
