@@ -176,6 +176,7 @@ cycles), and 6 sites would still leave about 80,000 synthesized cells.
 
 We build at 10 sites (80 lanes). A round takes 1,202 cycles, which leaves 14%
 of the round budget for union-find back-pressure, and the block stays inside
-the size at which the whole sign-off fits this machine. The planned size is
-corrected to about 100,000 placed cells; the run records give the measured
-count of each run.
+the size at which the whole sign-off fits this machine. With the timing fixes
+that followed, run ``place-3`` gave 97,374 cells after synthesis and 102,160
+placed. The planned size is corrected to about 100,000 placed cells; the run
+records give the measured count of each run.

@@ -9,7 +9,7 @@ a 22-round sliding window. It is one flat ASAP7 block, `cistus`, built for
 
 ![Placed layout, run place-3](runs/place-3.png)
 
-*Placed layout of run `place-3` (RTL `cf19d22`, flow `d2ad2e1`, 80 lanes): history memories in the west corners, the pre-decoder's weight and activation column, and the union-find engines between the two root memories that lie along the north and south edges.*
+*Placed layout of run `place-3` (RTL `2e9d5df`, flow `7d89cd4`, 80 lanes): history memories in the west corners, the pre-decoder's weight and activation column, and the union-find engines between the two root memories that lie along the north and south edges.*
 
 ## Targets and results
 
@@ -19,13 +19,13 @@ setup uncertainty.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +9.2 ps WNS after placement, ideal clock | `place-3` |
+| clock, SS 0.63 V 100 C | 714 ps | +16.6 ps WNS, 0 TNS after placement, ideal clock | `place-3` |
 | hold, FF, 10 ps uncertainty | met | not run (no clock tree yet) | |
 | round cycles | 1,400 at most | 1,202 | bench `test=workload`, 80 lanes |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
-| placed cells | about 82,000 | 105,508 | `place-3` |
+| placed cells | about 82,000 | 102,160 | `place-3` |
 | outline | 1.6:1 at 63% | 1.60:1, 62.9% at the floorplan | `place-3` |
-| SLVT share | 28% of cells at most | 12.2% | `place-3` |
+| SLVT share | 28% of cells at most | 7.1% | `place-3` |
 | lane latency | 10 cycles at most | 7 cycles in layers 1 and 2 (RTL assertion); 11 for the last qubit row of layer 3, not asserted | bench, `checks-1` |
 | insertion delay, skew | 380 ps, 60 ps | not run | |
 | static IR drop | 3% per rail | not run | |
