@@ -189,16 +189,16 @@ register               copies                          each copy drives
 ``op_digits``          one per lane                    its lane's partial
                                                        products
 ``op_layer1``          four per lane                   one byte of term 1 or 2
-``mul2_first``         two per lane                    12 accumulator bits
+``mul2_first``         three per lane                  8 accumulator bits
 ``done_lanes``         two per lane                    12 bits of the site
                                                        select
 ``psb_target``,        one per adder row and slot      22 entry selects
 ``psb_read``
-``psb_high``           one per slot, column and flip   24 entry input bits
-``drain_select``       two per output                  the RQ1 operand or bias
-                                                       select
-``rq1_shift``          two per output                  the shifter, or the half
-                                                       and sticky bits
+``psb_high``           four per slot, column and flip  6 entry input bits
+``psb_second_high``    four per flip                   6 drain bits
+``drain_select``       three per RQ1 select            8 operand or bias bits
+``rq1_shift``          four per output                 one quotient byte, or
+                                                       the half and sticky bits
 =====================  ==============================  =========================
 
 In layer 3 the selected partials go to the partial-sum buffer instead of RQ1.
@@ -461,30 +461,35 @@ placed-design reports run on ``61826d4``, where WR was read from the database
 =====  =========  =========
 stage  before     after
 =====  =========  =========
-OP     +18.3 ps   +22.4 ps
-MUL1   +86.9 ps   +89.9 ps
-MUL2   +16.6 ps   +37.3 ps
-ACC    +47.6 ps   +6.7 ps
-RQ1    +24.6 ps   +22.5 ps
-RQ2    +76.1 ps   +30.4 ps
-WR     +162.5 ps  +112.7 ps
+OP     +18.3 ps   +53.1 ps
+MUL1   +86.9 ps   +111.4 ps
+MUL2   +16.6 ps   +59.0 ps
+ACC    +47.6 ps   +40.4 ps
+RQ1    +24.6 ps   +57.1 ps
+RQ2    +76.1 ps   +88.4 ps
+WR     +162.5 ps  +165.6 ps
 =====  =========  =========
 
-The spread is 106.0 ps against the limit of 107 ps, so the stage target is met
-with no margin. WR's worst path is not a data path, it runs from the front
-end's ``swap_round`` to ``wr_address``, and the WR data path was not changed.
-The accumulate loop lost 41 ps with no change to its logic, so the spread
-depends on the placement. The block's worst slack is +6.3 ps (the accumulate
-loop), with 105,566 cells.
+Every stage but WR gained, and the block's worst slack is +40.0 ps (the
+accumulate loop), with 107,058 cells. The spread is 125.2 ps, which misses the
+limit of 107 ps. WR's worst path is no data path. It runs from the front end's
+``swap_round`` to ``wr_address``, and its slack moved between +112.7 ps and
++165.6 ps over two placements of nearly the same netlist (the first gave a
+spread of 106.0 ps). The WR data path was not changed, and it would need about
+200 ps more logic to set WR's worst slack.
 
 Registers of the pre-decoder that drive more than 24 sinks went from 349 to
-218. The lane copies of ``op_layer1``, ``done_lanes`` and ``op_digits`` are
-now within 24, and ``psb_row`` is gone. A 24-bit select counts about two sinks
-a bit (both polarities), so ``mul2_first`` (31), ``drain_select`` (52),
-``psb_high`` (67), ``psb_second_high`` (65) and ``rq1_shift`` (59) are still
-over. Outside the lanes, the window's ``fill_data`` (72), the sequencer's
-``b_step`` (140), the weight store's ``read_bank`` (132) and two window
-controls were not copied.
+185. A select counts about two sinks a bit (both polarities), which is why
+each copy above drives at most 8 bits of a select. These are still over:
+
+* ``rq1_shift``, 39 copies at up to 34 sinks;
+* ``mul2_first`` and ``drain_select``, two copies each at 25;
+* ``psb_column_hot`` and ``psb_read``, one each at 28;
+* the lanes' own ``mul2_product`` sign bits (80 at up to 34), which are no
+  broadcast;
+* the window's ``fill_data`` (72), the sequencer's ``b_step`` (137), the
+  weight store's ``read_bank`` (135) and two window controls, which have no
+  copies.
 
 Open points
 -----------

@@ -8,7 +8,7 @@ module output_requantize (
   input  logic [7:0]   select_stamp,
   input  logic [191:0] select_value,
   input  logic         drain_valid,
-  input  logic [7:0]   drain_select,    // copies of drain_valid, two per output
+  input  logic [23:0]  drain_select,    // copies of drain_valid, three per select
   input  logic [1:0]   drain_present,
   input  logic [13:0]  drain_qubit,
   input  logic         drain_last,
@@ -39,7 +39,7 @@ module output_requantize (
   logic         rq1_valid;
   logic [1:0]   rq1_kind;
   logic [191:0] rq1_value;
-  logic [4:0]   rq1_shift [16];  // two copies per output
+  logic [4:0]   rq1_shift [32];  // four copies per output
   logic [7:0]   rq1_stamp;
   logic [1:0]   rq1_present;
   logic [13:0]  rq1_qubit;
@@ -84,10 +84,12 @@ module output_requantize (
       bias = biases[24*e+:24];
       if (select_layer == 2'd2)
         bias = biases[24*(8+e)+:24];
-      if (e < 4 && drain_select[2*e])
-        operand = drain_value[24*e+:24];
-      if (e < 4 && drain_select[2*e+1])
-        bias = biases[24*(16+(e%2))+:24];
+      for (int g = 0; g < 3; g++) begin
+        if (e < 4 && drain_select[6*e+g])
+          operand[8*g+:8] = drain_value[24*e+8*g+:8];
+        if (e < 4 && drain_select[6*e+3+g])
+          bias[8*g+:8] = biases[24*(16+(e%2))+8*g+:8];
+      end
       biased[24*e+:24] = operand + bias;
     end
   end
@@ -101,19 +103,24 @@ module output_requantize (
   end
 
   // RQ2 SHIFT
+  // Each byte of the quotient has its own shift copy, so that one copy never drives the whole shifter.
   always_comb begin
     logic signed [31:0] extended;
-    logic signed [31:0] quotient;
+    logic signed [31:0] shifted;
+    logic [23:0] quotient;
     logic half;
     logic sticky;
     for (int e = 0; e < 8; e++) begin
       extended = 32'(signed'(rq1_value[24*e+:24]));
-      quotient = extended >>> rq1_shift[2*e];
+      for (int g = 0; g < 3; g++) begin
+        shifted = extended >>> rq1_shift[4*e+g];
+        quotient[8*g+:8] = shifted[8*g+:8];
+      end
       half = 1'b0;
       sticky = 1'b0;
-      if (rq1_shift[2*e+1] != 5'd0) begin
-        half = extended[rq1_shift[2*e+1]-5'd1];
-        sticky = (32'(extended) & ((32'd1 << (rq1_shift[2*e+1] - 5'd1)) - 32'd1)) != 32'd0;
+      if (rq1_shift[4*e+3] != 5'd0) begin
+        half = extended[rq1_shift[4*e+3]-5'd1];
+        sticky = (32'(extended) & ((32'd1 << (rq1_shift[4*e+3] - 5'd1)) - 32'd1)) != 32'd0;
       end
       shifted_low[7*e+:7] = quotient[6:0];
       shifted_large[e] = quotient[22:7] != 16'd0;
@@ -220,7 +227,7 @@ module output_requantize (
 
   always_ff @(posedge rq1_clk) begin
     rq1_value <= biased;
-    for (int copy = 0; copy < 16; copy++)
+    for (int copy = 0; copy < 32; copy++)
       rq1_shift[copy] <= next_shift;
     rq1_stamp <= drain_valid ? drain_stamp : select_stamp;
   end

@@ -10,7 +10,7 @@ module partial_sum_buffer (
   input  logic [7:0]   select_stamp,
   input  logic [191:0] select_value,
   output logic         drain_valid,
-  output logic [7:0]   drain_select,    // copies of drain_valid, two per output
+  output logic [23:0]  drain_select,    // copies of drain_valid, three per select
   output logic [1:0]   drain_present,
   output logic [13:0]  drain_qubit,     // two qubit indices
   output logic         drain_last,
@@ -26,9 +26,9 @@ module partial_sum_buffer (
   logic [1:0]   psb_clear;           // slot s takes a new qubit row
   logic         psb_target [2][2];   // adder h writes slot s
   logic         psb_read   [2][2];   // adder h reads slot s
-  logic [7:0]   psb_high;            // copies of the slot select, one per slot, column and flip
+  logic [31:0]  psb_high;            // copies of the slot select, four per entry input
   logic [10:0]  psb_column_hot [2];  // qubit column x - 1 + d
-  logic [1:0]   psb_second_high;     // second qubit comes from adder h = 1, one copy per flip
+  logic [7:0]   psb_second_high;     // second qubit comes from adder h = 1, four copies per flip
   logic [1:0]   psb_present;
   logic [13:0]  psb_qubit;
   logic         psb_last;
@@ -93,7 +93,8 @@ module partial_sum_buffer (
     for (int s = 0; s < 2; s++)
       for (int d = 0; d < 2; d++)
         for (int f = 0; f < 2; f++)
-          slot_sum[s][d][f] = psb_high[4*s+2*d+f] ? sum[1][d][f] : sum[0][d][f];
+          for (int g = 0; g < 4; g++)
+            slot_sum[s][d][f][6*g+:6] = psb_high[4*(4*s+2*d+f)+g] ? sum[1][d][f][6*g+:6] : sum[0][d][f][6*g+:6];
   end
 
   // ENTRIES
@@ -170,8 +171,8 @@ module partial_sum_buffer (
     end else begin
       psb_start <= select_start;
       psb_clear <= {select_start & select_row[0], select_start & ~select_row[0]};
-      psb_high <= {{4{select_row[0]}}, {4{~select_row[0]}}};
-      psb_second_high <= {2{second_corner}};
+      psb_high <= {{16{select_row[0]}}, {16{~select_row[0]}}};
+      psb_second_high <= {8{second_corner}};
       psb_last <= (select_row == 4'd11) & (select_column == 4'd9);
       for (int h = 0; h < 2; h++) begin
         qubit_row = 5'(select_row) + 5'(h) - 5'd1;
@@ -219,7 +220,7 @@ module partial_sum_buffer (
           psb_target[h][s] <= load & (qubit_row <= 5'd10) & (qubit_row[0] == s[0]);
       end
       drain_valid <= psb_valid & (psb_present != 2'd0);
-      drain_select <= {8{psb_valid & (psb_present != 2'd0)}};
+      drain_select <= {24{psb_valid & (psb_present != 2'd0)}};
       for (int s = 0; s < 2; s++) begin
         for (int j = 0; j < 11; j++) begin
           if (psb_valid && psb_clear[s])
@@ -250,7 +251,8 @@ module partial_sum_buffer (
     drain_stamp <= psb_stamp;
     for (int f = 0; f < 2; f++) begin
       drain_value[24*f+:24] <= sum[0][0][f];
-      drain_value[24*(2+f)+:24] <= psb_second_high[f] ? sum[1][0][f] : sum[0][1][f];
+      for (int g = 0; g < 4; g++)
+        drain_value[24*(2+f)+6*g+:6] <= psb_second_high[4*f+g] ? sum[1][0][f][6*g+:6] : sum[0][1][f][6*g+:6];
     end
   end
 
