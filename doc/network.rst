@@ -189,14 +189,15 @@ register               copies                          each copy drives
 ``op_digits``          one per lane                    its lane's partial
                                                        products
 ``op_layer1``          four per lane                   one byte of term 1 or 2
-``mul2_first``         three per lane                  8 accumulator bits
+``mul2_first``         four per lane                   6 accumulator bits
 ``done_lanes``         two per lane                    12 bits of the site
                                                        select
-``psb_target``,        one per adder row and slot      22 entry selects
-``psb_read``
+``psb_target``         one per adder row and slot      22 entry writes
+``psb_read``           one per adder and slot          11 entry reads
+``psb_column_read``    a copy of ``psb_column_hot``    the entry reads
 ``psb_high``           four per slot, column and flip  6 entry input bits
 ``psb_second_high``    four per flip                   6 drain bits
-``drain_select``       three per RQ1 select            8 operand or bias bits
+``drain_select``       four per RQ1 select             6 operand or bias bits
 ``rq1_shift``          four per output                 one quotient byte, or
                                                        the half and sticky bits
 =====================  ==============================  =========================
@@ -461,34 +462,33 @@ placed-design reports run on ``61826d4``, where WR was read from the database
 =====  =========  =========
 stage  before     after
 =====  =========  =========
-OP     +18.3 ps   +53.1 ps
-MUL1   +86.9 ps   +111.4 ps
-MUL2   +16.6 ps   +59.0 ps
-ACC    +47.6 ps   +40.4 ps
-RQ1    +24.6 ps   +57.1 ps
-RQ2    +76.1 ps   +88.4 ps
-WR     +162.5 ps  +165.6 ps
+OP     +18.3 ps   +47.3 ps
+MUL1   +86.9 ps   +62.7 ps
+MUL2   +16.6 ps   +59.9 ps
+ACC    +47.6 ps   +38.6 ps
+RQ1    +24.6 ps   +49.9 ps
+RQ2    +76.1 ps   +83.3 ps
+WR     +162.5 ps  +127.7 ps
 =====  =========  =========
 
-Every stage but WR gained, and the block's worst slack is +40.0 ps (the
-accumulate loop), with 107,058 cells. The spread is 125.2 ps, which misses the
-limit of 107 ps. WR's worst path is no data path. It runs from the front end's
-``swap_round`` to ``wr_address``, and its slack moved between +112.7 ps and
-+165.6 ps over two placements of nearly the same netlist (the first gave a
-spread of 106.0 ps). The WR data path was not changed, and it would need about
-200 ps more logic to set WR's worst slack.
+The block's worst slack is +37.8 ps (the accumulate loop), with 107,080
+cells. The spread is 89.2 ps, within the limit of 107 ps. WR's worst path is no data
+path. It runs from the front end's ``swap_round`` to ``wr_address``, and its
+slack moved between +112.7 ps and +165.6 ps over three placements of nearly
+the same netlist (one of them gave a spread of 125.2 ps). The WR data path was
+not changed, and it would need about 200 ps more logic to set WR's worst
+slack, so the stage balance still depends on the placement.
 
 Registers of the pre-decoder that drive more than 24 sinks went from 349 to
-185. A select counts about two sinks a bit (both polarities), which is why
+135. A select counts about two sinks a bit (both polarities), which is why
 each copy above drives at most 8 bits of a select. These are still over:
 
-* ``rq1_shift``, 39 copies at up to 34 sinks;
-* ``mul2_first`` and ``drain_select``, two copies each at 25;
-* ``psb_column_hot`` and ``psb_read``, one each at 28;
-* the lanes' own ``mul2_product`` sign bits (80 at up to 34), which are no
+* ``rq1_shift``, 37 copies at up to 32 sinks, since a quotient byte takes
+  bits from the whole shifter;
+* the lanes' own ``mul2_product`` sign bits (38 at up to 29), which are no
   broadcast;
-* the window's ``fill_data`` (72), the sequencer's ``b_step`` (137), the
-  weight store's ``read_bank`` (135) and two window controls, which have no
+* the window's ``fill_data`` (72), the sequencer's ``b_step`` (134), the
+  weight store's ``read_bank`` (131) and two window controls, which have no
   copies.
 
 Open points

@@ -8,7 +8,7 @@ module lane (
   input  logic [7:0]  op_weight0,
   input  logic [7:0]  op_weight1,
   input  logic [7:0]  op_weight2,
-  input  logic [2:0]  mul2_first,      // one copy per accumulator byte
+  input  logic [3:0]  mul2_first,      // one copy per six accumulator bits
   output logic [23:0] acc_value
 );
 
@@ -105,7 +105,7 @@ module lane (
 
   // ACC
   assign addend = 24'(signed'(mul2_product));
-  assign kept = acc_value & {{8{~mul2_first[2]}}, {8{~mul2_first[1]}}, {8{~mul2_first[0]}}};
+  assign kept = acc_value & {{6{~mul2_first[3]}}, {6{~mul2_first[2]}}, {6{~mul2_first[1]}}, {6{~mul2_first[0]}}};
 
   always_ff @(posedge acc_clk) begin
     acc_value <= prefix_sum(kept, addend);

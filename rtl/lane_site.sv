@@ -59,7 +59,7 @@ module lane_site (
   logic         mul1_first;
   logic         mul1_last;
   logic         mul2_valid;
-  logic [23:0]  mul2_first;      // three copies per lane
+  logic [31:0]  mul2_first;      // four copies per lane
   logic         mul2_last;
   logic [15:0]  done_lanes;      // two copies per lane
   logic [191:0] acc_values;
@@ -215,7 +215,7 @@ module lane_site (
       mul1_first <= op_first;
       mul1_last <= op_last;
       mul2_valid <= mul1_valid;
-      mul2_first <= {24{mul1_first}};
+      mul2_first <= {32{mul1_first}};
       mul2_last <= mul1_last;
       done <= mul2_valid & mul2_last & last_site_valid;
       done_lanes <= {16{mul2_valid & mul2_last & last_site_valid}};
@@ -279,7 +279,7 @@ module lane_site (
       .op_weight0  (op_weight[8*c+:8]),
       .op_weight1  (op_weight[64+8*c+:8]),
       .op_weight2  (op_weight[128+8*c+:8]),
-      .mul2_first  (mul2_first[3*c+:3]),
+      .mul2_first  (mul2_first[4*c+:4]),
       .acc_value   (acc_values[24*c+:24])
     );
 

@@ -8,7 +8,7 @@ module output_requantize (
   input  logic [7:0]   select_stamp,
   input  logic [191:0] select_value,
   input  logic         drain_valid,
-  input  logic [23:0]  drain_select,    // copies of drain_valid, three per select
+  input  logic [31:0]  drain_select,    // copies of drain_valid, four per select
   input  logic [1:0]   drain_present,
   input  logic [13:0]  drain_qubit,
   input  logic         drain_last,
@@ -84,11 +84,11 @@ module output_requantize (
       bias = biases[24*e+:24];
       if (select_layer == 2'd2)
         bias = biases[24*(8+e)+:24];
-      for (int g = 0; g < 3; g++) begin
-        if (e < 4 && drain_select[6*e+g])
-          operand[8*g+:8] = drain_value[24*e+8*g+:8];
-        if (e < 4 && drain_select[6*e+3+g])
-          bias[8*g+:8] = biases[24*(16+(e%2))+8*g+:8];
+      for (int g = 0; g < 4; g++) begin
+        if (e < 4 && drain_select[8*e+g])
+          operand[6*g+:6] = drain_value[24*e+6*g+:6];
+        if (e < 4 && drain_select[8*e+4+g])
+          bias[6*g+:6] = biases[24*(16+(e%2))+6*g+:6];
       end
       biased[24*e+:24] = operand + bias;
     end

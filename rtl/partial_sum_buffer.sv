@@ -10,7 +10,7 @@ module partial_sum_buffer (
   input  logic [7:0]   select_stamp,
   input  logic [191:0] select_value,
   output logic         drain_valid,
-  output logic [23:0]  drain_select,    // copies of drain_valid, three per select
+  output logic [31:0]  drain_select,    // copies of drain_valid, four per select
   output logic [1:0]   drain_present,
   output logic [13:0]  drain_qubit,     // two qubit indices
   output logic         drain_last,
@@ -25,9 +25,10 @@ module partial_sum_buffer (
   logic         psb_start;           // first site of its plaquette row
   logic [1:0]   psb_clear;           // slot s takes a new qubit row
   logic         psb_target [2][2];   // adder h writes slot s
-  logic         psb_read   [2][2];   // adder h reads slot s
+  logic         psb_read   [2][2][2];  // adder h, d reads slot s
   logic [31:0]  psb_high;            // copies of the slot select, four per entry input
   logic [10:0]  psb_column_hot [2];  // qubit column x - 1 + d
+  logic [10:0]  psb_column_read [2]; // copy for the entry reads
   logic [7:0]   psb_second_high;     // second qubit comes from adder h = 1, four copies per flip
   logic [1:0]   psb_present;
   logic [13:0]  psb_qubit;
@@ -70,7 +71,7 @@ module partial_sum_buffer (
         for (int s = 0; s < 2; s++)
           for (int j = 0; j < 11; j++) begin
             pick[h][d][s][j] = psb_target[h][s] & psb_column_hot[d][j];
-            taken[h][d][s][j] = psb_read[h][s] & psb_column_hot[d][j] & touched[s][j];
+            taken[h][d][s][j] = psb_read[h][d][s] & psb_column_read[d][j] & touched[s][j];
           end
   end
 
@@ -164,10 +165,13 @@ module partial_sum_buffer (
       psb_qubit <= '0;
       psb_last <= 1'b0;
       for (int h = 0; h < 2; h++)
-        for (int s = 0; s < 2; s++)
-          psb_read[h][s] <= 1'b0;
-      for (int d = 0; d < 2; d++)
+        for (int d = 0; d < 2; d++)
+          for (int s = 0; s < 2; s++)
+            psb_read[h][d][s] <= 1'b0;
+      for (int d = 0; d < 2; d++) begin
         psb_column_hot[d] <= '0;
+        psb_column_read[d] <= '0;
+      end
     end else begin
       psb_start <= select_start;
       psb_clear <= {select_start & select_row[0], select_start & ~select_row[0]};
@@ -176,14 +180,16 @@ module partial_sum_buffer (
       psb_last <= (select_row == 4'd11) & (select_column == 4'd9);
       for (int h = 0; h < 2; h++) begin
         qubit_row = 5'(select_row) + 5'(h) - 5'd1;
-        for (int s = 0; s < 2; s++) begin
-          psb_read[h][s] <= (qubit_row <= 5'd10) & (qubit_row[0] == s[0]) & !(h == 1 && select_start);
-        end
+        for (int d = 0; d < 2; d++)
+          for (int s = 0; s < 2; s++)
+            psb_read[h][d][s] <= (qubit_row <= 5'd10) & (qubit_row[0] == s[0]) & !(h == 1 && select_start);
       end
       for (int d = 0; d < 2; d++) begin
         qubit_column = 5'(select_column) + 5'(d) - 5'd1;
-        for (int j = 0; j < 11; j++)
+        for (int j = 0; j < 11; j++) begin
           psb_column_hot[d][j] <= qubit_column == 5'(j);
+          psb_column_read[d][j] <= qubit_column == 5'(j);
+        end
       end
       slot_row = select_row - 4'd1;
       psb_present[0] <= (select_row != 4'd0) & (select_column != 4'd0);
@@ -220,7 +226,7 @@ module partial_sum_buffer (
           psb_target[h][s] <= load & (qubit_row <= 5'd10) & (qubit_row[0] == s[0]);
       end
       drain_valid <= psb_valid & (psb_present != 2'd0);
-      drain_select <= {24{psb_valid & (psb_present != 2'd0)}};
+      drain_select <= {32{psb_valid & (psb_present != 2'd0)}};
       for (int s = 0; s < 2; s++) begin
         for (int j = 0; j < 11; j++) begin
           if (psb_valid && psb_clear[s])

@@ -240,7 +240,7 @@ module predecoder #(
 
   // OUTPUT
   logic         drain_valid;
-  logic [23:0]  drain_select;
+  logic [31:0]  drain_select;
   logic [1:0]   drain_present;
   logic [13:0]  drain_qubit;
   logic         drain_last;
