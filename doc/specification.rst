@@ -174,7 +174,7 @@ placed. No setting of ``LANE_SITES`` from 6 to 16 reaches 82,000 placed cells
 while keeping the 1,400-cycle round: 9 sites is the least that does (1,350
 cycles), and 6 sites would still leave about 80,000 synthesized cells.
 
-We build at 10 sites (80 lanes). A round takes 1,202 cycles, which leaves 14%
+We build at 10 sites (80 lanes). A round takes 1,199 cycles, which leaves 14%
 of the round budget for union-find back-pressure, and the block stays inside
 the size at which the whole sign-off fits this machine. With the timing fixes
 that followed, run ``place-3`` gave 97,374 cells after synthesis and 102,160

@@ -21,16 +21,16 @@ setup uncertainty.
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 714 ps | +16.6 ps WNS, 0 TNS after placement, ideal clock | `place-3` |
 | hold, FF, 10 ps uncertainty | met | not run (no clock tree yet) | |
-| round cycles | 1,400 at most | 1,202 | bench `test=workload`, 80 lanes |
+| round cycles | 1,400 at most | 1,199 | bench `test=workload`, 80 lanes |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
 | placed cells | about 82,000 | 102,160 | `place-3` |
 | outline | 1.6:1 at 63% | 1.60:1, 62.9% at the floorplan | `place-3` |
 | SLVT share | 28% of cells at most | 7.1% | `place-3` |
-| lane latency | 10 cycles at most | 7 cycles in layers 1 and 2 (RTL assertion); 11 for the last qubit row of layer 3, not asserted | bench, `checks-1` |
+| lane latency | 10 cycles at most | 7 cycles in layers 1 and 2, 9 for layer-3 flips; an RTL assertion checks every output in every bench run | bench |
 | insertion delay, skew | 380 ps, 60 ps | not run | |
 | static IR drop | 3% per rail | not run | |
-| broadcast fanout after cloning | 24 sinks | 621 (349 registers over 24) | `checks-1` |
-| stage balance | 107 ps | 145.9 ps spread of worst stage slack | `checks-1` |
+| broadcast fanout after cloning | 24 sinks | 134 (135 registers over 24); was 621 in `checks-1` | placement of `fb33bff`, see `signoff/pending` |
+| stage balance | 107 ps | 89.2 ps spread; was 145.9 in `checks-1`, and one placement of the same RTL gave 125.2 | placement of `fb33bff`, see `signoff/pending` |
 | pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check, `place-3` |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
 
@@ -41,8 +41,8 @@ size; clock tree, routing, GDS and the whole sign-off run have not been run.
 From the sign-off command, `lock`, `design`, `bench` and `mutants` pass
 (26 of 30 drawn mutants and 19 of 20 in control logic caught); coverage,
 gate-level simulation and every layout, timing and deck check have not been
-run. Our own placed-design reports meet the SLVT share and miss stage balance
-and clone fanout (run `checks-1`). Every open item stands in `signoff/pending`
+run. Our own placed-design reports meet the SLVT share and, on the last
+placement, stage balance; clone fanout still misses. Every open item stands in `signoff/pending`
 with its figure.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
