@@ -35,8 +35,8 @@ Plan review
      - serious
      - The weight word moves one site a cycle, so sites finish one cycle
        apart and each writes 8 cycles after its own last read.
-     - the read-to-write latency assertion in the lane array (fails any run
-       above 10 cycles); the lane latency report (not written yet)
+     - the read-to-write latency assertion in the pre-decoder, on every
+       output of every layer, which fails any bench run above 10 cycles
    * - R3
      - At 6 sites a pass, layers 1 and 2 alone took 1,980 cycles, over the
        2,100 of a 1.5 us round.
