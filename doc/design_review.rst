@@ -138,3 +138,26 @@ Second review
      - The pre-decoder keeps the two earlier rounds in registers, so a
        history word is free once read and the ring holds 256 unread rounds.
      - ``test=backpressure`` (fills the ring)
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The layer-3 drain wrote a qubit row only when the first site two
+       plaquette rows later arrived, so most flips were written 11 to about
+       19 cycles after their last read, and the latency assertion covered
+       layers 1 and 2 only.
+     - serious
+     - Each qubit goes to the requantizer from the site that adds its last
+       partial. Flips are written 9 cycles after the last read, and the
+       assertion covers every flip.
+     - the latency assertion in every bench run
