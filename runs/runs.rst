@@ -44,3 +44,12 @@ Each run's record is the file of the same name in this folder.
      - --
      - --
      - 16,856
+   * - place-4
+     - 8262a52
+     - placement
+     - 37.8
+     - 0.0
+     - --
+     - --
+     - --
+     - 17,719

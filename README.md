@@ -7,9 +7,9 @@ sure of, and two union-find engines decode the residual detection events over
 a 22-round sliding window. It is one flat ASAP7 block, `cistus`, built for
 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, with 12 SRAM macros.
 
-![Placed layout, run place-3](runs/place-3.png)
+![Placed layout, run place-4](runs/place-4.png)
 
-*Placed layout of run `place-3` (RTL `2e9d5df`, flow `7d89cd4`, 80 lanes): history memories in the west corners, the pre-decoder's weight and activation column, and the union-find engines between the two root memories that lie along the north and south edges.*
+*Placed layout of run `place-4` (commit `8262a52`, 80 lanes): history memories in the west corners, the pre-decoder's weight and activation column, and the union-find engines between the two root memories that lie along the north and south edges.*
 
 ## Targets and results
 
@@ -19,19 +19,19 @@ setup uncertainty.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +16.6 ps WNS, 0 TNS after placement, ideal clock | `place-3` |
+| clock, SS 0.63 V 100 C | 714 ps | +37.8 ps WNS, 0 TNS after placement, ideal clock | `place-4` |
 | hold, FF, 10 ps uncertainty | met | not run (no clock tree yet) | |
 | round cycles | 1,400 at most | 1,199 | bench `test=workload`, 80 lanes |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
-| placed cells | about 82,000 | 102,160 | `place-3` |
-| outline | 1.6:1 at 63% | 1.60:1, 62.9% at the floorplan | `place-3` |
-| SLVT share | 28% of cells at most | 7.1% | `place-3` |
+| placed cells | about 82,000 | 107,080 | `place-4` |
+| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan (270.9 x 169.6 um core) | `place-4` |
+| SLVT share | 28% of cells at most | 7.3% | `place-4` |
 | lane latency | 10 cycles at most | 7 cycles in layers 1 and 2, 9 for layer-3 flips; an RTL assertion checks every output in every bench run | bench |
 | insertion delay, skew | 380 ps, 60 ps | not run | |
 | static IR drop | 3% per rail | not run | |
 | broadcast fanout after cloning | 24 sinks | 134 (135 registers over 24); was 621 in `checks-1` | placement of `fb33bff`, see `signoff/pending` |
 | stage balance | 107 ps | 89.2 ps spread; was 145.9 in `checks-1`, and one placement of the same RTL gave 125.2 | placement of `fb33bff`, see `signoff/pending` |
-| pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check, `place-3` |
+| pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check, `place-4` |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
 
 ## Status
