@@ -178,5 +178,6 @@ We build at 10 sites (80 lanes). A round takes 1,199 cycles, which leaves 14%
 of the round budget for union-find back-pressure, and the block stays inside
 the size at which the whole sign-off fits this machine. With the timing fixes
 that followed, run ``place-3`` gave 97,374 cells after synthesis and 102,160
-placed. The planned size is corrected to about 100,000 placed cells; the run
-records give the measured count of each run.
+placed. The register copies that bound broadcast fanout then brought it to
+101,916 and 107,080 (run ``place-4``). The planned size is corrected to about
+107,000 placed cells; the run records give the measured count of each run.
