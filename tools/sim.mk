@@ -1,0 +1,128 @@
+SIM_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SIM_BUILD ?= $(SIM_ROOT)/build/simchecks
+FLOW_HOME ?= /opt/orfs/flow
+POPPY ?= poppy
+LAYPNR ?= /usr/local/bin/laypnr
+SIM_THREADS ?= 4
+SIM_SEED ?= 5
+SIM_TIMEOUT ?= 600
+LANE_LATENCY_LIMIT ?= 10
+LANE_LATENCY_CASES ?= workload density
+
+# The placed database of the flow, written out with scan_out kept. A routed
+# netlist can be given instead with SCAN_NETLIST.
+SCAN_DB ?= $(SIM_ROOT)/build/flow/results/asap7/cistus/base/3_place.odb
+SCAN_NETLIST ?= $(SIM_BUILD)/placed.v
+
+SIM_RTL = $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
+SIM_MODELS = $(sort $(wildcard $(SIM_ROOT)/macros/*.v))
+SIM_MEMORIES = $(sort $(wildcard $(SIM_ROOT)/macros/fake*.v))
+KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS)
+
+.PHONY: sim-checks reset-sim lane-latency scan-shift checks-negative
+
+sim-checks: reset-sim lane-latency scan-shift
+
+# FOUR-STATE RESET
+# Probes come from the reference RTL, so the negative runs probe the same registers.
+$(SIM_BUILD)/reset_probes.sv: $(SIM_RTL) $(SIM_ROOT)/scripts/reset_probes.py
+	@mkdir -p $(@D)
+	python3 $(SIM_ROOT)/scripts/reset_probes.py $(SIM_ROOT)/rtl $@
+
+# run_reset(rtl folder, log)
+define run_reset
+	ls $(1)/*.sv $(SIM_MODELS) > $(2:.log=.f)
+	cd $(SIM_ROOT) && $(SIM) -f $(2:.log=.f) tb/reset_x_tb.sv $(SIM_BUILD)/reset_probes.sv --top reset_x_tb > $(2) 2>&1; \
+		echo "simulator exit $$?" >> $(2)
+endef
+
+reset-sim: $(SIM_BUILD)/reset_probes.sv
+	$(call run_reset,$(SIM_ROOT)/rtl,$(SIM_BUILD)/reset_x.log)
+	@grep -E '^(STEP|UNKNOWN|NOT RESET|FAULT|NOTE|SUMMARY|RESET_X)' $(SIM_BUILD)/reset_x.log
+	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/reset_x.log && grep -q '^RESET_X PASS' $(SIM_BUILD)/reset_x.log
+
+# LANE LATENCY
+# run_latency(rtl folder, log prefix)
+define run_latency
+	ls $(1)/*.sv $(SIM_MODELS) > $(2).f
+	cd $(SIM_ROOT) && for test in $(LANE_LATENCY_CASES); do \
+		$(SIM) -f $(2).f tb/lane_latency_tb.sv --top lane_latency_tb +test=$$test > $(2)_$$test.log 2>&1; \
+		echo "simulator exit $$?" >> $(2)_$$test.log; \
+	done
+endef
+
+lane-latency:
+	@mkdir -p $(SIM_BUILD)
+	$(call run_latency,$(SIM_ROOT)/rtl,$(SIM_BUILD)/latency)
+	@status=0; for test in $(LANE_LATENCY_CASES); do \
+		grep -q '^simulator exit 0$$' $(SIM_BUILD)/latency_$$test.log || { echo "FAIL the $$test run did not end cleanly"; status=1; }; \
+	done; \
+	python3 $(SIM_ROOT)/scripts/lane_latency.py $(LANE_LATENCY_LIMIT) $(foreach test,$(LANE_LATENCY_CASES),$(SIM_BUILD)/latency_$(test).log) \
+		> $(SIM_BUILD)/lane_latency.rpt 2>&1; \
+	verdict=$$?; cat $(SIM_BUILD)/lane_latency.rpt; [ $$verdict -eq 0 ] && [ $$status -eq 0 ]
+
+# SCAN SHIFT
+$(SIM_BUILD)/placed.v: $(SCAN_DB) $(SIM_ROOT)/scripts/write_scan_netlist.tcl
+	@mkdir -p $(@D)
+	PLACED_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_init $(SIM_ROOT)/scripts/write_scan_netlist.tcl > $(SIM_BUILD)/write_netlist.log 2>&1 \
+		|| { tail -5 $(SIM_BUILD)/write_netlist.log; exit 1; }
+
+# run_scan(netlist, output folder): the chain trace and the shift run, each leaving its verdict
+define run_scan
+	mkdir -p $(2)
+	cd $(SIM_ROOT) && python3 scripts/scan_chains.py $(1) $(2) > $(2)/chains.log 2>&1; echo "trace exit $$?" >> $(2)/chains.log
+	{ ls $(KIT_MODELS); echo $(2)/netlist_sim.v; ls $(SIM_MEMORIES); echo tb/scan_shift_tb.sv; cat $(2)/chains.f; } > $(2)/files.f
+	cd $(SIM_ROOT) && $(SIM) -f $(2)/files.f -nospecify --top scan_shift_tb > $(2)/shift.log 2>&1; \
+		echo "simulator exit $$?" >> $(2)/shift.log
+endef
+
+scan-shift: $(SCAN_NETLIST)
+	@test -n "$(KIT_MODELS)" || { echo "FAIL no cell models under $(FLOW_HOME)/platforms/asap7"; exit 1; }
+	$(call run_scan,$(SCAN_NETLIST),$(SIM_BUILD)/scan)
+	@cat $(SIM_BUILD)/scan/chains.log
+	@grep -E '^(CHAIN|SUMMARY|SCAN_SHIFT|FAULT)' $(SIM_BUILD)/scan/shift.log
+	@grep -q '^trace exit 0$$' $(SIM_BUILD)/scan/chains.log && grep -q '^simulator exit 0$$' $(SIM_BUILD)/scan/shift.log \
+		&& grep -q '^SCAN_SHIFT PASS' $(SIM_BUILD)/scan/shift.log
+
+# NEGATIVE RUNS
+# Each check runs on a bad input and must report its own failure there. A run
+# that fails for another reason, such as a build error, does not count.
+NEGATIVE = $(SIM_BUILD)/negative
+
+# expect(name, log, failure pattern)
+define expect
+	@if grep -q '$(3)' $(2); then echo "negative $(1): failed as it should"; \
+	else echo "negative $(1): NOT CAUGHT, see $(2)"; touch $(NEGATIVE)/missed; fi
+endef
+
+checks-negative: $(SIM_BUILD)/reset_probes.sv $(SCAN_NETLIST)
+	rm -rf $(NEGATIVE)
+	mkdir -p $(NEGATIVE)
+	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_pending front_end swap_pending
+	$(call run_reset,$(NEGATIVE)/reset_pending,$(NEGATIVE)/reset_pending.log)
+	$(call expect,reset without swap_pending reset,$(NEGATIVE)/reset_pending.log,^RESET_X FAIL)
+	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_phase correction_output z_phase
+	$(call run_reset,$(NEGATIVE)/reset_phase,$(NEGATIVE)/reset_phase.log)
+	$(call expect,reset without z_phase reset,$(NEGATIVE)/reset_phase.log,^RESET_X FAIL)
+	$(call run_latency,$(SIM_ROOT)/rtl,$(NEGATIVE)/latency)
+	-python3 $(SIM_ROOT)/scripts/lane_latency.py 8 $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/latency_$(test).log) \
+		> $(NEGATIVE)/latency_limit.rpt 2>&1
+	$(call expect,lane latency with a limit of 8,$(NEGATIVE)/latency_limit.rpt,^FAIL overall worst)
+	python3 $(SIM_ROOT)/scripts/break_latency.py $(SIM_ROOT)/rtl $(NEGATIVE)/late_rtl
+	$(call run_latency,$(NEGATIVE)/late_rtl,$(NEGATIVE)/late)
+	-python3 $(SIM_ROOT)/scripts/lane_latency.py $(LANE_LATENCY_LIMIT) $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/late_$(test).log) \
+		> $(NEGATIVE)/latency_late.rpt 2>&1
+	$(call expect,lane latency with lanes two cycles late,$(NEGATIVE)/latency_late.rpt,^FAIL overall worst)
+	python3 $(SIM_ROOT)/scripts/break_scan.py $(SCAN_NETLIST) $(NEGATIVE)/scan_cut/netlist.v cut
+	$(call run_scan,$(NEGATIVE)/scan_cut/netlist.v,$(NEGATIVE)/scan_cut)
+	$(call expect,scan trace with a cut chain,$(NEGATIVE)/scan_cut/chains.log,^scan_chains: FAIL)
+	$(call expect,scan shift with a cut chain,$(NEGATIVE)/scan_cut/shift.log,^SCAN_SHIFT FAIL)
+	python3 $(SIM_ROOT)/scripts/break_scan.py $(SCAN_NETLIST) $(NEGATIVE)/scan_swap/netlist.v swap
+	$(call run_scan,$(NEGATIVE)/scan_swap/netlist.v,$(NEGATIVE)/scan_swap)
+	$(call expect,scan trace with scan and data inputs swapped,$(NEGATIVE)/scan_swap/chains.log,^scan_chains: FAIL)
+	$(call expect,scan shift with scan and data inputs swapped,$(NEGATIVE)/scan_swap/shift.log,^SCAN_SHIFT FAIL)
+	@grep -h -E '^(NOT RESET|UNKNOWN)' $(NEGATIVE)/reset_*.log | head -4
+	@grep -h '^FAIL overall' $(NEGATIVE)/latency_*.rpt
+	@grep -h -E '^(FAIL chain|CHAIN.*FAIL)' $(NEGATIVE)/scan_*/chains.log $(NEGATIVE)/scan_*/shift.log
+	@test ! -e $(NEGATIVE)/missed
