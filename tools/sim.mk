@@ -39,8 +39,9 @@ endef
 
 reset-sim: $(SIM_BUILD)/reset_probes.sv
 	$(call run_reset,$(SIM_ROOT)/rtl,$(SIM_BUILD)/reset_x.log)
-	@grep -E '^(STEP|UNKNOWN|NOT RESET|FAULT|NOTE|SUMMARY|RESET_X)' $(SIM_BUILD)/reset_x.log
-	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/reset_x.log && grep -q '^RESET_X PASS' $(SIM_BUILD)/reset_x.log
+	@grep -E '^(STEP|UNKNOWN|NOT RESET|FAULT|NOTE|SUMMARY|RESET_X)' $(SIM_BUILD)/reset_x.log || true
+	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/reset_x.log && grep -q '^RESET_X PASS' $(SIM_BUILD)/reset_x.log \
+		|| { echo "FAIL reset-sim, the log ends:"; tail -5 $(SIM_BUILD)/reset_x.log; exit 1; }
 
 # LANE LATENCY
 # run_latency(rtl folder, log prefix)
@@ -63,10 +64,20 @@ lane-latency:
 	verdict=$$?; cat $(SIM_BUILD)/lane_latency.rpt; [ $$verdict -eq 0 ] && [ $$status -eq 0 ]
 
 # SCAN SHIFT
-$(SIM_BUILD)/placed.v: $(SCAN_DB) $(SIM_ROOT)/scripts/write_scan_netlist.tcl
-	@mkdir -p $(@D)
-	PLACED_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_init $(SIM_ROOT)/scripts/write_scan_netlist.tcl > $(SIM_BUILD)/write_netlist.log 2>&1 \
-		|| { tail -5 $(SIM_BUILD)/write_netlist.log; exit 1; }
+# The placed netlist is written again whenever the flow's database is newer.
+# The database is no prerequisite, so a check never starts the flow itself.
+define scan_netlist
+	@if [ "$(SCAN_NETLIST)" = "$(SIM_BUILD)/placed.v" ]; then \
+		test -f $(SCAN_DB) || { echo "FAIL no placed database $(SCAN_DB)"; exit 1; }; \
+		if [ ! -f $(SCAN_NETLIST) ] || [ $(SCAN_DB) -nt $(SCAN_NETLIST) ]; then \
+			mkdir -p $(SIM_BUILD); \
+			echo "writing $(SCAN_NETLIST) from $(SCAN_DB)"; \
+			PLACED_DB=$(SCAN_DB) NETLIST=$(SCAN_NETLIST) $(LAYPNR) -exit -no_init $(SIM_ROOT)/scripts/write_scan_netlist.tcl \
+				> $(SIM_BUILD)/write_netlist.log 2>&1 || { tail -5 $(SIM_BUILD)/write_netlist.log; exit 1; }; \
+		fi; \
+	fi
+	@test -f $(SCAN_NETLIST) || { echo "FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+endef
 
 # run_scan(netlist, output folder): the chain trace and the shift run, each leaving its verdict
 define run_scan
@@ -77,13 +88,15 @@ define run_scan
 		echo "simulator exit $$?" >> $(2)/shift.log
 endef
 
-scan-shift: $(SCAN_NETLIST)
+scan-shift:
+	$(scan_netlist)
 	@test -n "$(KIT_MODELS)" || { echo "FAIL no cell models under $(FLOW_HOME)/platforms/asap7"; exit 1; }
 	$(call run_scan,$(SCAN_NETLIST),$(SIM_BUILD)/scan)
 	@cat $(SIM_BUILD)/scan/chains.log
-	@grep -E '^(CHAIN|SUMMARY|SCAN_SHIFT|FAULT)' $(SIM_BUILD)/scan/shift.log
+	@grep -E '^(CHAIN|SUMMARY|SCAN_SHIFT|FAULT)' $(SIM_BUILD)/scan/shift.log || true
 	@grep -q '^trace exit 0$$' $(SIM_BUILD)/scan/chains.log && grep -q '^simulator exit 0$$' $(SIM_BUILD)/scan/shift.log \
-		&& grep -q '^SCAN_SHIFT PASS' $(SIM_BUILD)/scan/shift.log
+		&& grep -q '^SCAN_SHIFT PASS' $(SIM_BUILD)/scan/shift.log \
+		|| { echo "FAIL scan-shift, the shift log ends:"; tail -5 $(SIM_BUILD)/scan/shift.log; exit 1; }
 
 # NEGATIVE RUNS
 # Each check runs on a bad input and must report its own failure there. A run
@@ -96,7 +109,8 @@ define expect
 	else echo "negative $(1): NOT CAUGHT, see $(2)"; touch $(NEGATIVE)/missed; fi
 endef
 
-checks-negative: $(SIM_BUILD)/reset_probes.sv $(SCAN_NETLIST)
+checks-negative: $(SIM_BUILD)/reset_probes.sv
+	$(scan_netlist)
 	rm -rf $(NEGATIVE)
 	mkdir -p $(NEGATIVE)
 	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_pending front_end swap_pending
@@ -122,7 +136,7 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv $(SCAN_NETLIST)
 	$(call run_scan,$(NEGATIVE)/scan_swap/netlist.v,$(NEGATIVE)/scan_swap)
 	$(call expect,scan trace with scan and data inputs swapped,$(NEGATIVE)/scan_swap/chains.log,^scan_chains: FAIL)
 	$(call expect,scan shift with scan and data inputs swapped,$(NEGATIVE)/scan_swap/shift.log,^SCAN_SHIFT FAIL)
-	@grep -h -E '^(NOT RESET|UNKNOWN)' $(NEGATIVE)/reset_*.log | head -4
-	@grep -h '^FAIL overall' $(NEGATIVE)/latency_*.rpt
-	@grep -h -E '^(FAIL chain|CHAIN.*FAIL)' $(NEGATIVE)/scan_*/chains.log $(NEGATIVE)/scan_*/shift.log
+	@grep -h -E '^(NOT RESET|UNKNOWN)' $(NEGATIVE)/reset_*.log | head -4 || true
+	@grep -h '^FAIL overall' $(NEGATIVE)/latency_*.rpt || true
+	@grep -h -E '^(FAIL chain|CHAIN.*FAIL)' $(NEGATIVE)/scan_*/chains.log $(NEGATIVE)/scan_*/shift.log || true
 	@test ! -e $(NEGATIVE)/missed
