@@ -6,6 +6,7 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 16;     // the specified minimum
   localparam int IDLE_CYCLES = 32;
   localparam int SETTLE_EDGES = 3;      // the synchronizer's two stages and the reset itself
+  localparam int TRAFFIC_CYCLES = 1800; // the reset falls inside the second round
 
   // CLOCK AND PORTS
   logic         core_clk;
@@ -48,6 +49,9 @@ module reset_x_tb;
   int port_faults;
   int data_notes;
   int edges;
+  int reset_edges;
+  int taken;
+  int delivered;
   bit in_reset;
   bit watching;
 
@@ -84,8 +88,14 @@ module reset_x_tb;
 
   // PORT MONITOR
   // Control outputs are sampled between edges from the third edge of reset on.
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     edges <= edges + 1;
+    if (core_rst_n === 1'b1 && syn_valid === 1'b1 && syn_ready === 1'b1)
+      taken <= taken + 1;
+    if (core_rst_n === 1'b1 && cor_valid === 1'b1 && cor_ready === 1'b1)
+      delivered <= delivered + 1;
+    reset_edges <= core_rst_n === 1'b1 ? 0 : reset_edges + 1;
+  end
 
   always @(negedge core_clk) begin
     if (watching) begin
@@ -95,7 +105,7 @@ module reset_x_tb;
         port_fault($sformatf("cor_valid is %b", cor_valid));
       if ($isunknown(scan_out))
         port_fault($sformatf("scan_out is %b", scan_out));
-      if (in_reset && (syn_ready !== 1'b0 || cor_valid !== 1'b0))
+      if (reset_edges >= SETTLE_EDGES && (syn_ready !== 1'b0 || cor_valid !== 1'b0))
         port_fault("syn_ready or cor_valid high in reset");
       if (cor_valid === 1'b1 && $isunknown(cor_data))
         port_fault("cor_data unknown while cor_valid is high");
@@ -131,6 +141,9 @@ module reset_x_tb;
     scan_en = 1'b0;
     scan_in = '0;
     edges = 0;
+    reset_edges = 0;
+    taken = 0;
+    delivered = 0;
     unknown_count = 0;
     probed_count = 0;
     port_faults = 0;
@@ -156,8 +169,39 @@ module reset_x_tb;
     repeat (IDLE_CYCLES) @(negedge core_clk);
     check_state($sformatf("%0d idle cycles after release", IDLE_CYCLES));
 
-    $display("SUMMARY reset %0d cycles, idle %0d cycles, %0d unknown registers or enables, %0d port faults, %0d data notes",
-             RESET_CYCLES, IDLE_CYCLES, unknown_count, port_faults, data_notes);
+    // TRAFFIC
+    // Rounds run on weights that were never written, and cor_ready toggles, so that unknown
+    // activations pass the lanes and packets wait in the buffers when the reset comes.
+    for (int cycle = 0; cycle < TRAFFIC_CYCLES + RESET_CYCLES; cycle++) begin
+      syn_valid = 1'b1;
+      syn_data = '0;
+      for (int event_bit = 0; event_bit < 120; event_bit++)
+        syn_data[event_bit] = $urandom % 16 == 0;
+      cor_ready = $urandom % 2;
+      if (cycle == TRAFFIC_CYCLES) begin
+        $display("STEP reset inside traffic: %0d packets taken, %0d delivered, pre-decoder in %s",
+                 taken, delivered, dut.u_predecoder.u_sequencer.state.name());
+        if (taken == 0 || delivered == 0 || dut.u_predecoder.u_sequencer.state == 0)
+          port_fault("the reset did not fall inside a round with packets under way");
+        #(PERIOD_NS / 4.0);
+        core_rst_n = 1'b0;
+        in_reset = 1'b1;
+      end
+      @(negedge core_clk);
+    end
+    check_state("end of a reset inside a round");
+
+    syn_valid = 1'b0;
+    syn_data = '0;
+    cor_ready = 1'b1;
+    #(PERIOD_NS / 4.0);
+    core_rst_n = 1'b1;
+    in_reset = 1'b0;
+    repeat (IDLE_CYCLES) @(negedge core_clk);
+    check_state($sformatf("%0d idle cycles after the second release", IDLE_CYCLES));
+
+    $display("SUMMARY resets of %0d cycles from power-up and after %0d cycles of traffic, %0d unknown or unreset registers and enables, %0d port faults, %0d data notes",
+             RESET_CYCLES, TRAFFIC_CYCLES, unknown_count, port_faults, data_notes);
     if (unknown_count == 0 && port_faults == 0)
       $display("RESET_X PASS");
     else begin
