@@ -119,6 +119,9 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv
 	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_phase correction_output z_phase
 	$(call run_reset,$(NEGATIVE)/reset_phase,$(NEGATIVE)/reset_phase.log)
 	$(call expect,reset without z_phase reset,$(NEGATIVE)/reset_phase.log,^RESET_X FAIL)
+	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_gate clock_gate
+	$(call run_reset,$(NEGATIVE)/reset_gate,$(NEGATIVE)/reset_gate.log)
+	$(call expect,reset with clock gates closed in reset,$(NEGATIVE)/reset_gate.log,^RESET_X FAIL)
 	$(call run_latency,$(SIM_ROOT)/rtl,$(NEGATIVE)/latency)
 	-python3 $(SIM_ROOT)/scripts/lane_latency.py 8 $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/latency_$(test).log) \
 		> $(NEGATIVE)/latency_limit.rpt 2>&1
