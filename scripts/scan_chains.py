@@ -217,7 +217,8 @@ def main():
         for index, (members, inversions, _) in enumerate(chains):
             plusargs.write(f"+chain_length_{index}={len(members)} +chain_invert_{index}={inversions % 2}\n")
     with open(output / "chains.rpt", "w") as report:
-        report.write(f"netlist {netlist}\n{len(flops)} scan flops, {len(assigns)} assigns\n\n")
+        report.write(f"netlist {netlist}\n{len(flops)} scan flops, {len(assigns)} assigns\n")
+        report.write(f"reset synchronizer first stage {', '.join(first_stages) or 'not found'}\n\n")
         report.write("chain  length  inversions  polarity  state   last flop\n")
         for index, (members, inversions, whole) in enumerate(chains):
             report.write(f"{index:5d}  {len(members):6d}  {inversions:10d}  {'inverted' if inversions % 2 else 'true':8s}  "
