@@ -1,0 +1,207 @@
+set views $::env(VIEWS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failed 0
+
+proc result {view verdict text} {
+  global failed
+  if {$verdict ne "PASS"} { set failed 1 }
+  puts [format "VIEW %-18s %s %s" $view $verdict $text]
+}
+
+# PORTS OF THE NETLIST
+# {direction name bits}, from the module header of the hand-off netlist.
+set ports {}
+set netlist [open $views/cistus.v]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $line -> direction msb lsb name]} {
+    set bits [expr {$msb eq "" ? 1 : abs($msb - $lsb) + 1}]
+    lappend ports [list $direction $name $bits [expr {$msb eq "" ? "" : "\[$msb:$lsb\]"}]]
+  } elseif {[regexp {^\s*(wire|[A-Za-z]\w*\s+\S+\s*\()} $line] && [llength $ports] > 0} {
+    break
+  }
+}
+close $netlist
+set port_bits [tcl::mathop::+ {*}[lmap port $ports { lindex $port 2 }]]
+
+switch $::env(VIEWS_PART) {
+
+  lef {
+    # ABSTRACT AGAINST THE DIE
+    set lef [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/cistus.lef"}]
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $lef
+    set master [[ord::get_db] findMaster cistus]
+    set def [open $::env(VIEWS_DEF)]
+    set die 0
+    set def_units 0
+    while {!$die && [gets $def line] >= 0} {
+      regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+      set die [regexp {^\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]
+    }
+    close $def
+    if {$master eq "NULL"} {
+      result [file tail $lef] FAIL "no macro cistus"
+    } elseif {!$die || $def_units == 0} {
+      result [file tail $lef] FAIL "no die area in $::env(VIEWS_DEF)"
+    } else {
+      set lef_units [[ord::get_db_tech] getDbUnitsPerMicron]
+      set width [expr {[$master getWidth] / double($lef_units)}]
+      set height [expr {[$master getHeight] / double($lef_units)}]
+      set die_width [expr {($x1 - $x0) / double($def_units)}]
+      set die_height [expr {($y1 - $y0) / double($def_units)}]
+      set pins [llength [lsearch -all -not -regexp \
+        [lmap term [$master getMTerms] { $term getSigType }] {^(POWER|GROUND)$}]]
+      set text [format "%.3f x %.3f um against a die of %.3f x %.3f um, %d signal pins for %d port bits" \
+        $width $height $die_width $die_height $pins $port_bits]
+      set same [expr {abs($width - $die_width) < 0.0005 && abs($height - $die_height) < 0.0005 && $pins == $port_bits}]
+      result [file tail $lef] [expr {$same ? "PASS" : "FAIL"}] $text
+    }
+  }
+
+  liberty {
+    # MODELS AT BOTH CORNERS
+    # Both models are read as corners of one top, which instantiates the block
+    # once, so that each output's clock-to-output and each input's setup are
+    # timed at the same slew and load at both corners.
+    define_corners ss ff
+    read_liberty -corner ss $views/cistus_ss.lib
+    read_liberty -corner ff $views/cistus_ff.lib
+    set top $views/check/views_top.v
+    file mkdir [file dirname $top]
+    set wrapper [open $top w]
+    puts $wrapper "module views_top ([join [lmap port $ports { lindex $port 1 }] {, }]);"
+    foreach port $ports {
+      lassign $port direction name bits range
+      puts $wrapper "  $direction $range $name;"
+    }
+    puts $wrapper "  cistus block ([join [lmap port $ports { format .%s(%s) [lindex $port 1] [lindex $port 1] }] {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $top
+    link_design views_top
+
+    create_clock -name core_clk -period 714 [get_ports core_clk]
+    set_propagated_clock [all_clocks]
+    set_input_delay 0 -clock core_clk [delete_from_list [all_inputs] [get_ports core_clk]]
+    set_output_delay 0 -clock core_clk [all_outputs]
+
+    # Every clock-to-output must be shorter at FF. An input's setup counts the
+    # block's own clock latency negatively, so it may grow at FF where that
+    # latency shrinks more than the data path; inputs need only differ.
+    foreach corner {ss ff} {
+      set latest($corner) -1e30
+      foreach path [find_timing_paths -corner $corner -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[string match block/* $endpoint]} {
+          dict set timings $corner $endpoint [get_property $path slack]
+        } else {
+          set arrival [get_property [lindex [get_property $path points] end] arrival]
+          dict set timings $corner $endpoint $arrival
+          if {$arrival > $latest($corner)} { set latest($corner) $arrival }
+        }
+      }
+    }
+    set slower {}
+    foreach endpoint [dict keys [dict get $timings ss]] {
+      set slow [dict get $timings ss $endpoint]
+      if {![dict exists $timings ff $endpoint]} {
+        lappend slower $endpoint
+        continue
+      }
+      set fast [dict get $timings ff $endpoint]
+      if {[string match block/* $endpoint] ? $fast == $slow : $fast >= $slow} {
+        lappend slower $endpoint
+      }
+    }
+    set arcs 0
+    foreach pin [get_pins block/*] {
+      incr arcs [llength [get_timing_edges -from $pin]]
+    }
+    set timed [dict size [dict get $timings ss]]
+    result cistus_ss.lib [expr {$timed > 0 ? "PASS" : "FAIL"}] \
+      [format "read, %d arc sets, %d timed endpoints, latest clock-to-output %.1f ps" $arcs $timed $latest(ss)]
+    if {$timed == 0 || [llength $slower] > 0} {
+      result cistus_ff.lib FAIL [format "%d of %d endpoints not faster or not different at SS: %s" \
+        [llength $slower] $timed [lrange $slower 0 4]]
+    } else {
+      result cistus_ff.lib PASS [format "read, every output faster and every input check different than at SS over %d endpoints, latest clock-to-output %.1f ps against %.1f" \
+        $timed $latest(ff) $latest(ss)]
+    }
+  }
+
+  copies {
+    # COPIED VIEWS
+    set sources [list cistus.gds $::env(VIEWS_GDS) \
+      cistus_func.sdc $::env(CISTUS_ROOT)/constraints/func.sdc \
+      cistus_shift.sdc $::env(CISTUS_ROOT)/constraints/shift.sdc]
+    foreach {view source} $sources {
+      if {![file exists $views/$view]} {
+        result $view FAIL "missing"
+      } elseif {[catch {exec cmp -s $views/$view $source}]} {
+        result $view FAIL "differs from $source"
+      } else {
+        result $view PASS "equal to $source, [file size $source] bytes"
+      }
+    }
+  }
+
+  parasitics {
+    # NETLIST AND PARASITICS OF ONE CORNER
+    set corner $::env(VIEWS_CORNER)
+    set suffix [string tolower $corner]
+    set libs $platform/lib/NLDM
+    suppress_msg 1212
+    foreach vt {LVT SLVT} {
+      read_liberty $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+      read_liberty $libs/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty $libs/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach memory {fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64} {
+      read_liberty $libs/$memory.lib
+    }
+    if {[catch {read_verilog $views/cistus.v; link_design cistus} message]} {
+      result cistus.v FAIL "does not link: $message"
+    } else {
+      set cells [llength [get_cells *]]
+      result cistus.v PASS "links at $corner, $cells cells, $port_bits port bits"
+      if {[catch {read_spef $views/cistus_$suffix.spef} message]} {
+        result cistus_$suffix.spef FAIL "not read: $message"
+      } else {
+        # A driver whose net has no load, such as an unused adder carry or
+        # memory bit, carries no metal and needs no parasitics.
+        with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+        set loaded {}
+        set dangling 0
+        set listed 0
+        foreach line [split $text \n] {
+          if {[regexp {^Found \d+ unannotated drivers} $line]} { set listed 1; continue }
+          if {[regexp {^Found} $line]} { set listed 0; continue }
+          if {!$listed || [string trim $line] eq ""} { continue }
+          set pin [get_pins -quiet [string trim $line]]
+          set net [get_nets -quiet -of_objects $pin]
+          set loads {}
+          if {$net ni {"" NULL}} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+          }
+          if {[llength $loads] == 0} {
+            incr dangling
+          } else {
+            lappend loaded [string trim $line]
+          }
+        }
+        set nets [llength [get_nets *]]
+        if {![regexp {Found \d+ unannotated drivers} $text]} {
+          result cistus_$suffix.spef FAIL "no annotation report"
+        } elseif {[llength $loaded] > 0} {
+          result cistus_$suffix.spef FAIL [format "%d drivers with loads unannotated: %s" [llength $loaded] [lrange $loaded 0 4]]
+        } else {
+          result cistus_$suffix.spef PASS "read back on $nets nets, every loaded driver annotated ($dangling without loads)"
+        }
+      }
+    }
+  }
+}
+
+exit $failed
