@@ -1,0 +1,111 @@
+VIEWS_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+STA ?= sta
+VIEWS_THREADS ?= 2
+
+# The routed database, DEF and GDS of the flow. A folder holding another
+# stage's database (VIEWS_DB=.../5_route.odb) serves while the flow is short of
+# its final stage.
+VIEWS_SOURCE ?= $(VIEWS_ROOT)/build/flow/results/asap7/cistus/base
+VIEWS_DB ?= $(VIEWS_SOURCE)/6_final.odb
+VIEWS_DEF ?= $(VIEWS_SOURCE)/6_final.def
+VIEWS_GDS ?= $(VIEWS_SOURCE)/6_final.gds
+VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views
+VIEWS_STAMPS := $(VIEWS_BUILD)/stamps
+
+VIEWS_SLOW := $(addprefix $(VIEWS_BUILD)/,cistus.lef cistus.v cistus_ss.lib cistus_ss.spef)
+VIEWS_FAST := $(addprefix $(VIEWS_BUILD)/,cistus_ff.lib cistus_ff.spef)
+VIEWS_COPIES := $(addprefix $(VIEWS_BUILD)/,cistus.gds cistus_func.sdc cistus_shift.sdc)
+VIEWS_ALL := $(VIEWS_COPIES) $(VIEWS_SLOW) $(VIEWS_FAST)
+VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_ROOT)/flow/write_views.tcl $(VIEWS_ROOT)/constraints/func.sdc \
+	$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+.PHONY: views views-negative $(notdir $(VIEWS_ALL)) FORCE
+
+views: $(VIEWS_BUILD)/views.rpt
+	@cat $<
+	@! grep -q ' FAIL ' $<
+
+$(notdir $(VIEWS_ALL)): %: $(VIEWS_BUILD)/%
+
+# STAMPS
+# As in the flow's include: a stamp holds the hashes of a view's inputs and is
+# rewritten only when they change.
+define views_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(VIEWS_STAMPS)/ss $(VIEWS_STAMPS)/ff: FORCE
+	$(call views_stamp,$(VIEWS_INPUTS),$(@F))
+
+$(VIEWS_STAMPS)/gds: FORCE
+	$(call views_stamp,$(VIEWS_GDS))
+
+$(VIEWS_STAMPS)/func_sdc $(VIEWS_STAMPS)/shift_sdc: FORCE
+	$(call views_stamp,$(VIEWS_ROOT)/constraints/$(subst _sdc,,$(@F)).sdc)
+
+# ONE CORNER A SESSION
+# With both corners loaded, the fast model takes the slow clock-to-output. Each
+# session writes into a folder of its own, whose files are moved into place
+# only when it ends cleanly.
+define write_views
+	rm -rf $(VIEWS_BUILD)/$(2).run
+	mkdir -p $(VIEWS_BUILD)/$(2).run
+	cd $(VIEWS_ROOT) && CISTUS_ROOT=$(VIEWS_ROOT) FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(abspath $(VIEWS_DB)) \
+		VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_BUILD)/$(2).run \
+		$(LAYPNR) -threads $(VIEWS_THREADS) -exit -no_init flow/write_views.tcl > $(VIEWS_BUILD)/write_views_$(2).log 2>&1 \
+		|| { grep -v '^\[WARNING' $(VIEWS_BUILD)/write_views_$(2).log | tail -5; exit 1; }
+	grep -E '^(write_views|worst slack)' $(VIEWS_BUILD)/write_views_$(2).log
+	mv $(VIEWS_BUILD)/$(2).run/* $(VIEWS_BUILD)/
+	rmdir $(VIEWS_BUILD)/$(2).run
+endef
+
+$(VIEWS_SLOW) &: $(VIEWS_STAMPS)/ss
+	$(call write_views,SS,ss)
+
+$(VIEWS_FAST) &: $(VIEWS_STAMPS)/ff
+	$(call write_views,FF,ff)
+
+# COPIES
+$(VIEWS_BUILD)/cistus.gds: $(VIEWS_STAMPS)/gds
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS_BUILD)/cistus_func.sdc: $(VIEWS_STAMPS)/func_sdc
+	cp $(VIEWS_ROOT)/constraints/func.sdc $@
+
+$(VIEWS_BUILD)/cistus_shift.sdc: $(VIEWS_STAMPS)/shift_sdc
+	cp $(VIEWS_ROOT)/constraints/shift.sdc $@
+
+# CHECKS
+# One line a view. The abstract is read back in the open shell and the rest in
+# the open timer. A check that cannot run leaves no line, which is a failure.
+VIEWS_CHECK = cd $(VIEWS_ROOT) && CISTUS_ROOT=$(VIEWS_ROOT) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_BUILD) \
+	VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_GDS=$(abspath $(VIEWS_GDS))
+
+$(VIEWS_BUILD)/views.rpt: $(VIEWS_ALL) $(VIEWS_ROOT)/scripts/check_views.tcl
+	-$(VIEWS_CHECK) VIEWS_PART=copies $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_copies.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_PART=lef $(OPENROAD) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_lef.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_PART=liberty $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_liberty.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_PART=parasitics VIEWS_CORNER=SS $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_ss.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_PART=parasitics VIEWS_CORNER=FF $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_ff.log 2>&1
+	@for view in $(notdir $(VIEWS_ALL)); do \
+		line=$$(grep -h "^VIEW $$view " $(VIEWS_BUILD)/check_*.log | tail -1); \
+		echo "$${line:-VIEW $$view FAIL no result, see check_*.log}" | sed 's/^VIEW //'; \
+	done > $@
+
+# The abstract's check must fail on a copy one site (54 nm) wider than the die.
+views-negative: $(VIEWS_BUILD)/cistus.lef
+	@mkdir -p $(VIEWS_BUILD)/negative
+	awk '!done && $$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 + 0.054); done = 1 } { print }' \
+		$(VIEWS_BUILD)/cistus.lef > $(VIEWS_BUILD)/negative/cistus.lef
+	grep -m1 ' SIZE ' $(VIEWS_BUILD)/negative/cistus.lef
+	$(VIEWS_CHECK) VIEWS_PART=lef VIEWS_LEF=$(VIEWS_BUILD)/negative/cistus.lef \
+		$(OPENROAD) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/negative/check_lef.log 2>&1; \
+		status=$$?; grep '^VIEW' $(VIEWS_BUILD)/negative/check_lef.log; \
+		if [ $$status -ne 0 ] && grep -q '^VIEW cistus.lef *FAIL' $(VIEWS_BUILD)/negative/check_lef.log; then \
+			echo "views-negative: the abstract check fails on the wrong size, as it must"; \
+		else echo "views-negative: the abstract check passed a wrong size"; exit 1; fi
