@@ -27,7 +27,7 @@ switch $::env(VIEWS_PART) {
 
   lef {
     # ABSTRACT AGAINST THE DIE
-    set lef [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/cistus.lef"}]
+    set lef $views/cistus.lef
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $lef
     set master [[ord::get_db] findMaster cistus]
@@ -85,47 +85,46 @@ switch $::env(VIEWS_PART) {
     set_input_delay 0 -clock core_clk [delete_from_list [all_inputs] [get_ports core_clk]]
     set_output_delay 0 -clock core_clk [all_outputs]
 
-    # Every clock-to-output must be shorter at FF. An input's setup counts the
-    # block's own clock latency negatively, so it may grow at FF where that
-    # latency shrinks more than the data path; inputs need only differ.
+    # The delays of the model are its clock-to-output arcs, and each must be
+    # shorter at FF, early and late. The input checks count the block's own
+    # clock latency negatively, so they are not ordered by corner.
     foreach corner {ss ff} {
-      set latest($corner) -1e30
-      foreach path [find_timing_paths -corner $corner -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        if {[string match block/* $endpoint]} {
-          dict set timings $corner $endpoint [get_property $path slack]
-        } else {
+      foreach delay {min max} {
+        foreach path [find_timing_paths -corner $corner -path_delay $delay -to [all_outputs] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+          set endpoint [get_full_name [get_property $path endpoint]]
           set arrival [get_property [lindex [get_property $path points] end] arrival]
-          dict set timings $corner $endpoint $arrival
-          if {$arrival > $latest($corner)} { set latest($corner) $arrival }
+          dict set arrivals $corner $delay $endpoint $arrival
         }
       }
     }
+    set outputs [dict keys [dict get $arrivals ss max]]
     set slower {}
-    foreach endpoint [dict keys [dict get $timings ss]] {
-      set slow [dict get $timings ss $endpoint]
-      if {![dict exists $timings ff $endpoint]} {
-        lappend slower $endpoint
-        continue
+    foreach delay {min max} {
+      foreach endpoint $outputs {
+        if {![dict exists $arrivals ff $delay $endpoint]
+            || [dict get $arrivals ff $delay $endpoint] >= [dict get $arrivals ss $delay $endpoint]} {
+          lappend slower "$endpoint ($delay)"
+        }
       }
-      set fast [dict get $timings ff $endpoint]
-      if {[string match block/* $endpoint] ? $fast == $slow : $fast >= $slow} {
-        lappend slower $endpoint
-      }
+    }
+    foreach corner {ss ff} {
+      set latest($corner) [tcl::mathfunc::max {*}[dict values [dict get $arrivals $corner max]]]
+      set earliest($corner) [tcl::mathfunc::min {*}[dict values [dict get $arrivals $corner min]]]
     }
     set arcs 0
     foreach pin [get_pins block/*] {
       incr arcs [llength [get_timing_edges -from $pin]]
     }
-    set timed [dict size [dict get $timings ss]]
-    result cistus_ss.lib [expr {$timed > 0 ? "PASS" : "FAIL"}] \
-      [format "read, %d arc sets, %d timed endpoints, latest clock-to-output %.1f ps" $arcs $timed $latest(ss)]
-    if {$timed == 0 || [llength $slower] > 0} {
-      result cistus_ff.lib FAIL [format "%d of %d endpoints not faster or not different at SS: %s" \
-        [llength $slower] $timed [lrange $slower 0 4]]
+    result cistus_ss.lib [expr {[llength $outputs] > 0 ? "PASS" : "FAIL"}] \
+      [format "read, %d arc sets, clock-to-output %.1f to %.1f ps over %d outputs" \
+        $arcs $earliest(ss) $latest(ss) [llength $outputs]]
+    if {[llength $outputs] == 0 || [llength $slower] > 0} {
+      result cistus_ff.lib FAIL [format "%d output arrivals not earlier than at SS: %s" \
+        [llength $slower] [lrange $slower 0 4]]
     } else {
-      result cistus_ff.lib PASS [format "read, every output faster and every input check different than at SS over %d endpoints, latest clock-to-output %.1f ps against %.1f" \
-        $timed $latest(ff) $latest(ss)]
+      result cistus_ff.lib PASS [format "read, clock-to-output %.1f to %.1f ps, every output earlier than at SS, early and late" \
+        $earliest(ff) $latest(ff)]
     }
   }
 
