@@ -97,15 +97,34 @@ $(VIEWS_BUILD)/views.rpt: $(VIEWS_ALL) $(VIEWS_ROOT)/scripts/check_views.tcl
 		echo "$${line:-VIEW $$view FAIL no result, see check_*.log}" | sed 's/^VIEW //'; \
 	done > $@
 
-# The abstract's check must fail on a copy one site (54 nm) wider than the die.
-views-negative: $(VIEWS_BUILD)/cistus.lef
-	@mkdir -p $(VIEWS_BUILD)/negative
+# NEGATIVE RUNS
+# Each check must fail on a bad copy of its view: an abstract one site (54 nm)
+# wider than the die, the slow model standing in for the fast one, and a SPEF
+# that lacks every second net.
+VIEWS_NEGATIVE := $(VIEWS_BUILD)/negative
+
+views-negative: $(VIEWS_SLOW) $(VIEWS_FAST)
+	rm -rf $(VIEWS_NEGATIVE)
+	mkdir -p $(VIEWS_NEGATIVE)
+	ln -s $(VIEWS_BUILD)/cistus.v $(VIEWS_NEGATIVE)/cistus.v
+	ln -s $(VIEWS_BUILD)/cistus_ss.lib $(VIEWS_NEGATIVE)/cistus_ss.lib
 	awk '!done && $$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 + 0.054); done = 1 } { print }' \
-		$(VIEWS_BUILD)/cistus.lef > $(VIEWS_BUILD)/negative/cistus.lef
-	grep -m1 ' SIZE ' $(VIEWS_BUILD)/negative/cistus.lef
-	$(VIEWS_CHECK) VIEWS_PART=lef VIEWS_LEF=$(VIEWS_BUILD)/negative/cistus.lef \
-		$(OPENROAD) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/negative/check_lef.log 2>&1; \
-		status=$$?; grep '^VIEW' $(VIEWS_BUILD)/negative/check_lef.log; \
-		if [ $$status -ne 0 ] && grep -q '^VIEW cistus.lef *FAIL' $(VIEWS_BUILD)/negative/check_lef.log; then \
-			echo "views-negative: the abstract check fails on the wrong size, as it must"; \
-		else echo "views-negative: the abstract check passed a wrong size"; exit 1; fi
+		$(VIEWS_BUILD)/cistus.lef > $(VIEWS_NEGATIVE)/cistus.lef
+	sed 's/^library (cistus_ss)/library (cistus_ff)/' $(VIEWS_BUILD)/cistus_ss.lib > $(VIEWS_NEGATIVE)/cistus_ff.lib
+	awk '/^\*D_NET/ { count++; skip = count % 2 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
+		$(VIEWS_BUILD)/cistus_ss.spef > $(VIEWS_NEGATIVE)/cistus_ss.spef
+	-$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_NEGATIVE) VIEWS_PART=lef \
+		$(OPENROAD) -exit -no_init scripts/check_views.tcl > $(VIEWS_NEGATIVE)/check_lef.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_NEGATIVE) VIEWS_PART=liberty \
+		$(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_NEGATIVE)/check_liberty.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_NEGATIVE) VIEWS_PART=parasitics VIEWS_CORNER=SS \
+		$(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_NEGATIVE)/check_ss.log 2>&1
+	@for view in cistus.lef cistus_ff.lib cistus_ss.spef; do \
+		line=$$(grep -h "^VIEW $$view " $(VIEWS_NEGATIVE)/check_*.log | tail -1); \
+		case "$$line" in \
+			*" FAIL "*) echo "caught  $${line#VIEW }";; \
+			*) echo "MISSED  $$view $${line:-no result}";; \
+		esac; \
+	done > $(VIEWS_NEGATIVE)/negative.rpt
+	@cat $(VIEWS_NEGATIVE)/negative.rpt
+	@! grep -q '^MISSED' $(VIEWS_NEGATIVE)/negative.rpt
