@@ -79,13 +79,24 @@ Z root                      fakeram7_2048x39     R270         south edge, east p
   6 um between them. The weights face west and the activations east, so both
   halves of the lane array, the operand window and the layer-1 registers have a
   memory edge close by.
-* The root memories are 166.6 um tall and cannot stand in the core. Turned on
-  their side they are 20.3 um deep and run along the north and south edges,
-  flush with the east edge, with their pins facing inward. Their west ends
-  (x = 103.7 um) mark the start of the east part.
-* The hand-off register files stand 8 um inside the east part, facing east to
-  the engines that read them. The edge-growth memories sit 12 um inside their
-  root's pin channel, at 45% of the root's length.
+* The root memories stand upright, back to back in the middle of the east
+  part, flush with the south edge of the core. The X root faces west and the
+  Z root east, each towards its own engine, so the X engine fills the west half
+  of the east part and the Z engine the east half. The east part is as wide as
+  a root is tall (166.6 um) and starts at x = 105.4 um.
+* The plan laid the roots on their side along the north and south edges,
+  because a core of about 152 um could not hold them upright. The routed
+  ``route-1`` run showed that a turned root cannot be reached at all. Its pins
+  are 24 nm squares on M4, under the macro's own M4 obstruction, so they can
+  only be entered along an M4 track, and turned by 90 degrees they face the
+  wrong way for M4. The core is now 169.6 um tall, since the design grew to
+  about 107,000 cells, so the roots stand upright with 3 um to spare. The rows
+  above them run the whole width of the core and carry taps as usual.
+* Each engine's hand-off register file stands above its edge-growth memory,
+  centred on the core's height, on the outer side of the engine with pins
+  facing it. The X pair stands 8 um inside the east part and the Z pair 12 um
+  from the east edge of the core, which leaves room for the correction port's
+  registers and buffers.
 * Every macro is flush with the core edge or leaves a gap of 14 um or more, so
   no short row is left without a tap. Rows stop 1 um short of each macro.
 * About 1,000 SRAM inputs will need hold buffers (50 ps at every corner). Each
@@ -100,12 +111,11 @@ ports                               edge    span
 ==================================  ======  ====================================
 ``syn_valid``, ``syn_ready``,       west    between the history memories
 ``syn_data[127:0]``, ``core_rst_n``
-``cor_valid``, ``cor_ready``,       east    between the root memories
-``cor_data[127:0]``
-``scan_en``, ``scan_in``,           south   x = 25 um to the Z root's west end
-``scan_out``
-``core_clk``                        east    3 um under the X root, 24 um from
-                                            the north-east corner
+``cor_valid``, ``cor_ready``,       east    from 4 um above the south edge to
+``cor_data[127:0]``                         12 um under the north edge
+``scan_en``, ``scan_in``,           south   x = 25 um to 4 um west of the
+``scan_out``                                east part
+``core_clk``                        east    3 um under the north-east corner
 ==================================  ======  ====================================
 
 Pins are on M4 on the east and west edges and on M5 on the south edge, two
@@ -127,10 +137,8 @@ M8       wide straps               1.6         21.6       4.0
 M9       wide straps, bump layer   1.6         21.6       4.0
 =======  ========================  ==========  =========  ========
 
-* Upright macros have horizontal M4 rails, which the M5 straps cross.
-* The root memories, turned on their side, have vertical M4 rails that run
-  along the M5 straps. The M6 straps cross them and join them through stacked
-  vias from M4 to M6.
+* Every macro stands upright, so its horizontal M4 rails are crossed and
+  joined by the M5 straps.
 * Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at
   0.114 um, because the default arrays break the V6 spacing and the GDS rules.
 * Signals route on M2 to M7. M8 and M9 carry only the grid.
@@ -152,17 +160,21 @@ Clock plan
 ----------
 
 The clock enters at the north-east corner and must reach the registers with at
-most 380 ps of insertion and 60 ps of skew. The plan for the tree is as
-follows:
+most 380 ps of insertion and 60 ps of skew.
 
-* A trunk runs on M5 and M6 from the pin to the middle of the west part, where
-  the pre-decoder's registers are densest, with branches to the east part.
-* Leaves are LVT BUFx12 on M5 wires, since the platform's default clock wire
-  (51 ohm/um) overstates M5 (19 ohm/um) and inflates the insertion delay.
-  Placement already estimates clock wires on M5.
-* The memories' clock pins are taken off the tree before it is built and hung
-  on the register tree afterwards, so that they are not clocked ahead of the
-  flops they talk to.
-* The tree is bounded by ``-max_skew``. Port budgets follow the tree through
-  the mean register arrival, so the constraints are read again after the
-  tree, before timing repair.
+* A trunk of LVT BUFx16 buffers, one at the pin, one at the centre of the lane
+  array and one in each leg of at most 80 um between them, runs west on M6 and
+  then north or south on M7. The lane array's centre is the mean position of
+  its cells after placement. A buffer that would land on a macro slides along
+  the path to the nearest free place.
+* The trunk is 32 nm wide with an empty track on each side (96 nm spacing on
+  the 64 nm pitch), because the kit allows no 64 nm wire on M6 and M7 (design
+  review R9). The tree builder leaves the trunk alone and builds the tree from
+  its end, with BUFx12, BUFx16 and BUFx24, aiming at 45 ps of slew at the
+  register clock pins at the slow corner.
+* The memories' clock pins stay on the clock net, so the tree builder treats
+  them as sinks of the register tree and balances them with the registers.
+  Taking them off and hanging them on the tree by hand, as first planned,
+  clocked some memories 50 ps away from the registers they talk to.
+* Port budgets follow the tree through the mean register arrival, so the
+  constraints are read again after the tree, before timing repair.

@@ -55,31 +55,40 @@ put $history_x $core_left [expr {$core_top - $history_height}] MY
 put $history_z $core_left $core_bottom MY
 
 # ROOTS
-# Too tall for the core, so they lie on their side with the pins facing inward.
+# The roots stand upright, back to back in the middle of the east part, each
+# with its pins facing its own engine. Turned on their side, their pins (squares
+# as wide as an M4 wire, under the macro's M4 obstruction) cannot be reached by
+# the router. The rows above them run the full width of the core.
 set root_x [find_macro fakeram7_2048x39 {^u_x_engine\.}]
 set root_z [find_macro fakeram7_2048x39 {^u_z_engine\.}]
-lassign [size_of $root_x] root_depth root_length
-set root_west [expr {$core_right - $root_length}]
-put $root_x $root_west [expr {$core_top - $root_depth}] R90
-put $root_z $root_west $core_bottom R270
+lassign [size_of $root_x] root_width root_height
+if {$root_height > $core_top - $core_bottom} {
+    error "root memories ($root_height um) are taller than the core"
+}
+set engine_west [expr {$core_right - $root_height}]
+set engine_middle [expr {$engine_west + $root_height / 2}]
+put $root_x [expr {$engine_middle - $root_width}] $core_bottom R0
+put $root_z $engine_middle $core_bottom MY
 
-# EDGE GROWTH
-# A root's pin channel of 12 um separates each from its root memory.
-set edge_x [find_macro fakeram_256x64 {^u_x_engine\.}]
-set edge_z [find_macro fakeram_256x64 {^u_z_engine\.}]
-lassign [size_of $edge_x] edge_width edge_height
-set edge_left [expr {$root_west + 0.45 * $root_length}]
-put $edge_x $edge_left [expr {$core_top - $root_depth - 12 - $edge_height}] R0
-put $edge_z $edge_left [expr {$core_bottom + $root_depth + 12}] R0
-
-# HAND-OFF
-# At the west end of the engines, pins facing east to their readers.
+# HAND-OFF AND EDGE GROWTH
+# Each engine's hand-off above its edge-growth memory, at the middle of the
+# engine's outer side with pins facing the engine. The X pair stands 8 um
+# east of the pre-decoder, the Z pair 12 um west of the correction port, which
+# leaves room for the port's registers.
 set handoff_x [find_macro fakeregfile_64x64 {^u_handoff\..*x_ring}]
 set handoff_z [find_macro fakeregfile_64x64 {^u_handoff\..*z_ring}]
+set edge_x [find_macro fakeram_256x64 {^u_x_engine\.}]
+set edge_z [find_macro fakeram_256x64 {^u_z_engine\.}]
 lassign [size_of $handoff_x] handoff_width handoff_height
-set handoff_left [expr {$root_west + 8}]
-put $handoff_x $handoff_left [expr {$core_middle + 3}] MY
-put $handoff_z $handoff_left [expr {$core_middle - 3 - $handoff_height}] MY
+lassign [size_of $edge_x] edge_width edge_height
+set pair_gap 6.0
+set pair_top [expr {$core_middle + ($handoff_height + $pair_gap + $edge_height) / 2}]
+set x_side [expr {$engine_west + 8}]
+put $handoff_x $x_side [expr {$pair_top - $handoff_height}] MY
+put $edge_x $x_side [expr {$pair_top - $handoff_height - $pair_gap - $edge_height}] MY
+set z_side [expr {$core_right - 12}]
+put $handoff_z [expr {$z_side - $handoff_width}] [expr {$pair_top - $handoff_height}] R0
+put $edge_z [expr {$z_side - $edge_width}] [expr {$pair_top - $handoff_height - $pair_gap - $edge_height}] R0
 
 # PRE-DECODER
 # Weights on top facing west, activations below facing east, so that both

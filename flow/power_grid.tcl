@@ -25,13 +25,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# Upright macros have horizontal M4 rails, which the M5 straps cross.
+# The macros stand upright, so their M4 rails run across the M5 straps.
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
     -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid upright_macros -layers {M4 M5}
-
-# The root memories lie on their side, so their M4 rails run vertically, along
-# the M5 straps; M6 straps cross them through stacked vias instead.
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro \
-    -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid turned_macros -layers {M4 M6}

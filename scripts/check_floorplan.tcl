@@ -95,10 +95,11 @@ set root_z [macro_named fakeram7_2048x39 {^u_z_engine\.}]
 if {$root_x eq "" || $root_z eq ""} {
     fail "both root memories present"
 } else {
-    check [expr {[$root_x getOrient] eq "R90" && [[$root_x getBBox] yMax] == [$core yMax]}] \
-        "X root memory R90 on the north edge ([$root_x getOrient])"
-    check [expr {[$root_z getOrient] eq "R270" && [[$root_z getBBox] yMin] == [$core yMin]}] \
-        "Z root memory R270 on the south edge ([$root_z getOrient])"
+    check [expr {[$root_x getOrient] eq "R0" && [[$root_x getBBox] yMin] == [$core yMin]}] \
+        "X root memory upright on the south edge, pins facing west ([$root_x getOrient])"
+    check [expr {[$root_z getOrient] eq "MY" && [[$root_z getBBox] yMin] == [$core yMin]}] \
+        "Z root memory upright on the south edge, pins facing east ([$root_z getOrient])"
+    check [expr {[[$root_x getBBox] xMax] == [[$root_z getBBox] xMin]}] "root memories back to back"
 }
 foreach ring {x z} {
     set history [macro_named fakeram_256x64 "^u_history\\..*${ring}_ring"]
@@ -169,10 +170,10 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
-    if {[string match scan_* $name] && $root_z ne ""} {
+    if {[string match scan_* $name] && $root_x ne ""} {
         foreach pin [$bterm getBPins] {
-            if {[[$pin getBBox] xMax] > [[$root_z getBBox] xMin]} {
-                lappend misplaced "$name east of the Z root memory"
+            if {[[$pin getBBox] xMax] > [[$root_x getBBox] xMin]} {
+                lappend misplaced "$name east of the X root memory"
             }
         }
     }
