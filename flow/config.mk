@@ -48,3 +48,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The trunk is built by hand before the tree, and the memories join the
+# register tree after it. Timing is repaired in the hook, once the constraints
+# have been read again with the tree's arrivals.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
+export CISTUS_FLOW_SDC = $(FLOW_DIR)/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export SKIP_ANTENNA_REPAIR = 0
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
