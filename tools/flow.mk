@@ -20,9 +20,17 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	TRUNK_LAYERS_TCL=$(FLOW_ROOT)/tools/trunk_layers.tcl CTS_ARGS='$(CTS_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place def report picture flow-check equivalence FORCE
+.PHONY: synth floorplan place cts route final def report picture flow-check equivalence FORCE
+
+# The tree builder aims at 45 ps at the register clock pins at the slow
+# corner, under sign-off's 60 ps at the typical one, which saves a level under
+# the larger clock gates. Its own -max_slew is needed for that: it caps a
+# clock-path transition limit from the constraints at twice the libraries' pace.
+CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_slew 45
+CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -37,6 +45,8 @@ SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_post.tcl) $(FLOW_ROOT)/tools/trunk_layers.tcl
+ROUTE_SCRIPTS = $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/tools/trunk_layers.tcl
 
 $(FLOW_STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/func.sdc,$(DONT_USE))
@@ -46,6 +56,12 @@ $(FLOW_STAMPS)/floorplan: $(FLOW_SYNTH)/cistus.v FORCE
 
 $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/floorplan $(PLACE_SCRIPTS))
+
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/place $(CTS_SCRIPTS),$(CTS_ARGS))
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/cts $(ROUTE_SCRIPTS))
 
 # SYNTHESIS
 synth: $(FLOW_SYNTH)/cistus.v
@@ -74,6 +90,34 @@ place: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/3_place.def
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place | $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
+# CLOCK TREE
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
+	$(ORFS) do-cts
+
+# ROUTING
+# Global and detailed routing and the filler cells, in one call of the flow.
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
+	$(ORFS) do-route
+
+# FINAL DATABASE, DEF AND GDS
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
 def: $(FLOW_BUILD)/3_place.def
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_RESULTS)/3_place.odb
@@ -86,6 +130,11 @@ $(FLOW_REPORTS)/place_summary.rpt: $(FLOW_RESULTS)/3_place.odb
 	cd $(FLOW_BUILD) && FLOW_HOME=$(FLOW_HOME) CISTUS_ROOT=$(FLOW_ROOT) REPORT_DIR=$(FLOW_REPORTS) PLACED_DB=$< \
 		$(LAYPNR) -threads $(NUM_CORES) -exit -no_init $(FLOW_ROOT)/flow/report_place.tcl > $(FLOW_BUILD)/report_place.log 2>&1
 	cat $@
+
+# The project's reports run in the place-and-route shell on its own databases.
+CHECK_SHELL = $(LAYPNR)
+CHECK_DB = $(FLOW_RESULTS)/3_place.odb
+TREE_DB = $(FLOW_RESULTS)/6_final.odb
 
 # CHECKS AND PICTURE
 # The floorplan is checked before placement and again once the chains are stitched.
