@@ -1,14 +1,15 @@
 # Cistus-QEC block build. Tool invocations live in the includes under tools/.
 
 SIGNOFF_CONFIG := signoff/cistus.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-signoff early check-floorplan checks stage-balance clone-fanout slvt-share signoff clean
+.PHONY: all ci ci-signoff early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree signoff clean
 
 all: place
 
 include tests/cases.mk
 include tools/flow.mk
+include tools/sim.mk
 
 # CHECKS
 ci:
@@ -23,8 +24,8 @@ early: $(FLOW_BUILD)/3_place.def
 check-floorplan: flow-check
 
 # PLACED DESIGN REPORTS
-# The open shell cannot read the flow's database, so these read its DEF. A shell
-# that reads the database can be given with CHECK_SHELL and CHECK_DB.
+# The reports run in the place-and-route shell on its database, as the include
+# under tools/ sets. The open shell runs them on the DEF instead.
 CHECK_SHELL ?= $(OPENROAD)
 CHECK_DB ?= $(FLOW_BUILD)/3_place.def
 CHECK_REPORTS ?= build/checks
@@ -36,6 +37,19 @@ stage-balance clone-fanout slvt-share: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_$(subst -,_,$@).tcl > $(CHECK_REPORTS)/$@.log 2>&1; \
 		status=$$?; sed -n '/^$(subst -,_,$@):/,$$p' $(CHECK_REPORTS)/$@.log; \
 		grep -q '^PASS' $(CHECK_REPORTS)/$@.log && [ $$status -eq 0 ]
+
+# CLOCK TREE
+# Insertion delay and skew over every register and memory clock pin, on the
+# final DEF with its extracted parasitics.
+TREE_DB ?= $(FLOW_BUILD)/final.def
+TREE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+clock-tree: $(TREE_DB)
+	@mkdir -p $(CHECK_REPORTS)
+	CHECK_DB=$(TREE_DB) CHECK_SPEF=$(TREE_SPEF) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl \
+		> $(CHECK_REPORTS)/clock-tree.log 2>&1; \
+		status=$$?; sed -n '/^clock_tree:/,$$p' $(CHECK_REPORTS)/clock-tree.log; \
+		grep -q '^PASS' $(CHECK_REPORTS)/clock-tree.log && [ $$status -eq 0 ]
 
 # SIGN-OFF
 signoff:

@@ -4,17 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set limit_ps 107.0
 
 # SLOW CORNER
-set libs $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-}
-foreach macro $macro_names {
-    read_liberty $libs/$macro.lib
-}
+source [file join [file dirname [info script]] read_corner.tcl]
 read_sdc $root/constraints/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
