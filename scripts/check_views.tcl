@@ -9,7 +9,7 @@ proc result {view verdict text} {
 }
 
 # PORTS OF THE NETLIST
-# {direction name bits}, from the module header of the hand-off netlist.
+# {direction name bits range}, from the module header of the hand-off netlist.
 set ports {}
 set netlist [open $views/cistus.v]
 while {[gets $netlist line] >= 0} {
@@ -61,8 +61,8 @@ switch $::env(VIEWS_PART) {
   liberty {
     # MODELS AT BOTH CORNERS
     # Both models are read as corners of one top, which instantiates the block
-    # once, so that each output's clock-to-output and each input's setup are
-    # timed at the same slew and load at both corners.
+    # once, so that each clock-to-output is timed at the same slew and load at
+    # both corners.
     define_corners ss ff
     read_liberty -corner ss $views/cistus_ss.lib
     read_liberty -corner ff $views/cistus_ff.lib
@@ -178,16 +178,21 @@ switch $::env(VIEWS_PART) {
           if {[regexp {^Found \d+ unannotated drivers} $line]} { set listed 1; continue }
           if {[regexp {^Found} $line]} { set listed 0; continue }
           if {!$listed || [string trim $line] eq ""} { continue }
-          set pin [get_pins -quiet [string trim $line]]
-          set net [get_nets -quiet -of_objects $pin]
+          set name [string trim $line]
+          set driver [get_pins -quiet $name]
+          if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+          }
+          set net [get_nets -quiet -of_objects $driver]
           set loads {}
           if {$net ni {"" NULL}} {
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+              [get_ports -quiet -of_objects $net -filter "direction == output"]]
           }
           if {[llength $loads] == 0} {
             incr dangling
           } else {
-            lappend loaded [string trim $line]
+            lappend loaded $name
           }
         }
         set nets [llength [get_nets *]]
