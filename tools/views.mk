@@ -3,11 +3,13 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 STA ?= sta
+
+# Under make -j2 the two corner sessions run side by side, at four threads in all.
 VIEWS_THREADS ?= 2
 
-# The routed database, DEF and GDS of the flow. A folder holding another
-# stage's database (VIEWS_DB=.../5_route.odb) serves while the flow is short of
-# its final stage.
+# The final database, DEF and GDS of the flow. VIEWS_SOURCE can name a copy of
+# the three taken between runs, so that a run of the flow never changes a
+# session's inputs halfway.
 VIEWS_SOURCE ?= $(VIEWS_ROOT)/build/flow/results/asap7/cistus/base
 VIEWS_DB ?= $(VIEWS_SOURCE)/6_final.odb
 VIEWS_DEF ?= $(VIEWS_SOURCE)/6_final.def
@@ -81,8 +83,8 @@ $(VIEWS_BUILD)/cistus_shift.sdc: $(VIEWS_STAMPS)/shift_sdc
 	cp $(VIEWS_ROOT)/constraints/shift.sdc $@
 
 # CHECKS
-# One line a view. The abstract is read back in the open shell and the rest in
-# the open timer. A check that cannot run leaves no line, which is a failure.
+# One line a view in views.rpt. The abstract is read back in OpenROAD and the
+# rest in OpenSTA. A check that cannot run leaves no line, which is a failure.
 VIEWS_CHECK = cd $(VIEWS_ROOT) && CISTUS_ROOT=$(VIEWS_ROOT) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_BUILD) \
 	VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_GDS=$(abspath $(VIEWS_GDS))
 
