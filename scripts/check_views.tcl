@@ -180,10 +180,11 @@ switch $::env(VIEWS_PART) {
           if {!$listed || [string trim $line] eq ""} { continue }
           set name [string trim $line]
           set driver [get_pins -quiet $name]
-          if {$driver eq ""} {
-            set driver [get_ports -quiet $name]
+          if {$driver ne ""} {
+            set net [get_nets -quiet -of_objects $driver]
+          } else {
+            set net [get_nets -quiet $name]
           }
-          set net [get_nets -quiet -of_objects $driver]
           set loads {}
           if {$net ni {"" NULL}} {
             set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
