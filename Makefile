@@ -3,13 +3,14 @@
 SIGNOFF_CONFIG := signoff/cistus.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-signoff early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree signoff clean
+.PHONY: all ci ci-signoff early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
 
 all: place
 
 include tests/cases.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/views.mk
 
 # CHECKS
 ci:
@@ -51,9 +52,46 @@ clock-tree: $(TREE_DB)
 		status=$$?; sed -n '/^clock_tree:/,$$p' $(CHECK_REPORTS)/clock-tree.log; \
 		grep -q '^PASS' $(CHECK_REPORTS)/clock-tree.log && [ $$status -eq 0 ]
 
+# ROUTED DESIGN GATE
+# Router violations, setup at SS and hold at FF on the final layout's
+# extraction; a miss fails unless signoff/pending lists it.
+route-gate: $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_route_drc.rpt
+	@mkdir -p $(CHECK_REPORTS)
+	for corner in SS FF; do \
+		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init \
+			scripts/report_routed_timing.tcl > $(CHECK_REPORTS)/routed_$$corner.log 2>&1 || exit 1; \
+	done
+	tclsh scripts/route_gate.tcl $(FLOW_REPORTS)/5_route_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
+
+# BAD INPUTS
+# Each of these runs must fail: the gate on a router report with one violation
+# that no row lists, the clock tree report on the placed design, which has no
+# tree yet.
+own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
+	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(CHECK_REPORTS)/bad_drc.rpt
+	! tclsh scripts/route_gate.tcl $(CHECK_REPORTS)/bad_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log /dev/null
+	! CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl > $(CHECK_REPORTS)/bad_clock_tree.log 2>&1
+	grep '^FAIL' $(CHECK_REPORTS)/bad_clock_tree.log
+
+$(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
+	$(MAKE) --no-print-directory route-gate
+
 # SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole run, then the project's own scripts. Each step runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency scan-shift views
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

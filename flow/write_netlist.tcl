@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] physical_cells.tcl]
 read_db $::env(PLACED_DB)
 
 # The RTL ties scan_out low and the chains drive it, so the equivalence check
@@ -10,4 +11,4 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-write_verilog -remove_cells TAPCELL_ASAP7_75t_L $::env(NETLIST)
+write_verilog -remove_cells [physical_only_masters] $::env(NETLIST)

@@ -1,2 +1,3 @@
+source [file join [file dirname [info script]] .. flow physical_cells.tcl]
 read_db $::env(PLACED_DB)
-write_verilog -remove_cells TAPCELL_ASAP7_75t_L $::env(NETLIST)
+write_verilog -remove_cells [physical_only_masters] $::env(NETLIST)

@@ -1,4 +1,4 @@
-include = "signoff/cistus.limits.toml"
+include = ["signoff/cistus.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -72,3 +72,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.285]
 output_ns = [0.0, 0.285]
+
+# UNUSED PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["syn_data[120]", "syn_data[121]", "syn_data[122]", "syn_data[123]", "syn_data[124]", "syn_data[125]"]
+reason = "no syndrome packet type uses bits 125:120; the interface note gives them as ignored"
