@@ -112,6 +112,8 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_route_drc.rpt: $(FLOW_RESULTS)/6_final.def ;
+
 $(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
@@ -168,7 +170,7 @@ EQUIVALENCE_LIBS := $(addprefix equivalence/lib/,$(addsuffix .lib,$(STDCELL_LIBS
 comma := ,
 space := $() $()
 
-$(EQUIVALENCE_DIR)/net.v: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/write_netlist.tcl
+$(EQUIVALENCE_DIR)/net.v: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
 

@@ -9,9 +9,9 @@ SIM_TIMEOUT ?= 600
 LANE_LATENCY_LIMIT ?= 10
 LANE_LATENCY_CASES ?= workload density
 
-# The placed database of the flow, written out with scan_out kept. A routed
-# netlist can be given instead with SCAN_NETLIST.
-SCAN_DB ?= $(SIM_ROOT)/build/flow/results/asap7/cistus/base/3_place.odb
+# The final routed database of the flow, written out with scan_out kept. Another
+# database can be given with SCAN_DB, or a netlist with SCAN_NETLIST.
+SCAN_DB ?= $(SIM_ROOT)/build/flow/results/asap7/cistus/base/6_final.odb
 SCAN_NETLIST ?= $(SIM_BUILD)/placed.v
 
 SIM_RTL = $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
