@@ -161,3 +161,25 @@ Later findings
        partial. Flips are written 9 cycles after the last read, and the
        assertion covers every flip.
      - the latency assertion in every bench run
+   * - L2
+     - The plan turned both root memories on their side. Their pins are 24 nm
+       squares on M4 under the macro's M4 obstruction, which the router can
+       enter only along an M4 track from outside the edge, and turned they
+       face the wrong way: global routing found no access to any of the 184
+       pins (``route-1``).
+     - serious
+     - The roots stand upright, back to back in the middle of the east part,
+       in the 169.6 um core that the grown design needs anyway. The floorplan
+       note gives the new east part.
+     - the router's pin access in every flow run; the floorplan check holds
+       the roots' orientation and place
+   * - L3
+     - The memories' clock pins, taken off the clock net and hung on the
+       register tree by hand, were clocked up to 80 ps away from the
+       registers they talk to; left on the net, the tree builder clocked them
+       up to 48 ps ahead of the registers (``route-2``, ``route-3``).
+     - moderate
+     - The memories stay on the clock net as sinks of the register tree, and
+       each one that arrives more than 15 ps before the registers' median
+       gets up to four trim buffers.
+     - the clock tree report over every register and memory clock pin
