@@ -22,6 +22,7 @@ module lane (
   logic [15:1]        mul1_carry;      // bit 0 is always zero
   logic [15:0]        product;
   logic [15:0]        mul2_product;
+  logic               mul2_sign_copy;  // sign for accumulator bits 23:20
   logic [23:0]        addend;
   logic [23:0]        kept;
 
@@ -101,10 +102,11 @@ module lane (
 
   always_ff @(posedge mul2_clk) begin
     mul2_product <= product;
+    mul2_sign_copy <= product[15];
   end
 
   // ACC
-  assign addend = 24'(signed'(mul2_product));
+  assign addend = {{4{mul2_sign_copy}}, {4{mul2_product[15]}}, mul2_product};
   assign kept = acc_value & {{6{~mul2_first[3]}}, {6{~mul2_first[2]}}, {6{~mul2_first[1]}}, {6{~mul2_first[0]}}};
 
   always_ff @(posedge acc_clk) begin
