@@ -39,21 +39,20 @@ module output_requantize (
   logic         rq1_valid;
   logic [1:0]   rq1_kind;
   logic [191:0] rq1_value;
-  logic [4:0]   rq1_shift [32];  // four copies per output
+  logic [4:0]   rq1_shift [48];  // six copies per output
+  logic         rq1_sign_copy [16];  // two copies of each output's sign
   logic [7:0]   rq1_stamp;
   logic [1:0]   rq1_present;
   logic [13:0]  rq1_qubit;
   logic         rq1_last;
-  logic [55:0]  shifted_low;
+  logic [63:0]  shifted_rounded;
   logic [7:0]   shifted_large;
   logic [7:0]   shifted_negative;
-  logic [7:0]   round_up;
   logic         rq2_valid;
   logic [1:0]   rq2_kind;
-  logic [55:0]  rq2_low;         // bits 6:0 of the shifted value
+  logic [63:0]  rq2_rounded;     // bits 6:0 of the shifted value, rounded
   logic [7:0]   rq2_large;       // bits 22:7 not all zero
   logic [7:0]   rq2_negative;
-  logic [7:0]   rq2_round_up;
   logic [7:0]   rq2_stamp;
   logic [1:0]   rq2_present;
   logic [13:0]  rq2_qubit;
@@ -102,40 +101,61 @@ module output_requantize (
       next_shift = shifts[14:10];
   end
 
-  // RQ2 SHIFT
-  // Each byte of the quotient has its own shift copy, so that one copy never drives the whole shifter.
+  // RQ2 SHIFT AND ROUND
+  // The shifter is written out stage by stage and carries a guard bit below the quotient, which ends
+  // as the half bit. Bit i of every stage takes its select from shift copy i / 6 and its sign fill
+  // from a sign copy, so no copy drives a whole stage. With a shift operator per quotient slice,
+  // synthesis built a shifter for every slice and a copy reached 30 sinks. The sticky bit has two
+  // copies, one for each half of the mask. The shift left this stage with slack, so the rounding
+  // add is done here and WR only saturates.
   always_comb begin
     logic signed [31:0] extended;
-    logic signed [31:0] shifted;
+    logic [24:0] guarded;
+    logic [24:0] stage;
+    logic [40:0] padded;
+    logic [31:0] mask_low;
+    logic [31:0] mask_high;
     logic [23:0] quotient;
+    logic fill;
     logic half;
     logic sticky;
+    logic round_up;
     for (int e = 0; e < 8; e++) begin
       extended = 32'(signed'(rq1_value[24*e+:24]));
-      for (int g = 0; g < 3; g++) begin
-        shifted = extended >>> rq1_shift[4*e+g];
-        quotient[8*g+:8] = shifted[8*g+:8];
+      guarded = {rq1_value[24*e+:24], 1'b0};
+      for (int level = 4; level >= 0; level--) begin
+        fill = level == 4 ? rq1_sign_copy[2*e] : rq1_sign_copy[2*e+1];
+        padded = {{16{fill}}, guarded};
+        stage = guarded;
+        for (int i = 0; i < 24; i++) begin
+          if (rq1_shift[6*e+i/6][level])
+            stage[i] = padded[i+(1<<level)];
+        end
+        guarded = stage;
       end
-      half = 1'b0;
+      quotient = guarded[24:1];
+      half = guarded[0];
+      mask_low = (32'd1 << (rq1_shift[6*e+4] - 5'd1)) - 32'd1;
+      mask_high = (32'd1 << (rq1_shift[6*e+5] - 5'd1)) - 32'd1;
       sticky = 1'b0;
-      if (rq1_shift[4*e+3] != 5'd0) begin
-        half = extended[rq1_shift[4*e+3]-5'd1];
-        sticky = (32'(extended) & ((32'd1 << (rq1_shift[4*e+3] - 5'd1)) - 32'd1)) != 32'd0;
-      end
-      shifted_low[7*e+:7] = quotient[6:0];
+      if (rq1_shift[6*e+4] != 5'd0 && (extended[11:0] & mask_low[11:0]) != 12'd0)
+        sticky = 1'b1;
+      if (rq1_shift[6*e+5] != 5'd0 && (extended[31:12] & mask_high[31:12]) != 20'd0)
+        sticky = 1'b1;
+      round_up = half & (sticky | quotient[0]);
+      shifted_rounded[8*e+:8] = {1'b0, quotient[6:0]} + 8'(round_up);
       shifted_large[e] = quotient[22:7] != 16'd0;
       shifted_negative[e] = quotient[23];
-      round_up[e] = half & (sticky | quotient[0]);
     end
   end
 
-  // WR ROUND AND SATURATE
-  // Only a positive value survives ReLU, so the shifted value is kept as its sign, its low seven bits
-  // and a flag for anything above 127.
+  // WR SATURATE
+  // Only a positive value survives ReLU, so the shifted value is kept as its sign, its rounded low
+  // seven bits with their carry, and a flag for anything above 127.
   always_comb begin
     logic [7:0] rounded;
     for (int e = 0; e < 8; e++) begin
-      rounded = {1'b0, rq2_low[7*e+:7]} + 8'(rq2_round_up[e]);
+      rounded = rq2_rounded[8*e+:8];
       packed_bytes[8*e+:8] = rounded;
       if (rq2_large[e] || rounded[7])
         packed_bytes[8*e+:8] = 8'd127;
@@ -227,8 +247,10 @@ module output_requantize (
 
   always_ff @(posedge rq1_clk) begin
     rq1_value <= biased;
-    for (int copy = 0; copy < 32; copy++)
+    for (int copy = 0; copy < 48; copy++)
       rq1_shift[copy] <= next_shift;
+    for (int copy = 0; copy < 16; copy++)
+      rq1_sign_copy[copy] <= biased[24*(copy/2)+23];
     rq1_stamp <= drain_valid ? drain_stamp : select_stamp;
   end
 
@@ -248,10 +270,9 @@ module output_requantize (
   end
 
   always_ff @(posedge rq2_clk) begin
-    rq2_low <= shifted_low;
+    rq2_rounded <= shifted_rounded;
     rq2_large <= shifted_large;
     rq2_negative <= shifted_negative;
-    rq2_round_up <= round_up;
     rq2_stamp <= rq1_stamp;
   end
 
