@@ -37,7 +37,7 @@ module predecoder #(
   logic [6:0]   read_address;
   logic         entry_load;
   logic         entry_layer1;
-  logic [3:0]   entry_tap;
+  logic [95:0]  entry_tap;
   logic         copy_load;
   logic [6:0]   copy_address;
   logic         entry_valid;

@@ -16,7 +16,7 @@ module sequencer #(
   output logic [6:0]   read_address,
   output logic         entry_load,
   output logic         entry_layer1,
-  output logic [3:0]   entry_tap,
+  output logic [95:0]  entry_tap,       // one copy per byte of the entry word
   output logic         copy_load,
   output logic [6:0]   copy_address,
   output logic         entry_valid,
@@ -239,6 +239,7 @@ module sequencer #(
   logic       b_last;
   logic [6:0] b_base;
   logic       b_copy;
+  logic [3:0] b_step_copy [24];   // tap for the weight store
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -270,6 +271,8 @@ module sequencer #(
       b_last <= 1'b0;
       b_base <= '0;
       b_copy <= 1'b0;
+      for (int copy = 0; copy < 24; copy++)
+        b_step_copy[copy] <= '0;
       copy_address <= '0;
       entry_valid <= 1'b0;
       entry_layer <= '0;
@@ -326,6 +329,8 @@ module sequencer #(
       b_last <= a_last;
       b_base <= a_base;
       b_copy <= a_copy;
+      for (int copy = 0; copy < 24; copy++)
+        b_step_copy[copy] <= a_step[3:0];
       copy_address <= read_address;
 
       // site 0 token
@@ -341,7 +346,10 @@ module sequencer #(
 
   assign entry_load = b_valid;
   assign entry_layer1 = b_layer == 2'd1;
-  assign entry_tap = b_step[3:0];
   assign copy_load = b_copy;
+
+  for (genvar copy = 0; copy < 24; copy++) begin : g_tap
+    assign entry_tap[4*copy+:4] = b_step_copy[copy];
+  end
 
 endmodule

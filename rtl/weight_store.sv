@@ -12,7 +12,7 @@ module weight_store (
   input  logic [6:0]   read_address,
   input  logic         entry_load,       // cycle after the read
   input  logic         entry_layer1,
-  input  logic [3:0]   entry_tap,
+  input  logic [95:0]  entry_tap,        // one copy per byte of entry_weight
   input  logic         copy_load,        // cycle after a swap read
   input  logic [6:0]   copy_address,
   output logic [191:0] entry_weight,
@@ -23,7 +23,7 @@ module weight_store (
   logic        active_bank;
   logic [63:0] bank_word [2];
   logic [63:0] read_word;
-  logic        read_bank;
+  logic [15:0] read_bank;         // one copy per 4 bits of the read word
   logic [63:0] layer1_weight [27];
   logic        bank_clk;
   logic        entry_clk;
@@ -47,7 +47,10 @@ module weight_store (
     );
   end
 
-  assign read_word = bank_word[read_bank];
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      read_word[4*i+:4] = bank_word[read_bank[i]][4*i+:4];
+  end
 
   clock_gate u_bank_gate (
     .clk         (clk),
@@ -60,11 +63,11 @@ module weight_store (
   always_ff @(posedge bank_clk) begin
     if (reset) begin
       active_bank <= 1'b0;
-      read_bank <= 1'b0;
+      read_bank <= '0;
     end else begin
       if (swap_start)
         active_bank <= ~active_bank;
-      read_bank <= active_bank;
+      read_bank <= {16{active_bank}};
     end
   end
 
@@ -93,11 +96,14 @@ module weight_store (
     .gated_clk   (entry_clk)
   );
 
+  // Bit b takes layer-1 word 9 (b / 64) + tap, with tap copy b / 8.
   always_ff @(posedge entry_clk) begin
-    if (entry_layer1)
-      entry_weight <= {layer1_weight[5'd18+5'(entry_tap)], layer1_weight[5'd9+5'(entry_tap)], layer1_weight[5'(entry_tap)]};
-    else
-      entry_weight <= {read_word, read_word, read_word};
+    for (int b = 0; b < 192; b++) begin
+      if (entry_layer1)
+        entry_weight[b] <= layer1_weight[5'(9 * (b / 64)) + 5'(entry_tap[4*(b/8)+:4])][b%64];
+      else
+        entry_weight[b] <= read_word[b%64];
+    end
   end
 
   // SWAP COPY
