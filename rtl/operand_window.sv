@@ -10,10 +10,11 @@ module operand_window #(
   input  logic               fill_zero,
   input  logic [63:0]        layer1_word,      // layer-1 bank read data
   input  logic [63:0]        layer2_word,      // layer-2 bank read data
-  input  logic [PORTS-1:0]   port_load,
-  input  logic [7*PORTS-1:0] port_slot,
+  input  logic [2*PORTS-1:0] port_load,        // two copies per port
+  input  logic [6*PORTS-1:0] port_row,         // ring row, one-hot
+  input  logic [12*PORTS-1:0] port_column,     // column, one-hot
   input  logic [PORTS-1:0]   port_zero,
-  input  logic               port_from_bank,
+  input  logic [14*PORTS-1:0] port_from_bank,  // one copy per 4 bits of a port
   output logic [64*PORTS-1:0] port_words
 );
 
@@ -22,12 +23,15 @@ module operand_window #(
 
   logic        data_valid;
   logic [6:0]  data_slot;
-  logic        data_zero;
+  logic [15:0] data_zero;          // one copy per 14 bits of a fill copy
   logic        write_valid;
   logic [6:0]  write_slot;
-  logic [55:0] fill_data;
+  logic [55:0] fill_word;
+  logic [55:0] fill_data [4];      // one copy per 18 window words
+  logic [55:0] bank_data;
   logic [55:0] word [ROWS*COLUMNS];
   logic [55:0] port_data [PORTS];
+  logic [55:0] port_select [PORTS];
   logic        fill_clk;
   logic        data_clk;
   logic        port_clk;
@@ -64,23 +68,29 @@ module operand_window #(
     if (reset) begin
       data_valid <= 1'b0;
       data_slot <= '0;
-      data_zero <= 1'b0;
+      data_zero <= '0;
       write_valid <= 1'b0;
       write_slot <= '0;
     end else begin
       data_valid <= fill_valid;
       data_slot <= fill_slot;
-      data_zero <= fill_zero;
+      data_zero <= {16{fill_zero}};
       write_valid <= data_valid;
       write_slot <= data_slot;
     end
   end
 
+  assign fill_word = pack(layer1_word);
+
   always_ff @(posedge data_clk) begin
-    if (data_zero)
-      fill_data <= '0;
-    else
-      fill_data <= pack(layer1_word);
+    for (int copy = 0; copy < 4; copy++) begin
+      for (int part = 0; part < 4; part++) begin
+        if (data_zero[4*copy+part])
+          fill_data[copy][14*part+:14] <= '0;
+        else
+          fill_data[copy][14*part+:14] <= fill_word[14*part+:14];
+      end
+    end
   end
 
   // WINDOW WORDS
@@ -98,29 +108,45 @@ module operand_window #(
     );
 
     always_ff @(posedge word_clk) begin
-      stored <= fill_data;
+      stored <= fill_data[a / 18];
     end
 
     assign word[a] = stored;
   end
 
   // PORTS
+  assign bank_data = pack(layer2_word);
+
   clock_gate u_port_gate (
     .clk         (clk),
-    .enable      ((|port_load) | port_from_bank),
+    .enable      ((|port_load) | port_from_bank[0]),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (port_clk)
   );
 
+  // The ring row and column come one-hot, so a word is picked by the AND of two lines. A binary slot
+  // left the decode to synthesis, which at times fed 55 gates from one slot bit.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_select[p] = '0;
+      for (int a = 0; a < ROWS * COLUMNS; a++) begin
+        if (port_row[6*p+a/COLUMNS] && port_column[12*p+a%COLUMNS])
+          port_select[p] = port_select[p] | word[a];
+      end
+    end
+  end
+
   always_ff @(posedge port_clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (port_from_bank)
-        port_data[p] <= pack(layer2_word);
-      else if (port_load[p] && port_zero[p])
-        port_data[p] <= '0;
-      else if (port_load[p])
-        port_data[p] <= word[port_slot[7*p+:7]];
+      for (int n = 0; n < 14; n++) begin
+        if (port_from_bank[14*p+n])
+          port_data[p][4*n+:4] <= bank_data[4*n+:4];
+        else if (port_load[2*p+n/7] && port_zero[p])
+          port_data[p][4*n+:4] <= '0;
+        else if (port_load[2*p+n/7])
+          port_data[p][4*n+:4] <= port_select[p][4*n+:4];
+      end
     end
   end
 

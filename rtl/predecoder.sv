@@ -152,12 +152,13 @@ module predecoder #(
   logic [6:0]         fill_address;
   logic [6:0]         fill_slot;
   logic               fill_zero;
-  logic [PORTS-1:0]   port_load;
-  logic [7*PORTS-1:0] port_slot;
+  logic [2*PORTS-1:0] port_load;
+  logic [6*PORTS-1:0] port_row;
+  logic [12*PORTS-1:0] port_column;
   logic [PORTS-1:0]   port_zero;
   logic               layer3_read;
   logic [6:0]         layer3_address;
-  logic               port_from_bank;
+  logic [14*PORTS-1:0] port_from_bank;
   logic [63:0]        layer1_word;
   logic [63:0]        layer2_word;
   logic [64*PORTS-1:0] port_words;
@@ -178,7 +179,8 @@ module predecoder #(
     .fill_slot      (fill_slot),
     .fill_zero      (fill_zero),
     .port_load      (port_load),
-    .port_slot      (port_slot),
+    .port_row       (port_row),
+    .port_column    (port_column),
     .port_zero      (port_zero),
     .layer3_read    (layer3_read),
     .layer3_address (layer3_address),
@@ -197,7 +199,8 @@ module predecoder #(
     .layer1_word    (layer1_word),
     .layer2_word    (layer2_word),
     .port_load      (port_load),
-    .port_slot      (port_slot),
+    .port_row       (port_row),
+    .port_column    (port_column),
     .port_zero      (port_zero),
     .port_from_bank (port_from_bank),
     .port_words     (port_words)

@@ -1,4 +1,4 @@
-// Window fill, window port slots and layer-2 bank reads, timed from the layer cycle count.
+// Window fill, window port selects and layer-2 bank reads, timed from the layer cycle count.
 module window_sequencer #(
   parameter int LANE_SITES = 12,
   parameter int PORTS = (LANE_SITES + 7) / 8
@@ -15,12 +15,13 @@ module window_sequencer #(
   output logic [6:0]         fill_address,
   output logic [6:0]         fill_slot,
   output logic               fill_zero,
-  output logic [PORTS-1:0]   port_load,
-  output logic [7*PORTS-1:0] port_slot,
+  output logic [2*PORTS-1:0] port_load,        // two copies per port
+  output logic [6*PORTS-1:0] port_row,         // ring row, one-hot
+  output logic [12*PORTS-1:0] port_column,     // column, one-hot
   output logic [PORTS-1:0]   port_zero,
   output logic               layer3_read,
   output logic [6:0]         layer3_address,
-  output logic               port_from_bank
+  output logic [14*PORTS-1:0] port_from_bank   // one copy per 4 bits of a port
 );
 
   localparam int PASSES = (120 + LANE_SITES - 1) / LANE_SITES;
@@ -96,6 +97,7 @@ module window_sequencer #(
   logic [4:0] raise_pass;
   logic [7:0] raise_last;
   logic [3:0] fill_row;
+  logic [3:0] fill_row_copy;    // for the fill address
   logic [3:0] fill_column;
   logic [3:0] fill_target;
 
@@ -108,6 +110,7 @@ module window_sequencer #(
       raise_pass <= '0;
       raise_last <= '0;
       fill_row <= 4'd12;
+      fill_row_copy <= 4'd12;
       fill_column <= '0;
       fill_target <= '0;
     end else begin
@@ -126,6 +129,7 @@ module window_sequencer #(
         raise_timer <= raise_timer - 7'd1;
       if (fill_start) begin
         fill_row <= '0;
+        fill_row_copy <= '0;
         fill_column <= '0;
         fill_target <= fill_limit(8'(LANE_SITES - 1));
       end else begin
@@ -133,6 +137,7 @@ module window_sequencer #(
           fill_target <= fill_limit(raise_last);
         if (fill_active && fill_column == 4'd11) begin
           fill_row <= fill_row + 4'd1;
+          fill_row_copy <= fill_row + 4'd1;
           fill_column <= '0;
         end else if (fill_active) begin
           fill_column <= fill_column + 4'd1;
@@ -151,10 +156,10 @@ module window_sequencer #(
       fill_zero <= 1'b0;
     end else begin
       fill_valid <= fill_active;
-      fill_read <= fill_active & is_stabilizer(fill_row, fill_column);
-      fill_address <= site_index(fill_row, fill_column);
-      fill_slot <= 7'd12 * 7'(fill_row % 4'd6) + 7'(fill_column);
-      fill_zero <= ~is_stabilizer(fill_row, fill_column);
+      fill_read <= fill_active & is_stabilizer(fill_row_copy, fill_column);
+      fill_address <= site_index(fill_row_copy, fill_column);
+      fill_slot <= 7'd12 * 7'(fill_row_copy % 4'd6) + 7'(fill_column);
+      fill_zero <= ~is_stabilizer(fill_row_copy, fill_column);
     end
   end
 
@@ -196,8 +201,9 @@ module window_sequencer #(
     logic [4:0] tap_row;
     logic [4:0] row;
     logic [4:0] column;
-    logic       load;
-    logic [6:0] slot;
+    logic [1:0] load;             // one copy per half of the port register
+    logic [5:0] row_hot;
+    logic [11:0] column_hot;
     logic       zero;
 
     assign start = layer2_run & (layer_cycle == 11'(8 * p));
@@ -247,8 +253,9 @@ module window_sequencer #(
         index_row <= '0;
         index_column <= '0;
         index_tap <= '0;
-        load <= 1'b0;
-        slot <= '0;
+        load <= '0;
+        row_hot <= '0;
+        column_hot <= '0;
         zero <= 1'b0;
       end else begin
         run <= now_run & ~finish;
@@ -265,10 +272,11 @@ module window_sequencer #(
         {index_row, index_column} <= site_place(index);
         index_tap <= now_tap;
 
-        // window slot
-        load <= index_valid;
+        // window word, as one-hot ring row and column
+        load <= {2{index_valid}};
         zero <= ~index_valid | (row > 5'd11) | (column > 5'd11) | ~is_stabilizer(row[3:0], column[3:0]);
-        slot <= 7'd12 * 7'(row % 5'd6) + 7'(column);
+        row_hot <= 6'd1 << (row % 5'd6);
+        column_hot <= 12'd1 << column;
       end
     end
 
@@ -277,8 +285,9 @@ module window_sequencer #(
         assert (!(start && run)) else $error("window port %0d restarted while running", p);
     end
 
-    assign port_load[p] = load;
-    assign port_slot[7*p+:7] = slot;
+    assign port_load[2*p+:2] = load;
+    assign port_row[6*p+:6] = row_hot;
+    assign port_column[12*p+:12] = column_hot;
     assign port_zero[p] = zero;
   end
 
@@ -308,7 +317,7 @@ module window_sequencer #(
       read_base <= '0;
       layer3_read <= 1'b0;
       layer3_address <= '0;
-      port_from_bank <= 1'b0;
+      port_from_bank <= '0;
     end else begin
       read_run <= now_read_run & ~((now_read_offset == 5'(LAYER3_LENGTH - 1)) & (now_read_pass == 5'(PASSES - 1)));
       read_offset <= now_read_offset + 5'd1;
@@ -321,7 +330,7 @@ module window_sequencer #(
       end
       layer3_read <= now_read_run & (int'(now_read_offset) < LANE_SITES) & (int'(now_read_base) + int'(now_read_offset) < 120);
       layer3_address <= now_read_base + 7'(now_read_offset);
-      port_from_bank <= layer3_read;
+      port_from_bank <= {14*PORTS{layer3_read}};
     end
   end
 
