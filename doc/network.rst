@@ -106,9 +106,10 @@ Six ring rows are enough for every ``S`` from 6 to 16: the rows read by pass
 
 There are ``ceil(S / 8)`` window ports. Port ``p`` serves sites ``8p`` to
 ``8p + 7``, whose ``k = 0`` cycles never coincide. The sequencer computes the
-slot of the site that port ``p`` serves two cycles ahead, the port registers
-the selected word one cycle ahead, and the site loads it at its own ``k = 0``
-cycle. In layer 3 both port registers take the layer-2 bank output instead.
+ring row and column of the word for the site that port ``p`` serves, both
+one-hot, two cycles ahead. The port registers the selected word one cycle
+ahead, and the site loads it at its own ``k = 0`` cycle. In layer 3 both port
+registers take the layer-2 bank output instead.
 
 Layer 3 and the partial-sum buffer
 ----------------------------------
@@ -167,9 +168,10 @@ MUL2     R+3    one parallel-prefix add of the two vectors, the product
 ACC      R+4    INT24 accumulator, wrapping, a single-cycle loop through a
                 parallel-prefix adder; the result is held here
 RQ1      R+5    finishing site selected, bias added (INT24, wrapping)
-RQ2      R+6    arithmetic right shift, half and sticky bits; the sign, bits
-                6 to 0 and a flag for bits 22 to 7 are kept
-WR       R+7    round half to even, saturation, ReLU; the word is written
+RQ2      R+6    arithmetic right shift, half and sticky bits, round half to
+                even; the sign, the rounded bits 6 to 0 with their carry and a
+                flag for bits 22 to 7 are kept
+WR       R+7    saturation, ReLU; the word is written
 =======  =====  ============================================================
 
 A negative Booth digit inverts its partial product, and its missing one goes
@@ -198,9 +200,30 @@ register               copies                          each copy drives
 ``psb_high``           four per slot, column and flip  6 entry input bits
 ``psb_second_high``    four per flip                   6 drain bits
 ``drain_select``       four per RQ1 select             6 operand or bias bits
-``rq1_shift``          four per output                 one quotient byte, or
-                                                       the half and sticky bits
+``b_step_copy``        24, of the tap bits             8 bits of the site 0
+                                                       word select
+``read_bank``          16                              4 bits of the bank read
+                                                       select
+``mul2_sign_copy``     one per lane, of the sign bit   accumulator bits 23 to
+                                                       20
+``fill_data``          four                            18 window words
+``data_zero``          four per ``fill_data`` copy     14 bits of the copy
+``port_from_bank``     14 per port                     4 bits of the port
+                                                       register
+port ``load``          two per port                    28 bits of the port
+                                                       register
+``fill_row``           one                             the fill address
+``rq1_shift``          six per output                  6 bits of every shifter
+                                                       stage, or half the
+                                                       sticky mask
+``rq1_sign_copy``      two per output                  the shifter's sign fill
 =====================  ==============================  =========================
+
+The requantizer's shifter is written out as five stages on the value and a
+guard bit, which ends as the half bit. Written as one shift per quotient
+byte, it gave each byte a shifter of its own, whose first stage is far wider
+than the byte. The window ports take the ring row and column of their word
+one-hot, so no register feeds a slot decoder.
 
 In layer 3 the selected partials go to the partial-sum buffer instead of RQ1.
 The buffer adds them at ``R + 5`` and holds a completed qubit in its drain
@@ -480,16 +503,29 @@ not changed, and it would need about 200 ps more logic to set WR's worst
 slack, so the stage balance still depends on the placement.
 
 Registers of the pre-decoder that drive more than 24 sinks went from 349 to
-135. A select counts about two sinks a bit (both polarities), which is why
-each copy above drives at most 8 bits of a select. These are still over:
+135. A select counts about two sinks a bit (both polarities), and synthesis
+at times ties one select to two or three inputs of a cell, which is why each
+copy above drives at most 8 bits of a select. A second round of copies then
+took the count to none:
 
-* ``rq1_shift``, 37 copies at up to 32 sinks, since a quotient byte takes
-  bits from the whole shifter;
-* the lanes' own ``mul2_product`` sign bits (38 at up to 29), which are no
-  broadcast;
-* the window's ``fill_data`` (72), the sequencer's ``b_step`` (134), the
-  weight store's ``read_bank`` (131) and two window controls, which have no
-  copies.
+==========================================  ==========  ==========
+register                                    sinks then  sinks now
+==========================================  ==========  ==========
+sequencer ``b_step`` (tap)                  134         17
+weight store ``read_bank``                  131         12
+window ``fill_data``                        72          18
+window sequencer ``port_from_bank``         70          17
+window ``data_zero``                        56          14
+requantizer ``rq1_shift``                   32          18
+lane ``mul2_product`` sign bit              29          16
+==========================================  ==========  ==========
+
+The figures are the most sinks of any copy after placement. The block then
+has 103,308 cells and 24,162 registers after synthesis, against 101,916 and
+23,637 before, and the placement's worst slack is +31.6 ps. The most loaded
+register of the pre-decoder is a lane site's ``done_lanes`` copy at 24 sinks.
+The stage spread is 101.2 ps, with WR at +132.2 ps on its ``round_count`` to
+``wr_address`` path, so the balance still depends on the placement.
 
 Open points
 -----------
