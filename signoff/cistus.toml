@@ -41,13 +41,7 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin, taken through the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset pin, taken through the two-stage reset synchronizer; scan shift bypasses no reset"
+reason = "asynchronous reset pin, taken through the two-stage reset synchronizer; the shift mode only shifts the chains, is not searched for crossings and bypasses no reset"
 
 # PORT ELECTRICALS AND THE OTHER MODE'S BUDGETS
 [[timing.port]]
