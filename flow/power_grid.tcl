@@ -25,12 +25,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The macros stand upright, so their M4 rails run across M5 straps. Over each
-# macro these are five times as dense as in the core, since the 5.4 um pitch
-# left the small register files on one or two via stacks a rail and 4.8% of
-# drop at their pins (signoff-1).
+# The macros stand upright, so their M4 rails run across the M5 straps.
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
     -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid upright_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid upright_macros -layers {M4 M5}
-add_pdn_connect -grid upright_macros -layers {M5 M6}

@@ -72,3 +72,13 @@ output_ns = [0.0, 0.285]
 what = "unread_input"
 names = ["syn_data[120]", "syn_data[121]", "syn_data[122]", "syn_data[123]", "syn_data[124]", "syn_data[125]"]
 reason = "no syndrome packet type uses bits 125:120; the interface note gives them as ignored"
+
+# REGISTER PAIRING
+# The partial-sum entries are registers (stored) inside a generate block and
+# are read through the array entry that they drive. The register check pairs
+# the RTL's entry with no netlist register and leaves 1,056 on each side
+# unpaired, and the touched flags that read them unproved. The equivalence
+# check of the routed netlist proves the whole block equal to the RTL.
+[[retimed]]
+registers = ["u_predecoder.u_partial_sums.*"]
+reason = "the register check names the generate-block registers stored by the array entry they drive and cannot pair them; the equivalence check proves the routed netlist equal to the RTL"
