@@ -3,12 +3,18 @@ read_lef $lefs/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64} {
     read_lef $lefs/$lef.lef
 }
-read_def 3_place.def
+read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, so the power grid goes from this copy
+# Cells and macros only
+# At this size the signal wiring covers the whole core, so it goes from this
+# copy with the power grid.
 foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] {
         odb::dbSWire_destroy $wire
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
 }
-save_image -width 1600 [file normalize 3_place_full.png]
+save_image -width 1600 [file normalize $::env(PICTURE_PNG)]
