@@ -149,12 +149,13 @@ flow-check: $(FLOW_RESULTS)/3_place.odb
 		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_placed.log; exit 1; }
 	grep -h '^check_floorplan' $(FLOW_BUILD)/check_floorplan.log $(FLOW_BUILD)/check_placed.log
 
-picture: $(FLOW_BUILD)/3_place.png
+picture: $(FLOW_BUILD)/3_place.png $(FLOW_BUILD)/final.png
 
-$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def
-	rm -f $(FLOW_BUILD)/3_place_full.png
-	cd $(FLOW_BUILD) && FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
-	convert $(FLOW_BUILD)/3_place_full.png -resize 1000x -colors 32 $@
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def $(FLOW_ROOT)/flow/picture.tcl
+	rm -f $(FLOW_BUILD)/$*_full.png
+	cd $(FLOW_BUILD) && FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$*.def PICTURE_PNG=$*_full.png \
+		$(OPENROAD) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture_$*.log 2>&1
+	convert $(FLOW_BUILD)/$*_full.png -resize 1000x -colors 32 $@
 
 # EQUIVALENCE
 # The checker refuses a path through a symbolic link and inputs in its own
