@@ -66,12 +66,21 @@ route-gate: $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_route_drc.rpt
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation
 # that no row lists, the clock tree report on the placed design, which has no
-# tree yet.
+# tree yet, and the placed-design reports with limits that the design cannot
+# meet (SLVT share 1%, stage spread 10 ps, 4 sinks, utilization 50%).
 own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
 	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(CHECK_REPORTS)/bad_drc.rpt
 	! tclsh scripts/route_gate.tcl $(CHECK_REPORTS)/bad_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log /dev/null
 	! CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl > $(CHECK_REPORTS)/bad_clock_tree.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_clock_tree.log
+	! CHECK_LIMIT=0.01 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_slvt_share.tcl > $(CHECK_REPORTS)/bad_slvt_share.log 2>&1
+	grep '^FAIL' $(CHECK_REPORTS)/bad_slvt_share.log
+	! CHECK_LIMIT=10 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_stage_balance.tcl > $(CHECK_REPORTS)/bad_stage_balance.log 2>&1
+	grep '^FAIL' $(CHECK_REPORTS)/bad_stage_balance.log
+	! CHECK_LIMIT=4 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clone_fanout.tcl > $(CHECK_REPORTS)/bad_clone_fanout.log 2>&1
+	grep '^FAIL' $(CHECK_REPORTS)/bad_clone_fanout.log
+	! CHECK_LIMIT=0.5 CHECK_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(CHECK_SHELL) -exit -no_init scripts/check_floorplan.tcl > $(CHECK_REPORTS)/bad_utilization.log 2>&1
+	grep '^FAIL utilization' $(CHECK_REPORTS)/bad_utilization.log
 
 $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 	$(MAKE) --no-print-directory route-gate

@@ -5,6 +5,11 @@ set chain_count 16
 set top_signal_layer M7
 set failures {}
 
+# A negative run sets a limit that the design cannot meet.
+if {[info exists ::env(CHECK_LIMIT)]} {
+    set placed_ceiling $::env(CHECK_LIMIT)
+}
+
 proc fail {text} {
     global failures
     lappend failures $text

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] read_placed.tcl]
 
 set limit 24
+
+# A negative run sets a limit that the design cannot meet.
+if {[info exists ::env(CHECK_LIMIT)]} {
+    set limit $::env(CHECK_LIMIT)
+}
 set scope u_predecoder.
 
 # SINKS BEHIND BUFFERS

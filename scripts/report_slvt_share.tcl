@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] read_placed.tcl]
 
 set limit 0.28
 
+# A negative run sets a limit that the design cannot meet.
+if {[info exists ::env(CHECK_LIMIT)]} {
+    set limit $::env(CHECK_LIMIT)
+}
+
 # COUNT BY THRESHOLD
 # Taps, fill and end caps carry no logic and are left out of the share.
 set counts [dict create LVT 0 SLVT 0 RVT 0]

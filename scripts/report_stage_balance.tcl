@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] read_placed.tcl]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set limit_ps 107.0
 
+# A negative run sets a limit that the design cannot meet.
+if {[info exists ::env(CHECK_LIMIT)]} {
+    set limit_ps $::env(CHECK_LIMIT)
+}
+
 # SLOW CORNER
 source [file join [file dirname [info script]] read_corner.tcl]
 read_sdc $root/constraints/func.sdc
