@@ -130,11 +130,11 @@ The grid takes the current from bumps on M9 down to the M1 and M2 rails.
 layer    use                       width (um)  pitch      offset
 =======  ========================  ==========  =========  ========
 M1, M2   rails along the rows      0.018       0.54       0
-M5       fine straps               0.12        5.4        0.3
-M6       fine straps               0.288       5.4        0.513
-M7       stacking straps           0.544       10.8       2.0
-M8       wide straps               1.6         21.6       4.0
-M9       wide straps, bump layer   1.6         21.6       4.0
+M5       fine straps               0.12        2.7        0.3
+M6       fine straps               0.16        2.7        0.513
+M7       stacking straps           0.544       5.4        2.0
+M8       wide straps               1.6         10.8       4.0
+M9       wide straps, bump layer   1.6         10.8       4.0
 =======  ========================  ==========  =========  ========
 
 * Every macro stands upright, so its horizontal M4 rails are crossed and
@@ -146,15 +146,29 @@ M9       wide straps, bump layer   1.6         21.6       4.0
 IR drop
 -------
 
-A first estimate of power at the typical corner, from the placed netlist of
-``place-1`` with 10% input activity and no clock tree, is 250 mW, of which
-55 mW is in the memories. With the clock tree we expect about 300 mW, which is
-about 6 W/mm2 over the core. That is close to four times the density at which a grid like this one,
-fed at one point per bump with bumps 50 um apart on each rail, dropped 2.7%.
-We therefore plan the power sources at a 25 um pitch on each rail, placed on
-the M9 straps, and will widen the M8 and M9 straps if the first full run with
-the real workload drops more than 3% on either rail. The estimate is weak on
-activity, and signoff's drop at the workload's power decides.
+The grid is fed as the chip will feed it, from bumps on a 25 um grid for each
+rail, with the VSS bumps 12.5 um east of the VDD bumps. Each bump is one source
+point on the nearest M9 strap of its rail (77 for VDD and 70 for VSS), so the
+number of sources does not grow with the strap count.
+``scripts/power_sources.tcl`` writes them into ``signoff/power_sources.toml``
+from the routed database.
+
+Nearly all of the current is drawn by the memories. Sign-off adds 4 mW for each
+of the 12 macros to their own internal power, and the worst drop sits at the
+hand-off register files in the east, where two macros stand close together.
+
+=====================  ============  ==========  ==========  ===========
+grid                   run           VDD         VSS         limit
+=====================  ============  ==========  ==========  ===========
+M5 and M6 at 5.4 um    signoff-1     4.76%       4.76%       3%
+M5 and M6 at 2.7 um    route-5       2.29%       2.11%       3%
+=====================  ============  ==========  ==========  ===========
+
+The first grid also fed every M9 strap at a 25 um step, which gave more source
+points than the bumps would. Its drop was in the lower straps and the vias
+over the macros' M4 rails, so doubling the strap density on M5 to M9 roughly
+halved it. A pair of the denser straps with its spacing blocks about a fifth
+of the M5 and M6 width, and the design still routed with no violation.
 
 Clock plan
 ----------

@@ -179,5 +179,10 @@ of the round budget for union-find back-pressure, and the block stays inside
 the size at which the whole sign-off fits this machine. With the timing fixes
 that followed, run ``place-3`` gave 97,374 cells after synthesis and 102,160
 placed. The register copies that bound broadcast fanout then brought it to
-101,916 and 107,080 (run ``place-4``). The planned size is corrected to about
-107,000 placed cells; the run records give the measured count of each run.
+101,916 and 107,080 (run ``place-4``). The copies that took every broadcast
+to 24 sinks or fewer brought the frozen RTL to 103,308 cells after synthesis
+(24,162 registers) and 109,019 placed. The clock tree adds 1,658 buffers and
+hold repair 16,576, most of them on scan inputs in shift mode, so the routed
+block holds 130,878 cells besides fill and taps (run ``route-5``). The planned
+size is corrected to about 109,000 placed cells; the run records give the
+measured count of each run.

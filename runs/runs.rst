@@ -53,3 +53,48 @@ Each run's record is the file of the same name in this folder.
      - --
      - --
      - 17,719
+   * - route-1
+     - b79d9a8
+     - global route, stopped (no access to the turned roots' pins)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - route-2
+     - b79d9a8
+     - detailed route
+     - -8.6 (placement estimate)
+     - --
+     - --
+     - 92 edges, free tracks
+     - 0
+     - --
+   * - route-3
+     - ad9a71d
+     - GDS (memory clock skew 92 ps)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+   * - route-4
+     - 92a594d
+     - GDS, whole sign-off ``signoff-1``
+     - 20.2
+     - 0.0
+     - 2.6
+     - 210 edges, free tracks
+     - 0
+     - --
+   * - route-5
+     - 29c2b58
+     - GDS, whole sign-off ``signoff-2``
+     - 10.5
+     - 0.0
+     - 5.3
+     - 163 edges, free tracks
+     - 0
+     - 20,266
