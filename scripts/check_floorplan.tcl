@@ -100,9 +100,10 @@ set root_z [macro_named fakeram7_2048x39 {^u_z_engine\.}]
 if {$root_x eq "" || $root_z eq ""} {
     fail "both root memories present"
 } else {
-    check [expr {[$root_x getOrient] eq "R0" && [[$root_x getBBox] yMin] == [$core yMin]}] \
+    # The macro script snaps each macro to the 48 nm pin grid, up from the edge.
+    check [expr {[$root_x getOrient] eq "R0" && [microns [expr {[[$root_x getBBox] yMin] - [$core yMin]}]] < 0.048}] \
         "X root memory upright on the south edge, pins facing west ([$root_x getOrient])"
-    check [expr {[$root_z getOrient] eq "MY" && [[$root_z getBBox] yMin] == [$core yMin]}] \
+    check [expr {[$root_z getOrient] eq "MY" && [microns [expr {[[$root_z getBBox] yMin] - [$core yMin]}]] < 0.048}] \
         "Z root memory upright on the south edge, pins facing east ([$root_z getOrient])"
     check [expr {[[$root_x getBBox] xMax] == [[$root_z getBBox] xMin]}] "root memories back to back"
 }
