@@ -50,7 +50,7 @@ Plan review
        gate was closed during reset, and the beat was written after release.
      - serious
      - The internal reset is ORed into every clock gate's enable.
-     - ``test=reset_traffic``; the four-state reset simulation (not written yet)
+     - ``test=reset_traffic``; the four-state reset simulation (``make reset-sim``), which passes on the frozen RTL
    * - R5
      - A swap took effect at the front end's round boundary while the lane
        array lagged, so earlier rounds used the new weights, and writes
@@ -66,13 +66,13 @@ Plan review
      - serious
      - A written-word map per bank refuses such a swap and reports it. A
        reset-cleared round count makes earlier rounds read as zero.
-     - ``test=config_swap``; the four-state reset simulation and gate-level runs from random starts (neither run yet)
+     - ``test=config_swap``; the four-state reset simulation (``make reset-sim``) and sign-off's gate-level runs from three random starts and from all ones (``signoff-2``), which pass
    * - R7
      - A window tag in the root entry matched power-up contents with
        probability 2^-15 a node and wrapped after 0.36 s.
      - moderate
      - Every window writes all 1,320 root entries and clears its edge state.
-     - ``test=windows``; gate-level runs from random starts (not run yet)
+     - ``test=windows``; sign-off's gate-level runs from random starts (``signoff-2``), which pass
    * - R8
      - An asynchronous reset dropped ``syn_ready`` and ``cor_valid`` inside
        the neighbours' capture window.
@@ -85,7 +85,7 @@ Plan review
      - moderate
      - The trunk is 32 nm wide with an empty track on each side, or 160 nm
        with 72 nm spacing.
-     - the router's check and sign-off DRC on the routed block (not run yet)
+     - the router's check on the routed block (0 violations, ``route-5``) and sign-off's DRC (``signoff-2``), which pass
 
 Second review
 -------------

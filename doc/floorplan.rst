@@ -31,23 +31,24 @@ are as follows:
   core area over that height, rounded to whole sites of 0.054 um.
 * The die adds 1.08 um on every side for the pins.
 
-For the RTL of ``place-3`` (LANE_SITES = 10) the stage wrote the following:
+For the frozen RTL (LANE_SITES = 10, run ``route-5``) the stage wrote the
+following:
 
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-standard cells after synthesis         14,786
-SDFH over DFFHQN, 22,224 flops         1,620
-sizing in the floorplan's repair       197
-standard cells with scan               16,603
+standard cells after synthesis         15,711
+SDFH over DFFHQN, 24,162 flops         1,761
+sizing in the floorplan's repair       210
+standard cells with scan               17,682
 macros (12)                            11,496
-total                                  28,099
-core at 63%                            44,602
+total                                  29,177
+core at 63%                            46,313
 =====================================  ============
 
-The core is 618 rows (166.86 um) by 4,950 sites (267.3 um), an aspect ratio
-of 1.602, and the die is 269.46 by 169.02 um. The floorplan check then reads
-62.9% at the floorplan. The figures go to ``outline.rpt`` in the flow's
+The core is 630 rows (170.100 um) by 5,042 sites (272.268 um), an aspect ratio
+of 1.601, and the die is 274.428 by 172.260 um (47,273 um2). This is the
+outline of the frozen RTL. The figures go to ``outline.rpt`` in the flow's
 reports on every run.
 
 In the east part each root memory, its 12 um pin channel and its edge-growth

@@ -3,7 +3,10 @@ Runs
 
 One row per run that decided something. Timing is at SS (slow corner, max RC)
 with 5% OCV and 21 ps setup uncertainty unless the record says otherwise.
-Each run's record is the file of the same name in this folder.
+Each run's record is the file of the same name in this folder. The whole
+sign-off runs are recorded in ``signoff-1`` and ``signoff-2``, and
+``signoff.csv`` holds the figures that the sign-off command wrote for
+``signoff-2`` with ``--record``; it is generated and not edited.
 
 .. list-table::
    :header-rows: 1

@@ -7,43 +7,56 @@ sure of, and two union-find engines decode the residual detection events over
 a 22-round sliding window. It is one flat ASAP7 block, `cistus`, built for
 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, with 12 SRAM macros.
 
-![Placed layout, run place-4](runs/place-4.png)
+![Routed layout, run route-5](runs/route-5.png)
 
-*Placed layout of run `place-4` (commit `8262a52`, 80 lanes): history memories in the west corners, the pre-decoder's weight and activation column, and the union-find engines between the two root memories that lie along the north and south edges.*
+*Routed layout of run `route-5` (commit `29c2b58`), cells and macros with the
+M9 supply straps; signal wiring is left out of the picture. History memories
+stand in the west corners, the weight and activation memories in the middle,
+and the two root memories back to back in the east part between the engines'
+edge memories and the hand-off register files.*
 
 ## Targets and results
 
-Figures are from the run or commit named; "not run" means the stage that gives
-the figure has not been reached. Timing is at SS with 5% derates and 21 ps
-setup uncertainty.
+Figures are from the run named. Timing is at SS with 5% derates and 21 ps
+setup uncertainty, and hold at FF with 10 ps, on the routed layout's
+extraction.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +37.8 ps WNS, 0 TNS after placement, ideal clock | `place-4` |
-| hold, FF, 10 ps uncertainty | met | not run (no clock tree yet) | |
+| clock, SS 0.63 V 100 C | 714 ps | +10.5 ps WNS, 0 TNS in the flow; +16.6 ps in sign-off | `route-5`, `signoff-2` |
+| hold, FF, 10 ps uncertainty | met | +5.3 ps WNS in the flow; +5.1 ps in sign-off | `route-5`, `signoff-2` |
+| router violations | none | 0 | `route-5` |
 | round cycles | 1,400 at most | 1,199 | bench `test=workload`, 80 lanes |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
-| placed cells | about 82,000 | 107,080 | `place-4` |
-| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan (270.9 x 169.6 um core) | `place-4` |
-| SLVT share | 28% of cells at most | 7.3% | `place-4` |
-| lane latency | 10 cycles at most | 7 cycles in layers 1 and 2, 9 for layer-3 flips; an RTL assertion checks every output in every bench run | bench |
-| insertion delay, skew | 380 ps, 60 ps | not run | |
-| static IR drop | 3% per rail | not run | |
-| broadcast fanout after cloning | 24 sinks | 134 (135 registers over 24); was 621 in `checks-1` | placement of `fb33bff`, see `signoff/pending` |
-| stage balance | 107 ps | 89.2 ps spread; was 145.9 in `checks-1`, and one placement of the same RTL gave 125.2 | placement of `fb33bff`, see `signoff/pending` |
-| pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check, `place-4` |
+| placed cells | about 82,000 | 109,019 placed, 130,878 routed | `route-5`, see `signoff/pending` |
+| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um | `route-5` |
+| SLVT share | 28% of cells at most | 8.4% | `route-5` |
+| lane latency | 10 cycles at most | 9 cycles (layer-3 flips), 7 in layers 1 and 2 | `route-5` |
+| insertion delay, skew | 380 ps, 60 ps | 357.7 ps, 46.8 ps | `route-5` |
+| static IR drop | 3% per rail | 2.29% VDD, 2.11% VSS | `signoff-2` |
+| broadcast fanout after cloning | 24 sinks | 24 | `route-5` |
+| stage balance | 107 ps | 93.9 ps | `route-5` |
+| scan | 16 chains, shift simulation | 16 chains, 0 wrong bits | `route-5` |
+| pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
 
 ## Status
 
-The block is **not signed off**. It has reached a placed database at full
-size; clock tree, routing, GDS and the whole sign-off run have not been run.
-From the sign-off command, `lock`, `design`, `bench` and `mutants` pass
-(26 of 30 drawn mutants and 19 of 20 in control logic caught); coverage,
-gate-level simulation and every layout, timing and deck check have not been
-run. Our own placed-design reports meet the SLVT share and, on the last
-placement, stage balance; clone fanout still misses. Every open item stands in `signoff/pending`
-with its figure.
+The block is **not signed off**. The whole sign-off run `signoff-2`, on the layout of `route-5`,
+ended in SIGNOFF OPEN: 27 checks passed, among them slack in `func` and
+`shift` at SS, TT and FF, clocks, IR drop, DRC, LVS, gate-level simulation and
+coverage (99.9% of lines, 99.8% of branches). The one miss is the mutant bar
+over all modules, 25 of 30 caught against 26, whose five survivors change
+nothing at the ports under legal inputs. Our own checks pass: floorplan and
+scan, clock tree, stage balance, clone fanout, SLVT share, the routed-design
+gate, the four-state reset, lane latency and scan shift simulations, and the
+hand-off views. Every open item stands in `signoff/pending` with its figure,
+and `runs/signoff-2.rst` records the run.
+
+**RTL freeze** is declared at commit `f3c5b6a`, the last change to `rtl/`.
+The layout of `route-5` and the whole sign-off run `signoff-2` are built from
+that RTL at commit `29c2b58`. The outline of the frozen RTL, a die of 274.428 by
+172.260 um, is derived in the floorplan note, section Outline.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 join.
@@ -77,11 +90,26 @@ Test command (CI runs exactly this):
 
     bash .ci/run
 
-It runs `signoff run signoff/cistus.toml --only lock,design,bench`, the flow at
-full size as far as it reaches, `signoff run --early` on the placed design,
-the floorplan and scan check, and the equivalence check of the last netlist
-against the RTL.
+It runs `signoff run signoff/cistus.toml --only lock,design,bench,coverage,mutants`,
+the flow at full size from synthesis to GDS, `signoff run --early` on the
+placed design, the floorplan and scan check, the stage-balance, clone-fanout
+and SLVT reports, the routed-design gate (router
+violations, setup at SS and hold at FF against `signoff/pending`), the clock
+tree report, the equivalence check of the routed netlist against the RTL, the
+scan shift, four-state reset and lane latency simulations, the hand-off views,
+and the negative
+runs of our own checks. On this machine the flow takes a few minutes and the
+whole script about half an hour.
 
-Other targets: `make cases` regenerates the bench's vectors from the model,
-`make synth`, `make floorplan`, `make place` run the flow's stages, and
-`make signoff` runs the whole sign-off.
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make cases` | regenerates the bench's vectors from the model |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow's stages, each redone when its inputs' content changes |
+| `make picture` | pictures of the placed and the routed layout |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back |
+| `make checks`, `clock-tree`, `route-gate` | our own placed and routed design reports |
+| `make reset-sim`, `lane-latency`, `scan-shift` | our own simulations |
+| `make own-checks` | all of our own checks |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off, then our own checks (about 90 minutes on four jobs) |
