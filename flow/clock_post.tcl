@@ -72,6 +72,10 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# SCAN ORDER BY CLOCK LEAF
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin 0
