@@ -45,7 +45,7 @@ SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
-CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_post.tcl) $(FLOW_ROOT)/tools/trunk_layers.tcl
+CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_post.tcl scan_restitch.tcl) $(FLOW_ROOT)/tools/trunk_layers.tcl
 ROUTE_SCRIPTS = $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/tools/trunk_layers.tcl
 
 $(FLOW_STAMPS)/synth: FORCE
