@@ -1,6 +1,6 @@
 # CHAINS AS STITCHED
-# Each chain runs from its scan_in buffer through QN to SI links to the
-# scan_out buffer that the stitch after global placement put in.
+# Each chain runs from its scan_in port through QN to SI links to its
+# scan_out port, as the stitch after global placement left it.
 set block [ord::get_db_block]
 set chain_count 16
 
@@ -26,26 +26,6 @@ proc scan_source {net} {
     return ""
 }
 
-# The pin or port on the way to scan_out that hangs on the last flop's QN net
-proc tail_pin {bterm} {
-    set net [$bterm getNet]
-    set pin $bterm
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} { return [list $pin $inst] }
-        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $inputs] != 1} { return "" }
-        set pin [lindex $inputs 0]
-        set net [$pin getNet]
-    }
-    return ""
-}
-
 set next_of [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
@@ -58,7 +38,6 @@ foreach inst [$block getInsts] {
 
 set chains {}
 set head_nets {}
-set tail_pins {}
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain {}
     set flop "scan_in\[$index\]"
@@ -66,13 +45,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set flop [dict get $next_of $flop]
         lappend chain $flop
     }
-    set tail [tail_pin [$block findBTerm "scan_out\[$index\]"]]
-    if {[llength $chain] == 0 || [lindex $tail 1] ne [lindex $chain end]} {
+    set tail [scan_source [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    if {[llength $chain] == 0 || $tail ne [lindex $chain end]} {
         error "scan_restitch: chain $index does not run from scan_in to scan_out"
     }
     lappend chains $chain
     lappend head_nets [[[lindex $chain 0] findITerm SI] getNet]
-    lappend tail_pins [lindex $tail 0]
 }
 
 if {[llength [concat {*}$chains]] != [dict size $next_of]} {
@@ -82,10 +60,11 @@ if {[llength [concat {*}$chains]] != [dict size $next_of]} {
 # ORDER BY CLOCK NET
 # Hold repair after the tree put a buffer on nearly every scan input whose
 # flop sits on another clock leaf than the one before it, and on almost none
-# where both share a leaf (15,980 and 127 of 16,576 in route-5). So each chain visits its flops leaf by leaf, leaves
-# in the order of their first flop in the placed chain and flops within a leaf
-# in their placed order. The reset synchronizer's second stage stays right
-# behind the first, so that no chain ends on the first stage.
+# where both share a leaf (15,980 buffers on 16,299 links across leaves and
+# 127 on 7,847 links within a leaf in route-5). So each chain visits its flops
+# leaf by leaf, leaves in the order of their first flop in the placed chain and
+# flops within a leaf in their placed order. The reset synchronizer's second
+# stage stays right behind the first, so that no chain ends on the first stage.
 set first_stage ""
 set second_stage ""
 foreach inst [$block getInsts] {
@@ -108,23 +87,26 @@ set crossings_before 0
 set crossings_after 0
 set reordered {}
 foreach chain $chains {
+    # The chain keeps its first and last flops, because their scan nets may
+    # reach the ports through buffers that also drive functional loads.
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    if {$last eq $second_stage} { set last $first_stage }
     set groups [dict create]
     set order {}
     foreach flop $chain {
-        if {$flop eq $second_stage} { continue }
+        if {$flop in [list $first $last $second_stage]} { continue }
         set clock [[[$flop findITerm CLK] getNet] getName]
         if {![dict exists $groups $clock]} { lappend order $clock }
         dict lappend groups $clock $flop
     }
     set new {}
-    foreach clock $order {
-        foreach flop [dict get $groups $clock] {
-            lappend new $flop
-            if {$flop eq $first_stage} { lappend new $second_stage }
-        }
+    foreach flop [concat [list $first] {*}[lmap clock $order {dict get $groups $clock}] [list $last]] {
+        lappend new $flop
+        if {$flop eq $first_stage} { lappend new $second_stage }
     }
-    if {[llength $new] != [llength $chain]} {
-        error "scan_restitch: chain of [llength $chain] flops reordered to [llength $new]"
+    if {[llength $new] != [llength $chain] || [lindex $new 0] ne [lindex $chain 0] || [lindex $new end] ne [lindex $chain end]} {
+        error "scan_restitch: chain of [llength $chain] flops reordered to [llength $new], or its ends moved"
     }
     foreach list [list $chain $new] counter {crossings_before crossings_after} {
         for {set k 1} {$k < [llength $list]} {incr k} {
@@ -137,8 +119,8 @@ foreach chain $chains {
 }
 
 # STITCH AGAIN
-# The first flop takes the old first flop's scan net from the port, and each
-# other scan input hangs on its new predecessor's QN net. Buffers and
+# The first and last flops stay, and each other scan input hangs on its new
+# predecessor's QN net. Buffers and
 # inverters that fed only scan inputs are left without loads and go.
 set old_nets {}
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -152,9 +134,6 @@ for {set index 0} {$index < $chain_count} {incr index} {
     for {set k 1} {$k < [llength $chain]} {incr k} {
         [[lindex $chain $k] findITerm SI] connect [[[lindex $chain [expr {$k - 1}]] findITerm QN] getNet]
     }
-    set pin [lindex $tail_pins $index]
-    $pin disconnect
-    $pin connect [[[lindex $chain end] findITerm QN] getNet]
 }
 
 set removed 0
