@@ -117,8 +117,11 @@ Clock, reset and test
   wrapper, whose enable is ORed with the internal reset so that a reset
   reaches banks whose enable is off (review R4).
 * Full scan: 16 chains of SDFH flops, swapped in after the floorplan and
-  stitched by location after global placement. SDFH has only QN, so the
-  chains invert. No chain ends on the synchronizer's first stage.
+  stitched by location after global placement. Once the clock tree is built,
+  each chain is put in order again so that it visits its flops clock leaf by
+  clock leaf, which keeps most scan links within one leaf and spares hold
+  buffers. SDFH has only QN, so the chains invert. No chain ends on the
+  synchronizer's first stage.
 
 Constraints
 -----------
@@ -181,8 +184,9 @@ that followed, run ``place-3`` gave 97,374 cells after synthesis and 102,160
 placed. The register copies that bound broadcast fanout then brought it to
 101,916 and 107,080 (run ``place-4``). The copies that took every broadcast
 to 24 sinks or fewer brought the frozen RTL to 103,308 cells after synthesis
-(24,162 registers) and 109,019 placed. The clock tree adds 1,658 buffers and
-hold repair 16,576, most of them on scan inputs in shift mode, so the routed
-block holds 130,878 cells besides fill and taps (run ``route-5``). The planned
-size is corrected to about 109,000 placed cells; the run records give the
-measured count of each run.
+(24,162 registers) and 109,019 placed. The clock tree adds 1,658 buffers.
+Hold repair added 19,506 more in ``route-5``, most of them on scan links
+between clock leaves, and 7,181 once the chains were put in order by leaf
+after the tree, so the routed block holds 118,431 cells besides fill and taps
+(run ``route-6``). The planned size is corrected to about 109,000 placed
+cells; the run records give the measured count of each run.

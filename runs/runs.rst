@@ -4,9 +4,9 @@ Runs
 One row per run that decided something. Timing is at SS (slow corner, max RC)
 with 5% OCV and 21 ps setup uncertainty unless the record says otherwise.
 Each run's record is the file of the same name in this folder. The whole
-sign-off runs are recorded in ``signoff-1`` and ``signoff-2``, and
-``signoff.csv`` holds the figures that the sign-off command wrote for
-``signoff-2`` with ``--record``; it is generated and not edited.
+sign-off runs are recorded in ``signoff-1``, ``signoff-2`` and ``signoff-3``,
+and ``signoff.csv`` holds the figures that the sign-off command wrote for
+``signoff-3`` with ``--record``; it is generated and not edited.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +101,12 @@ sign-off runs are recorded in ``signoff-1`` and ``signoff-2``, and
      - 163 edges, free tracks
      - 0
      - 20,266
+   * - route-6
+     - 5f5be15
+     - GDS, whole sign-off ``signoff-3``
+     - 27.0
+     - 0.0
+     - 3.8
+     - 25 edges, free tracks
+     - 0
+     - 19,272

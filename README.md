@@ -7,9 +7,9 @@ sure of, and two union-find engines decode the residual detection events over
 a 22-round sliding window. It is one flat ASAP7 block, `cistus`, built for
 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, with 12 SRAM macros.
 
-![Routed layout, run route-5](runs/route-5.png)
+![Routed layout, run route-6](runs/route-6.png)
 
-*Routed layout of run `route-5` (commit `29c2b58`), cells and macros with the
+*Routed layout of run `route-6` (commit `5f5be15`), cells and macros with the
 M9 supply straps; signal wiring is left out of the picture. History memories
 stand in the west corners, the weight and activation memories in the middle,
 and the two root memories back to back in the east part between the engines'
@@ -23,40 +23,41 @@ extraction.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +10.5 ps WNS, 0 TNS in the flow; +16.6 ps in sign-off | `route-5`, `signoff-2` |
-| hold, FF, 10 ps uncertainty | met | +5.3 ps WNS in the flow; +5.1 ps in sign-off | `route-5`, `signoff-2` |
-| router violations | none | 0 | `route-5` |
+| clock, SS 0.63 V 100 C | 714 ps | +27.0 ps WNS, 0 TNS in the flow; +32.0 ps in sign-off | `route-6`, `signoff-3` |
+| hold, FF, 10 ps uncertainty | met | +3.8 ps WNS in the flow; +5.5 ps in sign-off | `route-6`, `signoff-3` |
+| router violations | none | 0 | `route-6` |
 | round cycles | 1,400 at most | 1,199 | bench `test=workload`, 80 lanes |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
-| placed cells | about 82,000 | 109,019 placed, 130,878 routed | `route-5`, see `signoff/pending` |
-| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um | `route-5` |
-| SLVT share | 28% of cells at most | 8.4% | `route-5` |
-| lane latency | 10 cycles at most | 9 cycles (layer-3 flips), 7 in layers 1 and 2 | `route-5` |
-| insertion delay, skew | 380 ps, 60 ps | 357.7 ps, 46.8 ps | `route-5` |
-| static IR drop | 3% per rail | 2.29% VDD, 2.11% VSS | `signoff-2` |
-| broadcast fanout after cloning | 24 sinks | 24 | `route-5` |
-| stage balance | 107 ps | 93.9 ps | `route-5` |
-| scan | 16 chains, shift simulation | 16 chains, 0 wrong bits | `route-5` |
+| placed cells | about 82,000 | 109,019 placed, 118,431 routed | `route-6`, see `signoff/pending` |
+| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um | `route-6` |
+| SLVT share | 28% of cells at most | 8.4% | `route-6` |
+| lane latency | 10 cycles at most | 9 cycles (layer-3 flips), 7 in layers 1 and 2 | RTL simulation |
+| insertion delay, skew | 380 ps, 60 ps | 351.7 ps, 40.3 ps | `route-6` |
+| static IR drop | 3% per rail | 2.28% VDD, 2.11% VSS | `signoff-3` |
+| broadcast fanout after cloning | 24 sinks | 24 | `route-6` |
+| stage balance | 107 ps | 93.9 ps | `route-6` |
+| scan | 16 chains, shift simulation | 16 chains, 0 wrong bits | `route-6` |
 | pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run `signoff-2`, on the layout of `route-5`,
-ended in SIGNOFF OPEN: 27 checks passed, among them slack in `func` and
-`shift` at SS, TT and FF, clocks, IR drop, DRC, LVS, gate-level simulation and
-coverage (99.9% of lines, 99.8% of branches). The one miss is the mutant bar
-over all modules, 25 of 30 caught against 26, whose five survivors change
-nothing at the ports under legal inputs. Our own checks pass: floorplan and
-scan, clock tree, stage balance, clone fanout, SLVT share, the routed-design
-gate, the four-state reset, lane latency and scan shift simulations, and the
-hand-off views. Every open item stands in `signoff/pending` with its figure,
-and `runs/signoff-2.rst` records the run.
+The block is **not signed off**. The whole sign-off run `signoff-3`, on the
+layout of `route-6`, ended in SIGNOFF OPEN: 27 checks passed, among them slack
+in `func` and `shift` at SS, TT and FF, clocks, IR drop, DRC, LVS, equivalence,
+gate-level simulation and coverage (99.9% of lines, 99.8% of branches). The one
+miss is the mutant bar over all modules, 25 of 30 caught against 26, whose five
+survivors change nothing at the ports under legal inputs. Our own checks pass:
+floorplan and scan, clock tree, stage balance, clone fanout, SLVT share, the
+routed-design gate, the four-state reset, lane latency and scan shift
+simulations, equivalence of the routed netlist, and the hand-off views. Every
+open item stands in `signoff/pending` with its figure, and `runs/signoff-3.rst`
+records the run.
 
 **RTL freeze** is declared at commit `f3c5b6a`, the last change to `rtl/`.
-The layout of `route-5` and the whole sign-off run `signoff-2` are built from
-that RTL at commit `29c2b58`. The outline of the frozen RTL, a die of 274.428 by
-172.260 um, is derived in the floorplan note, section Outline.
+The layouts `route-5` and `route-6` and the whole sign-off runs `signoff-2`
+and `signoff-3` are built from that RTL. The outline of the frozen RTL, a die
+of 274.428 by 172.260 um, is derived in the floorplan note, section Outline.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 join.
