@@ -62,17 +62,19 @@ Macro placement
 The macro script finds each memory by its master and its instance path, and
 places it relative to the core, so the same script serves every outline.
 
-==========================  ===================  ===========  ======================
+==========================  ===================  ===========  ==========================
 memory                      master               orientation  place
-==========================  ===================  ===========  ======================
+==========================  ===================  ===========  ==========================
 X and Z history             fakeram_256x64       MY           north-west, south-west
 weights (2)                 fakeram7_128x64      R0           pre-decoder column
 activations (2)             fakeram7_128x64      MY           pre-decoder column
-X and Z hand-off            fakeregfile_64x64    MY           west end of the engines
-X and Z edge growth         fakeram_256x64       R0           middle of the engines
-X root                      fakeram7_2048x39     R90          north edge, east part
-Z root                      fakeram7_2048x39     R270         south edge, east part
-==========================  ===================  ===========  ======================
+X hand-off, X edge growth   fakeregfile_64x64,   MY           west side of the X engine
+                            fakeram_256x64
+Z hand-off, Z edge growth   fakeregfile_64x64,   R0           east side of the Z engine
+                            fakeram_256x64
+X root                      fakeram7_2048x39     R0           east part, south edge
+Z root                      fakeram7_2048x39     MY           east part, south edge
+==========================  ===================  ===========  ==========================
 
 * The history memories sit in the west corners, mirrored so that their pins
   face east. The front end lies between them, at the syndrome pins.
@@ -84,14 +86,14 @@ Z root                      fakeram7_2048x39     R270         south edge, east p
   part, flush with the south edge of the core. The X root faces west and the
   Z root east, each towards its own engine, so the X engine fills the west half
   of the east part and the Z engine the east half. The east part is as wide as
-  a root is tall (166.6 um) and starts at x = 105.4 um.
+  a root is tall (166.6 um) and starts at x = 106.7 um in the frozen outline.
 * The plan laid the roots on their side along the north and south edges,
   because a core of about 152 um could not hold them upright. The routed
   ``route-1`` run showed that a turned root cannot be reached at all. Its pins
   are 24 nm squares on M4, under the macro's own M4 obstruction, so they can
   only be entered along an M4 track, and turned by 90 degrees they face the
-  wrong way for M4. The core is now 169.6 um tall, since the design grew to
-  about 107,000 cells, so the roots stand upright with 3 um to spare. The rows
+  wrong way for M4. The core is now 170.1 um tall, since the design grew to
+  about 109,000 cells, so the roots stand upright with 3.5 um to spare. The rows
   above them run the whole width of the core and carry taps as usual.
 * Each engine's hand-off register file stands above its edge-growth memory,
   centred on the core's height, on the outer side of the engine with pins
@@ -107,17 +109,17 @@ Z root                      fakeram7_2048x39     R270         south edge, east p
 Pins
 ----
 
-==================================  ======  ====================================
-ports                               edge    span
-==================================  ======  ====================================
-``syn_valid``, ``syn_ready``,       west    between the history memories
+======================================  ======  ====================================
+ports                                   edge    span
+======================================  ======  ====================================
+``syn_valid``, ``syn_ready``,           west    between the history memories
 ``syn_data[127:0]``, ``core_rst_n``
-``cor_valid``, ``cor_ready``,       east    from 4 um above the south edge to
-``cor_data[127:0]``                         12 um under the north edge
-``scan_en``, ``scan_in``,           south   x = 25 um to 4 um west of the
-``scan_out``                                east part
-``core_clk``                        east    3 um under the north-east corner
-==================================  ======  ====================================
+``cor_valid``, ``cor_ready``,           east    from 4 um above the south edge to
+``cor_data[127:0]``                             12 um under the north edge
+``scan_en``, ``scan_in``,               south   x = 25 um to 4 um west of the
+``scan_out``                                    east part
+``core_clk``                            east    3 um under the north-east corner
+======================================  ======  ====================================
 
 Pins are on M4 on the east and west edges and on M5 on the south edge, two
 tracks apart at least.

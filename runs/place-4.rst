@@ -27,18 +27,18 @@ Results
 Timing is at SS with ideal clocks, 5% derates, 21 ps setup uncertainty and
 wires estimated from placement.
 
-===========================  ===========  ===========
-figure                       place-3      place-4
-===========================  ===========  ===========
-cells after synthesis        97,374       101,916
-registers                    22,224       23,637
-placed cells                 102,160      107,080
-standard-cell area (um2)     16,856       17,719
-core (um)                    267.3 x 166.9  270.9 x 169.6
-SLVT share of cells          7.1%         7.3%
-worst setup slack (ps)       +16.6        +37.8
-total negative slack (ns)    0.0          0.0
-===========================  ===========  ===========
+===========================  ===============  ===============
+figure                       place-3          place-4
+===========================  ===============  ===============
+cells after synthesis        97,374           101,916
+registers                    22,224           23,637
+placed cells                 102,160          107,080
+standard-cell area (um2)     16,856           17,719
+core (um)                    267.3 x 166.9    270.9 x 169.6
+SLVT share of cells          7.1%             7.3%
+worst setup slack (ps)       +16.6            +37.8
+total negative slack (ns)    0.0              0.0
+===========================  ===============  ===============
 
 The worst units are the lanes (+37.8 ps, a first-step flag copy into the
 accumulator), the partial-sum buffer (+44.5 ps) and the requantizer
