@@ -16,9 +16,8 @@ Outline
 
 The core is sized for 63% utilization at 1.6:1 width to height, counting the
 scan flops at their own size and the macros at theirs. The floorplan stage
-derives it from the netlist that it reads, before the floorplan is made, so
-the outline follows every change of the RTL without a hand edit. The steps
-are as follows:
+derived it from the netlist that it read, before the floorplan was made, until
+the RTL was frozen. The steps are as follows:
 
 * The standard-cell and macro areas are summed over the netlist.
 * Each DFFHQN is counted at the size of the SDFH that the scan swap puts in
@@ -48,7 +47,11 @@ core at 63%                            46,313
 
 The core is 630 rows (170.100 um) by 5,042 sites (272.268 um), an aspect ratio
 of 1.601, and the die is 274.428 by 172.260 um (47,273 um2). This is the
-outline of the frozen RTL. The figures go to ``outline.rpt`` in the flow's
+outline of the frozen RTL, and the sign-off limits hold the die to at most
+47,300 um2. From the freeze on, the stage uses these 630 rows and 5,042 sites
+whatever the netlist, so that a later RTL change moves no macro, pin or strap.
+It still writes its derivation for the netlist that it read, beside the
+frozen core and that core's utilization, to ``outline.rpt`` in the flow's
 reports on every run.
 
 In the east part each root memory, its 12 um pin channel and its edge-growth

@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline is derived from the netlist, 1.6:1 at 63% with scan flops and
-# macros, as the floorplan note describes.
+# The outline was derived from the netlist, 1.6:1 at 63% with scan flops and
+# macros, as the floorplan note describes, and is frozen with the RTL.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -54,6 +54,19 @@ set height [expr {$rows * $row_height}]
 set sites [expr {round($core_target / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
 
+# FROZEN OUTLINE
+# The outline was frozen with the RTL and is held in the sign-off limits
+# (die_area_um2). Later netlists only report their own derivation beside it,
+# so that a small RTL change cannot move the macros, pins and grid.
+set frozen_rows 630
+set frozen_sites 5042
+set derived_rows $rows
+set derived_sites $sites
+set rows $frozen_rows
+set sites $frozen_sites
+set height [expr {$rows * $row_height}]
+set width [expr {$sites * $site_width}]
+
 set core_right [expr {$margin + $width}]
 set core_top [expr {$margin + $height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
@@ -66,7 +79,10 @@ puts $report [format "sizing in the floorplan repair  %10.0f um2" $sizing_area]
 puts $report [format "macros                          %10.0f um2" $macro_area]
 puts $report [format "total                           %10.0f um2" $total]
 puts $report [format "core at %.0f%%                     %10.0f um2" [expr {100 * $utilization}] $core_target]
-puts $report [format "core %d rows by %d sites, %.3f by %.3f um, ratio %.3f" $rows $sites $width $height [expr {$width / $height}]]
+puts $report [format "derived core %d rows by %d sites, %.0f um2" $derived_rows $derived_sites \
+    [expr {$derived_rows * $row_height * $derived_sites * $site_width}]]
+puts $report [format "frozen core %d rows by %d sites, %.3f by %.3f um, ratio %.3f" $rows $sites $width $height [expr {$width / $height}]]
+puts $report [format "utilization of the frozen core  %10.1f %%" [expr {100 * $total / ($width * $height)}]]
 puts $report "CORE_AREA $::env(CORE_AREA)"
 puts $report "DIE_AREA $::env(DIE_AREA)"
 close $report

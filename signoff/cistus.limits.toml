@@ -57,3 +57,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_round_cycles"
 max = 1400
+
+# OUTLINE
+# 1.6:1 at 63% starting utilization of the frozen RTL: die 274.428 x 172.260 um
+[[goal]]
+figure = "die_area_um2"
+max = 47300
