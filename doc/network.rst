@@ -527,9 +527,39 @@ register of the pre-decoder is a lane site's ``done_lanes`` copy at 24 sinks.
 The stage spread is 101.2 ps, with WR at +132.2 ps on its ``round_count`` to
 ``wr_address`` path, so the balance still depends on the placement.
 
+We placed the frozen RTL with two more seeds of the global placer (run
+``checks-2``). The spread was 93.9 ps with the default seed, 111.9 ps with
+seed 2 and 104.9 ps with seed 3, so the limit is missed on one of the three.
+WR is the top of the spread every time, at +140.6 to +159.2 ps, on a path from
+the swap compare or the sequencer state through the address restart into
+``wr_address``. The WR data path, saturation and ReLU on the values held by
+RQ2, has +435.1 ps on the default seed.
+
+This balance cannot be held by design by sharing the requantizer out over its
+stages, because the requantizer holds too little logic for three full stages.
+After clock-to-output on the default seed, RQ1 (site select and bias add)
+takes about 540 ps, RQ2 (shift, sticky bit and rounding) about 495 ps and WR
+about 145 ps, about 1,180 ps in all. A stage within 107 ps of the lane stages,
+whose worst is at +40 to +52 ps, must end no earlier than about 515 ps, which
+needs about 450 ps of logic a stage or about 1,350 ps for the three. The trial
+netlists of ``checks-2`` agree:
+
+* With the restart registered beside the address counter, WR's worst path runs
+  from the reset synchronizer through the reset tree, at +226.7 to +285.4 ps
+  over the three seeds, and the spread is 191.6 to 252.3 ps.
+* With the restart decoded from the sequencer state and the rounding add
+  moved back from RQ2 into WR, RQ2 rises to +181.6 ps and the WR data path
+  falls to +223.5 ps (spread 136.2 ps).
+
+We found no split of the requantizer that holds the target by design, so the
+RTL is left unchanged.
+
 Open points
 -----------
 
+* The stage balance rests on placement. The frozen RTL misses the 107 ps
+  limit on one of three seeds, and no split of the requantizer brings WR's own
+  paths within the limit (see Stage balance and fanout after placement).
 * The unit is above its planned size. The largest remaining items are the
   lane registers (64 a lane), the 192-bit weight chain in every site, the
   three 144-to-1 event selects of each site (about 550 cells a site) and the
