@@ -540,7 +540,7 @@ stages, because the requantizer holds too little logic for three full stages.
 After clock-to-output on the default seed, RQ1 (site select and bias add)
 takes about 540 ps, RQ2 (shift, sticky bit and rounding) about 495 ps and WR
 about 145 ps, about 1,180 ps in all. A stage within 107 ps of the lane stages,
-whose worst is at +40 to +52 ps, must end no earlier than about 515 ps, which
+whose worst is at +40 to +47 ps, must end no earlier than about 515 ps, which
 needs about 450 ps of logic a stage or about 1,350 ps for the three. The trial
 netlists of ``checks-2`` agree:
 
