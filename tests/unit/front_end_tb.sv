@@ -103,6 +103,7 @@ module front_end_tb;
 
   int rounds_out = 0;
   int config_writes = 0;
+  int statuses = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -130,6 +131,8 @@ module front_end_tb;
       end
       if (dut.take_swap)
         leave(2'd2, swap_packet(), {2'b11, 126'd0});
+      if (status_valid && status_ready)
+        statuses++;
     end
   end
 
@@ -268,6 +271,45 @@ module front_end_tb;
     $display("STEP configuration packet behind a swap: written to bank %0d", cfg_bank);
     if (cfg_bank !== 1'b0 || config_writes != writes_before + 1) begin
       $error("the configuration packet behind the swap was not written once to bank 0");
+      errors++;
+    end
+
+    // SWAP BEHIND A PENDING SWAP
+    // Bank 0 is filled and swapped in; the second swap waits at the head until
+    // the first completes, and is then checked against bank 1, whose map was
+    // filled before the first swap and stays full until reset.
+    for (int word = 0; word < WORDS; word++)
+      if (word != 5)
+        send(config_packet(word, 64'(word) << 8));
+    writes_before = statuses;
+    stream({swap_packet(), swap_packet()});
+    repeat (20) @(negedge clk);
+    if (statuses != writes_before + 1 || !swap_request || dut.packet_valid !== 1'b1) begin
+      $error("the second swap did not wait behind the pending one (%0d status packets)", statuses - writes_before);
+      errors++;
+    end
+    swap_done = 1'b1;
+    #0.1;
+    if (dut.take_swap) begin
+      $error("the second swap was taken in the cycle the first completed");
+      errors++;
+    end
+    @(negedge clk);
+    swap_done = 1'b0;
+    #0.1;
+    if (!dut.take_swap || !dut.shadow_complete) begin
+      $error("the second swap was not taken, on a full bank 1, in the cycle after the first completed");
+      errors++;
+    end
+    settle();
+    swap_done = 1'b1;
+    @(negedge clk);
+    swap_done = 1'b0;
+    settle();
+    $display("STEP swap behind a pending swap: %0d status packets, the second %s", statuses - writes_before,
+             status_accepted ? "accepted" : "refused");
+    if (statuses != writes_before + 2 || !status_accepted || dut.active_bank !== 1'b1) begin
+      $error("the two swaps did not both complete");
       errors++;
     end
 
