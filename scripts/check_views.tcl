@@ -23,6 +23,38 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set port_bits [tcl::mathop::+ {*}[lmap port $ports { lindex $port 2 }]]
 
+# A top that instantiates the block once, with a port for each of its ports.
+proc write_wrapper {top ports} {
+  file mkdir [file dirname $top]
+  set wrapper [open $top w]
+  puts $wrapper "module views_top ([join [lmap port $ports { lindex $port 1 }] {, }]);"
+  foreach port $ports {
+    lassign $port direction name bits range
+    puts $wrapper "  $direction $range $name;"
+  }
+  puts $wrapper "  cistus block ([join [lmap port $ports { format .%s(%s) [lindex $port 1] [lindex $port 1] }] {, }]);"
+  puts $wrapper "endmodule"
+  close $wrapper
+}
+
+# Worst setup and hold slack of each functional port, {name {setup hold}}.
+# A port that no timed path reaches is left out.
+proc port_slacks {} {
+  set found {}
+  foreach port [get_ports {syn_* cor_*}] {
+    set name [get_full_name $port]
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set slacks {}
+    foreach delay {max min} {
+      set path [find_timing_paths $side $port -path_delay $delay]
+      if {$path eq ""} { break }
+      lappend slacks [get_property $path slack]
+    }
+    if {[llength $slacks] == 2} { dict set found $name $slacks }
+  }
+  return $found
+}
+
 switch $::env(VIEWS_PART) {
 
   lef {
@@ -67,16 +99,7 @@ switch $::env(VIEWS_PART) {
     read_liberty -corner ss $views/cistus_ss.lib
     read_liberty -corner ff $views/cistus_ff.lib
     set top $views/check/views_top.v
-    file mkdir [file dirname $top]
-    set wrapper [open $top w]
-    puts $wrapper "module views_top ([join [lmap port $ports { lindex $port 1 }] {, }]);"
-    foreach port $ports {
-      lassign $port direction name bits range
-      puts $wrapper "  $direction $range $name;"
-    }
-    puts $wrapper "  cistus block ([join [lmap port $ports { format .%s(%s) [lindex $port 1] [lindex $port 1] }] {, }]);"
-    puts $wrapper "endmodule"
-    close $wrapper
+    write_wrapper $top $ports
     read_verilog $top
     link_design views_top
 
@@ -203,8 +226,133 @@ switch $::env(VIEWS_PART) {
           result cistus_$suffix.spef FAIL [format "%d drivers with loads unannotated: %s" [llength $loaded] [lrange $loaded 0 4]]
         } else {
           result cistus_$suffix.spef PASS "read back on $nets nets, every loaded driver annotated ($dangling without loads)"
+
+          # PORTS OF THE ROUTED NETLIST
+          # The block's own timing of its ports under the functional constraints,
+          # and the clock arrival of the register that the port delays count
+          # from, early and late, for the check of the timing models.
+          set ::clock_tree_built 1
+          read_sdc $::env(CISTUS_ROOT)/constraints/func.sdc
+          set reference [lindex [at_mean_arrival core_clk] end]
+          set flat $views/check/ports_$suffix.txt
+          file mkdir [file dirname $flat]
+          set record [open $flat w]
+          puts $record [list reference [get_full_name $reference] \
+            [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+          dict for {name slacks} [port_slacks] {
+            puts $record [list port $name {*}$slacks]
+          }
+          close $record
         }
       }
+    }
+  }
+
+  ports {
+    # MODEL PORT TIMING AGAINST THE BUDGETS
+    # The model's arcs count from the block's clock pin and hold its insertion
+    # delay and parasitics, but neither derates nor uncertainty, so both are
+    # applied here as the functional constraints give them, as the chip's
+    # timing will. The budgets count from the clock arrival at the reference
+    # register that the constraints choose, late for setup and early for hold,
+    # so the external delays are moved by those arrivals, taken from the routed
+    # netlist at the same corner. The clock pin has the constraints' driver too,
+    # since the netlist's arrivals include it.
+    set corner $::env(VIEWS_CORNER)
+    set suffix [string tolower $corner]
+    set view ports_$suffix
+    set budgets {syn_* 285 cor_* 320}
+    set setup_uncertainty 21
+    set hold_uncertainty 10
+
+    # A model slack may read at most 2 ps above the netlist's, and 15 ps below.
+    set optimism 2.0
+    set pessimism 15.0
+
+    set flat {}
+    set early ""
+    if {[file exists $views/check/ports_$suffix.txt]} {
+      set record [open $views/check/ports_$suffix.txt]
+      foreach line [split [read $record] \n] {
+        switch [lindex $line 0] {
+          reference { lassign $line - reference early late }
+          port { dict set flat [lindex $line 1] [lrange $line 2 3] }
+        }
+      }
+      close $record
+    }
+    if {$early eq "" || [dict size $flat] == 0} {
+      result $view FAIL "no port timing of the routed netlist at $corner, see check_$suffix.log"
+      exit 1
+    }
+
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz
+    read_liberty $views/cistus_$suffix.lib
+    set top $views/check/views_top.v
+    write_wrapper $top $ports
+    read_verilog $top
+    link_design views_top
+
+    create_clock -name core_clk -period 714 [get_ports core_clk]
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
+    set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
+    set_case_analysis 0 [get_ports scan_en]
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -early -net_delay 0.95
+    set_timing_derate -late -net_delay 1.05
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 4 [all_outputs]
+    foreach {pattern budget} $budgets {
+      set inputs [get_ports -quiet $pattern -filter "direction == input"]
+      set outputs [get_ports -quiet $pattern -filter "direction == output"]
+      if {[llength $inputs]} {
+        set_input_delay -max [expr {$late + $budget}] -clock core_clk $inputs
+        set_input_delay -min $early -clock core_clk $inputs
+      }
+      if {[llength $outputs]} {
+        set_output_delay -max [expr {$budget - $late}] -clock core_clk $outputs
+        set_output_delay -min [expr {-$early}] -clock core_clk $outputs
+      }
+    }
+
+    set model [port_slacks]
+    set missing {}
+    set short {}
+    set apart {}
+    set worst {setup {} hold {}}
+    set gaps {}
+    dict for {name slacks} $flat {
+      if {![dict exists $model $name]} {
+        lappend missing $name
+        continue
+      }
+      foreach check {setup hold} own $slacks modelled [dict get $model $name] {
+        if {$modelled < 0} { lappend short "$name $check [format %.1f $modelled]" }
+        set gap [expr {$modelled - $own}]
+        if {$gap > $optimism || -$gap > $pessimism} {
+          lappend apart "$name $check [format {%.1f against %.1f} $modelled $own]"
+        }
+        if {[dict get $worst $check] eq "" || $modelled < [lindex [dict get $worst $check] 1]} {
+          dict set worst $check [list $name $modelled $own]
+        }
+        lappend gaps $gap
+      }
+    }
+    if {![llength $gaps]} {
+      result $view FAIL "no port of the model is timed against the netlist's [dict size $flat]"
+      exit 1
+    }
+    set text [format "%s, reference clock arrival %.1f early and %.1f late; %d ports; worst setup %s %.1f ps (netlist %.1f), worst hold %s %.1f ps (netlist %.1f); model minus netlist %.1f to %.1f ps" \
+      $corner $early $late [dict size $flat] {*}[dict get $worst setup] {*}[dict get $worst hold] \
+      [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+    if {[llength $missing] || [llength $short] || [llength $apart]} {
+      result $view FAIL [format "%s; %d ports without arcs %s; %d slacks under the budget %s; %d outside %.0f ps over or %.0f ps under the netlist %s" \
+        $text [llength $missing] [lrange $missing 0 2] [llength $short] [lrange $short 0 2] \
+        [llength $apart] $optimism $pessimism [lrange $apart 0 2]]
+    } else {
+      result $view PASS $text
     }
   }
 }
