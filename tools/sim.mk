@@ -20,7 +20,7 @@ SIM_MEMORIES = $(sort $(wildcard $(SIM_ROOT)/macros/fake*.v))
 KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
-.PHONY: sim-checks reset-sim lane-latency scan-shift checks-negative
+.PHONY: sim-checks reset-sim lane-latency scan-shift unit-benches checks-negative
 
 sim-checks: reset-sim lane-latency scan-shift
 
@@ -98,6 +98,33 @@ scan-shift:
 		&& grep -q '^SCAN_SHIFT PASS' $(SIM_BUILD)/scan/shift.log \
 		|| { echo "FAIL scan-shift, the shift log ends:"; tail -5 $(SIM_BUILD)/scan/shift.log; exit 1; }
 
+# UNIT BENCHES
+# The front end, and the hand-off rings with both engines, over every engine
+# vector set and once with commits stalled at random.
+UNIT_TESTS ?= sparse busy dense disjoint boundary empty
+
+# run_units(folder holding rtl and macros, log folder)
+define run_units
+	mkdir -p $(2)
+	ls $(1)/rtl/*.sv $(1)/macros/*.v > $(2)/files.f
+	cd $(SIM_ROOT) && $(SIM) -f $(2)/files.f tests/unit/front_end_tb.sv --top front_end_tb > $(2)/front_end.log 2>&1; \
+		echo "simulator exit $$?" >> $(2)/front_end.log
+	cd $(SIM_ROOT) && for test in $(UNIT_TESTS); do \
+		$(SIM) -f $(2)/files.f tests/unit/handoff_tb.sv --top handoff_tb +test=$$test > $(2)/handoff_$$test.log 2>&1; \
+		echo "simulator exit $$?" >> $(2)/handoff_$$test.log; \
+	done
+	cd $(SIM_ROOT) && $(SIM) -f $(2)/files.f tests/unit/handoff_tb.sv --top handoff_tb +test=sparse +stall \
+		> $(2)/handoff_stall.log 2>&1; echo "simulator exit $$?" >> $(2)/handoff_stall.log
+endef
+
+unit-benches:
+	rm -rf $(SIM_BUILD)/unit
+	$(call run_units,$(SIM_ROOT),$(SIM_BUILD)/unit)
+	@grep -h -E '^(STEP|test |BENCH)' $(SIM_BUILD)/unit/*.log || true
+	@status=0; for log in $(SIM_BUILD)/unit/*.log; do \
+		grep -q '^simulator exit 0$$' $$log && grep -q '^BENCH PASS' $$log || { echo "FAIL $$log"; status=1; }; \
+	done; exit $$status
+
 # NEGATIVE RUNS
 # Each check runs on a bad input and must report its own failure there. A run
 # that fails for another reason, such as a build error, does not count.
@@ -139,6 +166,15 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv
 	$(call run_scan,$(NEGATIVE)/scan_swap/netlist.v,$(NEGATIVE)/scan_swap)
 	$(call expect,scan trace with scan and data inputs swapped,$(NEGATIVE)/scan_swap/chains.log,^scan_chains: FAIL)
 	$(call expect,scan shift with scan and data inputs swapped,$(NEGATIVE)/scan_swap/shift.log,^SCAN_SHIFT FAIL)
+	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_ROOT) $(NEGATIVE)/handoff_limit handoff_limit
+	$(call run_units,$(NEGATIVE)/handoff_limit,$(NEGATIVE)/handoff_limit/logs)
+	$(call expect,hand-off ring written over a window's oldest round,$(NEGATIVE)/handoff_limit/logs/handoff_sparse.log,^BENCH FAIL)
+	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_ROOT) $(NEGATIVE)/config_wait config_wait
+	$(call run_units,$(NEGATIVE)/config_wait,$(NEGATIVE)/config_wait/logs)
+	$(call expect,configuration packet taken while a swap is pending,$(NEGATIVE)/config_wait/logs/front_end.log,^BENCH FAIL)
+	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_ROOT) $(NEGATIVE)/root_late root_late
+	$(call run_units,$(NEGATIVE)/root_late,$(NEGATIVE)/root_late/logs)
+	$(call expect,root memory writing one edge late,$(NEGATIVE)/root_late/logs/handoff_busy.log,^BENCH FAIL)
 	@grep -h -E '^(NOT RESET|UNKNOWN)' $(NEGATIVE)/reset_*.log | head -4 || true
 	@grep -h '^FAIL overall' $(NEGATIVE)/latency_*.rpt || true
 	@grep -h -E '^(FAIL chain|CHAIN.*FAIL)' $(NEGATIVE)/scan_*/chains.log $(NEGATIVE)/scan_*/shift.log || true

@@ -85,6 +85,9 @@ $(VIEWS_BUILD)/cistus_shift.sdc: $(VIEWS_STAMPS)/shift_sdc
 # CHECKS
 # One line a view in views.rpt. The abstract is read back in OpenROAD and the
 # rest in OpenSTA. A check that cannot run leaves no line, which is a failure.
+# The parasitics run of each corner also times the routed netlist's ports, and
+# the lines ports_ss and ports_ff hold each model's port timing against it and
+# against the port budgets.
 VIEWS_CHECK = cd $(VIEWS_ROOT) && CISTUS_ROOT=$(VIEWS_ROOT) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_BUILD) \
 	VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_GDS=$(abspath $(VIEWS_GDS))
 
@@ -94,20 +97,23 @@ $(VIEWS_BUILD)/views.rpt: $(VIEWS_ALL) $(VIEWS_ROOT)/scripts/check_views.tcl
 	-$(VIEWS_CHECK) VIEWS_PART=liberty $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_liberty.log 2>&1
 	-$(VIEWS_CHECK) VIEWS_PART=parasitics VIEWS_CORNER=SS $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_ss.log 2>&1
 	-$(VIEWS_CHECK) VIEWS_PART=parasitics VIEWS_CORNER=FF $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_ff.log 2>&1
-	@for view in $(notdir $(VIEWS_ALL)); do \
+	-$(VIEWS_CHECK) VIEWS_PART=ports VIEWS_CORNER=SS $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_ports_ss.log 2>&1
+	-$(VIEWS_CHECK) VIEWS_PART=ports VIEWS_CORNER=FF $(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_BUILD)/check_ports_ff.log 2>&1
+	@for view in $(notdir $(VIEWS_ALL)) ports_ss ports_ff; do \
 		line=$$(grep -h "^VIEW $$view " $(VIEWS_BUILD)/check_*.log | tail -1); \
 		echo "$${line:-VIEW $$view FAIL no result, see check_*.log}" | sed 's/^VIEW //'; \
 	done > $@
 
 # NEGATIVE RUNS
 # Each check must fail on a bad copy of its view: an abstract one site (54 nm)
-# wider than the die, the slow model standing in for the fast one, and a SPEF
-# that lacks every second net.
+# wider than the die, the slow model standing in for the fast one, a SPEF that
+# lacks every second net, and a slow model whose clock-to-output delays and
+# setup constraints are all 200 ps longer.
 VIEWS_NEGATIVE := $(VIEWS_BUILD)/negative
 
-views-negative: $(VIEWS_SLOW) $(VIEWS_FAST)
+views-negative: $(VIEWS_BUILD)/views.rpt
 	rm -rf $(VIEWS_NEGATIVE)
-	mkdir -p $(VIEWS_NEGATIVE)
+	mkdir -p $(VIEWS_NEGATIVE)/ports/check
 	ln -s $(VIEWS_BUILD)/cistus.v $(VIEWS_NEGATIVE)/cistus.v
 	ln -s $(VIEWS_BUILD)/cistus_ss.lib $(VIEWS_NEGATIVE)/cistus_ss.lib
 	awk '!done && $$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 + 0.054); done = 1 } { print }' \
@@ -121,7 +127,12 @@ views-negative: $(VIEWS_SLOW) $(VIEWS_FAST)
 		$(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_NEGATIVE)/check_liberty.log 2>&1
 	-$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_NEGATIVE) VIEWS_PART=parasitics VIEWS_CORNER=SS \
 		$(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_NEGATIVE)/check_ss.log 2>&1
-	@for view in cistus.lef cistus_ff.lib cistus_ss.spef; do \
+	ln -s $(VIEWS_BUILD)/cistus.v $(VIEWS_NEGATIVE)/ports/cistus.v
+	cp $(VIEWS_BUILD)/check/ports_ss.txt $(VIEWS_NEGATIVE)/ports/check/
+	python3 $(VIEWS_ROOT)/scripts/break_model.py $(VIEWS_BUILD)/cistus_ss.lib $(VIEWS_NEGATIVE)/ports/cistus_ss.lib 200
+	-$(VIEWS_CHECK) VIEWS_DIR=$(VIEWS_NEGATIVE)/ports VIEWS_PART=ports VIEWS_CORNER=SS \
+		$(STA) -exit -no_init scripts/check_views.tcl > $(VIEWS_NEGATIVE)/check_ports_ss.log 2>&1
+	@for view in cistus.lef cistus_ff.lib cistus_ss.spef ports_ss; do \
 		line=$$(grep -h "^VIEW $$view " $(VIEWS_NEGATIVE)/check_*.log | tail -1); \
 		case "$$line" in \
 			*" FAIL "*) echo "caught  $${line#VIEW }";; \
