@@ -155,24 +155,104 @@ window count, per type  4 seen   ``[124:121]`` of kinds 2 and 3
 Collisions
 ----------
 
-================================================= ==============================
-requests                                          outcome
-================================================= ==============================
-two config writes to one word                     the later one wins
-config write while a swap is pending              waits until the swap is done
-swap while another swap is pending                waits until the first is done
-swap on a bank with an unwritten word             refused, status bit 0 low
-reserved packet                                   taken and ignored
-config write to word 117 to 127                   taken and ignored
-history write and read in one cycle               the read goes first, the round
-                                                  is written one cycle later
-round while 256 rounds wait for the pre-decoder   waits, ``syn_ready`` falls
-                                                  once the skid buffer is full
-long ``cor_ready`` low                            every unit behind it stalls in
-                                                  turn and ``syn_ready`` falls;
-                                                  nothing is lost
-reset during a transfer                           the transfer is lost
-================================================= ==============================
+Where two requests meet on one address or resource, the outcome is as below.
+Packets leave the syndrome port's buffer strictly in the order taken, so a
+packet that waits holds every packet behind it. The runs named are those of
+the testbench (``+test=NAME``) and the unit benches under ``tests/unit``
+(``front_end_tb``, ``handoff_tb``). Assertions in the RTL are checked in RTL
+runs only, since synthesis drops them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - shown by
+   * - two config writes to one word
+     - the later one wins
+     - ``config_swap`` (word 5 rewritten behind a swap)
+   * - config and round packets back to back
+     - one packet is taken a cycle, in order. A round waits only for room in
+       the history or for the history's read cycle, a config packet only for
+       a pending swap, a swap also for the previous status packet, and each
+       holds the packets behind it
+     - ``front_end_tb`` (80 packets in 80 cycles, and a held round),
+       ``workload``
+   * - config write while a swap is pending
+     - waits at the head of the buffer until the swap is done
+     - ``config_swap``, ``reset_traffic``, ``front_end_tb``
+   * - config write to the shadow bank in the cycle a swap completes
+     - cannot happen. The swap clears its pending flag and exchanges the banks
+       at the edge that ends that cycle, so the waiting config packet is taken
+       in the next cycle and written to the new shadow bank, the one that was
+       active before
+     - ``front_end_tb``, ``config_swap`` (a write right behind a swap)
+   * - config write and weight read in one cycle
+     - never on one bank: writes go to the shadow bank and reads to the
+       active one
+     - assertion in ``weight_store``, every testbench run
+   * - swap while another swap is pending
+     - waits until the first is done, then is checked against the map of the
+       new shadow bank
+     - ``front_end_tb``, ``config_swap``
+   * - swap while rounds before ``w`` are still in the lane array
+     - accepted at once and pending. The rounds before ``w`` finish with the
+       old bank, the new bank's layer-1 words, biases and shifts are copied in
+       about 40 cycles, and only then does round ``w`` start. Rounds behind the swap
+       packet are taken into the history meanwhile
+     - ``config_swap`` (swap while the lane array lags)
+   * - swap on a bank with an unwritten word
+     - refused, status bit 0 low
+     - ``config_swap``, ``reset_traffic``
+   * - reserved packet
+     - taken and ignored
+     - ``config_swap``
+   * - config write to word 117 to 127
+     - taken and ignored
+     - ``config_swap``
+   * - packet offered in the first cycle after reset ends
+     - waits until ``syn_ready`` rises (section Reset) and is then taken; it
+       is not lost
+     - ``reset_traffic`` (a round held on the port through the release),
+       ``front_end_tb``
+   * - history write and read in one cycle
+     - the read goes first, the round is written one cycle later
+     - ``workload``, ``arrival``
+   * - round while 256 rounds wait for the pre-decoder
+     - waits, ``syn_ready`` falls once the skid buffer is full
+     - ``backpressure``
+   * - hand-off write and window load on one ring entry
+     - cannot happen. A round is written only while both engines hold fewer
+       than 64 rounds from their window base, so the entry written belongs to
+       a round that both windows have passed. A load never reads the entry
+       being written
+     - ``handoff_tb`` (all six engine vector sets, up to 63 rounds held),
+       ``overrun``
+   * - root store read and write of one node in consecutive cycles
+     - the memory has one port and writes its array at the edge, so a read in
+       the cycle after a write returns the word written. A node is never
+       written in the cycle after it is read, because the engine writes two
+       cycles after its read
+     - ``handoff_tb`` (312 to 925 such pairs an engine in the dense, busy,
+       sparse and disjoint sets)
+   * - correction port stalled while a window commits
+     - the engine holds its commit and does not move its window base, so the
+       hand-off keeps the window's rounds and fills, and the residual unit
+       and then the pre-decoder stall behind it; nothing is lost
+     - ``handoff_tb +stall``, ``reset_phase`` (window 0 under random
+       ``cor_ready``)
+   * - long ``cor_ready`` low
+     - every unit behind it stalls in turn and ``syn_ready`` falls; nothing is
+       lost
+     - ``backpressure``, ``config_swap``
+   * - two or more correction packets ready in one cycle
+     - granted in turn, round robin; the order between kinds is free, and each
+       kind keeps its own order
+     - every testbench run
+   * - reset during a transfer
+     - the transfer is lost
+     - ``reset_traffic``, ``reset_phase``
 
 Reset
 -----
