@@ -1,0 +1,291 @@
+Cistus-QEC integration
+======================
+
+The chip holds eight instances of ``cistus``, one for each logical qubit, and
+each is fed by the controller's syndrome aggregator on its west edge and
+returns Pauli-frame updates on its east edge. The block is a hard macro of
+274.428 by 172.260 um with its own clock tree, power grid up to M9 and 16 scan
+chains, and the chip reaches it only through its edge pins, its clock pin and
+its M9 supply straps.
+
+Every figure names the run that made it. The views were written from a rebuild
+of the ``route-6`` layout at commit ``699cff8`` (same RTL, scripts and frozen
+outline, four layout threads). It reproduced the record of ``route-6``
+(setup +27.0 ps at SS, 351.7 ps insertion and 40.3 ps skew, the same scan
+reorder), so its figures are given as ``route-6``. Whole sign-off figures are
+from ``signoff-3`` on the same layout.
+
+Abstract and pins
+-----------------
+
+The abstract (``cistus.lef``) is 274.428 by 172.260 um, equal to the die. It
+has 295 signal pins and the supply pins ``VDD`` and ``VSS``. Signal pins are
+24 nm wide and stand at the die edge, 96 nm apart.
+
+=================================================  =====  =====  ==================
+ports                                              edge   layer  position (um)
+=================================================  =====  =====  ==================
+``syn_valid``, ``syn_ready``, ``syn_data[127:0]``  west   M4     y = 45.1 to 127.1
+``core_rst_n``                                     west   M4     y = 1.2
+``cor_valid``, ``cor_ready``, ``cor_data[127:0]``  east   M4     y = 5.1 to 17.5
+``core_clk``                                       east   M4     y = 168.2
+``scan_in[15:0]``                                  south  M5     x = 25.3 to 26.7
+``scan_en``, ``scan_out[15:0]``                    south  M5     x = 100.7 to 102.7
+=================================================  =====  =====  ==================
+
+The syndrome pins lie between the two history memories in the west corners and
+the correction pins at the south end of the east edge. Instances placed in a
+row should therefore face the same way, so that each aggregator reaches a west
+edge and the correction bus leaves from the south-east corner.
+
+Clock
+-----
+
+``core_clk`` enters on M4 at the east edge, 4.1 um under the north-east corner,
+where the block's trunk starts. The trunk runs west on M6 and the tree is
+balanced over every register and memory clock pin.
+
+==========================================  ==================  ==================
+figure (``route-6``, extracted)             SS                  FF
+==========================================  ==================  ==================
+register arrival, nominal, earliest/latest  311.4 / 351.7 ps    193.7 / 225.6 ps
+skew over all sinks                         40.3 ps             32.4 ps
+reference register, derated, early/late     297.0 / 350.5 ps    188.8 / 220.0 ps
+mean register arrival                       323.8 ps            204.4 ps
+model's clock tree path, min/max (rise)     284.3 / 337.7 ps    179.1 / 218.6 ps
+==========================================  ==================  ==================
+
+The arrivals are counted from the clock edge at the pin, with a BUFx2 of the
+LVT library driving the pin as the constraints assume. The reference register
+is the one that the constraints choose as nearest to the mean, and the model's
+clock tree path is read at zero input slew.
+
+The chip's tree must balance the mean register arrival, about 324 ps at SS and
+204 ps at FF: the block's ``core_clk`` pin must see each edge that much
+earlier than the chip's own registers that talk to the block. The difference
+of 120 ps between the corners cannot be balanced at both with a chip tree that
+scales differently, so we advise balancing at SS and checking hold at FF with
+the models. The timing models carry the insertion delay in every arc, and
+their ``min_clock_tree_path`` and ``max_clock_tree_path`` give it to the chip's
+tree builder.
+
+Port timing
+-----------
+
+The port budgets are those of the specification (section Constraints): the
+syndrome port has 285 ps outside the block and the correction port 320 ps,
+with 0 ps of hold, counted from the mean register clock arrival. For setup the
+count starts at the reference register's late arrival and for hold at its
+early one. The budgets assume that every input is driven by a BUFx2 of the LVT
+library and that every output sees 4 fF. A stronger driver or a smaller load
+only helps. A weaker driver or a larger load must be timed with the models,
+whose arcs are tables over input slew and output load.
+
+The view checks time each model in a top that holds one instance, with the
+constraints' driver, load, 5% derates and uncertainty (21 ps setup, 10 ps
+hold), and compare every port with the routed netlist's own timing at the same
+corner.
+
+===================================  ============  ============  ============  ============
+ports (``route-6``, worst slack)     SS setup      SS hold       FF setup      FF hold
+===================================  ============  ============  ============  ============
+``syn_valid``, ``syn_data``          84.4 ps       32.6 ps       217.2 ps      10.3 ps
+``syn_ready``                        282.7 ps      93.3 ps       342.7 ps      43.7 ps
+``cor_ready``                        43.4 ps       41.8 ps       182.2 ps      14.7 ps
+``cor_valid``, ``cor_data``          94.4 ps       119.5 ps      220.8 ps      61.8 ps
+===================================  ============  ============  ============  ============
+
+Over all 254 timed ports the models read between 10.4 ps under and 0.7 ps over
+the netlist at SS, and between 5.9 ps under and 0.5 ps over at FF. The check
+fails when a model slack falls under zero or reads more than 2 ps over or
+15 ps under the netlist. Six syndrome bits (``syn_data[125:120]``) reach no
+register and have no arcs.
+
+Note that the syndrome inputs have only about 10 ps of hold at FF. The
+aggregator's data must not change earlier than the reference register's early
+clock arrival, so its launch clock must not lead the block's by more than
+that.
+
+The models leave out the following, which the chip must cover itself:
+
+* Derates and uncertainty. The arcs are nominal for their corner, and the chip
+  must apply its own derates to them, as the check does.
+* Internal paths. Register-to-register timing inside the block is closed by
+  the block's own sign-off (setup +32.0 ps at SS and hold +5.5 ps at FF in
+  ``signoff-3``) and is not in the models.
+* Crosstalk. Neither the block's timing nor the models include coupling, and
+  the abstract keeps the chip's wires off the block.
+* The memories' views. The port paths do not pass through a memory, but the
+  clock tree includes the memories' clock pins, whose loads come from their
+  typical views.
+* The scan mode. The models are written from the functional constraints with
+  ``scan_en`` held at 0. Scan shift must be timed at the chip with the netlist,
+  the SPEF and ``cistus_shift.sdc``.
+* The reset. The models show setup and hold arcs on ``core_rst_n``, but the
+  block treats it as asynchronous and bounds only its flight to the first
+  synchronizer stage, to one period. The chip should time it the same way.
+
+Reset
+-----
+
+``core_rst_n`` is asynchronous and active low and may be asserted and released
+at any phase of ``core_clk``, which must keep running. It must stay low for at
+least 16 cycles. A two-stage synchronizer takes both edges onto the clock, so
+every port output changes only on a rising edge. The cycles at which
+``syn_ready`` and ``cor_valid`` fall and rise around the reset, and what
+happens to a packet in flight, are given in the interface note (section
+Reset). After each reset the block starts a new run: rounds, windows, written
+maps and the active bank count from zero, and the controller must load a
+weight set and swap it in before the pre-decoder applies flips.
+
+Scan
+----
+
+The block has full scan in 16 chains of SDFH flops. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]``. Since SDFH has only an inverted output, a
+chain inverts when it passes an odd number of inversions. The trace of the
+routed netlist gives the following (``route-6``).
+
+=====  ======  ========  =================================================
+chain  flops   polarity  last flop
+=====  ======  ========  =================================================
+0      1,511   inverted  ``u_predecoder.u_window.g_word[27].stored[5]``
+1      1,512   true      ``u_predecoder.u_window.g_word[43].stored[48]``
+2      1,511   inverted  ``u_predecoder.u_window.g_word[44].stored[25]``
+3      1,511   inverted  ``u_predecoder.u_window.g_word[44].stored[17]``
+4      1,511   inverted  ``u_predecoder.u_window.g_word[44].stored[21]``
+5      1,511   inverted  ``u_predecoder.u_window.g_word[43].stored[23]``
+6      1,511   inverted  ``u_predecoder.u_window.g_word[35].stored[16]``
+7      1,511   inverted  ``u_predecoder.u_window.g_word[31].stored[32]``
+8      1,511   inverted  ``u_predecoder.u_events.next_events[69]``
+9      1,511   inverted  ``u_residual.flip_x[88]``
+10     1,511   inverted  ``u_predecoder.u_lanes.g_site[6].u_site.op_digits[6][3]``
+11     1,511   inverted  ``u_z_engine.peel_qubit_high[4]``
+12     1,510   true      ``u_x_engine.visit_node[5]``
+13     1,511   inverted  ``u_predecoder.u_lanes.g_site[6].u_site.op_digits[6][7]``
+14     1,511   inverted  ``u_predecoder.u_lanes.g_site[7].u_site.op_digits[6][4]``
+15     1,497   inverted  ``u_x_engine.edge_words[65]``
+=====  ======  ========  =================================================
+
+The chains hold 24,162 flops. Each chain visits its flops clock leaf by clock
+leaf, so the order within a chain follows the tree and must be read from the
+netlist, not assumed. The tester shifts with ``scan_en`` high at 100 MHz
+(10 ns in the mode ``shift``), with ``scan_in`` and ``scan_out`` given 2 ns
+outside the block. The functional ports are held by the tester during shift
+and are given the same budget. A full load takes 1,512 cycles. The shift
+simulation of the routed netlist passed 128 bits through every chain with no
+wrong or unknown bit (``route-6``).
+
+Power
+-----
+
+The block's supply pins are its M9 straps: 25 ``VDD`` and 25 ``VSS`` straps,
+1.6 um wide and 10.8 um apart, running the full height from y = 1.07 to
+171.19 um. The first ``VSS`` strap has its left edge at x = 4.28 um and the
+first ``VDD`` strap at x = 7.48 um. M8 carries horizontal straps at the same
+width and pitch inside the block, and they are not pins. The chip's grid must
+connect to the M9 straps from above, by bumps or by its own top straps.
+
+The block's static drop was signed off with one source point for each bump,
+with bumps on a 25 um grid for each rail and the ``VSS`` bumps 12.5 um east of
+the ``VDD`` bumps, each point on the nearest M9 strap of its rail (77 points
+for ``VDD`` and 70 for ``VSS``). The chip's bumps over each instance must be
+at least that dense.
+
+=================================  ======================  ==============
+figure                             value                   run
+=================================  ======================  ==============
+power, ``test=workload``, TT       148.6 mW, estimate      ``signoff-3``
+current at 0.70 V                  about 212 mA, estimate  from the above
+static drop, ``VDD``               2.28%, estimate         ``signoff-3``
+static drop, ``VSS``               2.11%, estimate         ``signoff-3``
+left for the chip's grid, ``VDD``  0.72%                   of the 3%
+left for the chip's grid, ``VSS``  0.89%                   of the 3%
+=================================  ======================  ==============
+
+The specification allows 3% of static drop on each rail from the bumps to the
+cells. The block's drop and the chip's add, since the block's figure assumes
+ideal sources at the bump points. The chip's grid and bumps may therefore drop
+at most 0.72% on ``VDD`` and 0.89% on ``VSS`` at the block's M9 straps. The
+worst drop inside the block sits at the Z hand-off register file, at the east
+side of the engines. Eight instances draw about 1.7 A together at TT.
+
+Routing and keep-outs
+---------------------
+
+Inside the block, signals route up to M7, and M8 and M9 carry only the grid. The abstract closes every layer from M1 to M9, and the threshold
+implant layers, over the whole block, so the chip routes nothing across an
+instance and reaches its pins only from outside the edge. Only the M9 supply
+straps may be touched from above.
+
+* Keep the chip's cells and wires out of the block's area.
+* Leave routing room outside the west edge over y = 45 to 127 um and outside
+  the east edge over y = 5 to 18 um, where the pins use every second M4 track,
+  and south of the pins on M5.
+* Keep the chip's clock feed to ``core_clk`` short, because the block's tree
+  already starts at the pin.
+
+Hand-off views
+--------------
+
+The views are written one corner a session, so that the fast model never takes
+the slow clock-to-output, and each is checked once written (``route-6``).
+
+=======================  =================  ================================================
+view                     corner             read back
+=======================  =================  ================================================
+``cistus.gds``           none               equal byte for byte to the flow's GDS
+``cistus.lef``           none               size equal to the die, 295 pins for 295 port bits
+``cistus.v``             none               links with the cell and memory libraries,
+                                            118,443 cells
+``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 395.2 to 575.7 ps; ports
+                                            timed against the budgets and the netlist
+``cistus_ff.lib``        FF, 0.77 V, 0 C    read, every output earlier than at SS, early and
+                                            late; ports timed against the budgets and the
+                                            netlist
+``cistus_ss.spef``       maximum RC         read on the netlist, every loaded driver
+                                            annotated
+``cistus_ff.spef``       minimum RC         as at SS
+``cistus_func.sdc``,     both modes         equal to the block's constraints
+``cistus_shift.sdc``
+=======================  =================  ================================================
+
+The kit has one set of extraction rules, which serves as maximum at SS and as
+minimum at FF, so the two SPEF files hold the same parasitics.
+
+Estimates
+---------
+
+The memories have typical Liberty views only, so every figure that rests on
+them is an estimate, and the block's own timing puts a 10% derate on the
+memories' delays. The estimates in this note are these:
+
+* the block's internal setup and hold slack on paths into and out of the
+  memories (part of the ``signoff-3`` figures above),
+* the hold of about 1,000 memory inputs, which need 50 ps at every corner,
+* the power of 148.6 mW and the current derived from it, since the memories
+  draw nearly all of it,
+* the static drop of 2.28% and 2.11%, which adds 4 mW to each memory's own
+  power,
+* the insertion delay and skew, as far as the memories' clock pin loads go.
+
+The port figures above do not rest on the memories' views.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` and do not change the interface:
+
+* The block has 118,431 routed cells against the requirements' estimate of
+  about 82,000 (``route-6``).
+* The union-find engines exceed 11 round times in about one window of 22 at a
+  0.5% error rate, and the hand-off absorbs it on average. Denser residuals
+  back-pressure the syndrome port as designed.
+* The fall of ``syn_ready`` under an engine overrun is reached only after some
+  500 rounds, so only the back-pressure run shows it.
+* The mutant bar is missed at 25 of 30 (against 26), and none of the five
+  survivors changes the ports under legal inputs (``signoff-3``).
+* The testbench's ten runs take 46 to 61 s against a budget of 40 s.
+
+The block is therefore not signed off, and ``signoff-3`` ended in SIGNOFF
+OPEN with 27 checks passed.
