@@ -159,8 +159,7 @@ Where two requests meet on one address or resource, the outcome is as below.
 Packets leave the syndrome port's buffer strictly in the order taken, so a
 packet that waits holds every packet behind it. The runs named are those of
 the testbench (``+test=NAME``) and the unit benches under ``tests/unit``
-(``front_end_tb``, ``handoff_tb``). Assertions in the RTL are checked in RTL
-runs only, since synthesis drops them.
+(``front_end_tb``, ``handoff_tb``), which run on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -188,19 +187,15 @@ runs only, since synthesis drops them.
        in the next cycle and written to the new shadow bank, the one that was
        active before
      - ``front_end_tb``, ``config_swap`` (a write right behind a swap)
-   * - config write and weight read in one cycle
-     - never on one bank: writes go to the shadow bank and reads to the
-       active one
-     - assertion in ``weight_store``, every testbench run
    * - swap while another swap is pending
      - waits until the first is done, then is checked against the map of the
        new shadow bank
      - ``front_end_tb``, ``config_swap``
    * - swap while rounds before ``w`` are still in the lane array
      - accepted at once and pending. The rounds before ``w`` finish with the
-       old bank, the new bank's layer-1 words, biases and shifts are copied in
-       about 40 cycles, and only then does round ``w`` start. Rounds behind the swap
-       packet are taken into the history meanwhile
+       old bank, the new bank's layer-1 words, biases and shifts are copied
+       in about 40 cycles, and only then does round ``w`` start. Rounds
+       behind the swap packet are taken into the history meanwhile
      - ``config_swap`` (swap while the lane array lags)
    * - swap on a bank with an unwritten word
      - refused, status bit 0 low
@@ -218,7 +213,7 @@ runs only, since synthesis drops them.
        ``front_end_tb``
    * - history write and read in one cycle
      - the read goes first, the round is written one cycle later
-     - ``workload``, ``arrival``
+     - ``workload``, ``config_swap``, ``backpressure``
    * - round while 256 rounds wait for the pre-decoder
      - waits, ``syn_ready`` falls once the skid buffer is full
      - ``backpressure``
@@ -240,8 +235,8 @@ runs only, since synthesis drops them.
      - the engine holds its commit and does not move its window base, so the
        hand-off keeps the window's rounds and fills, and the residual unit
        and then the pre-decoder stall behind it; nothing is lost
-     - ``handoff_tb +stall``, ``reset_phase`` (window 0 under random
-       ``cor_ready``)
+     - ``handoff_tb +stall`` (commits refused for 1,500 cycles at a time),
+       ``windows``
    * - long ``cor_ready`` low
      - every unit behind it stalls in turn and ``syn_ready`` falls; nothing is
        lost
@@ -249,7 +244,7 @@ runs only, since synthesis drops them.
    * - two or more correction packets ready in one cycle
      - granted in turn, round robin; the order between kinds is free, and each
        kind keeps its own order
-     - every testbench run
+     - ``config_swap``, ``windows``
    * - reset during a transfer
      - the transfer is lost
      - ``reset_traffic``, ``reset_phase``

@@ -175,19 +175,28 @@ module handoff_tb;
 
   // COMMIT CHECK
   int commits [2] = '{0, 0};
+  int commits_held = 0;
+
+  // With +stall each engine's commits are refused for 1,500 cycles out of
+  // every 3,000, the two engines in turn, so a window waits long enough at
+  // its commit for the ring to fill behind it.
+  int stall_cycle = 0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_ready <= '0;
     end else begin
+      stall_cycle <= stall_cycle + 1;
       for (int z = 0; z < 2; z++)
-        commit_ready[z] <= stall ? ($urandom_range(0, 3) == 0) : 1'b1;
+        commit_ready[z] <= !stall || ((stall_cycle / 1500) % 2 == z);
     end
   end
 
   always @(posedge clk) begin
     if (!reset) begin
       for (int z = 0; z < 2; z++) begin
+        if (commit_valid[z] && !commit_ready[z])
+          commits_held++;
         if (commit_valid[z] && commit_ready[z]) begin
           if (commits[z] >= window_total) begin
             $error("engine %0d: commit beyond the last window", z);
@@ -223,8 +232,8 @@ module handoff_tb;
       end
     join_any
     repeat (20) @(posedge clk);
-    $display("test %s%s: %0d rounds, %0d windows, at most %0d rounds held behind a base when written, %0d writes into the last free entry",
-             test_name, stall ? " stalled" : "", round_total, window_total, closest, writes_full);
+    $display("test %s%s: %0d rounds, %0d windows, at most %0d rounds held behind a base when written, %0d writes into the last free entry, %0d cycles of a commit held",
+             test_name, stall ? " stalled" : "", round_total, window_total, closest, writes_full, commits_held);
     $display("test %s: root store, one node written then read in consecutive cycles X %0d Z %0d, read then written X %0d Z %0d",
              test_name, write_then_read[0], write_then_read[1], read_then_write[0], read_then_write[1]);
     if (errors == 0 && commits[0] == window_total && commits[1] == window_total)
