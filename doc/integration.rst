@@ -51,14 +51,15 @@ figure (``route-6``, extracted)             SS                  FF
 register arrival, nominal, earliest/latest  311.4 / 351.7 ps    193.7 / 225.6 ps
 skew over all sinks                         40.3 ps             32.4 ps
 reference register, derated, early/late     297.0 / 350.5 ps    188.8 / 220.0 ps
-mean register arrival                       323.8 ps            204.4 ps
+mean register arrival, midway               323.8 ps            204.4 ps
 model's clock tree path, min/max (rise)     284.3 / 337.7 ps    179.1 / 218.6 ps
 ==========================================  ==================  ==================
 
 The arrivals are counted from the clock edge at the pin, with a BUFx2 of the
 LVT library driving the pin as the constraints assume. The reference register
-is the one that the constraints choose as nearest to the mean, and the model's
-clock tree path is read at zero input slew.
+is the one that the constraints choose as nearest to the mean, and the mean is
+taken midway between its early and late arrival. The model's clock tree path
+is read at zero input slew.
 
 The chip's tree must balance the mean register arrival, about 324 ps at SS and
 204 ps at FF: the block's ``core_clk`` pin must see each edge that much
@@ -72,8 +73,8 @@ tree builder.
 Port timing
 -----------
 
-The port budgets are those of the specification (section Constraints): the
-syndrome port has 285 ps outside the block and the correction port 320 ps,
+The port budgets are those of the Cistus-QEC specification, section
+Constraints. The syndrome port has 285 ps outside the block and the correction port 320 ps,
 with 0 ps of hold, counted from the mean register clock arrival. For setup the
 count starts at the reference register's late arrival and for hold at its
 early one. The budgets assume that every input is driven by a BUFx2 of the LVT
@@ -133,8 +134,8 @@ at any phase of ``core_clk``, which must keep running. It must stay low for at
 least 16 cycles. A two-stage synchronizer takes both edges onto the clock, so
 every port output changes only on a rising edge. The cycles at which
 ``syn_ready`` and ``cor_valid`` fall and rise around the reset, and what
-happens to a packet in flight, are given in the interface note (section
-Reset). After each reset the block starts a new run: rounds, windows, written
+happens to a packet in flight, are given in the Cistus-QEC interface, section
+Reset. After each reset the block starts a new run: rounds, windows, written
 maps and the active bank count from zero, and the controller must load a
 weight set and swap it in before the pre-decoder applies flips.
 
@@ -274,7 +275,8 @@ The port figures above do not rest on the memories' views.
 Open items
 ----------
 
-These stand in ``signoff/pending`` and do not change the interface:
+These stand on the sign-off's list of open items and do not change the
+interface:
 
 * The block has 118,431 routed cells against the requirements' estimate of
   about 82,000 (``route-6``).
