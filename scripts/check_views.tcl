@@ -171,6 +171,7 @@ switch $::env(VIEWS_PART) {
     # NETLIST AND PARASITICS OF ONE CORNER
     set corner $::env(VIEWS_CORNER)
     set suffix [string tolower $corner]
+    file delete -force $views/check/ports_$suffix.txt
     set libs $platform/lib/NLDM
     suppress_msg 1212
     foreach vt {LVT SLVT} {
