@@ -62,8 +62,8 @@ taken midway between its early and late arrival. The model's clock tree path
 is read at zero input slew.
 
 The chip's tree must balance the mean register arrival, about 324 ps at SS and
-204 ps at FF: the block's ``core_clk`` pin must see each edge that much
-earlier than the chip's own registers that talk to the block. The difference
+204 ps at FF. The block's ``core_clk`` pin must therefore see each edge that
+much earlier than the chip's own registers that talk to the block. The difference
 of 120 ps between the corners cannot be balanced at both with a chip tree that
 scales differently, so we advise balancing at SS and checking hold at FF with
 the models. The timing models carry the insertion delay in every arc, and
@@ -135,8 +135,8 @@ least 16 cycles. A two-stage synchronizer takes both edges onto the clock, so
 every port output changes only on a rising edge. The cycles at which
 ``syn_ready`` and ``cor_valid`` fall and rise around the reset, and what
 happens to a packet in flight, are given in the Cistus-QEC interface, section
-Reset. After each reset the block starts a new run: rounds, windows, written
-maps and the active bank count from zero, and the controller must load a
+Reset. After each reset the block starts a new run, in which rounds, windows,
+written maps and the active bank count from zero, and the controller must load a
 weight set and swap it in before the pre-decoder applies flips.
 
 Scan
@@ -180,7 +180,7 @@ wrong or unknown bit (``route-6``).
 Power
 -----
 
-The block's supply pins are its M9 straps: 25 ``VDD`` and 25 ``VSS`` straps,
+The block's supply pins are its M9 straps, 25 for ``VDD`` and 25 for ``VSS``,
 1.6 um wide and 10.8 um apart, running the full height from y = 1.07 to
 171.19 um. The first ``VSS`` strap has its left edge at x = 4.28 um and the
 first ``VDD`` strap at x = 7.48 um. M8 carries horizontal straps at the same
@@ -239,16 +239,16 @@ view                     corner             read back
 ``cistus.lef``           none               size equal to the die, 295 pins for 295 port bits
 ``cistus.v``             none               links with the cell and memory libraries,
                                             118,443 cells
-``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 395.2 to 575.7 ps; ports
+``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 395.2 to 575.7 ps, ports
                                             timed against the budgets and the netlist
 ``cistus_ff.lib``        FF, 0.77 V, 0 C    read, every output earlier than at SS, early and
-                                            late; ports timed against the budgets and the
+                                            late, ports timed against the budgets and the
                                             netlist
 ``cistus_ss.spef``       maximum RC         read on the netlist, every loaded driver
                                             annotated
 ``cistus_ff.spef``       minimum RC         as at SS
-``cistus_func.sdc``,     both modes         equal to the block's constraints
-``cistus_shift.sdc``
+``cistus_func.sdc``      mode ``func``      equal to the block's constraints
+``cistus_shift.sdc``     mode ``shift``     equal to the block's constraints
 =======================  =================  ================================================
 
 The kit has one set of extraction rules, which serves as maximum at SS and as

@@ -207,8 +207,8 @@ the testbench (``+test=NAME``) and the unit benches under ``tests/unit``
      - taken and ignored
      - ``config_swap``
    * - packet offered in the first cycle after reset ends
-     - waits until ``syn_ready`` rises (section Reset) and is then taken; it
-       is not lost
+     - waits until ``syn_ready`` rises (section Reset) and is then taken, so
+       it is not lost
      - ``reset_traffic`` (a round held on the port through the release),
        ``front_end_tb``
    * - history write and read in one cycle
@@ -234,16 +234,16 @@ the testbench (``+test=NAME``) and the unit benches under ``tests/unit``
    * - correction port stalled while a window commits
      - the engine holds its commit and does not move its window base, so the
        hand-off keeps the window's rounds and fills, and the residual unit
-       and then the pre-decoder stall behind it; nothing is lost
+       and then the pre-decoder stall behind it. Nothing is lost
      - ``handoff_tb +stall`` (commits refused for 1,500 cycles at a time),
        ``windows``
    * - long ``cor_ready`` low
-     - every unit behind it stalls in turn and ``syn_ready`` falls; nothing is
-       lost
+     - every unit behind it stalls in turn and ``syn_ready`` falls. Nothing
+       is lost
      - ``backpressure``, ``config_swap``
    * - two or more correction packets ready in one cycle
-     - granted in turn, round robin; the order between kinds is free, and each
-       kind keeps its own order
+     - granted in turn, round robin. The order between kinds is free, and
+       each kind keeps its own order
      - ``config_swap``, ``windows``
    * - reset during a transfer
      - the transfer is lost
