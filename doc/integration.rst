@@ -63,24 +63,24 @@ is read at zero input slew.
 
 The chip's tree must balance the mean register arrival, about 324 ps at SS and
 204 ps at FF. The block's ``core_clk`` pin must therefore see each edge that
-much earlier than the chip's own registers that talk to the block. The difference
-of 120 ps between the corners cannot be balanced at both with a chip tree that
-scales differently, so we advise balancing at SS and checking hold at FF with
-the models. The timing models carry the insertion delay in every arc, and
-their ``min_clock_tree_path`` and ``max_clock_tree_path`` give it to the chip's
-tree builder.
+much earlier than the chip's own registers that talk to the block. The
+difference of 120 ps between the corners cannot be balanced at both with a chip
+tree that scales differently, so we advise balancing at SS and checking hold at
+FF with the models. The timing models carry the insertion delay in every arc,
+and their ``min_clock_tree_path`` and ``max_clock_tree_path`` give it to the
+chip's tree builder.
 
 Port timing
 -----------
 
 The port budgets are those of the Cistus-QEC specification, section
-Constraints. The syndrome port has 285 ps outside the block and the correction port 320 ps,
-with 0 ps of hold, counted from the mean register clock arrival. For setup the
-count starts at the reference register's late arrival and for hold at its
-early one. The budgets assume that every input is driven by a BUFx2 of the LVT
-library and that every output sees 4 fF. A stronger driver or a smaller load
-only helps. A weaker driver or a larger load must be timed with the models,
-whose arcs are tables over input slew and output load.
+Constraints. The syndrome port has 285 ps outside the block and the correction
+port 320 ps, with 0 ps of hold, counted from the mean register clock arrival.
+For setup the count starts at the reference register's late arrival and for
+hold at its early one. The budgets assume that every input is driven by a BUFx2
+of the LVT library and that every output sees 4 fF. A stronger driver or a
+smaller load only helps. A weaker driver or a larger load must be timed with
+the models, whose arcs are tables over input slew and output load.
 
 The view checks time each model in a top that holds one instance, with the
 constraints' driver, load, 5% derates and uncertainty (21 ps setup, 10 ps
@@ -102,10 +102,10 @@ fails when a model slack falls under zero or reads more than 2 ps over or
 15 ps under the netlist. Six syndrome bits (``syn_data[125:120]``) reach no
 register and have no arcs.
 
-Note that the syndrome inputs have only about 10 ps of hold at FF. The
-aggregator's data must not change earlier than the reference register's early
-clock arrival, so its launch clock must not lead the block's by more than
-that.
+Note that the syndrome inputs have only about 10 ps of hold at FF. A change of
+the aggregator's data may come at most that much before the reference
+register's early clock arrival, so the chip must check hold on this port with
+the FF model.
 
 The models leave out the following, which the chip must cover itself:
 
@@ -136,8 +136,8 @@ every port output changes only on a rising edge. The cycles at which
 ``syn_ready`` and ``cor_valid`` fall and rise around the reset, and what
 happens to a packet in flight, are given in the Cistus-QEC interface, section
 Reset. After each reset the block starts a new run, in which rounds, windows,
-written maps and the active bank count from zero, and the controller must load a
-weight set and swap it in before the pre-decoder applies flips.
+written maps and the active bank count from zero, and the controller must load
+a weight set and swap it in before the pre-decoder applies flips.
 
 Scan
 ----
@@ -214,10 +214,11 @@ side of the engines. Eight instances draw about 1.7 A together at TT.
 Routing and keep-outs
 ---------------------
 
-Inside the block, signals route up to M7, and M8 and M9 carry only the grid. The abstract closes every layer from M1 to M9, and the threshold
-implant layers, over the whole block, so the chip routes nothing across an
-instance and reaches its pins only from outside the edge. Only the M9 supply
-straps may be touched from above.
+Inside the block, signals route up to M7, and M8 and M9 carry only the grid.
+The abstract closes every layer from M1 to M9, and the threshold implant
+layers, over the whole block, so the chip routes nothing across an instance and
+reaches its pins only from outside the edge. Only the M9 supply straps may be
+touched from above.
 
 * Keep the chip's cells and wires out of the block's area.
 * Leave routing room outside the west edge over y = 45 to 127 um and outside
