@@ -1,4 +1,5 @@
 import argparse
+import functools
 import os
 import random
 import sys
@@ -34,6 +35,8 @@ READY_RANDOM = 2
 KINDS = 5
 ROUND_CYCLES = 1200     # a round in the pre-decoder, with margin
 WINDOW_CYCLES = 60000   # a dense union-find window, with margin
+ARRIVAL_CYCLES = 1400   # one round a microsecond at 1.40 GHz
+SUSTAINED_ROUNDS = 7500  # the bench holds 32,768 words
 
 
 # REFERENCE STREAM
@@ -653,6 +656,30 @@ def case_windows(seed):
     return case
 
 
+# SUSTAINED ARRIVAL
+# Rounds at the specified interval for thousands of rounds. These runs are far
+# longer than the bench's budget and are run by their own target. The silent
+# network leaves the engines every detection event. The test network of the
+# other cases adds wrong flips from its random terms, so its residual holds
+# more defects than the raw events.
+
+def case_sustained(name, rate, silent, seed):
+    case = Case(name, seed)
+    rng = case.random
+    noise = Noise(rng, rate)
+    case.reset(20)
+    case.load(silent_config() if silent else decoder_config(rng))
+    case.send(swap_packet())
+    case.stalls(0)
+    for _ in range(SUSTAINED_ROUNDS):
+        case.send(round_packet(*noise.next()))
+        case.idle(ARRIVAL_CYCLES - 1)
+    case.stalls(0)
+    case.drain()
+    case.idle(400)
+    return case
+
+
 CASES = {
     "workload": (case_workload, 3),
     "config_swap": (case_config_swap, 4),
@@ -664,6 +691,12 @@ CASES = {
     "density": (case_density, 9),
     "requant": (case_requant, 10),
     "windows": (case_windows, 11),
+    "sustained_05": (functools.partial(case_sustained, "sustained_05", 0.005, True), 13),
+    "sustained_10": (functools.partial(case_sustained, "sustained_10", 0.01, True), 14),
+    "sustained_20": (functools.partial(case_sustained, "sustained_20", 0.02, True), 17),
+    "sustained_30": (functools.partial(case_sustained, "sustained_30", 0.03, True), 18),
+    "network_05": (functools.partial(case_sustained, "network_05", 0.005, False), 15),
+    "network_10": (functools.partial(case_sustained, "network_10", 0.01, False), 16),
 }
 
 

@@ -9,3 +9,15 @@ cases: $(CASE_FILES)
 
 $(CASE_FILES) &: $(CASE_SOURCES)
 	python3 model/gen_cases.py $(CASE_NAMES)
+
+# SUSTAINED ARRIVAL
+# Thousands of rounds at the specified interval, far beyond the bench's budget.
+SUSTAINED_NAMES := sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10
+SUSTAINED_FILES := $(addprefix tests/cases/,$(addsuffix .hex,$(SUSTAINED_NAMES)))
+
+.PHONY: sustained-cases
+
+sustained-cases: $(SUSTAINED_FILES)
+
+$(SUSTAINED_FILES) &: $(CASE_SOURCES)
+	python3 model/gen_cases.py $(SUSTAINED_NAMES)
