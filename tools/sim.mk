@@ -20,7 +20,7 @@ SIM_MEMORIES = $(sort $(wildcard $(SIM_ROOT)/macros/fake*.v))
 KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
-.PHONY: sim-checks reset-sim lane-latency scan-shift unit-benches checks-negative
+.PHONY: sim-checks reset-sim lane-latency scan-shift unit-benches checks-negative deadline
 
 sim-checks: reset-sim lane-latency scan-shift
 
@@ -124,6 +124,27 @@ unit-benches:
 	@status=0; for log in $(SIM_BUILD)/unit/*.log; do \
 		grep -q '^simulator exit 0$$' $$log && grep -q '^BENCH PASS' $$log || { echo "FAIL $$log"; status=1; }; \
 	done; exit $$status
+
+# SUSTAINED ARRIVAL
+# The top bench, unchanged, with the deadline monitor bound into the block, on
+# thousands of rounds at the specified arrival interval. At a 3% error rate the
+# residual outruns the engines, and syn_ready must fall there.
+DEADLINE_BUILD = $(SIM_BUILD)/deadline
+DEADLINE_CASES ?= sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10
+DEADLINE_FALLS ?= sustained_30
+DEADLINE_TIMEOUT ?= 1800
+
+deadline:
+	@mkdir -p $(DEADLINE_BUILD)
+	{ ls $(SIM_RTL) $(SIM_MODELS); echo $(SIM_ROOT)/tb/cistus_tb.sv; echo $(SIM_ROOT)/tb/deadline_monitor.sv; } > $(DEADLINE_BUILD)/files.f
+	cd $(SIM_ROOT) && for test in $(DEADLINE_CASES); do \
+		timeout $(DEADLINE_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) -f $(DEADLINE_BUILD)/files.f \
+			--top cistus_tb +test=$$test > $(DEADLINE_BUILD)/$$test.log 2>&1; \
+		echo "simulator exit $$?" >> $(DEADLINE_BUILD)/$$test.log; \
+	done
+	python3 $(SIM_ROOT)/scripts/deadline_report.py $(DEADLINE_BUILD) $(DEADLINE_CASES) \
+		$(addprefix --expect-fall ,$(DEADLINE_FALLS)) > $(DEADLINE_BUILD)/deadline.rpt 2>&1; \
+		status=$$?; cat $(DEADLINE_BUILD)/deadline.rpt; exit $$status
 
 # NEGATIVE RUNS
 # Each check runs on a bad input and must report its own failure there. A run
