@@ -697,6 +697,7 @@ CASES = {
     "sustained_30": (functools.partial(case_sustained, "sustained_30", 0.03, True), 18),
     "network_05": (functools.partial(case_sustained, "network_05", 0.005, False), 15),
     "network_10": (functools.partial(case_sustained, "network_10", 0.01, False), 16),
+    "network_10_heavy": (functools.partial(case_sustained, "network_10_heavy", 0.01, False), 14),
 }
 
 

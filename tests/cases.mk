@@ -12,7 +12,7 @@ $(CASE_FILES) &: $(CASE_SOURCES)
 
 # SUSTAINED ARRIVAL
 # Thousands of rounds at the specified interval, far beyond the bench's budget.
-SUSTAINED_NAMES := sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10
+SUSTAINED_NAMES := sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10 network_10_heavy
 SUSTAINED_FILES := $(addprefix tests/cases/,$(addsuffix .hex,$(SUSTAINED_NAMES)))
 
 .PHONY: sustained-cases
