@@ -72,7 +72,7 @@ def main():
     failed = False
     print(f"deadline: {DEADLINE} cycles a window (11 rounds of {ROUND_INTERVAL}) on average; a hand-off of"
           f" {HANDOFF_ROUNDS} rounds absorbs a backlog of {BURST} cycles over it")
-    print(f"{'case':14s} {'rounds':>6s} {'engine':>6s} {'defects':>7s} {'windows':>7s} {'mean':>6s} {'worst':>6s} {'late':>5s}"
+    print(f"{'case':17s} {'rounds':>6s} {'engine':>6s} {'defects':>7s} {'windows':>7s} {'mean':>6s} {'worst':>6s} {'late':>5s}"
           f" {'backlog':>7s} {'hand-off':>8s} {'history':>7s} {'falls':>5s}")
     for name in arguments.cases:
         path = os.path.join(arguments.folder, name + ".log")
@@ -90,7 +90,7 @@ def main():
         for engine in ("X", "Z"):
             figures = log["engines"][engine]
             defects = log["defects"][engine] / max(log["rounds"], 1)
-            print(f"{name:14s} {log['rounds']:6d} {engine:>6s} {defects:7.2f} {figures['windows']:7d} {figures['mean']:6d}"
+            print(f"{name:17s} {log['rounds']:6d} {engine:>6s} {defects:7.2f} {figures['windows']:7d} {figures['mean']:6d}"
                   f" {figures['worst']:6d} {figures['late']:5d} {longest_run(log['windows'][engine]):7d}"
                   f" {log['handoff']:8d} {log['history']:7d} {log['falls']:5d}")
         fell = log["falls"] > 0
