@@ -127,11 +127,12 @@ unit-benches:
 
 # SUSTAINED ARRIVAL
 # The top bench, unchanged, with the deadline monitor bound into the block, on
-# thousands of rounds at the specified arrival interval. At a 3% error rate the
+# thousands of rounds at the specified arrival interval. At a 3% error rate,
+# and with the test network whose wrong flips double the defects at 1%, the
 # residual outruns the engines, and syn_ready must fall there.
 DEADLINE_BUILD = $(SIM_BUILD)/deadline
-DEADLINE_CASES ?= sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10
-DEADLINE_FALLS ?= sustained_30
+DEADLINE_CASES ?= sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10 network_10_heavy
+DEADLINE_FALLS ?= sustained_30 network_10_heavy
 DEADLINE_TIMEOUT ?= 1800
 
 deadline:
