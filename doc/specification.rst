@@ -58,6 +58,35 @@ round takes about 1,060 cycles. The pre-decoder chapter derives the round
 cycles for 6, 12 and 16 sites. The sizing parameter ``LANE_SITES`` may be set
 from 6 to 16; at 6 the block still keeps 1.5 us rounds (2,100 cycles).
 
+Real-time budget
+----------------
+
+Rounds arrive once a microsecond, 1,400 cycles at 1.40 GHz, and the block
+keeps real time when every unit keeps that pace on average:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - budget
+     - built
+   * - pre-decoder
+     - 1,400 cycles a round
+     - 1,199 cycles at 10 sites
+   * - each union-find engine
+     - 15,400 cycles a window on average (11 rounds)
+     - 3,800 at a 0.5% error rate, 6,400 at 1%, 12,300 at 2%
+
+A window may run over its 15,400 cycles as long as the backlog fits the
+hand-off, which holds 42 rounds beyond the window being decoded. A lone window
+may take 58,800 cycles, and a run of slow windows may pile up 43,400 cycles
+over the deadline in all, before the residual unit waits. The history's 256
+rounds come after that, and only when they are full does ``syn_ready`` fall.
+With every detection event left to the engines, the block keeps real time up
+to a 2% physical error rate. A pre-decoder that removes defects raises that
+rate, and one whose wrong flips add defects lowers it. The union-find chapter, section Deadline, derives
+these figures and gives the sustained runs behind them.
+
 Memories
 --------
 
@@ -178,8 +207,9 @@ while keeping the 1,400-cycle round: 9 sites is the least that does (1,350
 cycles), and 6 sites would still leave about 80,000 synthesized cells.
 
 We build at 10 sites (80 lanes). A round takes 1,199 cycles, which leaves 14%
-of the round budget for union-find back-pressure, and the block stays inside
-the size at which the whole sign-off fits this machine. With the timing fixes
+of the round budget for the pre-decoder to work off a backlog that the engines
+leave in the history, and the block stays inside the size at which the whole
+sign-off fits this machine. With the timing fixes
 that followed, run ``place-3`` gave 97,374 cells after synthesis and 102,160
 placed. The register copies that bound broadcast fanout then brought it to
 101,916 and 107,080 (run ``place-4``). The copies that took every broadcast

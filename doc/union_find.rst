@@ -195,11 +195,8 @@ error rate 1%               61 to 81     6,807            12,991
 ==========================  ===========  ===============  ==============
 
 The error-rate streams flip each data qubit and each measurement with the
-given probability in every round. With the 11,600-cycle budget the median
-window keeps up with margin, but one window of the 22 at 0.5% and one of the
-14 at 1% still run over. The hand-off and the history absorb such a window, and
-the following short windows catch up. A sustained rate above the budget
-stalls the residual unit.
+given probability in every round, and the engines see every detection event.
+The section Deadline compares window cycles with the arrival of rounds.
 
 Commit and back-pressure
 ------------------------
@@ -209,3 +206,78 @@ When peeling ends, the engine raises ``commit_valid`` with the mask and
 the handshake does ``window_base`` move to ``11(k+1)`` and the next window
 start, so a stalled correction port stalls the engine, which fills the
 hand-off and stalls the rounds behind it. No round is dropped.
+
+Deadline
+--------
+
+Rounds arrive once a microsecond, 1,400 cycles apart, and every window commits
+11 of them. An engine therefore keeps real time when its windows take
+
+    11 x 1,400 = 15,400 cycles
+
+on average. The pre-decoder's round of 1,199 cycles does not enter the
+deadline, because the pre-decoder waits for each round once it has caught up.
+Its 201 spare cycles a round only set how fast a backlog in the history drains.
+
+A single window may take longer, because the hand-off buffers the rounds
+behind it. Window ``k`` starts once round ``11k+21`` is written, and the ring
+keeps every round from ``window_base`` on, so the residual unit can write the
+42 rounds ``11k+22`` to ``11k+63`` before it waits for the commit. Let ``W(k)``
+be the cycles of window ``k`` and ``D(k)`` the time from its last round to its
+commit. Then
+
+    D(k) = max(D(k-1) - 15,400, 0) + W(k)
+
+and the residual unit never waits while every ``D(k)`` stays within
+42 x 1,400 = 58,800 cycles. So the hand-off absorbs a lone window of up to
+58,800 cycles, and a run of slow windows as long as the sum of
+``W - 15,400`` over the run stays within 43,400 cycles (31 round intervals).
+Behind it the history holds another 256 rounds. Once the hand-off is full the
+pre-decoder stops, the history fills by one round a microsecond, and
+``syn_ready`` falls when it is full. We do not count that margin.
+
+The sustained condition is the mean window against 15,400 cycles. Below it
+every backlog drains. Above it the backlog grows by the excess each window
+until ``syn_ready`` falls, which is the back-pressure of the section Commit
+and back-pressure, and no round is lost.
+
+We measured the windows on the whole block with the top-level bench, rounds
+offered every 1,400 cycles for 7,500 rounds (680 windows an engine) and
+``cor_ready`` high. The network flips nothing, so the engines see every
+detection event. A window is timed from its start to its commit, and the
+backlog is the largest sum of ``W - 15,400`` over a run of windows.
+
+=====  ============  ==============  ==============  ========  ==========  =========  =============
+rate   defects a     mean cycles     worst cycles    windows   largest     hand-off   ``syn_ready``
+       round, X, Z   X, Z            X, Z            over      backlog     peak
+                                                     15,400
+=====  ============  ==============  ==============  ========  ==========  =========  =============
+0.5%   1.64, 1.64    3,774, 3,849    15,662, 22,324  1, 2      6,924       37         never fell
+1%     3.23, 3.24    6,327, 6,440    17,466, 17,255  6, 6      2,650       34         never fell
+2%     6.20, 6.19    12,230, 12,395  26,286, 22,188  96, 105   15,206      43         never fell
+3%     8.93, 8.87    18,488, 18,576  32,002, 29,779  587, 581  grows       64         fell, first
+                                                                                      after about
+                                                                                      1,780 rounds
+=====  ============  ==============  ==============  ========  ==========  =========  =============
+
+The longest windows at 0.5% and 1% hold an odd cluster far from the side
+faces. It grows for 9 or 10 passes before it reaches the boundary, and takes in
+200 to 280 nodes on the way, so merges dominate those windows (the fit above
+gives them within 10%). The median window needs 2 passes.
+
+The engines keep real time up to a 2% error rate with the hand-off as the
+buffer. At 2% the mean window is 80% of the deadline and the largest backlog a
+third of what the hand-off absorbs. Between 2% and 3% the mean grows by about
+6,200 cycles a percent, so it meets the deadline near 2.5%. At 3% the history
+fills as well and ``syn_ready`` falls.
+
+A pre-decoder that removes defects raises this rate, and one that adds wrong
+flips lowers it. The test network of the bench, whose random terms add flips,
+left 1.84 and 2.35 defects a round at 0.5% (mean windows 5,492 and 7,154
+cycles) and 3.18 and 3.49 at 1% (7,835 and 9,192 cycles), with hand-off peaks
+of 37 and 39 rounds and no fall of ``syn_ready``. The same network drawn from
+another seed left 9.85 and 8.67 defects a round at 1%, nearly three times the
+raw events. Its mean windows were 23,197 and 21,322 cycles, and ``syn_ready``
+first fell after about 930 rounds. How many flips such a network adds depends
+on its weights, so a deployed network's residual must be judged against the
+deadline in the same way.

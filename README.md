@@ -27,6 +27,7 @@ extraction.
 | hold, FF, 10 ps uncertainty | met | +3.8 ps WNS in the flow; +5.5 ps in sign-off | `route-6`, `signoff-3` |
 | router violations | none | 0 | `route-6` |
 | round cycles | 1,400 at most | 1,199 | bench `test=workload`, 80 lanes |
+| union-find window, mean | 15,400 cycles at most | 3,849 at a 0.5% error rate, 6,440 at 1%, 12,395 at 2%; `syn_ready` never falls | `deadline-1` (`make deadline`), 7,500 rounds a rate |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
 | placed cells | about 82,000 | 109,019 placed, 118,431 routed | `route-6`, see `signoff/pending` |
 | outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um | `route-6` |
@@ -112,5 +113,6 @@ Other targets:
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back |
 | `make checks`, `clock-tree`, `route-gate` | our own placed and routed design reports |
 | `make reset-sim`, `lane-latency`, `scan-shift` | our own simulations |
+| `make sustained-cases`, `deadline` | the sustained-arrival cases from the model, and the runs of the top bench on them with the deadline report |
 | `make own-checks` | all of our own checks |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, then our own checks (about 90 minutes on four jobs) |
