@@ -6,14 +6,14 @@ RTL of ``f3c5b6a``, with two simulator threads and seed 5. Each case runs the
 top-level bench unchanged with the deadline monitor bound into the block. A
 case offers 7,500 rounds, one every 1,400 cycles, with ``cor_ready`` high, so
 every engine decodes 680 windows. The cases come from the case generator with
-fixed seeds. The whole run took under four minutes.
+fixed seeds.
 
-The signoff list judged the engines against 11,600 cycles a window. That
-figure is 11 rounds of the pre-decoder's earlier round of about 1,055 cycles.
-It is neither the arrival rate nor the pre-decoder's present round, so the
-union-find chapter now derives the deadline from the arrival of rounds,
-15,400 cycles a window on average, with a backlog of 43,400 cycles that the
-hand-off absorbs (section Deadline).
+The open item ``engine_budget`` judged the engines against 11,600 cycles a
+window. That is neither 11 round intervals (15,400 cycles) nor 11 of the
+pre-decoder's present rounds (13,189 cycles). The union-find chapter now
+derives the deadline from the arrival of rounds, 15,400 cycles a window on
+average, with a backlog of 43,400 cycles that the hand-off absorbs (section
+Deadline).
 
 Results
 -------

@@ -7,6 +7,7 @@ Each run's record is the file of the same name in this folder. The whole
 sign-off runs are recorded in ``signoff-1``, ``signoff-2`` and ``signoff-3``,
 and ``signoff.csv`` holds the figures that the sign-off command wrote for
 ``signoff-3`` with ``--record``; it is generated and not edited.
+The engines' sustained-arrival runs are recorded in ``deadline-1``.
 
 .. list-table::
    :header-rows: 1
