@@ -98,7 +98,8 @@ placed design, the floorplan and scan check, the stage-balance, clone-fanout
 and SLVT reports, the routed-design gate (router
 violations, setup at SS and hold at FF against `signoff/pending`), the clock
 tree report, the equivalence check of the routed netlist against the RTL, the
-scan shift, four-state reset and lane latency simulations, the hand-off views,
+scan shift, four-state reset and lane latency simulations, the sustained-arrival
+runs of the engine deadline, the hand-off views,
 and the negative
 runs of our own checks. On this machine the flow takes a few minutes and the
 whole script about half an hour.
