@@ -65,3 +65,10 @@ export SKIP_ANTENNA_REPAIR = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# ECO AFTER ROUTING
+# Only what fails is repaired. Hold repair at a margin of 0 also pads ends that
+# pass narrowly (315 buffers for one failing end on a damaged copy), so its
+# margin lies just under 0, where it pads only the ends that fail.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = -0.01
