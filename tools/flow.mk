@@ -5,6 +5,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_SYNTH := $(FLOW_BUILD)/synth
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/cistus/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/cistus/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/cistus/base
 NUM_CORES ?= 8
 SYNTH_THREADS ?= 4
 
@@ -23,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	TRUNK_LAYERS_TCL=$(FLOW_ROOT)/tools/trunk_layers.tcl CTS_ARGS='$(CTS_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final def report picture flow-check equivalence FORCE
+.PHONY: synth floorplan place cts route eco eco-negative final def report picture flow-check equivalence FORCE
 
 # The tree builder aims at 45 ps at the register clock pins at the slow
 # corner, under sign-off's 60 ps at the typical one, which saves a level under
@@ -47,6 +48,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tc
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_post.tcl scan_restitch.tcl) $(FLOW_ROOT)/tools/trunk_layers.tcl
 ROUTE_SCRIPTS = $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/tools/trunk_layers.tcl
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_timing.tcl) $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/tools/trunk_layers.tcl
 
 $(FLOW_STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/func.sdc,$(DONT_USE))
@@ -62,6 +64,9 @@ $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/3_place.odb FORCE
 
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(FLOW_STAMPS)/cts $(ROUTE_SCRIPTS))
+
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(FLOW_STAMPS)/route $(ECO_SCRIPTS) $(FLOW_SDC))
 
 # SYNTHESIS
 synth: $(FLOW_SYNTH)/cistus.v
@@ -103,16 +108,83 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
 	$(ORFS) do-route
 
+# ECO
+# The routed design is extracted, and what fails at SS or FF is repaired, placed
+# and routed again. Each corner and mode is then timed in a session of its own,
+# before and after. With nothing to repair the routed database is copied.
+# $(1) routed database, $(2) its router report, $(3) stem of the results,
+# $(4) folder of the reports
+define eco_run
+	@mkdir -p $(4) $(FLOW_LOGS)
+	@start=$$(date +%s); \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(3)) \
+		ECO_SOURCE=$(1) ECO_SOURCE_DRC=$(2) ECO_TARGET=$(3) ECO_REPORTS=$(4) > /dev/null \
+		|| { grep -E '^(eco|\[ERROR)' $(FLOW_LOGS)/$(notdir $(3)).log; tail -5 $(FLOW_LOGS)/$(notdir $(3)).log; exit 1; }; \
+	for stage in source eco; do \
+		database=$(3).odb; parasitics=$(3).spef; \
+		if [ $$stage = source ]; then database=$(1); parasitics=$(3)_source.spef; fi; \
+		for corner in SS FF; do for mode in func flow shift; do \
+			log=$(notdir $(3))_timing_$${stage}_$${corner}_$${mode}; \
+			$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$$log \
+				ECO_STAGE=$$stage ECO_CORNER=$$corner ECO_MODE=$$mode ECO_DB=$$database ECO_SPEF=$$parasitics > /dev/null \
+				|| { tail -5 $(FLOW_LOGS)/$$log.log; exit 1; }; \
+			grep -h '^eco_timing:' $(FLOW_LOGS)/$$log.log > /dev/null || { echo "no figures in $$log.log"; exit 1; }; \
+		done; done; \
+	done; \
+	{ cat $(4)/5_eco_changes.rpt; \
+	  for stage in source eco; do for corner in SS FF; do for mode in func flow shift; do \
+		grep -h '^eco_timing:' $(FLOW_LOGS)/$(notdir $(3))_timing_$${stage}_$${corner}_$${mode}.log | sed 's/^eco_timing: //'; \
+	  done; done; done; \
+	  echo "stage_run_time_s $$(( $$(date +%s) - start ))"; } > $(4)/5_eco.rpt
+	@cat $(4)/5_eco.rpt
+endef
+
+eco: $(FLOW_RESULTS)/5_eco.odb
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_STAMPS)/eco
+	$(call eco_run,$(FLOW_RESULTS)/5_route.odb,$(FLOW_REPORTS)/5_route_drc.rpt,$(FLOW_RESULTS)/5_eco,$(FLOW_REPORTS))
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_eco.sdc
+
+$(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/5_eco.spef $(FLOW_REPORTS)/5_eco_drc.rpt $(FLOW_REPORTS)/5_eco.rpt: $(FLOW_RESULTS)/5_eco.odb ;
+
+# ECO ON A DAMAGED COPY
+# The stage must repair a copy of the routed design in which one cell on the
+# worst setup paths is downsized and a hold buffer is taken out, and route the
+# changes clean. Given a router report with one violation, it must fail.
+ECO_DAMAGED := $(FLOW_BUILD)/eco-damaged
+
+eco-negative: $(FLOW_RESULTS)/5_eco.odb
+	@mkdir -p $(ECO_DAMAGED)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco_damage.tcl RUN_LOG_NAME_STEM=eco_damage \
+		DAMAGE_SOURCE=$(FLOW_RESULTS)/5_route.odb DAMAGE_SPEF=$(FLOW_RESULTS)/5_eco_source.spef \
+		DAMAGE_TARGET=$(ECO_DAMAGED)/5_route > /dev/null
+	grep '^eco_damage:' $(FLOW_LOGS)/eco_damage.log
+	$(call eco_run,$(ECO_DAMAGED)/5_route.odb,$(ECO_DAMAGED)/5_route.drc.rpt,$(ECO_DAMAGED)/5_eco,$(ECO_DAMAGED))
+	tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/5_eco.rpt eco changed
+	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/5_eco.rpt source
+	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(FLOW_REPORTS)/5_eco.rpt eco changed
+	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(ECO_DAMAGED)/bad_drc.rpt
+	! $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_bad_drc \
+		ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb ECO_SOURCE_DRC=$(ECO_DAMAGED)/bad_drc.rpt \
+		ECO_TARGET=$(ECO_DAMAGED)/bad ECO_REPORTS=$(ECO_DAMAGED)/bad > /dev/null
+	grep '^eco: FAIL' $(FLOW_LOGS)/eco_bad_drc.log
+
 # FINAL DATABASE, DEF AND GDS
+# The final report starts from the ECO's database. The flow's fill step would
+# only copy the routed database, since the design sets no metal fill, so the
+# copy is made here.
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_eco.odb
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report elapsed
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_route_drc.rpt: $(FLOW_RESULTS)/6_final.def ;
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.def ;
 
 $(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
