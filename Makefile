@@ -53,15 +53,15 @@ clock-tree: $(TREE_DB)
 		grep -q '^PASS' $(CHECK_REPORTS)/clock-tree.log && [ $$status -eq 0 ]
 
 # ROUTED DESIGN GATE
-# Router violations, setup at SS and hold at FF on the final layout's
-# extraction; a miss fails unless signoff/pending lists it.
-route-gate: $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_route_drc.rpt
+# Router violations after the ECO, setup at SS and hold at FF on the final
+# layout's extraction; a miss fails unless signoff/pending lists it.
+route-gate: $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_eco_drc.rpt
 	@mkdir -p $(CHECK_REPORTS)
 	for corner in SS FF; do \
 		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init \
 			scripts/report_routed_timing.tcl > $(CHECK_REPORTS)/routed_$$corner.log 2>&1 || exit 1; \
 	done
-	tclsh scripts/route_gate.tcl $(FLOW_REPORTS)/5_route_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
+	tclsh scripts/route_gate.tcl $(FLOW_REPORTS)/5_eco_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
 
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation

@@ -93,23 +93,25 @@ Test command (CI runs exactly this):
     bash .ci/run
 
 It runs `signoff run signoff/cistus.toml --only lock,design,bench,coverage,mutants`,
-the flow at full size from synthesis to GDS, `signoff run --early` on the
-placed design, the floorplan and scan check, the stage-balance, clone-fanout
-and SLVT reports, the routed-design gate (router
+the flow at full size from synthesis through routing and the ECO to GDS,
+`signoff run --early` on the placed design, the floorplan and scan check, the
+stage-balance, clone-fanout and SLVT reports, the routed-design gate (router
 violations, setup at SS and hold at FF against `signoff/pending`), the clock
 tree report, the equivalence check of the routed netlist against the RTL, the
-scan shift, four-state reset and lane latency simulations, the sustained-arrival
-runs of the engine deadline, the hand-off views,
-and the negative
-runs of our own checks. On this machine the flow takes a few minutes and the
-whole script about half an hour.
+scan shift, four-state reset and lane latency simulations, the unit benches,
+the sustained-arrival runs of the engine deadline, the hand-off views, the
+negative runs of our own checks, and the ECO on a damaged copy of the routed
+design. On this machine the flow takes a few minutes and the whole script
+about half an hour.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerates the bench's vectors from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow's stages, each redone when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow's stages, each redone when its inputs' content changes |
+| `make eco` | the ECO after routing: extracts the routed design, repairs what fails at SS or FF, routes the changes again and reports setup, hold, slew, load and fanout before and after in each mode; with nothing to repair it copies the routed database unchanged. The final stage starts from its database |
+| `make eco-negative` | the ECO on a copy of the routed design with one cell downsized and one hold buffer taken out, which it must repair and route clean, and on a router report with one violation, which must fail it |
 | `make picture` | pictures of the placed and the routed layout |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back |
 | `make checks`, `clock-tree`, `route-gate` | our own placed and routed design reports |
