@@ -86,10 +86,12 @@ set limits_fail [expr {$slew + $capacitance + $fanout > 0}]
 
 # NOTHING TO REPAIR
 # The routed database is then copied byte for byte, with its router report.
+# The copies take a new date (file copy would keep the old one, and make would
+# then redo the stage every time).
 if {!$setup_fails && !$hold_fails && !$limits_fail} {
-  file copy -force $block_source $target.odb
-  file copy -force ${target}_source.spef $target.spef
-  file copy -force $::env(ECO_SOURCE_DRC) $reports/5_eco_drc.rpt
+  exec cp $block_source $target.odb
+  exec cp ${target}_source.spef $target.spef
+  exec cp $::env(ECO_SOURCE_DRC) $reports/5_eco_drc.rpt
   set violations [router_violations $reports/5_eco_drc.rpt]
   note "nothing to repair: setup and hold within the margins, no slew, capacitance or fanout miss; the database is the routed one, unchanged"
   note "inserted 0 resized 0 removed 0 nets_rerouted 0 router_violations $violations"
