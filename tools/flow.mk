@@ -159,7 +159,7 @@ eco-negative: $(FLOW_RESULTS)/5_eco.odb
 		DAMAGE_SOURCE=$(FLOW_RESULTS)/5_route.odb DAMAGE_SPEF=$(FLOW_RESULTS)/5_eco_source.spef \
 		DAMAGE_TARGET=$(ECO_DAMAGED)/5_route > /dev/null
 	grep '^eco_damage:' $(FLOW_LOGS)/eco_damage.log
-	$(call eco_run,$(ECO_DAMAGED)/5_route.odb,$(ECO_DAMAGED)/5_route.drc.rpt,$(ECO_DAMAGED)/5_eco,$(ECO_DAMAGED))
+	$(call eco_run,$(ECO_DAMAGED)/5_route.odb,$(ECO_DAMAGED)/5_route.drc.rpt,$(ECO_DAMAGED)/eco_damaged,$(ECO_DAMAGED))
 	tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/5_eco.rpt eco changed
 	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/5_eco.rpt source
 	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(FLOW_REPORTS)/5_eco.rpt eco changed
