@@ -169,9 +169,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set removed 0
+set removed {}
 foreach name [dict keys $cells] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
+  if {[$block findInst $name] eq "NULL"} { lappend removed $name }
 }
 detailed_placement
 foreach inst $locked {
@@ -185,7 +185,16 @@ foreach inst $locked {
   if {[$inst getLocation] ne [list $x $y]} { incr moved }
 }
 note [format "inserted %d resized %d removed %d unchanged_cells_moved %d" \
-  [llength $inserted] [llength $resized] $removed $moved]
+  [llength $inserted] [llength $resized] [llength $removed] $moved]
+foreach inst $inserted {
+  puts $changes "cell inserted [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+  puts $changes "cell resized [$inst getName] [lindex [dict get $cells [$inst getName]] 0] [[$inst getMaster] getName]"
+}
+foreach name $removed {
+  puts $changes "cell removed $name [lindex [dict get $cells $name] 0]"
+}
 if {$moved > 0} {
   puts "eco: FAIL $moved cells that kept their master were moved"
   exit 1
