@@ -78,6 +78,28 @@ while {[worst_slack -max] > -15 && [llength $downsized] < 6} {
   touch $choice
 }
 
+# LIMIT DAMAGE
+# Buffers and inverters outside the clock tree take their smallest size, those
+# with the most loads first, until a slew or capacitance limit fails.
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+  lappend candidates [list [llength [$net getITerms]] $inst]
+}
+set limited {}
+foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || [llength $limited] >= 20} { break }
+  set inst [lindex $candidate 1]
+  set smaller [smallest_size [$inst getMaster]]
+  if {$smaller eq "" || $inst in $downsized} { continue }
+  puts "eco_damage: [$inst getName] [[$inst getMaster] getName] -> [$smaller getName], [lindex $candidate 0] pins on its output"
+  $inst swapMaster $smaller
+  lappend limited $inst
+  touch $inst
+}
+
 # HOLD DAMAGE
 # Hold buffers on the worst hold paths are taken out, their loads moved to the
 # buffer's input net, until hold fails by 5 ps or those paths hold none.
@@ -110,8 +132,9 @@ while {[worst_slack -min] > -5 && $removed < 6} {
   odb::dbNet_destroy $output
   incr removed
 }
-puts [format "eco_damage: after %d downsized, %d hold buffers removed: setup_wns_ps %.1f hold_wns_ps %.1f" \
-  [llength $downsized] $removed [worst_slack -max] [worst_slack -min]]
+puts [format "eco_damage: after %d downsized on setup paths, %d against limits and %d hold buffers removed: setup_wns_ps %.1f hold_wns_ps %.1f slew %d capacitance %d fanout %d" \
+  [llength $downsized] [llength $limited] $removed [worst_slack -max] [worst_slack -min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # ROUTING OF THE DAMAGE
 foreach name [dict keys $touched] {
