@@ -148,9 +148,10 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_STAMPS)/eco
 $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/5_eco.spef $(FLOW_REPORTS)/5_eco_drc.rpt $(FLOW_REPORTS)/5_eco.rpt: $(FLOW_RESULTS)/5_eco.odb ;
 
 # ECO ON A DAMAGED COPY
-# The stage must repair a copy of the routed design in which one cell on the
-# worst setup paths is downsized and a hold buffer is taken out, and route the
-# changes clean. Given a router report with one violation, it must fail.
+# The stage must repair a copy of the routed design in which a cell on the
+# worst setup paths and the buffers with the most loads are downsized and a
+# hold buffer is taken out, and route the changes clean. Given a router report
+# with one violation, it must fail.
 ECO_DAMAGED := $(FLOW_BUILD)/eco-damaged
 
 eco-negative: $(FLOW_RESULTS)/5_eco.odb
