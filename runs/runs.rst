@@ -111,3 +111,12 @@ The engines' sustained-arrival runs are recorded in ``deadline-1``.
      - 25 edges, free tracks
      - 0
      - 19,272
+   * - eco-1
+     - 6324440
+     - GDS through the ECO after routing (nothing to repair); a damaged copy repaired
+     - 27.0
+     - 0.0
+     - 3.8
+     - 25 edges, free tracks
+     - 0
+     - 19,272

@@ -72,7 +72,7 @@ join.
 | `model/` | Python reference model: network, union-find engines, packets, whole block, schedule; and the case generator |
 | `tb/`, `tests/` | the self-checking testbench, its generated cases (`tests/cases/`) and unit benches (`tests/unit/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, pin, macro, power-grid, scan and placement scripts (OpenROAD commands) |
+| `flow/` | floorplan, pin, macro, power-grid, scan, placement and post-route ECO scripts (OpenROAD commands) |
 | `scripts/` | our own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
