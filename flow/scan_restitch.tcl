@@ -57,14 +57,18 @@ if {[llength [concat {*}$chains]] != [dict size $next_of]} {
     error "scan_restitch: the chains hold [llength [concat {*}$chains]] of [dict size $next_of] scan flops"
 }
 
-# ORDER BY CLOCK NET
-# Hold repair after the tree put a buffer on nearly every scan input whose
-# flop sits on another clock leaf than the one before it, and on almost none
-# where both share a leaf (15,980 buffers on 16,299 links across leaves and
-# 127 on 7,847 links within a leaf in route-5). So each chain visits its flops
-# leaf by leaf, leaves in the order of their first flop in the placed chain and
-# flops within a leaf in their placed order. The reset synchronizer's second
-# stage stays right behind the first, so that no chain ends on the first stage.
+# ORDER BY CLOCK TREE
+# A shift link fails hold where the capturing flop's clock arrives later than
+# the launching flop's, and at FF the early and late derates count on every
+# tree stage below the last one that both clocks share. In route-6 hold repair
+# buffered 2 of 179 links between leaves of one buffer that met that test, and
+# 1,256 of 1,963 links between leaves that share only the upper tree. So each
+# chain visits its leaves in the order of the clock tree, depth first, and
+# among the branches of one node the latest-clocked comes first. The branch
+# that holds the chain's first flop is taken first and the branch of its last
+# flop last, so that both end links stay near their own leaves. Flops within a
+# leaf keep their placed order. The reset synchronizer's second stage stays
+# right behind the first, so that no chain ends on the first stage.
 set first_stage ""
 set second_stage ""
 foreach inst [$block getInsts] {
@@ -83,8 +87,111 @@ if {!$paired} {
     error "scan_restitch: the placed chains do not take the second synchronizer stage right after the first"
 }
 
+# Each clock net above a leaf, up to the clock port, through buffers and clock gates
+proc clock_parent {net} {
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} { continue }
+        foreach input [[$pin getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+                return [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc clock_path {net} {
+    set path {}
+    while {$net ne "" && [llength $path] < 32} {
+        lappend path $net
+        set net [clock_parent $net]
+    }
+    return $path
+}
+
+# Flops of one branch, its parts by rank and then latest arrival first
+proc order_branch {node} {
+    upvar 1 branches branches groups groups weight weight
+    set parts {}
+    if {[dict exists $groups $node]} { lappend parts [list leaf $node] }
+    if {[dict exists $branches $node]} {
+        foreach child [dict get $branches $node] { lappend parts [list branch $child] }
+    }
+    set keyed {}
+    foreach part $parts {
+        lassign $part kind net
+        if {$kind eq "leaf"} {
+            lassign [dict get $weight leaf:$net] sum count rank
+            lappend keyed [list $rank 0 [expr {-$sum / $count}] $part]
+        } else {
+            lassign [dict get $weight $net] sum count rank place
+            lappend keyed [list $rank 1 $place $part]
+        }
+    }
+    set flops {}
+    foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -real $keyed]]] {
+        lassign [lindex $item 3] kind net
+        if {$kind eq "leaf"} {
+            lappend flops {*}[dict get $groups $net]
+        } else {
+            lappend flops {*}[order_branch $net]
+        }
+    }
+    return $flops
+}
+
+# Tree above a chain's leaves, with each node's arrival sum, flop count, rank
+# and first place in the placed chain
+proc order_groups {groups chain first_path last_path} {
+    set branches [dict create]
+    set weight [dict create]
+    set roots {}
+    set place [dict create]
+    foreach flop $chain { dict set place $flop [dict size $place] }
+    dict for {leaf flops} $groups {
+        set sum 0.0
+        foreach flop $flops {
+            set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]}]
+        }
+        set count [llength $flops]
+        set rank [expr {$leaf eq [lindex $first_path 0] ? 0 : ($leaf eq [lindex $last_path 0] ? 2 : 1)}]
+        dict set weight leaf:$leaf [list $sum $count $rank]
+        set path [clock_path $leaf]
+        foreach net $path {
+            set rank [expr {$net in $first_path ? 0 : ($net in $last_path ? 2 : 1)}]
+            set first_place [dict get $place [lindex $flops 0]]
+            lassign [list 0.0 0 $rank $first_place] old_sum old_count old_rank old_place
+            if {[dict exists $weight $net]} { lassign [dict get $weight $net] old_sum old_count old_rank old_place }
+            dict set weight $net [list [expr {$old_sum + $sum}] [expr {$old_count + $count}] $rank [expr {min($old_place, $first_place)}]]
+        }
+        for {set k 1} {$k < [llength $path]} {incr k} {
+            set parent [lindex $path $k]
+            set child [lindex $path [expr {$k - 1}]]
+            if {![dict exists $branches $parent] || $child ni [dict get $branches $parent]} {
+                dict lappend branches $parent $child
+            }
+        }
+        set top [lindex $path end]
+        if {$top ni $roots} { lappend roots $top }
+    }
+    set middle {}
+    foreach top $roots { lappend middle {*}[order_branch $top] }
+    return $middle
+}
+
+set root_middle 0
+set root_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} { continue }
+    set box [$inst getBBox]
+    set root_middle [expr {$root_middle + ([$box xMin] + [$box xMax]) / 2}]
+    incr root_count
+}
+set root_middle [expr {$root_count ? $root_middle / $root_count : 0}]
+
 set crossings_before 0
 set crossings_after 0
+set siblings_after 0
 set reordered {}
 foreach chain $chains {
     # The chain keeps its first and last flops, because their scan nets may
@@ -93,15 +200,31 @@ foreach chain $chains {
     set last [lindex $chain end]
     if {$last eq $second_stage} { set last $first_stage }
     set groups [dict create]
-    set order {}
     foreach flop $chain {
         if {$flop in [list $first $last $second_stage]} { continue }
-        set clock [[[$flop findITerm CLK] getNet] getName]
-        if {![dict exists $groups $clock]} { lappend order $clock }
-        dict lappend groups $clock $flop
+        dict lappend groups [[$flop findITerm CLK] getNet] $flop
     }
+
+    # The roots split the east part, so a chain takes the flops on its first
+    # flop's side of them before those on the other side.
+    set near [dict create]
+    set far [dict create]
+    set first_side [expr {[lindex [$first getLocation] 0] < $root_middle}]
+    dict for {leaf flops} $groups {
+        set sum 0
+        foreach flop $flops { incr sum [lindex [$flop getLocation] 0] }
+        if {($sum / [llength $flops] < $root_middle) == $first_side} {
+            dict set near $leaf $flops
+        } else {
+            dict set far $leaf $flops
+        }
+    }
+    set first_path [clock_path [[$first findITerm CLK] getNet]]
+    set last_path [clock_path [[$last findITerm CLK] getNet]]
+    set middle [concat [order_groups $near $chain $first_path $last_path] [order_groups $far $chain $first_path $last_path]]
+
     set new {}
-    foreach flop [concat [list $first] {*}[lmap clock $order {dict get $groups $clock}] [list $last]] {
+    foreach flop [concat [list $first] $middle [list $last]] {
         lappend new $flop
         if {$flop eq $first_stage} { lappend new $second_stage }
     }
@@ -110,9 +233,11 @@ foreach chain $chains {
     }
     foreach list [list $chain $new] counter {crossings_before crossings_after} {
         for {set k 1} {$k < [llength $list]} {incr k} {
-            if {[[[lindex $list $k] findITerm CLK] getNet] ne [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]} {
-                incr $counter
-            }
+            set capture [[[lindex $list $k] findITerm CLK] getNet]
+            set launch [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]
+            if {$capture eq $launch} { continue }
+            incr $counter
+            if {$counter eq "crossings_after" && [clock_parent $capture] eq [clock_parent $launch]} { incr siblings_after }
         }
     }
     lappend reordered $new
@@ -163,4 +288,4 @@ for {set index 0} {$index < $chain_count} {incr index} {
     puts $report "chain $index length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
 }
 close $report
-puts "scan_restitch: links between clock nets $crossings_before before, $crossings_after after; $removed scan-only buffers removed"
+puts "scan_restitch: links between clock nets $crossings_before before, $crossings_after after ($siblings_after between leaves of one buffer); $removed scan-only buffers removed"
