@@ -60,7 +60,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+# Global routing runs without timing weights. With them, two gcell edges at
+# the south end of the roots were still one track over after repair, while M6
+# over the middle of the roots was half empty.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 export SKIP_ANTENNA_REPAIR = 0
 
 # FINAL REPORT
