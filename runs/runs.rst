@@ -120,3 +120,12 @@ The engines' sustained-arrival runs are recorded in ``deadline-1``.
      - 25 edges, free tracks
      - 0
      - 19,272
+   * - route-7
+     - 6d305b2
+     - GDS, slack check of sign-off
+     - 1.2
+     - 0.0
+     - 2.9
+     - none into detailed routing (6 edges at the first route), free tracks
+     - 0
+     - 19,316
