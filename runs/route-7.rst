@@ -80,9 +80,10 @@ The route gate and the clock tree report on the final layout::
 Results
 -------
 
-Cells are counted without fill, taps and decaps. The ``route-6`` figures in
-the table were taken again from a rebuild of its commit, which gave the same
-slacks and buffer counts.
+Cells are counted without fill, taps and decaps. The ``route-6`` column was
+measured again on a rebuild at commit ``699cff8``, which gave the slacks,
+buffer counts and overflow of its record. Its insertion delay and skew are
+from the record.
 
 =============================================  ==============  ==============
 item                                           route-6         route-7
