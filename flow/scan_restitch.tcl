@@ -58,17 +58,17 @@ if {[llength [concat {*}$chains]] != [dict size $next_of]} {
 }
 
 # ORDER BY CLOCK TREE
-# A shift link fails hold where the capturing flop's clock arrives later than
-# the launching flop's, and at FF the early and late derates count on every
-# tree stage below the last one that both clocks share. In route-6 hold repair
-# buffered 2 of 179 links between leaves of one buffer that met that test, and
-# 1,256 of 1,963 links between leaves that share only the upper tree. So each
-# chain visits its leaves in the order of the clock tree, depth first, and
-# among the branches of one node the latest-clocked comes first. The branch
-# that holds the chain's first flop is taken first and the branch of its last
-# flop last, so that both end links stay near their own leaves. Flops within a
-# leaf keep their placed order. The reset synchronizer's second stage stays
-# right behind the first, so that no chain ends on the first stage.
+# A shift link needs hold margin where the capturing flop's clock arrives
+# later than the launching flop's, and at FF the early and late derates also
+# count on every tree stage below the last one that both clocks share. In
+# route-6, 3 of 222 links between leaves of one buffer took hold buffers,
+# against 1,299 of 2,349 links between leaves that share only upper stages.
+# So each chain visits its leaves in the order of the clock tree, depth
+# first. At each node the leaves come first, latest-clocked first, and then
+# the branches in the placed order of their first flop. The branch of the
+# chain's first flop is taken first and that of its last flop last. Flops
+# within a leaf keep their placed order. The reset synchronizer's second stage
+# stays right behind the first, so that no chain ends on the first stage.
 set first_stage ""
 set second_stage ""
 foreach inst [$block getInsts] {
@@ -87,7 +87,7 @@ if {!$paired} {
     error "scan_restitch: the placed chains do not take the second synchronizer stage right after the first"
 }
 
-# Each clock net above a leaf, up to the clock port, through buffers and clock gates
+# Clock net on the input of a net's buffer or clock gate
 proc clock_parent {net} {
     foreach pin [$net getITerms] {
         if {![$pin isOutputSignal]} { continue }
@@ -100,6 +100,7 @@ proc clock_parent {net} {
     return ""
 }
 
+# Clock nets from a leaf up to the clock port
 proc clock_path {net} {
     set path {}
     while {$net ne "" && [llength $path] < 32} {
@@ -109,7 +110,7 @@ proc clock_path {net} {
     return $path
 }
 
-# Flops of one branch, its parts by rank and then latest arrival first
+# Flops of one branch in chain order
 proc order_branch {node} {
     upvar 1 branches branches groups groups weight weight
     set parts {}
@@ -124,7 +125,7 @@ proc order_branch {node} {
             lassign [dict get $weight leaf:$net] sum count rank
             lappend keyed [list $rank 0 [expr {-$sum / $count}] $part]
         } else {
-            lassign [dict get $weight $net] sum count rank place
+            lassign [dict get $weight $net] rank place
             lappend keyed [list $rank 1 $place $part]
         }
     }
@@ -140,8 +141,8 @@ proc order_branch {node} {
     return $flops
 }
 
-# Tree above a chain's leaves, with each node's arrival sum, flop count, rank
-# and first place in the placed chain
+# Tree above a chain's leaves, with each leaf's mean arrival and each node's
+# first place in the placed chain
 proc order_groups {groups chain first_path last_path} {
     set branches [dict create]
     set weight [dict create]
@@ -159,10 +160,9 @@ proc order_groups {groups chain first_path last_path} {
         set path [clock_path $leaf]
         foreach net $path {
             set rank [expr {$net in $first_path ? 0 : ($net in $last_path ? 2 : 1)}]
-            set first_place [dict get $place [lindex $flops 0]]
-            lassign [list 0.0 0 $rank $first_place] old_sum old_count old_rank old_place
-            if {[dict exists $weight $net]} { lassign [dict get $weight $net] old_sum old_count old_rank old_place }
-            dict set weight $net [list [expr {$old_sum + $sum}] [expr {$old_count + $count}] $rank [expr {min($old_place, $first_place)}]]
+            set at [dict get $place [lindex $flops 0]]
+            if {[dict exists $weight $net]} { set at [expr {min($at, [lindex [dict get $weight $net] 1])}] }
+            dict set weight $net [list $rank $at]
         }
         for {set k 1} {$k < [llength $path]} {incr k} {
             set parent [lindex $path $k]
@@ -179,6 +179,7 @@ proc order_groups {groups chain first_path last_path} {
     return $middle
 }
 
+# Middle of the root memories
 set root_middle 0
 set root_count 0
 foreach inst [$block getInsts] {
