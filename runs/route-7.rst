@@ -57,13 +57,13 @@ memory inputs (501).
 Fix
 ---
 
-* ``flow/scan_restitch.tcl`` groups each chain's leaves by the buffer that
-  drives them and takes each group as a block, latest-clocked leaf first, the
-  blocks in the placed order of their first flop. The leaf and the block of
-  the chain's first flop come first, and those of its last flop come last.
-  Each chain takes its flops on the first flop's side of the roots before
-  those on the other side. Chain ends, membership and the synchronizer's
-  order stay as placed.
+* ``flow/scan_restitch.tcl`` takes each chain's leaves in the order of the
+  clock tree, depth first. At each node of the tree the leaves come first,
+  latest-clocked first by their mean early arrival, and then the branches in
+  the placed order of their first flop. The branch of the chain's first flop
+  comes first and that of its last flop last. Each chain takes its flops on
+  the first flop's side of the roots before those on the other side. Chain
+  ends, membership and the synchronizer's order stay as placed.
 * ``flow/route.tcl`` sets the M6 adjustment of global routing to 0.20, against
   the platform's 0.25 on every layer.
 * ``flow/config.mk`` has global routing run without timing weights.
