@@ -2,10 +2,11 @@ route-7
 =======
 
 The layout of ``route-6`` with the scan chains put in order by clock tree and
-global routing changed at the root memories: commits ``38c35fe`` (scan order)
-and ``6d305b2`` (global route), full flow from synthesis to GDS on 4 threads,
-same RTL, floorplan, placement, tree and grid. No whole sign-off run has been
-made on this layout. The slack check alone was run on it.
+global routing changed at the root memories: commit ``acda23b``, full flow
+from synthesis to GDS on 4 threads, same RTL, floorplan, placement, tree and
+grid. The scan order came in with ``38c35fe`` and the global route settings
+with ``6d305b2``. No whole sign-off run has been made on this layout. The
+slack check alone was run on it.
 
 Cause
 -----

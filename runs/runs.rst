@@ -121,7 +121,7 @@ The engines' sustained-arrival runs are recorded in ``deadline-1``.
      - 0
      - 19,272
    * - route-7
-     - 6d305b2
+     - acda23b
      - GDS, slack check of sign-off
      - 1.2
      - 0.0
