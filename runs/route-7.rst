@@ -11,13 +11,13 @@ slack check alone was run on it.
 Cause
 -----
 
-**Overflow.** All 25 overflowed gcell edges of the first global route in
-``route-6`` lay at the south end of the two root memories, in the lowest 30 um
-of the core. Most of them were the edges that lead into the rows over the
-roots, at the X root's pin face (x = 169.3 to 172.1 um) and at the Z root's
-pin face (x = 206.9 to 210.3 um). One lay below the X edge-growth memory. The
-roots' obstruction covers M1 to M4, and M5 and M7 run north and south, so M6
-is the only horizontal layer over them. 21 of the 25 edges were on M6. A
+**Overflow.** 24 of the 25 overflowed gcell edges of the first global route
+in ``route-6`` lay at the south end of the two root memories, in the lowest
+28 um of the core, at and just inside the X root's pin face (x = 169.3 to
+172.1 um) and the Z root's pin face (x = 208.1 to 210.3 um). The other one
+lay below the X edge-growth memory. The roots' obstruction covers M1 to M4,
+and M5 and M7 run north and south, so M6 is the only horizontal layer over
+them. 21 of the 25 edges were on M6. A
 count of route guides on M6 over the roots shows the layer full from the
 south edge up to about 50 um, and at half or less of that use further north.
 
@@ -50,10 +50,10 @@ At FF the early and late derates count on every tree stage below the shared
 one, so a capture clock that arrives a few picoseconds earlier than the launch
 clock is not enough once the two leaves part high up in the tree. The test
 ``1.105 (capture - shared) - (launch - shared) < 4 ps`` on the early arrivals
-at FF separated the links that took buffers from those that did not: 7% of
+at FF, where 1.105 is the late derate over the early one, separated the links that took buffers from those that did not: 7% of
 the links below 4 ps took a buffer, 83% to 100% of those above 8 ps did.
-The other hold buffers are on functional inputs of registers (3,491) and on
-memory inputs (501).
+Of the other routed hold buffers, 3,491 end at register data inputs and 501
+at memory inputs.
 
 Fix
 ---
