@@ -114,7 +114,8 @@ floorplan check                                pass            pass
 =============================================  ==============  ==============
 
 The sign-off figures of ``route-6`` are from ``signoff-3``, and those of
-``route-7`` from a run of the slack check alone, which took 11 minutes.
+``route-7`` from a run of the slack check alone on the final layout, which
+took about ten minutes.
 
 Each step was judged at global route. The first run below has the scan order
 without the split at the roots. The others start from the second, which has
