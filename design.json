@@ -57,6 +57,7 @@
       "tests/cases/overrun.hex",
       "tests/cases/requant.hex",
       "tests/cases/reset_phase.hex",
+      "tests/cases/reset_ports.hex",
       "tests/cases/reset_traffic.hex",
       "tests/cases/windows.hex",
       "tests/cases/workload.hex"
@@ -66,6 +67,7 @@
       "+test=config_swap",
       "+test=reset_traffic",
       "+test=reset_phase",
+      "+test=reset_ports",
       "+test=backpressure",
       "+test=arrival",
       "+test=overrun",

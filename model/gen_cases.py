@@ -59,8 +59,8 @@ class Case:
     def command(self, op, argument=0, data=0):
         self.commands.append((op, argument, data))
 
-    def reset(self, cycles=20, offer_next=False, expect_stall=False):
-        self.command(OP_RESET, cycles | expect_stall << 30 | offer_next << 31)
+    def reset(self, cycles=20, offer_next=False, expect_stall=False, offer_through=False):
+        self.command(OP_RESET, cycles | offer_through << 29 | expect_stall << 30 | offer_next << 31)
         self.epochs.append([])
         self.budget += cycles + 10
 
@@ -348,6 +348,61 @@ def case_reset_phase(seed):
     case.load(decoder_config(rng))
     case.send(swap_packet())
     send_rounds(case, 22, noise.next)
+    case.drain()
+    case.idle(400)
+    return case
+
+
+def case_reset_ports(seed):
+    """Resets of the minimum length in mid-traffic, with the next packet
+    offered through each reset and cor_ready high, so that a port that takes
+    or gives a packet while the block is in reset is seen at the edge."""
+    case = Case("reset_ports", seed)
+    rng = case.random
+    noise = Noise(rng, 0.01)
+
+    def any_packet():
+        kind = rng.randrange(4)
+        if kind == 0:
+            return round_packet(*noise.next())
+        if kind == 1:
+            return config_packet(rng.randrange(128), rng.getrandbits(64))
+        if kind == 2:
+            return swap_packet()
+        return reserved_packet(rng.getrandbits(120))
+
+    # Every reset is followed by a send, which is the packet held through it.
+    case.reset(20)
+    case.send(any_packet())
+
+    # syndrome transfers back to back, the reset 0 to 4 cycles after the last
+    for _ in range(3):
+        for gap in range(5):
+            for _ in range(rng.randrange(6)):
+                case.send(any_packet())
+            if gap:
+                case.idle(gap)
+            case.reset(16, offer_through=True)
+            case.send(any_packet())
+
+    # status packets held by cor_ready low, the reset 0 to 3 cycles into the
+    # burst that follows its rise
+    for _ in range(2):
+        for delay in range(4):
+            case.ready(READY_LOW)
+            for _ in range(3 + rng.randrange(2)):
+                case.send(swap_packet())
+            case.idle(4)
+            case.ready(READY_HIGH)
+            if delay:
+                case.idle(delay)
+            case.reset(16, offer_through=True)
+            case.send(swap_packet())
+
+    # the block decodes after all of them
+    case.load(decoder_config(rng))
+    case.send(swap_packet())
+    send_rounds(case, 4, noise.next)
     case.drain()
     case.idle(400)
     return case
@@ -685,6 +740,7 @@ CASES = {
     "config_swap": (case_config_swap, 4),
     "reset_traffic": (case_reset_traffic, 5),
     "reset_phase": (case_reset_phase, 6),
+    "reset_ports": (case_reset_ports, 13),
     "backpressure": (case_backpressure, 7),
     "arrival": (case_arrival, 12),
     "overrun": (case_overrun, 8),

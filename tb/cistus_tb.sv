@@ -3,7 +3,7 @@
 module cistus_tb;
 
   localparam int DEPTH = 32768;
-  localparam int EPOCHS = 16;
+  localparam int EPOCHS = 32;
   localparam int KINDS = 5;
   localparam int ARRIVALS = 4096;
   localparam int SHOWN = 8;             // mismatches printed in full
@@ -89,6 +89,9 @@ module cistus_tb;
   longint unsigned release_cycle;
   bit timing_first;                     // report when the first packet after a reset is taken
   bit rising;                           // syn_ready must rise at the second edge after release
+  logic [1:0] reset_samples;            // core_rst_n at the last two edges, the older in bit 1
+  longint unsigned reset_offers;        // edges in reset with syn_valid high
+  longint unsigned reset_receives;      // edges in reset with cor_ready high
 
   // FAULT REPORTING
   task automatic fault(input string text);
@@ -98,6 +101,8 @@ module cistus_tb;
   endtask
 
   task automatic finish_run();
+    $display("STEP cycle %0d: %0d edges in reset with syn_valid high, %0d with cor_ready high",
+             cycle, reset_offers, reset_receives);
     $display("SUMMARY test=%s cycles %0d accepted %0d delivered %0d mismatches %0d faults %0d",
              test_name, cycle, accepted, delivered, mismatches, faults);
     $display("FIGURE cycles %0d", cycle);
@@ -126,6 +131,7 @@ module cistus_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    reset_samples <= {reset_samples[0], core_rst_n};
     if (core_rst_n !== 1'b1)
       reset_edges <= reset_edges + 1;
     if (watchdog_cycles != 0 && cycle > watchdog_cycles) begin
@@ -192,6 +198,28 @@ module cistus_tb;
       end
     end
   endtask
+
+  // NO TRANSFER IN RESET
+  // The internal reset is worked out from core_rst_n, so that the check runs
+  // on netlists as well: the registers take the reset at every edge that
+  // follows, by two edges, one that sampled core_rst_n low. It also covers the
+  // first reset, whose effect on the ports does not depend on the start state.
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      #(sample_ns);
+      if (reset_samples[1] === 1'b0) begin
+        if (syn_valid === 1'b1)
+          reset_offers++;
+        if (cor_ready === 1'b1)
+          reset_receives++;
+        if (syn_valid === 1'b1 && syn_ready === 1'b1)
+          fault($sformatf("syndrome packet taken at edge %0d, with the internal reset in effect", cycle + 1));
+        if (cor_valid === 1'b1 && cor_ready === 1'b1)
+          fault($sformatf("correction packet delivered at edge %0d, with the internal reset in effect", cycle + 1));
+      end
+    end
+  end
 
   initial begin
     forever begin
@@ -273,13 +301,20 @@ module cistus_tb;
 
   // Assert core_rst_n at a random phase and release it at least the given
   // number of cycles later, at another random phase. Neither edge falls on a
-  // clock edge.
-  task automatic apply_reset(input int cycles, input bit offer_next, input logic [127:0] next_data);
+  // clock edge. The next packet is offered from the release on, or from
+  // before the assertion on, in which case the port may take it before the
+  // internal reset acts and must take it again after the release.
+  task automatic apply_reset(input int cycles, input bit offer_next, input bit offer_through,
+                             input logic [127:0] next_data);
     int period_ps;
     int assert_ps;
     int release_ps;
     period_ps = int'(period_ns * 1000.0);
     assert_ps = 0;
+    if (offer_through) begin
+      syn_valid = 1'b1;
+      syn_data = next_data;
+    end
     if (core_rst_n !== 1'b0) begin
       assert_ps = 1 + int'($urandom % (period_ps - 2));
       if (assert_ps == period_ps / 2)
@@ -292,8 +327,8 @@ module cistus_tb;
     reset_edges = 0;
     held_valid = 1'b0;
     repeat (cycles) next_edge();
-    syn_valid = offer_next;
-    syn_data = offer_next ? next_data : '0;
+    syn_valid = offer_next | offer_through;
+    syn_data = offer_next | offer_through ? next_data : '0;
     release_ps = assert_ps + 1 + int'($urandom % (period_ps - 1 - assert_ps));
     if (release_ps == period_ps / 2)
       release_ps++;
@@ -465,6 +500,9 @@ module cistus_tb;
     release_cycle = 0;
     stall_cycles = 0;
     timing_first = 1'b0;
+    reset_samples = 2'b11;
+    reset_offers = 0;
+    reset_receives = 0;
     for (int kind = 0; kind < KINDS; kind++)
       received[kind] = 0;
 
@@ -501,10 +539,10 @@ module cistus_tb;
         OP_RESET: begin
           if (argument[30] && !stalled)
             fault("the front end took every packet before the reset, no back-pressure was seen");
-          if (index + 1 <= stim_count && argument[31])
-            apply_reset(int'(argument[23:0]), 1'b1, vectors[index + 1][127:0]);
+          if (index + 1 <= stim_count)
+            apply_reset(int'(argument[23:0]), argument[31], argument[29], vectors[index + 1][127:0]);
           else
-            apply_reset(int'(argument[23:0]), 1'b0, '0);
+            apply_reset(int'(argument[23:0]), 1'b0, 1'b0, '0);
           timing_first = 1'b1;
           stalled = 1'b0;
         end
