@@ -1,4 +1,4 @@
-// Two-entry buffer whose ready and valid outputs come straight from registers.
+// Two-entry buffer whose ready and valid outputs come from registers and close during reset.
 module skid_buffer #(
   parameter int WIDTH = 128
 ) (
@@ -27,12 +27,14 @@ module skid_buffer #(
   logic tail_load;
   logic control_load;
 
-  assign in_ready = ready;
-  assign out_valid = head_valid;
+  // The handshake is closed from the cycle in which reset rises, one edge
+  // before the registers clear, so that no transfer meets the reset edge.
+  assign in_ready = ready & ~reset;
+  assign out_valid = head_valid & ~reset;
   assign out_data = head_data;
 
-  assign push = in_valid & ready;
-  assign pop = head_valid & out_ready;
+  assign push = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
 
   // NEXT STATE
   always_comb begin

@@ -228,8 +228,8 @@ module cistus_tb;
       if (judging) begin
         if ($isunknown(cor_valid) || $isunknown(syn_ready))
           fault($sformatf("unknown value on syn_ready (%b) or cor_valid (%b)", syn_ready, cor_valid));
-        if (in_reset && reset_edges >= 3 && (cor_valid !== 1'b0 || syn_ready !== 1'b0))
-          fault("syn_ready or cor_valid high from the third edge of reset on");
+        if (in_reset && reset_edges >= 2 && (cor_valid !== 1'b0 || syn_ready !== 1'b0))
+          fault("syn_ready or cor_valid high after the second edge of reset");
         if (rising && cycle - release_cycle < 3 && syn_ready !== 1'b0)
           fault($sformatf("syn_ready high %0d edges after the release, before edge B+2", cycle - release_cycle - 1));
         if (rising && cycle - release_cycle >= 3) begin
