@@ -78,8 +78,9 @@ Plan review
        the neighbours' capture window.
      - moderate
      - The synchronizer takes both reset edges onto ``core_clk``; handshake
-       outputs come from registers.
-     - ``test=reset_phase`` (outputs change only at clock edges)
+       outputs come from registers, gated by the synchronized reset (L4).
+     - ``test=reset_phase`` and ``test=reset_ports`` (outputs change only at
+       clock edges)
    * - R9
      - A 64 nm clock trunk breaks the kit's M6 and M7 width rule.
      - moderate
@@ -183,3 +184,15 @@ Later findings
        each one that arrives more than 15 ps before the registers' median
        gets up to four trim buffers.
      - the clock tree report over every register and memory clock pin
+   * - L4
+     - The skid buffers cleared their ready and valid registers at edge A+2,
+       the first edge at which the registers take the reset, so a syndrome
+       packet offered then was taken at the edge that cleared the front end
+       and lost, and ``cor_valid`` offered a packet at that edge.
+     - serious
+     - The skid buffer gates ``in_ready`` and ``out_valid``, and its push and
+       pop, with the internal reset, so both ports close in the cycle after
+       edge A+1.
+     - ``test=reset_ports`` (22 transfers in reset on the earlier RTL, none
+       now) and the bench's check of every transfer against the internal
+       reset worked out from ``core_rst_n``, in every run

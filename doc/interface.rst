@@ -40,9 +40,10 @@ ports          outside the block    inside the block
 ``scan_*``     2 ns in ``shift``    not timed in ``func``
 ============== ==================== =========================
 
-``core_rst_n`` is not timed against the clock. ``syn_ready``, ``cor_valid`` and
-``cor_data`` are driven straight from registers, so they change only just
-after a rising edge of ``core_clk``.
+``core_rst_n`` is not timed against the clock. ``cor_data`` is driven straight
+from registers, and ``syn_ready`` and ``cor_valid`` from registers through one
+gate with the internal reset, which is itself a register, so all three change
+only just after a rising edge of ``core_clk``.
 
 Handshake
 ---------
@@ -255,16 +256,36 @@ Reset
 ``core_rst_n`` passes two synchronizer stages, so the block sees it two edges
 late. In what follows, edge A is the first rising edge of ``core_clk`` that
 samples ``core_rst_n`` low, and edge B the first that samples it high again.
+The internal reset rises just after edge A+1 and falls just after edge B+1,
+so the registers take it at edges A+2 to B+1. Both skid buffers gate their
+ready and valid outputs with it, so the ports close in the cycle after edge
+A+1 and no packet moves while the logic behind a port is in reset.
 
-* ``syn_ready`` and ``cor_valid`` are low from edge A+2 until the release.
-  A packet that moves at edge A, A+1 or A+2 is lost on the syndrome port. On
-  the correction port it is a packet from before the reset, and the receiver
-  may drop it.
-* The internal reset is high from edge A+1 to edge B+1. Every register is
-  cleared, and every clock gate is held open while reset is high, so the skid
-  buffers and all other state empty.
-* ``syn_ready`` rises at edge B+2, so the first packet can be taken at edge
-  B+3. ``cor_valid`` stays low until the first packet of the new run.
+============== ================= ====================== ==============================
+edge           registers         ``syn_ready`` and      a packet that moves at the
+                                 ``cor_valid`` after    edge
+                                 the edge
+============== ================= ====================== ==============================
+A              as usual          as usual               is lost (syndrome), or comes
+                                                        from before the reset
+                                                        (correction)
+A+1            as usual          low                    as at edge A
+A+2 to B+1     cleared           low                    none moves
+B+2            out of reset      ``syn_ready`` high,    none moves
+                                 ``cor_valid`` low
+B+3 and later  as usual          as usual               belongs to the new run
+============== ================= ====================== ==============================
+
+* A syndrome packet taken at edge A or A+1 is lost, because the skid buffer
+  and the front end are cleared at edge A+2. A correction packet delivered at
+  edge A or A+1 is a packet from before the reset, and the receiver may drop
+  it.
+* Every register is cleared, and every clock gate is held open while the
+  internal reset is high, so the skid buffers and all other state empty.
+* The first packet can be taken at edge B+3. A sender that holds
+  ``syn_valid`` high through the reset has its packet taken there, and it is
+  the first packet of the new run even when the port also took it at edge A
+  or A+1. ``cor_valid`` stays low until the first packet of the new run.
 * The first packet may be of any type. A swap before the shadow bank is
   filled is refused, as at any other time.
 * The SRAM contents are not cleared, but no word is read before it is
@@ -273,4 +294,5 @@ samples ``core_rst_n`` low, and edge B the first that samples it high again.
 
 After reset every count starts again at zero: rounds, windows, maps and the
 active bank. The model and a testbench must therefore start a new run at each
-reset, with all earlier packets discarded.
+reset that holds only the packets taken from edge B+3 on, with all earlier
+expected packets discarded.

@@ -107,7 +107,14 @@ class Run:
 def run(stream):
     """stream: syndrome packets (ints) with RESET between runs. Returns one dict
     of expected packets per kind for every run, the first run starting at the
-    first reset."""
+    first reset.
+
+    A RESET stands for a whole reset at the ports, with edges A and B as in
+    Cistus-QEC interface, section Reset. A packet taken at edge A+1 or earlier
+    belongs to the run before, which delivers nothing after edge A+1. None is
+    taken at edges A+2 to B+2, and a packet offered through the reset is taken
+    at edge B+3 as the first of the new run. The stream holds each packet
+    once, in the run that keeps it."""
     runs = []
     current = None
     for item in stream:
