@@ -45,6 +45,7 @@
   "bench": {
     "top": "cistus_tb",
     "files": [
+      "tb/activity_tb.sv",
       "tb/cistus_tb.sv"
     ],
     "inc": [],

@@ -103,6 +103,7 @@ module cistus_tb;
   task automatic finish_run();
     $display("STEP cycle %0d: %0d edges in reset with syn_valid high, %0d with cor_ready high",
              cycle, reset_offers, reset_receives);
+    faults += activity::verdict();
     $display("SUMMARY test=%s cycles %0d accepted %0d delivered %0d mismatches %0d faults %0d",
              test_name, cycle, accepted, delivered, mismatches, faults);
     $display("FIGURE cycles %0d", cycle);
