@@ -1,6 +1,6 @@
 import unittest
 
-from schedule import round_cycles
+from schedule import round_accesses, round_cycles
 
 
 class RoundCycles(unittest.TestCase):
@@ -17,6 +17,12 @@ class RoundCycles(unittest.TestCase):
     def test_every_legal_size_fits_slow_budget(self):
         for sites in range(6, 17):
             self.assertLessEqual(round_cycles(sites), 2100)
+
+    def test_built_size_accesses(self):
+        accesses = round_accesses(10)
+        self.assertEqual(accesses["weight_reads"], 960)
+        self.assertEqual(accesses["layer1_reads"], 120)
+        self.assertEqual(accesses["layer2_writes"], 120)
 
 
 if __name__ == "__main__":
