@@ -152,6 +152,102 @@ Clock, reset and test
   buffers. SDFH has only QN, so the chains invert. No chain ends on the
   synchronizer's first stage.
 
+Activity
+--------
+
+Power rests on the activity of the workload run, so the memory accesses and
+the enables of the gated banks are specified here. They follow from the round
+schedule and the window fill of the pre-decoder chapter (sections Schedule and
+Operand window) and from the window load of the union-find chapter (sections
+Window and carry, and Algorithm). At the built size of 10 sites a pass a layer
+has ``P = 12`` passes.
+
+An access is a rising clock edge at which a macro's chip enable (``ce_in``),
+or a register file's read or write enable (``ren_in``, ``wen_in``), is high.
+A gate is open at an edge where its ICG's enable pin is high. Because that pin
+carries the reset as well, counting starts at the third edge after
+``core_rst_n`` rises, the first one at which the synchronized reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - reads
+     - writes
+   * - weight banks
+     - ``80 P`` (960) a round, the 72 layer-2 and 8 layer-3 words of each
+       pass, from the round at which the first accepted swap applies; 37 at
+       each accepted swap (words 0 to 26 and 107 to 116)
+     - one for each configuration word accepted at an address below 117
+   * - syndrome history, X and Z
+     - one a round each
+     - one a round each
+   * - layer-1 activations
+     - 120 a round, the window fill
+     - 120 a round, one a site
+   * - layer-2 activations
+     - 120 a round, one a site in layer 3
+     - 120 a round, one a site
+   * - residual hand-off, X and Z
+     - 22 for each window of its engine
+     - one a round each
+   * - cluster roots, each engine
+     - set by the defects
+     - at least 1,320 a window, the 22 rounds of 60 entries of the load
+   * - edge growth, each engine
+     - set by the defects
+     - at least 255 a window, the clear
+
+Rounds before the first accepted swap read no weight bank, because their flips
+are forced to zero. Reads go to the active bank and writes to the shadow bank.
+The window fill reads the layer-1 bank only at the 120 stabilizer plaquettes
+of its 12 rows of 12 columns. The other 24 fill cycles of a round write a zero
+word and must not enable the bank. An engine loads window ``k`` once rounds
+``11k`` to ``11k + 21`` are in the hand-off, so ``R`` rounds give
+``(R - 22) / 11 + 1`` windows (rounded down) for ``R`` of 22 or more. The
+schedule model gives the same per-round figures for every legal site count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - open edges
+   * - round-event control (``u_events.u_control_gate``)
+     - exactly four a round: the request, ``hist_read``, ``hist_valid`` and
+       ``round_start``
+   * - round-event next, shift and result (``u_events.u_next_gate``,
+       ``u_shift_gate``, ``u_result_gate``)
+     - one a round each, at ``hist_valid``, ``round_start`` and
+       ``result_load``
+   * - hand-off count (``u_handoff.u_count_gate``)
+     - one a round, at the write
+
+The round-event control gate opens when the prefetch asks for a round, which
+it does once the history holds one and neither a read nor a prefetched round
+is pending. The history answers three cycles after ``hist_read``, and a round
+starts only once its events are in, so the four edges of a round never
+coincide. The enable must be low in every other cycle, in particular while a
+read is pending, while a prefetched round waits for its start and while the
+history is empty.
+
+The block is idle once no packet is offered on the syndrome port and every
+packet that the accepted ones give has left: both flip packets of each round,
+one commit for each window of each engine and one status for each swap
+packet. From the second edge after the last of them is taken, every gate
+enable must be low apart from the control gates of the sequencer and the
+window sequencer, whose enables are tied high, and no memory may be written or
+read apart from the edge reads below.
+
+An engine that commits a window while an edge fetch is still under way stops
+with its fetch counter behind the closed core gate. Its edge store then stays
+enabled for reads at one address until the next window starts, and the read
+data is not used. In the workload both engines stop this way, so their edge
+stores are read in every cycle that they wait.
+
+The testbench counts these accesses and enables on the workload and
+configuration-swap runs, on the RTL and on the netlists, and fails on any
+count that differs or any enable that is high while the block is idle.
+
 Constraints
 -----------
 
