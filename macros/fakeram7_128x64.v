@@ -1,4 +1,6 @@
 // Behavioural model of the fakeram7_128x64 single-port SRAM macro.
+`include "macros/memory_activity.vh"
+
 module fakeram7_128x64 (
   input             clk,
   input             ce_in,
@@ -30,5 +32,16 @@ module fakeram7_128x64 (
       end
     end
   end
+
+  // ACTIVITY
+  // The testbench compares these counts with the access figures of the
+  // specification. They change nothing that the macro does.
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
+  always @(posedge clk)
+    if (memory_activity::counting && ce_in === 1'b1)
+      memory_activity::access(instance_name, we_in === 1'b1);
 
 endmodule

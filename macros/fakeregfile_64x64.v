@@ -1,4 +1,6 @@
 // Behavioural model of the fakeregfile_64x64 two-port register file macro.
+`include "macros/memory_activity.vh"
+
 module fakeregfile_64x64 (
   input             rclk,
   input             ren_in,
@@ -36,5 +38,20 @@ module fakeregfile_64x64 (
           mem[i] <= {64{1'bx}};
     end
   end
+
+  // ACTIVITY
+  // The testbench compares these counts with the access figures of the
+  // specification. They change nothing that the macro does.
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
+  always @(posedge rclk)
+    if (memory_activity::counting && ren_in === 1'b1)
+      memory_activity::access(instance_name, 1'b0);
+
+  always @(posedge wclk)
+    if (memory_activity::counting && wen_in === 1'b1)
+      memory_activity::access(instance_name, 1'b1);
 
 endmodule

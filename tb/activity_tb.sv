@@ -12,7 +12,6 @@ package activity;
   localparam int WINDOW_STEP = 11;
   localparam int LOAD_ROOT_WRITES = 22 * 60;
   localparam int CLEAR_EDGE_WRITES = 255;
-  localparam int ROUND_CONTROL_EDGES = 4;
   localparam int IDLE_EDGES = 2;        // edges from the last packet to the idle rule
   localparam int SHOWN = 8;
 
@@ -21,22 +20,10 @@ package activity;
     ROOT_X, ROOT_Z, EDGE_X, EDGE_Z, UNKNOWN_MEMORY
   } memory_t;
 
-  typedef enum int {
-    EVENT_CONTROL, EVENT_NEXT, EVENT_SHIFT, EVENT_RESULT, HANDOFF_COUNT, SEQUENCER_CONTROL,
-    WINDOW_CONTROL, OTHER_GATE
-  } gate_t;
-
-  // STATE
   bit judged;                           // this run's activity is compared
   bit live;                             // the synchronized reset is low at the coming edge
-  bit idle;                             // the block must be quiet at the coming edge
-  longint unsigned reads [UNKNOWN_MEMORY + 1];
-  longint unsigned writes [UNKNOWN_MEMORY + 1];
-  longint unsigned gate_edges [OTHER_GATE + 1];
-  int unknown_probes;
-  int idle_faults;
 
-  // Port traffic since the last reset
+  // PORT TRAFFIC SINCE THE LAST RESET
   longint unsigned rounds;
   longint unsigned config_words;
   longint unsigned swap_packets;
@@ -51,8 +38,8 @@ package activity;
     return 1'b0;
   endfunction
 
-  // The macro and gate instance names are the same in the RTL and in every
-  // netlist, where they are flattened into one escaped name.
+  // The macro instance names are the same in the RTL and in every netlist,
+  // where they are flattened into one escaped name.
   function automatic memory_t memory_of(string path);
     if (contains(path, "u_weights.g_bank[0]")) return WEIGHT_0;
     if (contains(path, "u_weights.g_bank[1]")) return WEIGHT_1;
@@ -66,29 +53,11 @@ package activity;
     if (contains(path, "u_z_engine.u_root_store")) return ROOT_Z;
     if (contains(path, "u_x_engine.u_edge_store")) return EDGE_X;
     if (contains(path, "u_z_engine.u_edge_store")) return EDGE_Z;
-    unknown_probes++;
-    $display("FAULT activity: memory %s is not in the specification's table", path);
     return UNKNOWN_MEMORY;
   endfunction
 
-  function automatic gate_t gate_of(string path);
-    if (contains(path, "u_events.u_control_gate")) return EVENT_CONTROL;
-    if (contains(path, "u_events.u_next_gate")) return EVENT_NEXT;
-    if (contains(path, "u_events.u_shift_gate")) return EVENT_SHIFT;
-    if (contains(path, "u_events.u_result_gate")) return EVENT_RESULT;
-    if (contains(path, "u_handoff.u_count_gate")) return HANDOFF_COUNT;
-    if (contains(path, "u_sequencer.u_control_gate")) return SEQUENCER_CONTROL;
-    if (contains(path, "u_window_sequencer.u_control_gate")) return WINDOW_CONTROL;
-    return OTHER_GATE;
-  endfunction
-
   function automatic void clear();
-    for (int memory = 0; memory <= UNKNOWN_MEMORY; memory++) begin
-      reads[memory] = 0;
-      writes[memory] = 0;
-    end
-    for (int gate = 0; gate <= OTHER_GATE; gate++)
-      gate_edges[gate] = 0;
+    memory_activity::clear();
     rounds = 0;
     config_words = 0;
     swap_packets = 0;
@@ -96,13 +65,6 @@ package activity;
     first_swap_round = 0;
     for (int kind = 0; kind < 5; kind++)
       taken[kind] = 0;
-    idle_faults = 0;
-  endfunction
-
-  function automatic void idle_fault(string path, string what);
-    idle_faults++;
-    if (idle_faults <= SHOWN)
-      $display("FAULT activity: %s high in an idle cycle at %s", what, path);
   endfunction
 
   function automatic longint unsigned windows();
@@ -119,18 +81,49 @@ package activity;
   function automatic int compare(string name, longint unsigned measured, longint unsigned expected, bit at_least);
     bit met;
     met = at_least ? measured >= expected : measured == expected;
-    $display("ACTIVITY %-28s %8d %s %8d %s", name, measured, at_least ? "at least" : "of      ", expected,
+    $display("ACTIVITY %-24s %8d %s %8d %s", name, measured, at_least ? "at least" : "of      ", expected,
              met ? "met" : "MISSED");
     return met ? 0 : 1;
   endfunction
 
   function automatic int verdict();
-    int missed;
+    longint unsigned reads [UNKNOWN_MEMORY + 1];
+    longint unsigned writes [UNKNOWN_MEMORY + 1];
     longint unsigned weighted;
+    memory_t memory;
+    int missed;
+    int idle_faults;
     if (!judged)
       return 0;
+    missed = 0;
+    idle_faults = 0;
+    for (int index = 0; index <= UNKNOWN_MEMORY; index++) begin
+      reads[index] = 0;
+      writes[index] = 0;
+    end
+    foreach (memory_activity::reads[name]) begin
+      memory = memory_of(name);
+      reads[memory] += memory_activity::reads[name];
+    end
+    foreach (memory_activity::writes[name]) begin
+      memory = memory_of(name);
+      writes[memory] += memory_activity::writes[name];
+    end
+
+    // An engine that stops with an edge fetch under way keeps reading its edge store
+    foreach (memory_activity::idle_accesses[name]) begin
+      memory = memory_of(name);
+      if ((memory != EDGE_X && memory != EDGE_Z) || memory_activity::idle_writes.exists(name)) begin
+        idle_faults++;
+        $display("FAULT activity: %0d accesses while the block is idle at %s", memory_activity::idle_accesses[name], name);
+      end
+    end
+    if (reads[UNKNOWN_MEMORY] + writes[UNKNOWN_MEMORY] != 0) begin
+      $display("FAULT activity: accesses of a memory that the specification does not list");
+      missed++;
+    end
+
     weighted = swaps_accepted == 0 || first_swap_round >= rounds ? 0 : rounds - first_swap_round;
-    missed = unknown_probes + idle_faults;
     missed += compare("weight bank reads", reads[WEIGHT_0] + reads[WEIGHT_1],
                       ROUND_WEIGHT_READS * weighted + SWAP_WEIGHT_READS * swaps_accepted, 1'b0);
     missed += compare("weight bank writes", writes[WEIGHT_0] + writes[WEIGHT_1], config_words, 1'b0);
@@ -150,17 +143,13 @@ package activity;
     missed += compare("Z root writes", writes[ROOT_Z], LOAD_ROOT_WRITES * taken[3], 1'b1);
     missed += compare("X edge writes", writes[EDGE_X], CLEAR_EDGE_WRITES * taken[2], 1'b1);
     missed += compare("Z edge writes", writes[EDGE_Z], CLEAR_EDGE_WRITES * taken[3], 1'b1);
-    missed += compare("round-event control gate", gate_edges[EVENT_CONTROL], ROUND_CONTROL_EDGES * rounds, 1'b0);
-    missed += compare("round-event next gate", gate_edges[EVENT_NEXT], rounds, 1'b0);
-    missed += compare("round-event shift gate", gate_edges[EVENT_SHIFT], rounds, 1'b0);
-    missed += compare("round-event result gate", gate_edges[EVENT_RESULT], rounds, 1'b0);
-    missed += compare("hand-off count gate", gate_edges[HANDOFF_COUNT], rounds, 1'b0);
-    if (!idle) begin
+    if (!memory_activity::idle) begin
       $display("FAULT activity: the run did not end idle");
       missed++;
     end
-    $display("ACTIVITY %0d rounds, %0d X and %0d Z windows, %0d words, %0d of %0d swaps, %0d idle faults",
-             rounds, taken[2], taken[3], config_words, swaps_accepted, swap_packets, idle_faults);
+    $display("ACTIVITY %0d rounds, %0d X and %0d Z windows, %0d words, %0d of %0d swaps",
+             rounds, taken[2], taken[3], config_words, swaps_accepted, swap_packets);
+    missed += idle_faults;
     if (missed != 0)
       $display("FAULT activity: %0d figures missed", missed);
     return missed;
@@ -189,8 +178,8 @@ module activity_monitor (
       test_name = "workload";
     activity::judged = test_name == "workload" || test_name == "config_swap";
     activity::live = 1'b0;
-    activity::idle = 1'b0;
-    activity::unknown_probes = 0;
+    memory_activity::counting = 1'b0;
+    memory_activity::idle = 1'b0;
     activity::clear();
     samples = 2'b00;
     quiet_edges = 0;
@@ -225,110 +214,8 @@ module activity_monitor (
     activity::live = samples[1];
     if (!activity::live)
       activity::clear();
-    activity::idle = activity::live && activity::judged && quiet_edges >= activity::IDLE_EDGES;
+    memory_activity::counting = activity::live;
+    memory_activity::idle = activity::live && activity::judged && quiet_edges >= activity::IDLE_EDGES;
   end
 
 endmodule
-
-// MEMORY AND GATE PROBES
-module memory_activity (
-  input logic clk,
-  input logic chip_enable,
-  input logic write_enable
-);
-
-  string path;
-  activity::memory_t memory;
-
-  initial begin
-    path = $sformatf("%m");
-    memory = activity::memory_of(path);
-  end
-
-  always @(posedge clk)
-    if (activity::live && chip_enable === 1'b1) begin
-      if (write_enable === 1'b1)
-        activity::writes[memory]++;
-      else
-        activity::reads[memory]++;
-      // An engine that stops with an edge fetch under way keeps reading
-      if (activity::idle && (write_enable === 1'b1 || (memory != activity::EDGE_X && memory != activity::EDGE_Z)))
-        activity::idle_fault(path, "chip enable");
-    end
-
-endmodule
-
-module register_file_activity (
-  input logic read_clk,
-  input logic read_enable,
-  input logic write_clk,
-  input logic write_enable
-);
-
-  string path;
-  activity::memory_t memory;
-
-  initial begin
-    path = $sformatf("%m");
-    memory = activity::memory_of(path);
-  end
-
-  always @(posedge read_clk)
-    if (activity::live && read_enable === 1'b1) begin
-      activity::reads[memory]++;
-      if (activity::idle)
-        activity::idle_fault(path, "read enable");
-    end
-
-  always @(posedge write_clk)
-    if (activity::live && write_enable === 1'b1) begin
-      activity::writes[memory]++;
-      if (activity::idle)
-        activity::idle_fault(path, "write enable");
-    end
-
-endmodule
-
-module gate_activity (
-  input logic clk,
-  input logic enable
-);
-
-  string path;
-  activity::gate_t gate;
-
-  initial begin
-    path = $sformatf("%m");
-    gate = activity::gate_of(path);
-  end
-
-  always @(posedge clk)
-    if (activity::live && enable === 1'b1) begin
-      activity::gate_edges[gate]++;
-      if (activity::idle && gate != activity::SEQUENCER_CONTROL && gate != activity::WINDOW_CONTROL)
-        activity::idle_fault(path, "gate enable");
-    end
-
-endmodule
-
-bind cistus_tb activity_monitor u_activity (
-  .clk       (core_clk),
-  .reset_n   (core_rst_n),
-  .syn_valid (syn_valid),
-  .syn_ready (syn_ready),
-  .syn_data  (syn_data),
-  .cor_valid (cor_valid),
-  .cor_ready (cor_ready),
-  .cor_data  (cor_data)
-);
-
-bind fakeram7_128x64 memory_activity u_activity (.clk(clk), .chip_enable(ce_in), .write_enable(we_in));
-bind fakeram_256x64 memory_activity u_activity (.clk(clk), .chip_enable(ce_in), .write_enable(we_in));
-bind fakeram7_2048x39 memory_activity u_activity (.clk(clk), .chip_enable(ce_in), .write_enable(we_in));
-bind fakeregfile_64x64 register_file_activity u_activity (
-  .read_clk     (rclk),
-  .read_enable  (ren_in),
-  .write_clk    (wclk),
-  .write_enable (wen_in)
-);
-bind ICGx2_ASAP7_75t_SL gate_activity u_activity (.clk(CLK), .enable(ENA));

@@ -93,6 +93,18 @@ module cistus_tb;
   longint unsigned reset_offers;        // edges in reset with syn_valid high
   longint unsigned reset_receives;      // edges in reset with cor_ready high
 
+  // MEMORY ACTIVITY
+  activity_monitor u_activity (
+    .clk       (core_clk),
+    .reset_n   (core_rst_n),
+    .syn_valid (syn_valid),
+    .syn_ready (syn_ready),
+    .syn_data  (syn_data),
+    .cor_valid (cor_valid),
+    .cor_ready (cor_ready),
+    .cor_data  (cor_data)
+  );
+
   // FAULT REPORTING
   task automatic fault(input string text);
     faults++;
