@@ -244,9 +244,13 @@ enabled for reads at one address until the next window starts, and the read
 data is not used. In the workload both engines stop this way, so their edge
 stores are read in every cycle that they wait.
 
-The testbench counts these accesses and enables on the workload and
-configuration-swap runs, on the RTL and on the netlists, and fails on any
-count that differs or any enable that is high while the block is idle.
+The memory models count their own accesses, and the testbench compares the
+counts with the table above on the workload and configuration-swap runs. It
+fails on any count that differs, on a root or edge write count below its
+minimum, and on any access other than an edge read while the block is idle.
+The root and edge reads are not judged. Because the models are the same in the
+RTL and in every netlist, so are the counts. The gate figures are not checked
+by the testbench, which cannot see the kit's clock-gate cell.
 
 Constraints
 -----------
