@@ -20,9 +20,9 @@ SIM_MEMORIES = $(sort $(wildcard $(SIM_ROOT)/macros/fake*.v))
 KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
-.PHONY: sim-checks reset-sim lane-latency scan-shift unit-benches checks-negative deadline
+.PHONY: sim-checks reset-sim lane-latency gate-activity scan-shift unit-benches checks-negative deadline
 
-sim-checks: reset-sim lane-latency scan-shift
+sim-checks: reset-sim lane-latency gate-activity scan-shift
 
 # FOUR-STATE RESET
 # Probes come from the reference RTL, so the negative runs probe the same registers.
@@ -62,6 +62,23 @@ lane-latency:
 	python3 $(SIM_ROOT)/scripts/lane_latency.py $(LANE_LATENCY_LIMIT) $(foreach test,$(LANE_LATENCY_CASES),$(SIM_BUILD)/latency_$(test).log) \
 		> $(SIM_BUILD)/lane_latency.rpt 2>&1; \
 	verdict=$$?; cat $(SIM_BUILD)/lane_latency.rpt; [ $$verdict -eq 0 ] && [ $$status -eq 0 ]
+
+# CLOCK-GATE ACTIVITY
+# The workload run of the testbench with a probe on every clock-gate cell
+# run_gates(rtl folder, log)
+define run_gates
+	ls $(1)/*.sv $(SIM_MODELS) > $(2:.log=.f)
+	cd $(SIM_ROOT) && $(SIM) -f $(2:.log=.f) tb/activity_tb.sv tb/cistus_tb.sv tb/gate_activity.sv --top cistus_tb \
+		+test=workload > $(2) 2>&1; \
+		echo "simulator exit $$?" >> $(2)
+endef
+
+gate-activity:
+	@mkdir -p $(SIM_BUILD)
+	$(call run_gates,$(SIM_ROOT)/rtl,$(SIM_BUILD)/gate_activity.log)
+	@grep -E '^(ACTIVITY|FAULT|SUMMARY)' $(SIM_BUILD)/gate_activity.log || true
+	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/gate_activity.log && grep -q '^BENCH PASS' $(SIM_BUILD)/gate_activity.log \
+		|| { echo "FAIL gate-activity, the log ends:"; tail -5 $(SIM_BUILD)/gate_activity.log; exit 1; }
 
 # SCAN SHIFT
 # The placed netlist is written again whenever the flow's database is newer.
@@ -180,6 +197,9 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv
 	-python3 $(SIM_ROOT)/scripts/lane_latency.py $(LANE_LATENCY_LIMIT) $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/late_$(test).log) \
 		> $(NEGATIVE)/latency_late.rpt 2>&1
 	$(call expect,lane latency with lanes two cycles late,$(NEGATIVE)/latency_late.rpt,^FAIL overall worst)
+	python3 $(SIM_ROOT)/scripts/break_gate.py $(SIM_ROOT)/rtl $(NEGATIVE)/gate_rtl
+	$(call run_gates,$(NEGATIVE)/gate_rtl,$(NEGATIVE)/gate_activity.log)
+	$(call expect,gate activity with the round-event control gate open when idle,$(NEGATIVE)/gate_activity.log,^ACTIVITY round-event control gate.*MISSED)
 	python3 $(SIM_ROOT)/scripts/break_scan.py $(SCAN_NETLIST) $(NEGATIVE)/scan_cut/netlist.v cut
 	$(call run_scan,$(NEGATIVE)/scan_cut/netlist.v,$(NEGATIVE)/scan_cut)
 	$(call expect,scan trace with a cut chain,$(NEGATIVE)/scan_cut/chains.log,^scan_chains: FAIL)
