@@ -89,7 +89,7 @@ $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 # The whole run, then the project's own scripts. Each step runs even when an
 # earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency scan-shift unit-benches deadline views
+OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
 
 signoff: final
 	status=0; \

@@ -249,8 +249,10 @@ counts with the table above on the workload and configuration-swap runs. It
 fails on any count that differs, on a root or edge write count below its
 minimum, and on any access other than an edge read while the block is idle.
 The root and edge reads are not judged. Because the models are the same in the
-RTL and in every netlist, so are the counts. The gate figures are not checked
-by the testbench, which cannot see the kit's clock-gate cell.
+RTL and in every netlist, so are the counts. The testbench that sign-off runs
+may not look inside the design, so the gate figures and the closed gates of an
+idle block are checked by our own simulation of the workload, which binds a
+probe to every clock-gate cell (``make gate-activity``).
 
 Constraints
 -----------

@@ -20,8 +20,18 @@ package activity;
     ROOT_X, ROOT_Z, EDGE_X, EDGE_Z, UNKNOWN_MEMORY
   } memory_t;
 
+  typedef enum int {
+    EVENT_CONTROL, EVENT_NEXT, EVENT_SHIFT, EVENT_RESULT, HANDOFF_COUNT, OTHER_GATE
+  } gate_t;
+
   bit judged;                           // this run's activity is compared
   bit live;                             // the synchronized reset is low at the coming edge
+
+  // Gate counts come only from the probes of the gate check, which binds them
+  // to the kit's clock-gate cell; the sign-off runs leave them out.
+  bit gates_counted = 1'b0;
+  longint unsigned gate_edges [OTHER_GATE + 1];
+  longint unsigned idle_gate_edges;
 
   // PORT TRAFFIC SINCE THE LAST RESET
   longint unsigned rounds;
@@ -56,8 +66,25 @@ package activity;
     return UNKNOWN_MEMORY;
   endfunction
 
+  function automatic gate_t gate_of(string path);
+    if (contains(path, "u_events.u_control_gate")) return EVENT_CONTROL;
+    if (contains(path, "u_events.u_next_gate")) return EVENT_NEXT;
+    if (contains(path, "u_events.u_shift_gate")) return EVENT_SHIFT;
+    if (contains(path, "u_events.u_result_gate")) return EVENT_RESULT;
+    if (contains(path, "u_handoff.u_count_gate")) return HANDOFF_COUNT;
+    return OTHER_GATE;
+  endfunction
+
+  // The control banks of the sequencer and the window sequencer are clocked every cycle
+  function automatic bit always_open(string path);
+    return contains(path, "u_sequencer.u_control_gate") || contains(path, "u_window_sequencer.u_control_gate");
+  endfunction
+
   function automatic void clear();
     memory_activity::clear();
+    for (int gate = 0; gate <= OTHER_GATE; gate++)
+      gate_edges[gate] = 0;
+    idle_gate_edges = 0;
     rounds = 0;
     config_words = 0;
     swap_packets = 0;
@@ -143,6 +170,14 @@ package activity;
     missed += compare("Z root writes", writes[ROOT_Z], LOAD_ROOT_WRITES * taken[3], 1'b1);
     missed += compare("X edge writes", writes[EDGE_X], CLEAR_EDGE_WRITES * taken[2], 1'b1);
     missed += compare("Z edge writes", writes[EDGE_Z], CLEAR_EDGE_WRITES * taken[3], 1'b1);
+    if (gates_counted) begin
+      missed += compare("round-event control gate", gate_edges[EVENT_CONTROL], 4 * rounds, 1'b0);
+      missed += compare("round-event next gate", gate_edges[EVENT_NEXT], rounds, 1'b0);
+      missed += compare("round-event shift gate", gate_edges[EVENT_SHIFT], rounds, 1'b0);
+      missed += compare("round-event result gate", gate_edges[EVENT_RESULT], rounds, 1'b0);
+      missed += compare("hand-off count gate", gate_edges[HANDOFF_COUNT], rounds, 1'b0);
+      missed += compare("gate edges while idle", idle_gate_edges, 0, 1'b0);
+    end
     if (!memory_activity::idle) begin
       $display("FAULT activity: the run did not end idle");
       missed++;

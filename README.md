@@ -115,7 +115,7 @@ Other targets:
 | `make picture` | pictures of the placed and the routed layout |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back |
 | `make checks`, `clock-tree`, `route-gate` | our own placed and routed design reports |
-| `make reset-sim`, `lane-latency`, `scan-shift` | our own simulations |
+| `make reset-sim`, `lane-latency`, `gate-activity`, `scan-shift` | our own simulations; `gate-activity` runs the workload with a probe on every clock gate against the specification, section Activity |
 | `make sustained-cases`, `deadline` | the sustained-arrival cases from the model, and the runs of the top bench on them with the deadline report |
 | `make own-checks` | all of our own checks |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, then our own checks (about 90 minutes on four jobs) |
