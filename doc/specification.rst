@@ -205,7 +205,7 @@ of its 12 rows of 12 columns. The other 24 fill cycles of a round write a zero
 word and must not enable the bank. An engine loads window ``k`` once rounds
 ``11k`` to ``11k + 21`` are in the hand-off, so ``R`` rounds give
 ``(R - 22) / 11 + 1`` windows (rounded down) for ``R`` of 22 or more. The
-schedule model gives the same per-round figures for every legal site count.
+schedule model computes the per-round figures for every legal site count.
 
 .. list-table::
    :header-rows: 1
