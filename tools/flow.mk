@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # the larger clock gates. Its own -max_slew is needed for that: it caps a
 # clock-path transition limit from the constraints at twice the libraries' pace.
 CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_slew 45
-CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
