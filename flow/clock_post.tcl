@@ -40,9 +40,12 @@ estimate_parasitics -placement
 # The tree builder clocks some memories up to 50 ps ahead of the registers in
 # a session with both corners loaded. Each memory clock pin that arrives more
 # than 15 ps before the registers' median gets buffers in front of it, one at
-# a time, up to four.
+# a time, up to four. A buffer adds about 30 ps, so one that would leave the
+# pin later than every register, or further after the median than it was
+# before, is taken out again.
 set arrivals [lsort -real [lmap pin [get_pins -hierarchical *DFF*/CLK] { get_property $pin arrival_max_rise }]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set latest [lindex $arrivals end]
 set trim_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
@@ -66,9 +69,20 @@ foreach inst [$block getInsts] {
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
       estimate_parasitics -placement
-      set arrival [get_property [get_pins $name] arrival_max_rise]
+      set trimmed [get_property [get_pins $name] arrival_max_rise]
+      if {$trimmed > $latest || $trimmed - $median > $median - $arrival} {
+        $pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $pin connect $feed
+        incr added -1
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        break
+      }
+      set arrival $trimmed
     }
-    puts [format "clock_post: %s at %.1f ps after %d trim buffers (register median %.1f ps)" $name $arrival $added $median]
+    puts [format "clock_post: %s at %.1f ps after %d trim buffers (register median %.1f ps, latest %.1f ps)" $name $arrival $added $median $latest]
   }
 }
 detailed_placement

@@ -35,7 +35,7 @@ set leg_x [expr {$east_edge - $centre_x}]
 set leg_y [expr {abs($pin_y - $centre_y)}]
 set path_length [expr {$leg_x + $leg_y}]
 set legs [expr {int(ceil($path_length / (80.0 * $dbu)))}]
-set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set buffer_width [$buffer_master getWidth]
 set row_height [$buffer_master getHeight]
 
