@@ -71,10 +71,9 @@ export SKIP_ANTENNA_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # ECO AFTER ROUTING
-# Only what fails is repaired. Hold repair at a margin of 0 also pads ends that
-# pass narrowly (315 buffers for one failing end on a damaged copy), so its
-# margin lies just under 0, where it pads only the ends that fail. Setup is
-# repaired with both corners loaded, which read 2.5 ps more slack at SS than
-# the SS session alone on the reset-gated RTL, so setup repair aims 10 ps high.
+# Setup is repaired with both corners loaded, which read 2.5 ps more slack at
+# SS than the SS session alone on the reset-gated RTL, so setup repair aims
+# 10 ps high. Sign-off read hold at FF 1.3 ps below the flow on route-7, so
+# hold repair aims 3 ps high. Only a few ends lie under 3 ps after routing.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = -0.01
+export ECO_HOLD_MARGIN = 3
