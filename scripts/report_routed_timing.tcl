@@ -4,14 +4,17 @@ source [file join [file dirname [info script]] read_corner.tcl]
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 # TIMING
-set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
-set_propagated_clock [all_clocks]
+# The parasitics are read before the constraints, because the port budgets
+# take as reference the clock pin at the tree's mean arrival, which the
+# constraints find on the wires loaded at the time.
 if {![info exists ::env(CHECK_SPEF)] || ![file readable $::env(CHECK_SPEF)]} {
     puts "FAIL no extracted parasitics given in CHECK_SPEF"
     exit 1
 }
 read_spef $::env(CHECK_SPEF)
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 # FIGURES
 # Setup at the slow corner and hold at the fast one, with the same extraction.
