@@ -33,6 +33,10 @@ CHECK_REPORTS ?= build/checks
 
 checks: stage-balance clone-fanout slvt-share
 
+# The SLVT share is counted on the routed design, whose clock tree and repair
+# buffers the placed design does not yet have.
+slvt-share: CHECK_DB = $(FLOW_RESULTS)/6_final.odb
+
 stage-balance clone-fanout slvt-share: $(CHECK_DB)
 	@mkdir -p $(CHECK_REPORTS)
 	CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_$(subst -,_,$@).tcl > $(CHECK_REPORTS)/$@.log 2>&1; \
