@@ -183,7 +183,7 @@ Clock plan
 The clock enters at the north-east corner and must reach the registers with at
 most 380 ps of insertion and 60 ps of skew.
 
-* A trunk of LVT BUFx16 buffers, one at the pin, one at the centre of the lane
+* A trunk of SLVT BUFx16 buffers, one at the pin, one at the centre of the lane
   array and one in each leg of at most 80 um between them, runs west on M6 and
   then north or south on M7. The lane array's centre is the mean position of
   its cells after placement. A buffer that would land on a macro slides along
@@ -191,8 +191,15 @@ most 380 ps of insertion and 60 ps of skew.
 * The trunk is 32 nm wide with an empty track on each side (96 nm spacing on
   the 64 nm pitch), because the kit allows no 64 nm wire on M6 and M7 (design
   review R9). The tree builder leaves the trunk alone and builds the tree from
-  its end, with BUFx12, BUFx16 and BUFx24, aiming at 45 ps of slew at the
-  register clock pins at the slow corner.
+  its end, with SLVT BUFx12, BUFx16 and BUFx24, aiming at 45 ps of slew at
+  the register clock pins at the slow corner. With LVT buffers the tree of
+  the reset-gated RTL reached 377.9 ps at the latest register and 383.4 ps at
+  a root memory. The SLVT buffers took it to 324.8 ps for about 1,700 more
+  SLVT cells, and the routed design stays at 12.3% SLVT against 28%.
+* A memory clock pin that arrives more than 15 ps before the register median
+  gets up to four trim buffers of about 30 ps each. A buffer that would leave
+  the pin later than every register, or further past the median than it was
+  before it, is taken out again.
 * The memories' clock pins stay on the clock net, so the tree builder treats
   them as sinks of the register tree and balances them with the registers.
   Taking them off and hanging them on the tree by hand, as first planned,
