@@ -4,12 +4,12 @@ import math
 
 SITES = 120
 TOKEN_LEAD = 3          # weight address to site 0 input
-PIPELINE = 7            # last operand read to activation write
+PIPELINE = 6            # last operand read to activation write
 PREFILL_ROWS = 3        # window rows before the first layer-2 pass
 COLUMNS = 12
 LAYER2_STEPS = 72
 LAYER3_STEPS = 8
-OUTPUT_TAIL = 8         # last layer-3 read to the last flip written
+OUTPUT_TAIL = 7         # last layer-3 read to the last flip written
 
 
 def passes(sites):

@@ -36,38 +36,29 @@ module output_requantize (
   logic         rq1_load;
   logic [1:0]   load_kind;
   logic [191:0] biased;
+  logic [4:0]   next_shift;
+  logic [22:0]  next_low_mask;
+  logic [22:7]  next_high_mask;
   logic         rq1_valid;
   logic [1:0]   rq1_kind;
   logic [191:0] rq1_value;
-  logic [4:0]   rq1_shift [48];  // six copies per output
-  logic         rq1_sign_copy [16];  // two copies of each output's sign
+  logic [4:0]   rq1_shift [24];   // three copies per output
+  logic [22:0]  rq1_low_mask;     // value bits below the half bit
+  logic [22:7]  rq1_high_mask;    // value bits at 128 and above after the shift
   logic [7:0]   rq1_stamp;
   logic [1:0]   rq1_present;
   logic [13:0]  rq1_qubit;
   logic         rq1_last;
-  logic [63:0]  shifted_rounded;
-  logic [7:0]   shifted_large;
-  logic [7:0]   shifted_negative;
-  logic         rq2_valid;
-  logic [1:0]   rq2_kind;
-  logic [63:0]  rq2_rounded;     // bits 6:0 of the shifted value, rounded
-  logic [7:0]   rq2_large;       // bits 22:7 not all zero
-  logic [7:0]   rq2_negative;
-  logic [7:0]   rq2_stamp;
-  logic [1:0]   rq2_present;
-  logic [13:0]  rq2_qubit;
-  logic         rq2_last;
   logic [63:0]  packed_bytes;
   logic [7:0]   positive;
   logic         wr_write;
   logic         flip_write;
+  logic         address_restart;
   logic [7:0]   wr_stamp;
   logic         control_clk;
   logic         rq1_clk;
-  logic         rq2_clk;
   logic         wr_clk;
   logic         flips_clk;
-  logic [4:0]   next_shift;
 
   // RQ1 BIAS
   assign site_load = select_valid & (select_layer != 2'd3);
@@ -93,6 +84,9 @@ module output_requantize (
     end
   end
 
+  // RQ1 SHIFT MASKS
+  // The masks depend on the shift alone, so they are decoded here beside the bias add and leave the
+  // second stage with only the value's own logic.
   always_comb begin
     next_shift = shifts[4:0];
     if (load_kind == KIND_LAYER2)
@@ -101,78 +95,65 @@ module output_requantize (
       next_shift = shifts[14:10];
   end
 
-  // RQ2 SHIFT AND ROUND
-  // The shifter is written out stage by stage and carries a guard bit below the quotient, which ends
-  // as the half bit. Bit i of every stage takes its select from shift copy i / 6 and its sign fill
-  // from a sign copy, so no copy drives a whole stage. With a shift operator per quotient slice,
-  // synthesis built a shifter for every slice and a copy reached 30 sinks. The sticky bit has two
-  // copies, one for each half of the mask. The shift left this stage with slack, so the rounding
-  // add is done here and WR only saturates.
   always_comb begin
-    logic signed [31:0] extended;
-    logic [24:0] guarded;
-    logic [24:0] stage;
-    logic [40:0] padded;
-    logic [31:0] mask_low;
-    logic [31:0] mask_high;
-    logic [23:0] quotient;
-    logic fill;
-    logic half;
-    logic sticky;
-    logic round_up;
+    for (int i = 0; i < 23; i++)
+      next_low_mask[i] = 6'(i) + 6'd1 < 6'(next_shift);
+    for (int i = 7; i < 23; i++)
+      next_high_mask[i] = 6'(next_shift) + 6'd7 <= 6'(i);
+  end
+
+  // WR SHIFT, ROUND AND SATURATE
+  // A negative value ends as zero after ReLU whatever its rounding, so the shifter takes bits 22:0
+  // with zero fill and the sign only forces the result. The shifter is written out stage by stage
+  // with a guard bit below the quotient, which ends as the half bit, and bit i of a stage takes its
+  // select from shift copy i / 8. The sticky bit and the flag for a quotient above 127 are masks on
+  // the value, in parallel with the shifter.
+  always_comb begin
+    logic [23:0] guarded;
+    logic [23:0] stage;
+    logic [39:0] padded;
+    logic [6:0]  quotient;
+    logic [7:0]  rounded;
+    logic        negative;
+    logic        half;
+    logic        sticky;
+    logic        overflow;
+    logic        round_up;
     for (int e = 0; e < 8; e++) begin
-      extended = 32'(signed'(rq1_value[24*e+:24]));
-      guarded = {rq1_value[24*e+:24], 1'b0};
+      guarded = {rq1_value[24*e+:23], 1'b0};
       for (int level = 4; level >= 0; level--) begin
-        fill = level == 4 ? rq1_sign_copy[2*e] : rq1_sign_copy[2*e+1];
-        padded = {{16{fill}}, guarded};
+        padded = {16'd0, guarded};
         stage = guarded;
         for (int i = 0; i < 24; i++) begin
-          if (rq1_shift[6*e+i/6][level])
+          if (rq1_shift[3*e+i/8][level])
             stage[i] = padded[i+(1<<level)];
         end
         guarded = stage;
       end
-      quotient = guarded[24:1];
+      negative = rq1_value[24*e+23];
+      quotient = guarded[7:1];
       half = guarded[0];
-      mask_low = (32'd1 << (rq1_shift[6*e+4] - 5'd1)) - 32'd1;
-      mask_high = (32'd1 << (rq1_shift[6*e+5] - 5'd1)) - 32'd1;
-      sticky = 1'b0;
-      if (rq1_shift[6*e+4] != 5'd0 && (extended[11:0] & mask_low[11:0]) != 12'd0)
-        sticky = 1'b1;
-      if (rq1_shift[6*e+5] != 5'd0 && (extended[31:12] & mask_high[31:12]) != 20'd0)
-        sticky = 1'b1;
+      sticky = (rq1_value[24*e+:23] & rq1_low_mask) != 23'd0;
+      overflow = (rq1_value[24*e+7+:16] & rq1_high_mask) != 16'd0;
       round_up = half & (sticky | quotient[0]);
-      shifted_rounded[8*e+:8] = {1'b0, quotient[6:0]} + 8'(round_up);
-      shifted_large[e] = quotient[22:7] != 16'd0;
-      shifted_negative[e] = quotient[23];
-    end
-  end
-
-  // WR SATURATE
-  // Only a positive value survives ReLU, so the shifted value is kept as its sign, its rounded low
-  // seven bits with their carry, and a flag for anything above 127.
-  always_comb begin
-    logic [7:0] rounded;
-    for (int e = 0; e < 8; e++) begin
-      rounded = rq2_rounded[8*e+:8];
+      rounded = {1'b0, quotient} + 8'(round_up);
       packed_bytes[8*e+:8] = rounded;
-      if (rq2_large[e] || rounded[7])
+      if (overflow || rounded[7])
         packed_bytes[8*e+:8] = 8'd127;
-      if (rq2_negative[e])
+      if (negative)
         packed_bytes[8*e+:8] = 8'd0;
-      positive[e] = !rq2_negative[e] && (rq2_large[e] || rounded != 8'd0);
+      positive[e] = !negative && (overflow || rounded != 8'd0);
     end
   end
 
-  assign wr_write = rq2_valid & (rq2_kind != KIND_FLIPS);
-  assign flip_write = rq2_valid & (rq2_kind == KIND_FLIPS);
-  assign round_done = flip_write & rq2_last;
+  assign wr_write = rq1_valid & (rq1_kind != KIND_FLIPS);
+  assign flip_write = rq1_valid & (rq1_kind == KIND_FLIPS);
+  assign round_done = flip_write & rq1_last;
 
   // CLOCK GATES
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (rq1_load | rq1_valid | rq2_valid | wr_layer1 | wr_layer2 | write_restart),
+    .enable      (rq1_load | rq1_valid | wr_layer1 | wr_layer2 | write_restart | address_restart),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (control_clk)
@@ -184,14 +165,6 @@ module output_requantize (
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (rq1_clk)
-  );
-
-  clock_gate u_rq2_gate (
-    .clk         (clk),
-    .enable      (rq1_valid),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (rq2_clk)
   );
 
   clock_gate u_wr_gate (
@@ -211,19 +184,22 @@ module output_requantize (
   );
 
   // STAGE CONTROL
+  // The restart is registered beside the address counter, so that the sequencer's compare and state
+  // decode end at a register of their own. It acts one cycle late, in the first cycle of layer 1 or
+  // layer 2, when no word is written.
   always_ff @(posedge control_clk) begin
     if (reset) begin
       rq1_valid <= 1'b0;
-      rq2_valid <= 1'b0;
       wr_layer1 <= 1'b0;
       wr_layer2 <= 1'b0;
+      address_restart <= 1'b0;
       wr_address <= '0;
     end else begin
       rq1_valid <= rq1_load;
-      rq2_valid <= rq1_valid;
-      wr_layer1 <= wr_write & (rq2_kind == KIND_LAYER1);
-      wr_layer2 <= wr_write & (rq2_kind == KIND_LAYER2);
-      if (write_restart)
+      wr_layer1 <= wr_write & (rq1_kind == KIND_LAYER1);
+      wr_layer2 <= wr_write & (rq1_kind == KIND_LAYER2);
+      address_restart <= write_restart;
+      if (address_restart)
         wr_address <= '0;
       else if (wr_layer1 | wr_layer2)
         wr_address <= wr_address + 7'd1;
@@ -247,39 +223,17 @@ module output_requantize (
 
   always_ff @(posedge rq1_clk) begin
     rq1_value <= biased;
-    for (int copy = 0; copy < 48; copy++)
+    for (int copy = 0; copy < 24; copy++)
       rq1_shift[copy] <= next_shift;
-    for (int copy = 0; copy < 16; copy++)
-      rq1_sign_copy[copy] <= biased[24*(copy/2)+23];
+    rq1_low_mask <= next_low_mask;
+    rq1_high_mask <= next_high_mask;
     rq1_stamp <= drain_valid ? drain_stamp : select_stamp;
-  end
-
-  // RQ2
-  always_ff @(posedge rq2_clk) begin
-    if (reset) begin
-      rq2_kind <= '0;
-      rq2_present <= '0;
-      rq2_qubit <= '0;
-      rq2_last <= 1'b0;
-    end else begin
-      rq2_kind <= rq1_kind;
-      rq2_present <= rq1_present;
-      rq2_qubit <= rq1_qubit;
-      rq2_last <= rq1_last;
-    end
-  end
-
-  always_ff @(posedge rq2_clk) begin
-    rq2_rounded <= shifted_rounded;
-    rq2_large <= shifted_large;
-    rq2_negative <= shifted_negative;
-    rq2_stamp <= rq1_stamp;
   end
 
   // WR
   always_ff @(posedge wr_clk) begin
     wr_data <= packed_bytes;
-    wr_stamp <= rq2_stamp;
+    wr_stamp <= rq1_stamp;
   end
 
   // Output 2q + f of a drain is flip f of qubit q of the drain.
@@ -289,9 +243,9 @@ module output_requantize (
       flips_z <= '0;
     end else begin
       for (int q = 0; q < 2; q++) begin
-        if (rq2_present[q]) begin
-          flips_x[rq2_qubit[7*q+:7]] <= positive[2*q] & flips_enable;
-          flips_z[rq2_qubit[7*q+:7]] <= positive[2*q+1] & flips_enable;
+        if (rq1_present[q]) begin
+          flips_x[rq1_qubit[7*q+:7]] <= positive[2*q] & flips_enable;
+          flips_z[rq1_qubit[7*q+:7]] <= positive[2*q+1] & flips_enable;
         end
       end
     end
@@ -318,7 +272,7 @@ module output_requantize (
 
   always_ff @(posedge clk) begin
     flip_written <= flip_write;
-    flip_stamp <= rq2_stamp;
+    flip_stamp <= rq1_stamp;
   end
 
   assign word_latency = stamp - wr_stamp;

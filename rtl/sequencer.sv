@@ -42,8 +42,8 @@ module sequencer #(
   localparam int PASSES = (120 + LANE_SITES - 1) / LANE_SITES;
   localparam int LAYER1_LENGTH = LANE_SITES > 9 ? LANE_SITES : 9;
   localparam int LAYER3_LENGTH = LANE_SITES > 8 ? LANE_SITES : 8;
-  localparam int LAYER1_END = PASSES * LAYER1_LENGTH + LANE_SITES + 9;
-  localparam int LAYER2_END = PASSES * 72 + LANE_SITES + 9;
+  localparam int LAYER1_END = PASSES * LAYER1_LENGTH + LANE_SITES + 8;
+  localparam int LAYER2_END = PASSES * 72 + LANE_SITES + 8;
   localparam int PREFILL_END = 35;
   localparam int COPY_WORDS = 37;
   localparam int SWAP_END = COPY_WORDS + 1;

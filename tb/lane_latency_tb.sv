@@ -151,8 +151,8 @@ module lane_latency_tb;
   always @(posedge core_clk) begin
     logic [1:0] present;
     logic [13:0] qubits;
-    present = dut.u_predecoder.u_requantize.rq2_present;
-    qubits = dut.u_predecoder.u_requantize.rq2_qubit;
+    present = dut.u_predecoder.u_requantize.rq1_present;
+    qubits = dut.u_predecoder.u_requantize.rq1_qubit;
     if (dut.reset !== 1'b1 && dut.u_predecoder.u_requantize.flip_write === 1'b1)
       for (int q = 0; q < 2; q++)
         if (present[q])
