@@ -23,7 +23,6 @@ set stages {
     MUL2 u_predecoder.u_lanes.*.mul2_*
     ACC  u_predecoder.u_lanes.*.acc_*
     RQ1  u_predecoder.u_requantize.rq1_*
-    RQ2  u_predecoder.u_requantize.rq2_*
     WR   u_predecoder.u_requantize.wr_*
 }
 set period [get_property [get_clocks core_clk] period]
