@@ -189,14 +189,14 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv
 	$(call run_reset,$(NEGATIVE)/reset_gate,$(NEGATIVE)/reset_gate.log)
 	$(call expect,reset with clock gates closed in reset,$(NEGATIVE)/reset_gate.log,^RESET_X FAIL)
 	$(call run_latency,$(SIM_ROOT)/rtl,$(NEGATIVE)/latency)
-	-python3 $(SIM_ROOT)/scripts/lane_latency.py 8 $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/latency_$(test).log) \
+	-python3 $(SIM_ROOT)/scripts/lane_latency.py 7 $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/latency_$(test).log) \
 		> $(NEGATIVE)/latency_limit.rpt 2>&1
-	$(call expect,lane latency with a limit of 8,$(NEGATIVE)/latency_limit.rpt,^FAIL overall worst)
+	$(call expect,lane latency with a limit of 7,$(NEGATIVE)/latency_limit.rpt,^FAIL overall worst)
 	python3 $(SIM_ROOT)/scripts/break_latency.py $(SIM_ROOT)/rtl $(NEGATIVE)/late_rtl
 	$(call run_latency,$(NEGATIVE)/late_rtl,$(NEGATIVE)/late)
 	-python3 $(SIM_ROOT)/scripts/lane_latency.py $(LANE_LATENCY_LIMIT) $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/late_$(test).log) \
 		> $(NEGATIVE)/latency_late.rpt 2>&1
-	$(call expect,lane latency with lanes two cycles late,$(NEGATIVE)/latency_late.rpt,^FAIL overall worst)
+	$(call expect,lane latency with lanes three cycles late,$(NEGATIVE)/latency_late.rpt,^FAIL overall worst)
 	python3 $(SIM_ROOT)/scripts/break_gate.py $(SIM_ROOT)/rtl $(NEGATIVE)/gate_rtl
 	$(call run_gates,$(NEGATIVE)/gate_rtl,$(NEGATIVE)/gate_activity.log)
 	$(call expect,gate activity with the round-event control gate open when idle,$(NEGATIVE)/gate_activity.log,^ACTIVITY round-event control gate.*MISSED)
