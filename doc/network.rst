@@ -68,7 +68,7 @@ weight bank        layer 2 and 3: address of step ``i`` of pass ``n`` at
                    ``T(n) + i - 2``; the word enters site 0 at ``T(n) + i``.
                    Layer 1 reads no bank. Idle otherwise, apart from
                    configuration writes to the shadow bank.
-layer-1 bank       layer 1: write of site ``s`` once per site, seven cycles
+layer-1 bank       layer 1: write of site ``s`` once per site, six cycles
                    after its last operand read. Layer 2: window fill reads,
                    one word a cycle.
 layer-2 bank       layer 2: write of site ``s`` as above. Layer 3: read of
@@ -167,11 +167,10 @@ MUL2     R+3    one parallel-prefix add of the two vectors, the product
                 (INT16)
 ACC      R+4    INT24 accumulator, wrapping, a single-cycle loop through a
                 parallel-prefix adder; the result is held here
-RQ1      R+5    finishing site selected, bias added (INT24, wrapping)
-RQ2      R+6    arithmetic right shift, half and sticky bits, round half to
-                even; the sign, the rounded bits 6 to 0 with their carry and a
-                flag for bits 22 to 7 are kept
-WR       R+7    saturation, ReLU; the word is written
+RQ1      R+5    finishing site selected, bias added (INT24, wrapping); the
+                sticky and overflow masks decoded from the layer's shift
+WR       R+6    right shift, half and sticky bits, round half to even,
+                saturation and ReLU; the word is written
 =======  =====  ============================================================
 
 A negative Booth digit inverts its partial product, and its missing one goes
@@ -213,28 +212,30 @@ register               copies                          each copy drives
 port ``load``          two per port                    28 bits of the port
                                                        register
 ``fill_row``           one                             the fill address
-``rq1_shift``          six per output                  6 bits of every shifter
-                                                       stage, or half the
-                                                       sticky mask
-``rq1_sign_copy``      two per output                  the shifter's sign fill
+``rq1_shift``          three per output                8 bits of every shifter
+                                                       stage
 =====================  ==============================  =========================
 
 The requantizer's shifter is written out as five stages on the value and a
 guard bit, which ends as the half bit. Written as one shift per quotient
 byte, it gave each byte a shifter of its own, whose first stage is far wider
-than the byte. The window ports take the ring row and column of their word
-one-hot, so no register feeds a slot decoder.
+than the byte. A negative value always ends as zero after ReLU, so the
+shifter takes bits 22 to 0 with zero fill and the sign only forces the
+result. The sticky bit and the flag for a quotient above 127 are masks on the
+value, decoded from the shift in RQ1, so both are formed beside the shifter
+rather than after it. The window ports take the ring row and column of their
+word one-hot, so no register feeds a slot decoder.
 
 In layer 3 the selected partials go to the partial-sum buffer instead of RQ1.
 The buffer adds them at ``R + 5`` and holds a completed qubit in its drain
-register at ``R + 6``. RQ1 and RQ2 follow at ``R + 7`` and ``R + 8``, and the
-flip register holds the result at ``R + 9``.
+register at ``R + 6``. RQ1 follows at ``R + 7``, and the flip register holds
+the result at ``R + 8``.
 
 ===========  =======  =====
 output       latency  limit
 ===========  =======  =====
-layers 1, 2  7        10
-layer 3      9        10
+layers 1, 2  6        10
+layer 3      8        10
 ===========  =======  =====
 
 An assertion in the requantizer checks every written word and every flip. It
@@ -260,25 +261,25 @@ Round cycles
 ------------
 
 The sequencer leaves idle in one cycle. A layer lasts ``P L + 3`` cycles of
-tokens plus ``S + 7`` cycles of drain, so that its last write is done before
+tokens plus ``S + 6`` cycles of drain, so that its last write is done before
 the next layer reads that bank. Layer 3 ends when the last flip is loaded,
-eight cycles after the last read of site 119 of the last pass, which is at
+seven cycles after the last read of site 119 of the last pass, which is at
 ``10 + (P - 1) L3 + k`` with ``k = 119 - (P - 1) S``.
 
 ::
 
-    round = 1 + (P L1 + S + 10) + 36 + (72 P + S + 10)
-              + (10 + (P - 1) L3 + k + 9)
+    round = 1 + (P L1 + S + 9) + 36 + (72 P + S + 9)
+              + (10 + (P - 1) L3 + k + 8)
 
 ====  =====  ==  =======  ====  =======  =======  =====
 S     lanes  P   layer 1  fill  layer 2  layer 3  round
 ====  =====  ==  =======  ====  =======  =======  =====
-6     48     20  196      36    1,456    176      1,865
-12    96     10  142      36    742      138      1,059
-16    128    8   154      36    602      138      931
+6     48     20  195      36    1,455    175      1,862
+12    96     10  141      36    741      137      1,056
+16    128    8   153      36    601      137      928
 ====  =====  ==  =======  ====  =======  =======  =====
 
-Both bounds are met: 1,865 cycles against 2,100 at 48 lanes and 1,059 against
+Both bounds are met: 1,862 cycles against 2,100 at 48 lanes and 1,056 against
 1,400 at 96 lanes. The reference schedule model computes the same figures.
 The next round's events are fetched during the current round, so the
 history's latency is hidden.
@@ -396,11 +397,11 @@ interface.
 ==========  ==============  ============  =====================================
 S           rounds checked  round cycles  result
 ==========  ==============  ============  =====================================
-6           26              1,865         pass, equal to the schedule model
-10          26              1,199         pass, equal to the schedule model
-12          26              1,059         pass, equal to the schedule model
+6           26              1,862         pass, equal to the schedule model
+10          26              1,196         pass, equal to the schedule model
+12          26              1,056         pass, equal to the schedule model
 12 stalled  26              not measured  pass
-16          26              931           pass, equal to the schedule model
+16          26              928           pass, equal to the schedule model
 ==========  ==============  ============  =====================================
 
 Every size also passes in the four-state simulator, which starts every
@@ -463,7 +464,9 @@ share of the first unit run. The gains come from these changes:
   gate, so its 4,032 word flops have no select in front of them.
 * The partial-sum buffer uses eight shared adders instead of 44, and drains a
   slot directly instead of through a copy of it.
-* The requantizer keeps 10 bits per output between RQ2 and WR instead of 25.
+* The requantizer kept 10 bits per output between its last two stages
+  instead of 25. It now has two stages (see Stage balance and fanout after
+  placement).
 * The lanes take partial products by inversion and need no weight select
   outside layer 1.
 
@@ -529,37 +532,57 @@ The stage spread is 101.2 ps, with WR at +132.2 ps on its ``round_count`` to
 
 We placed the frozen RTL with two more seeds of the global placer (run
 ``checks-2``). The spread was 93.9 ps with the default seed, 111.9 ps with
-seed 2 and 104.9 ps with seed 3, so the limit is missed on one of the three.
-WR is the top of the spread every time, at +140.6 to +159.2 ps, on a path from
-the swap compare or the sequencer state through the address restart into
+seed 2 and 104.9 ps with seed 3, so the limit was missed on one of the three.
+WR was the top of the spread every time, at +140.6 to +159.2 ps, on a path
+from the swap compare or the sequencer state through the address restart into
 ``wr_address``. The WR data path, saturation and ReLU on the values held by
-RQ2, has +435.1 ps on the default seed.
+RQ2, had +435.1 ps on the default seed.
 
-This balance cannot be held by design by sharing the requantizer out over its
-stages, because the requantizer holds too little logic for three full stages.
-After clock-to-output on the default seed, RQ1 (site select and bias add)
-takes about 540 ps, RQ2 (shift, sticky bit and rounding) about 495 ps and WR
-about 145 ps, about 1,180 ps in all. A stage within 107 ps of the lane stages,
-whose worst is at +40 to +47 ps, must end no earlier than about 515 ps, which
-needs about 450 ps of logic a stage or about 1,350 ps for the three. The trial
-netlists of ``checks-2`` agree:
+The requantizer's logic, about 1,180 ps after clock-to-output on the default
+seed (RQ1 540 ps, RQ2 495 ps, WR 145 ps), cannot fill three stages. A stage
+within 107 ps of the lane stages, whose worst is at +40 to +47 ps, must end no
+earlier than about 515 ps, which needs about 1,350 ps of logic for three. The
+three-stage trials of ``checks-2`` all missed the limit, with spreads of 113.3
+to 252.3 ps.
 
-* With the restart registered beside the address counter, WR's worst path runs
-  from the reset synchronizer through the reset tree, at +226.7 to +285.4 ps
-  over the three seeds, and the spread is 191.6 to 252.3 ps.
-* With the restart decoded from the sequencer state and the rounding add
-  moved back from RQ2 into WR, RQ2 rises to +181.6 ps and the WR data path
-  falls to +223.5 ps (spread 136.2 ps).
+The requantizer therefore has two stages (run ``checks-3``):
 
-We found no split of the requantizer that holds the target by design, so the
-RTL is left unchanged.
+* RQ1 selects the finishing site and adds the bias, as before. The shift of
+  the layer is known in the same cycle, so RQ1 also decodes the sticky mask
+  (value bits below the half bit) and the overflow mask (value bits that put
+  the quotient above 127) into registers, away from the adder's path.
+* WR shifts the value, forms the half and sticky bits, rounds half to even,
+  saturates and applies ReLU, and loads the result straight into ``wr_data``
+  or the flip registers. The masks turn the sticky bit and the overflow flag
+  into an AND-OR beside the shifter. WR's worst path arrives at 559 to
+  567 ps on the three placements below.
+* The address restart is registered beside ``wr_address``. The sequencer's
+  swap compare and state decode then end in that register, and the path into
+  the counter is local.
+
+Both requantizer stages now carry a full stage of logic, and WR's worst path is
+its own data path on every seed. The worst setup slack per stage on the
+placed database, at SS with ideal clocks:
+
+=======  ==============  ==============  ==============
+stage    default seed    seed 2          seed 3
+=======  ==============  ==============  ==============
+OP       +52.4 ps        +47.2 ps        +43.4 ps
+MUL1     +66.7 ps        +86.0 ps        +80.8 ps
+MUL2     +50.6 ps        +58.8 ps        +55.4 ps
+ACC      +44.6 ps        +48.1 ps        +33.2 ps
+RQ1      +55.3 ps        +52.1 ps        +45.0 ps
+WR       +97.1 ps        +102.3 ps       +109.7 ps
+spread   52.5 ps         55.1 ps         76.5 ps
+=======  ==============  ==============  ==============
+
+Each output is written a cycle earlier than before, 6 cycles after its last
+read in layers 1 and 2 and 8 in layer 3, and each layer drain is a cycle
+shorter (see Round cycles).
 
 Open points
 -----------
 
-* The stage balance rests on placement. The frozen RTL misses the 107 ps
-  limit on one of three seeds, and no split of the requantizer brings WR's own
-  paths within the limit (see Stage balance and fanout after placement).
 * The unit is above its planned size. The largest remaining items are the
   lane registers (64 a lane), the 192-bit weight chain in every site, the
   three 144-to-1 event selects of each site (about 550 cells a site) and the

@@ -72,7 +72,7 @@ keeps real time when every unit keeps that pace on average:
      - built
    * - pre-decoder
      - 1,400 cycles a round
-     - 1,199 cycles at 10 sites
+     - 1,196 cycles at 10 sites
    * - each union-find engine
      - 15,400 cycles a window on average (11 rounds)
      - 3,800 at a 0.5% error rate, 6,400 at 1%, 12,300 at 2%
@@ -305,10 +305,10 @@ use, narrowed the window to seven bits a byte, shared eight adders in the
 partial-sum buffer and narrowed the requantizer's last stage. That brought the
 block to 101,935 cells at 12 sites (run ``place-2``), still about 110,000 once
 placed. No setting of ``LANE_SITES`` from 6 to 16 reaches 82,000 placed cells
-while keeping the 1,400-cycle round: 9 sites is the least that does (1,350
+while keeping the 1,400-cycle round: 9 sites is the least that does (1,344
 cycles), and 6 sites would still leave about 80,000 synthesized cells.
 
-We build at 10 sites (80 lanes). A round takes 1,199 cycles, which leaves 14%
+We build at 10 sites (80 lanes). A round takes 1,196 cycles, which leaves 14%
 of the round budget for the pre-decoder to work off a backlog that the engines
 leave in the history, and the block stays inside the size at which the whole
 sign-off fits this machine. With the timing fixes

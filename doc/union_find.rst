@@ -215,9 +215,9 @@ Rounds arrive once a microsecond, 1,400 cycles apart, and every window commits
 
     11 x 1,400 = 15,400 cycles
 
-on average. The pre-decoder's round of 1,199 cycles does not enter the
+on average. The pre-decoder's round of 1,196 cycles does not enter the
 deadline, because the pre-decoder waits for each round once it has caught up.
-Its 201 spare cycles a round only set how fast a backlog in the history drains.
+Its 204 spare cycles a round only set how fast a backlog in the history drains.
 
 A single window may take longer, because the hand-off buffers the rounds
 behind it. Window ``k`` starts once round ``11k+21`` is written, and the ring

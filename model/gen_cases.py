@@ -333,7 +333,7 @@ def case_reset_phase(seed):
         case.reset(16 + rng.randrange(8))
 
     # Reset inside layer 2, then inside layer 3, of the second round. The
-    # delays are timed for the 1,199-cycle round of ten lane sites and must
+    # delays are timed for the 1,196-cycle round of ten lane sites and must
     # follow the round schedule when the site count changes.
     for delay in (1500 + rng.randrange(300), 2320 + rng.randrange(30)):
         noise = Noise(rng, 0.01)
