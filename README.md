@@ -26,17 +26,17 @@ extraction.
 | clock, SS 0.63 V 100 C | 714 ps | +27.0 ps WNS, 0 TNS in the flow; +32.0 ps in sign-off | `route-6`, `signoff-3` |
 | hold, FF, 10 ps uncertainty | met | +3.8 ps WNS in the flow; +5.5 ps in sign-off | `route-6`, `signoff-3` |
 | router violations | none | 0 | `route-6` |
-| round cycles | 1,400 at most | 1,199 | bench `test=workload`, 80 lanes |
+| round cycles | 1,400 at most | 1,196 | bench `test=workload`, 80 lanes |
 | union-find window, mean | 15,400 cycles at most | 3,849 at a 0.5% error rate, 6,440 at 1%, 12,395 at 2%; `syn_ready` never falls | `deadline-1` (`make deadline`), 7,500 rounds a rate |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
 | placed cells | about 82,000 | 109,019 placed, 118,431 routed | `route-6`, see `signoff/pending` |
 | outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um | `route-6` |
 | SLVT share | 28% of cells at most | 8.4% | `route-6` |
-| lane latency | 10 cycles at most | 9 cycles (layer-3 flips), 7 in layers 1 and 2 | RTL simulation |
+| lane latency | 10 cycles at most | 8 cycles (layer-3 flips), 6 in layers 1 and 2 | RTL simulation |
 | insertion delay, skew | 380 ps, 60 ps | 351.7 ps, 40.3 ps | `route-6` |
 | static IR drop | 3% per rail | 2.28% VDD, 2.11% VSS | `signoff-3` |
 | broadcast fanout after cloning | 24 sinks | 24 | `route-6` |
-| stage balance | 107 ps | 93.9 ps | `route-6` |
+| stage balance | 107 ps | 52.5 ps; 55.1 and 76.5 ps on placer seeds 2 and 3 | `checks-3` |
 | scan | 16 chains, shift simulation | 16 chains, 0 wrong bits | `route-6` |
 | pins | syndrome west, correction east, clock NE, scan south | checked | floorplan check |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
@@ -59,6 +59,9 @@ records the run.
 The layouts `route-5` and `route-6` and the whole sign-off runs `signoff-2`
 and `signoff-3` are built from that RTL. The outline of the frozen RTL, a die
 of 274.428 by 172.260 um, is derived in the floorplan note, section Outline.
+The two-stage requantizer of run `checks-3` changes `rtl/` after the freeze.
+Its layouts have been through the flow and our own checks on three placer
+seeds, not through a whole sign-off run.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 join.
