@@ -74,6 +74,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # Setup is repaired with both corners loaded, which read 2.5 ps more slack at
 # SS than the SS session alone on the reset-gated RTL, so setup repair aims
 # 10 ps high. Sign-off read hold at FF 1.3 ps below the flow on route-7, so
-# hold repair aims 3 ps high. Only a few ends lie under 3 ps after routing.
+# hold repair aims 3 ps high. On the layout of the two-stage requantizer that
+# took 257 buffers, from +0.1 ps to +8.0 ps.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
