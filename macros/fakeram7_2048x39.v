@@ -36,12 +36,12 @@ module fakeram7_2048x39 (
   // ACTIVITY
   // The testbench compares these counts with the access figures of the
   // specification. They change nothing that the macro does.
-  string instance_name;
+  int activity_slot;
 
-  initial instance_name = $sformatf("%m");
+  initial activity_slot = memory_activity::enrol($sformatf("%m"));
 
   always @(posedge clk)
     if (memory_activity::counting && ce_in === 1'b1)
-      memory_activity::access(instance_name, we_in === 1'b1);
+      memory_activity::access(activity_slot, we_in === 1'b1);
 
 endmodule

@@ -42,16 +42,16 @@ module fakeregfile_64x64 (
   // ACTIVITY
   // The testbench compares these counts with the access figures of the
   // specification. They change nothing that the macro does.
-  string instance_name;
+  int activity_slot;
 
-  initial instance_name = $sformatf("%m");
+  initial activity_slot = memory_activity::enrol($sformatf("%m"));
 
   always @(posedge rclk)
     if (memory_activity::counting && ren_in === 1'b1)
-      memory_activity::access(instance_name, 1'b0);
+      memory_activity::access(activity_slot, 1'b0);
 
   always @(posedge wclk)
     if (memory_activity::counting && wen_in === 1'b1)
-      memory_activity::access(instance_name, 1'b1);
+      memory_activity::access(activity_slot, 1'b1);
 
 endmodule

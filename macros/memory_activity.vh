@@ -1,32 +1,55 @@
 `ifndef MEMORY_ACTIVITY_VH
 `define MEMORY_ACTIVITY_VH
 
-// Accesses of every macro instance, by instance name
+// Accesses of every macro instance, by the number it took at start
 package memory_activity;
+
+  localparam int SLOTS = 32;            // macro instances, 12 in the block
 
   bit counting = 1'b0;                  // set by the testbench once reset has fallen
   bit idle = 1'b0;                      // set by the testbench while the block must be quiet
-  longint unsigned reads [string];
-  longint unsigned writes [string];
-  longint unsigned idle_accesses [string];
-  longint unsigned idle_writes [string];
+  int instances = 0;
+  string names [SLOTS];
+  longint unsigned reads [SLOTS];
+  longint unsigned writes [SLOTS];
+  longint unsigned idle_accesses [SLOTS];
+  longint unsigned idle_writes [SLOTS];
 
-  function automatic void access(string name, bit write);
+  // Each instance takes its number once, so that an access costs no name lookup
+  function automatic int enrol(string name);
+    if (instances >= SLOTS) begin
+      $display("FAULT activity: more than %0d memory instances, %s is not counted", SLOTS, name);
+      return SLOTS;
+    end
+    names[instances] = name;
+    reads[instances] = 0;
+    writes[instances] = 0;
+    idle_accesses[instances] = 0;
+    idle_writes[instances] = 0;
+    instances++;
+    return instances - 1;
+  endfunction
+
+  function automatic void access(int slot, bit write);
+    if (slot >= SLOTS)
+      return;
     if (write)
-      writes[name] = writes.exists(name) ? writes[name] + 1 : 1;
+      writes[slot]++;
     else
-      reads[name] = reads.exists(name) ? reads[name] + 1 : 1;
+      reads[slot]++;
     if (idle)
-      idle_accesses[name] = idle_accesses.exists(name) ? idle_accesses[name] + 1 : 1;
+      idle_accesses[slot]++;
     if (idle && write)
-      idle_writes[name] = idle_writes.exists(name) ? idle_writes[name] + 1 : 1;
+      idle_writes[slot]++;
   endfunction
 
   function automatic void clear();
-    reads.delete();
-    writes.delete();
-    idle_accesses.delete();
-    idle_writes.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      reads[slot] = 0;
+      writes[slot] = 0;
+      idle_accesses[slot] = 0;
+      idle_writes[slot] = 0;
+    end
   endfunction
 
 endpackage

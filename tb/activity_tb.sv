@@ -128,21 +128,17 @@ package activity;
       reads[index] = 0;
       writes[index] = 0;
     end
-    foreach (memory_activity::reads[name]) begin
-      memory = memory_of(name);
-      reads[memory] += memory_activity::reads[name];
-    end
-    foreach (memory_activity::writes[name]) begin
-      memory = memory_of(name);
-      writes[memory] += memory_activity::writes[name];
-    end
+    for (int slot = 0; slot < memory_activity::instances; slot++) begin
+      memory = memory_of(memory_activity::names[slot]);
+      reads[memory] += memory_activity::reads[slot];
+      writes[memory] += memory_activity::writes[slot];
 
-    // An engine that stops with an edge fetch under way keeps reading its edge store
-    foreach (memory_activity::idle_accesses[name]) begin
-      memory = memory_of(name);
-      if ((memory != EDGE_X && memory != EDGE_Z) || memory_activity::idle_writes.exists(name)) begin
+      // An engine that stops with an edge fetch under way keeps reading its edge store
+      if (memory_activity::idle_accesses[slot] != 0 &&
+          ((memory != EDGE_X && memory != EDGE_Z) || memory_activity::idle_writes[slot] != 0)) begin
         idle_faults++;
-        $display("FAULT activity: %0d accesses while the block is idle at %s", memory_activity::idle_accesses[name], name);
+        $display("FAULT activity: %0d accesses while the block is idle at %s", memory_activity::idle_accesses[slot],
+                 memory_activity::names[slot]);
       end
     end
     if (reads[UNKNOWN_MEMORY] + writes[UNKNOWN_MEMORY] != 0) begin
