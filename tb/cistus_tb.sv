@@ -90,6 +90,10 @@ module cistus_tb;
   bit timing_first;                     // report when the first packet after a reset is taken
   bit rising;                           // syn_ready must rise at the second edge after release
   logic [1:0] reset_samples;            // core_rst_n at the last two edges, the older in bit 1
+  int half_ps;
+  int sample_ps;                        // where the port checks stand in a cycle, after the falling edge
+  bit edge_ready;                       // syn_ready at the last rising edge
+  longint unsigned edge_cycle;
   longint unsigned reset_offers;        // edges in reset with syn_valid high
   longint unsigned reset_receives;      // edges in reset with cor_ready high
 
@@ -133,8 +137,11 @@ module cistus_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.714;
     sample_ns = period_ns / 4.0;
+    half_ps = int'(period_ns * 500.0);
+    sample_ps = int'(sample_ns * 1000.0);
     forever begin
       #(period_ns / 2.0);
+      check_edge();
       rise_time = $realtime;
       core_clk = 1'b1;
       #(period_ns / 2.0);
@@ -212,57 +219,71 @@ module cistus_tb;
     end
   endtask
 
-  // NO TRANSFER IN RESET
+  // PORT CHECKS
+  // The clock process runs these just before each rising edge, so they take
+  // no time step of their own. Inputs change only at falling edges and outputs
+  // only at rising edges, so the values are those of the sample point a
+  // quarter period after the falling edge. Only core_rst_n can change in
+  // between, and the reset task then updates its flags after the edge.
+
+  // No transfer in reset
   // The internal reset is worked out from core_rst_n, so that the check runs
   // on netlists as well: the registers take the reset at every edge that
   // follows, by two edges, one that sampled core_rst_n low. It also covers the
   // first reset, whose effect on the ports does not depend on the start state.
-  initial begin
-    forever begin
-      @(negedge core_clk);
-      #(sample_ns);
-      if (reset_samples[1] === 1'b0) begin
-        if (syn_valid === 1'b1)
-          reset_offers++;
-        if (cor_ready === 1'b1)
-          reset_receives++;
-        if (syn_valid === 1'b1 && syn_ready === 1'b1)
-          fault($sformatf("syndrome packet taken at edge %0d, with the internal reset in effect", cycle + 1));
-        if (cor_valid === 1'b1 && cor_ready === 1'b1)
-          fault($sformatf("correction packet delivered at edge %0d, with the internal reset in effect", cycle + 1));
-      end
+  task automatic check_reset_transfers();
+    if (reset_samples[1] === 1'b0) begin
+      if (syn_valid === 1'b1)
+        reset_offers++;
+      if (cor_ready === 1'b1)
+        reset_receives++;
+      if (syn_valid === 1'b1 && syn_ready === 1'b1)
+        fault($sformatf("syndrome packet taken at edge %0d, with the internal reset in effect", cycle + 1));
+      if (cor_valid === 1'b1 && cor_ready === 1'b1)
+        fault($sformatf("correction packet delivered at edge %0d, with the internal reset in effect", cycle + 1));
     end
-  end
+  endtask
 
-  initial begin
-    forever begin
-      @(negedge core_clk);
-      #(sample_ns);
-      if (judging) begin
-        if ($isunknown(cor_valid) || $isunknown(syn_ready))
-          fault($sformatf("unknown value on syn_ready (%b) or cor_valid (%b)", syn_ready, cor_valid));
-        if (in_reset && reset_edges >= 2 && (cor_valid !== 1'b0 || syn_ready !== 1'b0))
-          fault("syn_ready or cor_valid high after the second edge of reset");
-        if (rising && cycle - release_cycle < 3 && syn_ready !== 1'b0)
-          fault($sformatf("syn_ready high %0d edges after the release, before edge B+2", cycle - release_cycle - 1));
-        if (rising && cycle - release_cycle >= 3) begin
-          if (syn_ready !== 1'b1)
-            fault("syn_ready still low at edge B+2 after the release");
-          rising = 1'b0;
-        end
-        if (syn_valid === 1'b1 && syn_ready !== 1'b1 && !in_reset)
-          stall_cycles++;
-        if (cor_valid === 1'b1 && cor_ready === 1'b1)
-          take_packet();
-        if (held_valid && cor_valid !== 1'b1 && !in_reset)
-          fault("cor_valid fell before its packet was taken");
-        if (held_valid && cor_valid === 1'b1 && cor_data !== held_data && !in_reset)
-          fault("cor_data changed while its packet waited for cor_ready");
-        held_valid = cor_valid === 1'b1 && cor_ready !== 1'b1 && !in_reset;
-        held_data = cor_data;
+  // Port protocol and scoreboard
+  task automatic check_ports();
+    if (judging) begin
+      if ($isunknown(cor_valid) || $isunknown(syn_ready))
+        fault($sformatf("unknown value on syn_ready (%b) or cor_valid (%b)", syn_ready, cor_valid));
+      if (in_reset && reset_edges >= 2 && (cor_valid !== 1'b0 || syn_ready !== 1'b0))
+        fault("syn_ready or cor_valid high after the second edge of reset");
+      if (rising && cycle - release_cycle < 3 && syn_ready !== 1'b0)
+        fault($sformatf("syn_ready high %0d edges after the release, before edge B+2", cycle - release_cycle - 1));
+      if (rising && cycle - release_cycle >= 3) begin
+        if (syn_ready !== 1'b1)
+          fault("syn_ready still low at edge B+2 after the release");
+        rising = 1'b0;
       end
+      if (syn_valid === 1'b1 && syn_ready !== 1'b1 && !in_reset)
+        stall_cycles++;
+      if (cor_valid === 1'b1 && cor_ready === 1'b1)
+        take_packet();
+      if (held_valid && cor_valid !== 1'b1 && !in_reset)
+        fault("cor_valid fell before its packet was taken");
+      if (held_valid && cor_valid === 1'b1 && cor_data !== held_data && !in_reset)
+        fault("cor_data changed while its packet waited for cor_ready");
+      held_valid = cor_valid === 1'b1 && cor_ready !== 1'b1 && !in_reset;
+      held_data = cor_data;
     end
-  end
+  endtask
+
+  task automatic check_edge();
+    edge_ready = syn_ready === 1'b1;
+    edge_cycle = cycle;
+    check_reset_transfers();
+    check_ports();
+  endtask
+
+  // A change of core_rst_n between the sample point and the rising edge
+  // reaches the checks only after that edge.
+  task automatic pass_sample_point(input int offset_ps);
+    if (offset_ps >= sample_ps && offset_ps < half_ps)
+      @(posedge core_clk);
+  endtask
 
   // STIMULUS
   task automatic next_edge();
@@ -278,20 +299,18 @@ module cistus_tb;
     syn_valid = 1'b1;
     syn_data = data;
     forever begin
-      #(sample_ns);
-      if (syn_ready === 1'b1) begin
+      next_edge();
+      if (edge_ready) begin
         taken = 1'b1;
         accepted++;
         if (timing_first)
           $display("STEP cycle %0d: first packet after reset taken %0d cycles after release",
-                   cycle, cycle - release_cycle);
+                   edge_cycle, edge_cycle - release_cycle);
         timing_first = 1'b0;
-        next_edge();
         syn_valid = 1'b0;
         return;
       end
       waited++;
-      next_edge();
       if (stall_limit != 0 && waited >= stall_limit)
         return;
       if (waited > WAIT_LIMIT) begin
@@ -322,6 +341,7 @@ module cistus_tb;
     int period_ps;
     int assert_ps;
     int release_ps;
+    longint unsigned released;
     period_ps = int'(period_ns * 1000.0);
     assert_ps = 0;
     if (offer_through) begin
@@ -336,8 +356,9 @@ module cistus_tb;
       core_rst_n = 1'b0;
       $display("STEP cycle %0d: reset asserted", cycle);
     end
-    in_reset = 1'b1;
     reset_edges = 0;
+    pass_sample_point(assert_ps);
+    in_reset = 1'b1;
     held_valid = 1'b0;
     repeat (cycles) next_edge();
     syn_valid = offer_next | offer_through;
@@ -349,11 +370,13 @@ module cistus_tb;
       release_ps = period_ps - 1;
     #(release_ps * 0.001);
     core_rst_n = 1'b1;
+    judging = 1'b1;
+    released = cycle;
+    pass_sample_point(release_ps);
     in_reset = 1'b0;
-    release_cycle = cycle;
+    release_cycle = released;
     rising = 1'b1;
     start_epoch();
-    judging = 1'b1;
     next_edge();
   endtask
 
