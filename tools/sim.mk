@@ -154,7 +154,7 @@ DEADLINE_TIMEOUT ?= 1800
 
 deadline:
 	@mkdir -p $(DEADLINE_BUILD)
-	{ ls $(SIM_RTL) $(SIM_MODELS); echo $(SIM_ROOT)/tb/cistus_tb.sv; echo $(SIM_ROOT)/tb/deadline_monitor.sv; } > $(DEADLINE_BUILD)/files.f
+	{ ls $(SIM_RTL) $(SIM_MODELS); echo $(SIM_ROOT)/tb/activity_tb.sv; echo $(SIM_ROOT)/tb/cistus_tb.sv; echo $(SIM_ROOT)/tb/deadline_monitor.sv; } > $(DEADLINE_BUILD)/files.f
 	cd $(SIM_ROOT) && for test in $(DEADLINE_CASES); do \
 		timeout $(DEADLINE_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) -f $(DEADLINE_BUILD)/files.f \
 			--top cistus_tb +test=$$test > $(DEADLINE_BUILD)/$$test.log 2>&1; \
