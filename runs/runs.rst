@@ -8,6 +8,8 @@ sign-off runs are recorded in ``signoff-1``, ``signoff-2`` and ``signoff-3``,
 and ``signoff.csv`` holds the figures that the sign-off command wrote for
 ``signoff-3`` with ``--record``; it is generated and not edited.
 The engines' sustained-arrival runs are recorded in ``deadline-1``.
+The testbench's run time before and after it was made cheaper is recorded
+in ``bench-1``.
 
 .. list-table::
    :header-rows: 1
