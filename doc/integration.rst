@@ -8,12 +8,13 @@ returns Pauli-frame updates on its east edge. The block is a hard macro of
 chains, and the chip reaches it only through its edge pins, its clock pin and
 its M9 supply straps.
 
-Every figure names the run that made it. The views were written from a rebuild
-of the ``route-6`` layout at commit ``699cff8`` (same RTL, scripts and frozen
-outline, four layout threads). It reproduced the record of ``route-6``
-(setup +27.0 ps at SS, 351.7 ps insertion and 40.3 ps skew, the same scan
-reorder), so its figures are given as ``route-6``. Whole sign-off figures are
-from ``signoff-3`` on the same layout.
+Every figure names the run that made it. The release layout is ``route-8``,
+built from commit ``08a9802``. The views were written from a second build of
+the same commit, whose final DEF, database, parasitics and netlist are equal
+byte for byte to those of ``route-8`` and whose GDS differs only in its time
+stamps, so its figures are given as ``route-8``. Whole sign-off figures are
+from ``signoff-3`` on the earlier layout ``route-6``, until ``signoff-4`` on
+``route-8`` has ended.
 
 Abstract and pins
 -----------------
@@ -29,8 +30,9 @@ ports                                              edge   layer  position (um)
 ``core_rst_n``                                     west   M4     y = 1.2
 ``cor_valid``, ``cor_ready``, ``cor_data[127:0]``  east   M4     y = 5.1 to 17.5
 ``core_clk``                                       east   M4     y = 168.2
-``scan_in[15:0]``                                  south  M5     x = 25.3 to 26.7
-``scan_en``, ``scan_out[15:0]``                    south  M5     x = 100.7 to 102.7
+``scan_in[7:0]``, ``scan_in[15:10]``               south  M5     x = 25.3 to 26.5
+``scan_out[15:0]``                                 south  M5     x = 27.7 to 77.2
+``scan_in[9:8]``, ``scan_en``                      south  M5     x = 102.2 to 102.7
 =================================================  =====  =====  ==================
 
 The syndrome pins lie between the two history memories in the west corners and
@@ -46,13 +48,13 @@ where the block's trunk starts. The trunk runs west on M6 and the tree is
 balanced over every register and memory clock pin.
 
 ==========================================  ==================  ==================
-figure (``route-6``, extracted)             SS                  FF
+figure (``route-8``, extracted)             SS                  FF
 ==========================================  ==================  ==================
-register arrival, nominal, earliest/latest  311.4 / 351.7 ps    193.7 / 225.6 ps
-skew over all sinks                         40.3 ps             32.4 ps
-reference register, derated, early/late     297.0 / 350.5 ps    188.8 / 220.0 ps
-mean register arrival, midway               323.8 ps            204.4 ps
-model's clock tree path, min/max (rise)     284.3 / 337.7 ps    179.1 / 218.6 ps
+register arrival, nominal, earliest/latest  272.7 / 315.6 ps    181.5 / 220.0 ps
+skew over all sinks                         43.0 ps             38.5 ps
+reference register, derated, early/late     263.2 / 310.3 ps    180.5 / 208.9 ps
+mean register arrival, midway               286.7 ps            194.7 ps
+model's clock tree path, min/max (rise)     247.2 / 302.5 ps    167.3 / 213.3 ps
 ==========================================  ==================  ==================
 
 The arrivals are counted from the clock edge at the pin, with a BUFx2 of the
@@ -61,10 +63,10 @@ is the one that the constraints choose as nearest to the mean, and the mean is
 taken midway between its early and late arrival. The model's clock tree path
 is read at zero input slew.
 
-The chip's tree must balance the mean register arrival, about 324 ps at SS and
-204 ps at FF. The block's ``core_clk`` pin must therefore see each edge that
+The chip's tree must balance the mean register arrival, about 287 ps at SS and
+195 ps at FF. The block's ``core_clk`` pin must therefore see each edge that
 much earlier than the chip's own registers that talk to the block. The
-difference of 120 ps between the corners cannot be balanced at both with a chip
+difference of 92 ps between the corners cannot be balanced at both with a chip
 tree that scales differently, so we advise balancing at SS and checking hold at
 FF with the models. The timing models carry the insertion delay in every arc,
 and their ``min_clock_tree_path`` and ``max_clock_tree_path`` give it to the
@@ -88,21 +90,21 @@ hold), and compare every port with the routed netlist's own timing at the same
 corner.
 
 ===================================  ============  ============  ============  ============
-ports (``route-6``, worst slack)     SS setup      SS hold       FF setup      FF hold
+ports (``route-8``, worst slack)     SS setup      SS hold       FF setup      FF hold
 ===================================  ============  ============  ============  ============
-``syn_valid``, ``syn_data``          84.4 ps       32.6 ps       217.2 ps      10.3 ps
-``syn_ready``                        282.7 ps      93.3 ps       342.7 ps      43.7 ps
-``cor_ready``                        43.4 ps       41.8 ps       182.2 ps      14.7 ps
-``cor_valid``, ``cor_data``          94.4 ps       119.5 ps      220.8 ps      61.8 ps
+``syn_valid``, ``syn_data``          93.8 ps       58.9 ps       226.4 ps      16.8 ps
+``syn_ready``                        144.9 ps      114.4 ps      249.7 ps      58.9 ps
+``cor_ready``                        37.2 ps       69.5 ps       180.2 ps      27.8 ps
+``cor_valid``, ``cor_data``          122.2 ps      89.3 ps       225.2 ps      44.1 ps
 ===================================  ============  ============  ============  ============
 
-Over all 254 timed ports the models read between 10.4 ps under and 0.7 ps over
-the netlist at SS, and between 5.9 ps under and 0.5 ps over at FF. The check
-fails when a model slack falls under zero or reads more than 2 ps over or
-15 ps under the netlist. Six syndrome bits (``syn_data[125:120]``) reach no
-register and have no arcs.
+The table gives the models' slacks. Over all 254 timed ports the models read
+between 11.4 ps under and 0.1 ps over the netlist at SS, and between 6.4 ps
+under and 0.1 ps over at FF. The check fails when a model slack falls under
+zero or reads more than 2 ps over or 15 ps under the netlist. Six syndrome bits
+(``syn_data[125:120]``) reach no register and have no arcs.
 
-Note that the syndrome inputs have only about 10 ps of hold at FF. A change of
+Note that the syndrome inputs have only about 17 ps of hold at FF. A change of
 the aggregator's data may come at most that much before the reference
 register's early clock arrival, so the chip must check hold on this port with
 the FF model.
@@ -145,37 +147,37 @@ Scan
 The block has full scan in 16 chains of SDFH flops. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``. Since SDFH has only an inverted output, a
 chain inverts when it passes an odd number of inversions. The trace of the
-routed netlist gives the following (``route-6``).
+routed netlist gives the following (``route-8``).
 
 =====  ======  ========  =================================================
 chain  flops   polarity  last flop
 =====  ======  ========  =================================================
-0      1,511   inverted  ``u_predecoder.u_window.g_word[27].stored[5]``
-1      1,512   true      ``u_predecoder.u_window.g_word[43].stored[48]``
-2      1,511   inverted  ``u_predecoder.u_window.g_word[44].stored[25]``
-3      1,511   inverted  ``u_predecoder.u_window.g_word[44].stored[17]``
-4      1,511   inverted  ``u_predecoder.u_window.g_word[44].stored[21]``
-5      1,511   inverted  ``u_predecoder.u_window.g_word[43].stored[23]``
-6      1,511   inverted  ``u_predecoder.u_window.g_word[35].stored[16]``
-7      1,511   inverted  ``u_predecoder.u_window.g_word[31].stored[32]``
-8      1,511   inverted  ``u_predecoder.u_events.next_events[69]``
-9      1,511   inverted  ``u_residual.flip_x[88]``
-10     1,511   inverted  ``u_predecoder.u_lanes.g_site[6].u_site.op_digits[6][3]``
-11     1,511   inverted  ``u_z_engine.peel_qubit_high[4]``
-12     1,510   true      ``u_x_engine.visit_node[5]``
-13     1,511   inverted  ``u_predecoder.u_lanes.g_site[6].u_site.op_digits[6][7]``
-14     1,511   inverted  ``u_predecoder.u_lanes.g_site[7].u_site.op_digits[6][4]``
-15     1,497   inverted  ``u_x_engine.edge_words[65]``
+0      1,496   true      ``u_predecoder.u_window.g_word[58].stored[52]``
+1      1,497   inverted  ``u_predecoder.u_window.g_word[41].stored[44]``
+2      1,496   true      ``u_predecoder.u_window.g_word[40].stored[47]``
+3      1,496   true      ``u_predecoder.u_window.g_word[41].stored[30]``
+4      1,496   true      ``u_predecoder.u_window.g_word[34].stored[28]``
+5      1,496   true      ``u_predecoder.u_window.g_word[25].stored[37]``
+6      1,496   true      ``u_history.hist_z[4]``
+7      1,496   true      ``u_predecoder.u_events.next_events[64]``
+8      1,496   true      ``u_front_end.rounds_accepted[8]``
+9      1,496   true      ``u_x_engine.mask[23]``
+10     1,495   inverted  ``u_x_engine.load_defects[2]``
+11     1,496   true      ``u_predecoder.u_lanes.g_site[4].u_site.op_digits[2][3]``
+12     1,496   true      ``u_residual.flip_z[55]``
+13     1,496   true      ``u_residual.flip_x[82]``
+14     1,496   true      ``u_residual.handoff_z[26]``
+15     1,486   true      ``u_correction.u_buffer.tail_data[19]``
 =====  ======  ========  =================================================
 
-The chains hold 24,162 flops. Each chain visits its flops clock leaf by clock
+The chains hold 23,926 flops. Each chain visits its flops clock leaf by clock
 leaf, so the order within a chain follows the tree and must be read from the
 netlist, not assumed. The tester shifts with ``scan_en`` high at 100 MHz
 (10 ns in the mode ``shift``), with ``scan_in`` and ``scan_out`` given 2 ns
 outside the block. The functional ports are held by the tester during shift
-and are given the same budget. A full load takes 1,512 cycles. The shift
+and are given the same budget. A full load takes 1,497 cycles. The shift
 simulation of the routed netlist passed 128 bits through every chain with no
-wrong or unknown bit (``route-6``).
+wrong or unknown bit (``route-8``).
 
 Power
 -----
@@ -231,7 +233,7 @@ Hand-off views
 --------------
 
 The views are written one corner a session, so that the fast model never takes
-the slow clock-to-output, and each is checked once written (``route-6``).
+the slow clock-to-output, and each is checked once written (``route-8``).
 
 =======================  =================  ================================================
 view                     corner             read back
@@ -239,12 +241,12 @@ view                     corner             read back
 ``cistus.gds``           none               equal byte for byte to the flow's GDS
 ``cistus.lef``           none               size equal to the die, 295 pins for 295 port bits
 ``cistus.v``             none               links with the cell and memory libraries,
-                                            118,443 cells
-``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 395.2 to 575.7 ps, ports
+                                            117,530 cells
+``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 356.3 to 539.3 ps, ports
                                             timed against the budgets and the netlist
-``cistus_ff.lib``        FF, 0.77 V, 0 C    read, every output earlier than at SS, early and
-                                            late, ports timed against the budgets and the
-                                            netlist
+``cistus_ff.lib``        FF, 0.77 V, 0 C    read, clock-to-output 231.3 to 359.8 ps, every
+                                            output earlier than at SS, early and late, ports
+                                            timed against the budgets and the netlist
 ``cistus_ss.spef``       maximum RC         read on the netlist, every loaded driver
                                             annotated
 ``cistus_ff.spef``       minimum RC         as at SS
