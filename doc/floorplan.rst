@@ -30,29 +30,33 @@ the RTL was frozen. The steps are as follows:
   core area over that height, rounded to whole sites of 0.054 um.
 * The die adds 1.08 um on every side for the pins.
 
-For the frozen RTL (LANE_SITES = 10, run ``route-5``) the stage wrote the
-following:
+For the frozen RTL (LANE_SITES = 10, run ``route-5``) and for the release RTL
+(run ``route-8``) the stage wrote the following:
 
-=====================================  ============
-item                                   area (um2)
-=====================================  ============
-standard cells after synthesis         15,711
-SDFH over DFFHQN, 24,162 flops         1,761
-sizing in the floorplan's repair       210
-standard cells with scan               17,682
-macros (12)                            11,496
-total                                  29,177
-core at 63%                            46,313
-=====================================  ============
+=====================================  ============  ============
+item (areas in um2)                    route-5       route-8
+=====================================  ============  ============
+standard cells after synthesis         15,711        15,578
+SDFH over DFFHQN                       1,761         1,744
+sizing in the floorplan's repair       210           208
+standard cells with scan               17,682        17,530
+macros (12)                            11,496        11,496
+total                                  29,177        29,026
+core at 63%                            46,313        46,073
+flops                                  24,162        23,926
+=====================================  ============  ============
 
 The core is 630 rows (170.100 um) by 5,042 sites (272.268 um), an aspect ratio
 of 1.601, and the die is 274.428 by 172.260 um (47,273 um2). This is the
 outline of the frozen RTL, and the sign-off limits hold the die to at most
 47,300 um2. From the freeze on, the stage uses these 630 rows and 5,042 sites
-whatever the netlist, so that a later RTL change moves no macro, pin or strap.
-It still writes its derivation for the netlist that it read, beside the
-frozen core and that core's utilization, to ``outline.rpt`` in the flow's
-reports on every run.
+whatever the netlist, so that a later RTL change moves no macro or strap and
+no port group leaves its span of the edge. Within its span each pin follows
+the placement, so the scan pins of ``route-8`` are not where those of
+``route-6`` were. The stage still writes its derivation for the netlist
+that it read, beside the frozen core and that core's utilization, to
+``outline.rpt`` in the flow's reports on every run. For the release RTL it
+derives 628 rows by 5,032 sites, and the frozen core is 62.7% full.
 
 In the east part each root memory, its 12 um pin channel and its edge-growth
 memory stack 74.3 um deep from the core edge, so the core must be at least
@@ -195,7 +199,9 @@ most 380 ps of insertion and 60 ps of skew.
   the register clock pins at the slow corner. With LVT buffers the tree of
   the reset-gated RTL reached 377.9 ps at the latest register and 383.4 ps at
   a root memory. The SLVT buffers took it to 324.8 ps for about 1,700 more
-  SLVT cells, and the routed design stays at 12.3% SLVT against 28%.
+  SLVT cells, and the routed design stays at 12.3% SLVT against 28%. The
+  release layout ``route-8`` reaches 315.6 ps at the latest register with
+  43.0 ps of skew, at 9.9% SLVT.
 * A memory clock pin that arrives more than 15 ps before the register median
   gets up to four trim buffers of about 30 ps each. A buffer that would leave
   the pin later than every register, or further past the median than it was
