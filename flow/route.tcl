@@ -8,4 +8,7 @@ if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
 # obstruction covers M1 to M4 and M5 and M7 run north and south. Every net
 # between the engines' sides crosses there, and at the platform's 0.25 the
 # crossings near the south edge overflowed M6 by one track at the roots' edges.
-set_global_routing_layer_adjustment M6 0.20
+# At 0.20 the layout of the two-stage requantizer still overflowed 19 M6
+# edges there. M6 is about a third used and has no pin to reach over the
+# roots, so it keeps a tenth of its tracks back.
+set_global_routing_layer_adjustment M6 0.10
