@@ -88,10 +88,10 @@ before the last two changes. Neither was kept.
 item                                           route-7         ``8cd43ce``     ``08a9802``     route-8
 =============================================  ==============  ==============  ==============  ==============
 stage spread (placed)                          93.9 ps         115.3 ps        52.5 ps         68.2 ps
-hold buffers in the routed design              6,345           8,625           5,690           6,517
-clock tree buffers                             1,658           --              1,593           1,568
-cells routed                                   119,042         --              117,518         118,124
-standard cell area, routed                     19,076 um2      --              18,889 um2      18,964 um2
+hold buffers in the routed design              6,397           8,625           5,690           6,517
+clock tree buffers                             1,679           --              1,593           1,568
+cells routed                                   119,030         --              117,518         118,124
+standard cell area, routed                     19,148 um2      --              18,889 um2      18,964 um2
 global route wire length                       1,177.1 mm      --              1,239.4 mm      1,198.1 mm
 overflowed edges, first global route           6               4               27              0
 overflowed edges into detailed routing         0               --              25              0
@@ -103,9 +103,13 @@ SLVT share, routed design                      --              --              9
 flow's total power (final report)              285 mW          --              290 mW          292 mW
 =============================================  ==============  ==============  ==============  ==============
 
-The ``route-7`` hold and slack figures were read by the report before its
-order was changed. The standard cell area of ``route-7`` is its design area
-less the 11,736 um2 of the macros.
+The ``route-7`` column was counted on a rebuild at its merge commit
+``b1b445c``, which gave its record's slacks and first-route overflow, with
+the same script as the other columns: hold buffers are the ``hold`` cells
+left in the routed design, clock buffers take in the trunk and trim
+buffers, and the area leaves out macros, fill and taps. Its hold and slack
+figures were read by the routed-design report before its order was
+changed.
 
 Placer seeds
 ------------
