@@ -9,7 +9,7 @@ chains, and the chip reaches it only through its edge pins, its clock pin and
 its M9 supply straps.
 
 Every figure names the run that made it. The release layout is ``route-8``,
-built from commit ``08a9802``. The views were written from a second build of
+built from commit ``f775fe4``. The views were written from a second build of
 the same commit, whose final DEF, database, parasitics and netlist are equal
 byte for byte to those of ``route-8`` and whose GDS differs only in its time
 stamps, so its figures are given as ``route-8``. Whole sign-off figures are
@@ -50,11 +50,11 @@ balanced over every register and memory clock pin.
 ==========================================  ==================  ==================
 figure (``route-8``, extracted)             SS                  FF
 ==========================================  ==================  ==================
-register arrival, nominal, earliest/latest  272.7 / 315.6 ps    181.5 / 220.0 ps
-skew over all sinks                         43.0 ps             38.5 ps
-reference register, derated, early/late     263.2 / 310.3 ps    180.5 / 208.9 ps
-mean register arrival, midway               286.7 ps            194.7 ps
-model's clock tree path, min/max (rise)     247.2 / 302.5 ps    167.3 / 213.3 ps
+register arrival, nominal, earliest/latest  274.9 / 315.8 ps    181.4 / 221.9 ps
+skew over all sinks                         40.9 ps             40.5 ps
+reference register, derated, early/late     264.2 / 310.7 ps    179.8 / 209.4 ps
+mean register arrival, midway               287.4 ps            194.6 ps
+model's clock tree path, min/max (rise)     250.6 / 302.6 ps    168.1 / 215.3 ps
 ==========================================  ==================  ==================
 
 The arrivals are counted from the clock edge at the pin, with a BUFx2 of the
@@ -66,7 +66,7 @@ is read at zero input slew.
 The chip's tree must balance the mean register arrival, about 287 ps at SS and
 195 ps at FF. The block's ``core_clk`` pin must therefore see each edge that
 much earlier than the chip's own registers that talk to the block. The
-difference of 92 ps between the corners cannot be balanced at both with a chip
+difference of 93 ps between the corners cannot be balanced at both with a chip
 tree that scales differently, so we advise balancing at SS and checking hold at
 FF with the models. The timing models carry the insertion delay in every arc,
 and their ``min_clock_tree_path`` and ``max_clock_tree_path`` give it to the
@@ -92,19 +92,19 @@ corner.
 ===================================  ============  ============  ============  ============
 ports (``route-8``, worst slack)     SS setup      SS hold       FF setup      FF hold
 ===================================  ============  ============  ============  ============
-``syn_valid``, ``syn_data``          93.8 ps       58.9 ps       226.4 ps      16.8 ps
-``syn_ready``                        144.9 ps      114.4 ps      249.7 ps      58.9 ps
-``cor_ready``                        37.2 ps       69.5 ps       180.2 ps      27.8 ps
-``cor_valid``, ``cor_data``          122.2 ps      89.3 ps       225.2 ps      44.1 ps
+``syn_valid``, ``syn_data``          86.5 ps       40.6 ps       237.6 ps      14.5 ps
+``syn_ready``                        150.9 ps      96.4 ps       255.6 ps      42.6 ps
+``cor_ready``                        54.4 ps       61.8 ps       191.9 ps      25.1 ps
+``cor_valid``, ``cor_data``          129.8 ps      78.1 ps       230.8 ps      37.2 ps
 ===================================  ============  ============  ============  ============
 
 The table gives the models' slacks. Over all 254 timed ports the models read
-between 11.4 ps under and 0.1 ps over the netlist at SS, and between 6.4 ps
-under and 0.1 ps over at FF. The check fails when a model slack falls under
+between 11.0 ps under and 0.4 ps over the netlist at SS, and between 6.2 ps
+under and 0.4 ps over at FF. The check fails when a model slack falls under
 zero or reads more than 2 ps over or 15 ps under the netlist. Six syndrome bits
 (``syn_data[125:120]``) reach no register and have no arcs.
 
-Note that the syndrome inputs have only about 17 ps of hold at FF. A change of
+Note that the syndrome inputs have only about 14 ps of hold at FF. A change of
 the aggregator's data may come at most that much before the reference
 register's early clock arrival, so the chip must check hold on this port with
 the FF model.
@@ -152,22 +152,22 @@ routed netlist gives the following (``route-8``).
 =====  ======  ========  =================================================
 chain  flops   polarity  last flop
 =====  ======  ========  =================================================
-0      1,496   true      ``u_predecoder.u_window.g_word[58].stored[52]``
-1      1,497   inverted  ``u_predecoder.u_window.g_word[41].stored[44]``
-2      1,496   true      ``u_predecoder.u_window.g_word[40].stored[47]``
-3      1,496   true      ``u_predecoder.u_window.g_word[41].stored[30]``
-4      1,496   true      ``u_predecoder.u_window.g_word[34].stored[28]``
-5      1,496   true      ``u_predecoder.u_window.g_word[25].stored[37]``
-6      1,496   true      ``u_history.hist_z[4]``
-7      1,496   true      ``u_predecoder.u_events.next_events[64]``
-8      1,496   true      ``u_front_end.rounds_accepted[8]``
-9      1,496   true      ``u_x_engine.mask[23]``
-10     1,495   inverted  ``u_x_engine.load_defects[2]``
-11     1,496   true      ``u_predecoder.u_lanes.g_site[4].u_site.op_digits[2][3]``
-12     1,496   true      ``u_residual.flip_z[55]``
-13     1,496   true      ``u_residual.flip_x[82]``
-14     1,496   true      ``u_residual.handoff_z[26]``
-15     1,486   true      ``u_correction.u_buffer.tail_data[19]``
+0      1,496   true      ``u_predecoder.u_window.fill_data[1][30]``
+1      1,497   inverted  ``u_predecoder.u_window.g_word[44].stored[54]``
+2      1,496   true      ``u_predecoder.u_window.g_word[41].stored[53]``
+3      1,496   true      ``u_predecoder.u_window.g_word[41].stored[16]``
+4      1,496   true      ``u_predecoder.u_window.g_word[44].stored[37]``
+5      1,496   true      ``u_predecoder.u_window.g_word[41].stored[39]``
+6      1,496   true      ``u_predecoder.u_window.g_word[40].stored[17]``
+7      1,496   true      ``u_predecoder.u_events.next_events[62]``
+8      1,496   true      ``u_front_end.status_round[7]``
+9      1,496   true      ``u_x_engine.mask[8]``
+10     1,495   inverted  ``u_x_engine.edge_words[67]``
+11     1,496   true      ``u_z_engine.mask[52]``
+12     1,496   true      ``u_x_engine.load_defects[3]``
+13     1,496   true      ``u_front_end.status_full``
+14     1,496   true      ``u_residual.handoff_z[27]``
+15     1,486   true      ``u_correction.u_buffer.tail_data[46]``
 =====  ======  ========  =================================================
 
 The chains hold 23,926 flops. Each chain visits its flops clock leaf by clock
@@ -241,10 +241,10 @@ view                     corner             read back
 ``cistus.gds``           none               equal byte for byte to the flow's GDS
 ``cistus.lef``           none               size equal to the die, 295 pins for 295 port bits
 ``cistus.v``             none               links with the cell and memory libraries,
-                                            117,530 cells
-``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 356.3 to 539.3 ps, ports
+                                            118,136 cells
+``cistus_ss.lib``        SS, 0.63 V, 100 C  read, clock-to-output 348.6 to 539.3 ps, ports
                                             timed against the budgets and the netlist
-``cistus_ff.lib``        FF, 0.77 V, 0 C    read, clock-to-output 231.3 to 359.8 ps, every
+``cistus_ff.lib``        FF, 0.77 V, 0 C    read, clock-to-output 227.8 to 352.0 ps, every
                                             output earlier than at SS, early and late, ports
                                             timed against the budgets and the netlist
 ``cistus_ss.spef``       maximum RC         read on the netlist, every loaded driver
