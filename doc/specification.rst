@@ -321,7 +321,7 @@ Hold repair added 19,506 more in ``route-5``, most of them on scan links
 between clock leaves, and 7,181 once the chains were put in order by leaf
 after the tree, so the routed block holds 118,431 cells besides fill and taps
 (run ``route-6``). The two-stage requantizer and the reset-gated ports of the
-release RTL give 102,733 cells after synthesis (23,926 registers) and 109,224
-placed, and the release layout holds 117,518 routed cells besides fill and
+release RTL give 102,733 cells after synthesis (23,926 registers) and 109,018
+placed, and the release layout holds 118,124 routed cells besides fill and
 taps (run ``route-8``). The planned size is corrected to about 109,000 placed
 cells; the run records give the measured count of each run.
