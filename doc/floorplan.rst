@@ -200,8 +200,8 @@ most 380 ps of insertion and 60 ps of skew.
   the reset-gated RTL reached 377.9 ps at the latest register and 383.4 ps at
   a root memory. The SLVT buffers took it to 324.8 ps for about 1,700 more
   SLVT cells, and the routed design stays at 12.3% SLVT against 28%. The
-  release layout ``route-8`` reaches 315.6 ps at the latest register with
-  43.0 ps of skew, at 9.9% SLVT.
+  release layout ``route-8`` reaches 315.8 ps at the latest register with
+  40.9 ps of skew, at 10.4% SLVT.
 * A memory clock pin that arrives more than 15 ps before the register median
   gets up to four trim buffers of about 30 ps each. A buffer that would leave
   the pin later than every register, or further past the median than it was
