@@ -84,6 +84,15 @@ set setup_fails [expr {$setup_wns < $setup_margin}]
 set hold_fails [expr {$hold_wns < $hold_margin}]
 set limits_fail [expr {$slew + $capacitance + $fanout > 0}]
 
+# ROUTED DATABASE
+# The ECO starts only from a routed database that the router left clean.
+set source_violations [router_violations $::env(ECO_SOURCE_DRC)]
+if {$source_violations > 0} {
+  close $changes
+  puts "eco: FAIL $source_violations router violations in the routed database"
+  exit 1
+}
+
 # NOTHING TO REPAIR
 # The routed database is then copied byte for byte, with its router report.
 # The copies take a new date (file copy would keep the old one, and make would
