@@ -150,8 +150,9 @@ $(FLOW_RESULTS)/5_eco.sdc $(FLOW_RESULTS)/5_eco.spef $(FLOW_REPORTS)/5_eco_drc.r
 # ECO ON A DAMAGED COPY
 # The stage must repair a copy of the routed design in which a cell on the
 # worst setup paths and the buffers with the most loads are downsized and a
-# hold buffer is taken out, and route the changes clean. Given a router report
-# with one violation, it must fail.
+# hold buffer is taken out, and route the changes clean. Its report with the
+# change counts set to zero must fail the check that cells changed, and given a
+# router report with one violation, the stage must fail.
 ECO_DAMAGED := $(FLOW_BUILD)/eco-damaged
 
 eco-negative: $(FLOW_RESULTS)/5_eco.odb
@@ -163,7 +164,9 @@ eco-negative: $(FLOW_RESULTS)/5_eco.odb
 	$(call eco_run,$(ECO_DAMAGED)/5_route.odb,$(ECO_DAMAGED)/5_route.drc.rpt,$(ECO_DAMAGED)/eco_damaged,$(ECO_DAMAGED))
 	tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/5_eco.rpt eco changed
 	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/5_eco.rpt source
-	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(FLOW_REPORTS)/5_eco.rpt eco changed
+	sed -e 's/^inserted [0-9]* resized [0-9]* removed [0-9]*/inserted 0 resized 0 removed 0/' \
+		-e 's/^nets_rerouted [0-9]*/nets_rerouted 0/' $(ECO_DAMAGED)/5_eco.rpt > $(ECO_DAMAGED)/unchanged_eco.rpt
+	! tclsh $(FLOW_ROOT)/scripts/eco_check.tcl $(ECO_DAMAGED)/unchanged_eco.rpt eco changed
 	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(ECO_DAMAGED)/bad_drc.rpt
 	! $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_bad_drc \
 		ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb ECO_SOURCE_DRC=$(ECO_DAMAGED)/bad_drc.rpt \
