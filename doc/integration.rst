@@ -13,8 +13,7 @@ built from commit ``f775fe4``. The views were written from a second build of
 the same commit, whose final DEF, database, parasitics and netlist are equal
 byte for byte to those of ``route-8`` and whose GDS differs only in its time
 stamps, so its figures are given as ``route-8``. Whole sign-off figures are
-from ``signoff-3`` on the earlier layout ``route-6``, until ``signoff-4`` on
-``route-8`` has ended.
+from ``signoff-4`` on the same layout.
 
 Abstract and pins
 -----------------
@@ -114,8 +113,8 @@ The models leave out the following, which the chip must cover itself:
 * Derates and uncertainty. The arcs are nominal for their corner, and the chip
   must apply its own derates to them, as the check does.
 * Internal paths. Register-to-register timing inside the block is closed by
-  the block's own sign-off (setup +32.0 ps at SS and hold +5.5 ps at FF in
-  ``signoff-3``) and is not in the models.
+  the block's own sign-off (setup +26.5 ps at SS and hold +7.9 ps at FF in
+  ``signoff-4``) and is not in the models.
 * Crosstalk. Neither the block's timing nor the models include coupling, and
   the abstract keeps the chip's wires off the block.
 * The memories' views. The port paths do not pass through a memory, but the
@@ -198,18 +197,18 @@ at least that dense.
 =================================  ======================  ==============
 figure                             value                   run
 =================================  ======================  ==============
-power, ``test=workload``, TT       148.6 mW, estimate      ``signoff-3``
-current at 0.70 V                  about 212 mA, estimate  from the above
-static drop, ``VDD``               2.28%, estimate         ``signoff-3``
-static drop, ``VSS``               2.11%, estimate         ``signoff-3``
-left for the chip's grid, ``VDD``  0.72%                   of the 3%
-left for the chip's grid, ``VSS``  0.89%                   of the 3%
+power, ``test=workload``, TT       150.1 mW, estimate      ``signoff-4``
+current at 0.70 V                  about 214 mA, estimate  from the above
+static drop, ``VDD``               2.27%, estimate         ``signoff-4``
+static drop, ``VSS``               2.10%, estimate         ``signoff-4``
+left for the chip's grid, ``VDD``  0.73%                   of the 3%
+left for the chip's grid, ``VSS``  0.90%                   of the 3%
 =================================  ======================  ==============
 
 The specification allows 3% of static drop on each rail from the bumps to the
 cells. The block's drop and the chip's add, since the block's figure assumes
 ideal sources at the bump points. The chip's grid and bumps may therefore drop
-at most 0.72% on ``VDD`` and 0.89% on ``VSS`` at the block's M9 straps. The
+at most 0.73% on ``VDD`` and 0.90% on ``VSS`` at the block's M9 straps. The
 worst drop inside the block sits at the Z hand-off register file, at the east
 side of the engines. Eight instances draw about 1.7 A together at TT.
 
@@ -265,11 +264,11 @@ them is an estimate, and the block's own timing puts a 10% derate on the
 memories' delays. The estimates in this note are these:
 
 * the block's internal setup and hold slack on paths into and out of the
-  memories (part of the ``signoff-3`` figures above),
+  memories (part of the ``signoff-4`` figures above),
 * the hold of about 1,000 memory inputs, which need 50 ps at every corner,
-* the power of 148.6 mW and the current derived from it, since the memories
+* the power of 150.1 mW and the current derived from it, since the memories
   draw nearly all of it,
-* the static drop of 2.28% and 2.11%, which adds 4 mW to each memory's own
+* the static drop of 2.27% and 2.10%, which adds 4 mW to each memory's own
   power,
 * the insertion delay and skew, as far as the memories' clock pin loads go.
 
@@ -281,16 +280,15 @@ Open items
 These stand on the sign-off's list of open items and do not change the
 interface:
 
-* The block has 118,431 routed cells against the requirements' estimate of
-  about 82,000 (``route-6``).
-* The union-find engines exceed 11 round times in about one window of 22 at a
-  0.5% error rate, and the hand-off absorbs it on average. Denser residuals
-  back-pressure the syndrome port as designed.
-* The fall of ``syn_ready`` under an engine overrun is reached only after some
-  500 rounds, so only the back-pressure run shows it.
-* The mutant bar is missed at 25 of 30 (against 26), and none of the five
-  survivors changes the ports under legal inputs (``signoff-3``).
-* The testbench's ten runs take 46 to 61 s against a budget of 40 s.
+* The block has 109,018 placed and 118,124 routed cells against the
+  requirements' estimate of about 82,000 (``route-8``).
+* Four of the 30 drawn mutants survive. The other 26 are caught (87%, against
+  a bar of 85%), among them all 20 in control logic, and none of the four
+  survivors changes the ports under legal inputs (``signoff-4``).
+* The testbench's eleven runs took 38.9 s together in ``signoff-4`` against a
+  budget of 40 s, and 40.4 s in an earlier run on a loaded machine.
 
-The block is therefore not signed off, and ``signoff-3`` ended in SIGNOFF
-OPEN with 27 checks passed.
+The block is not signed off. ``signoff-4`` ended in SIGNOFF FAIL with 28
+checks passed and one failed, the record check, which compares each figure
+with the one recorded for ``signoff-3``. The routed wire length of 961,612 um
+lies more than 2% above the 900,923 um recorded there.
