@@ -173,6 +173,7 @@ grid                   run           VDD         VSS         limit
 M5 and M6 at 5.4 um    signoff-1     4.76%       4.76%       3%
 M5 and M6 at 2.7 um    route-5       2.29%       2.11%       3%
 M5 and M6 at 2.7 um    route-6       2.28%       2.11%       3%
+M5 and M6 at 2.7 um    route-8       2.27%       2.10%       3%
 =====================  ============  ==========  ==========  ===========
 
 The first grid also fed every M9 strap at a 25 um step, which gave more source
