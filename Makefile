@@ -93,11 +93,12 @@ $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 # The whole run, then the project's own scripts. Each step runs even when an
 # earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
 
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 
