@@ -4,9 +4,11 @@ Runs
 One row per run that decided something. Timing is at SS (slow corner, max RC)
 with 5% OCV and 21 ps setup uncertainty unless the record says otherwise.
 Each run's record is the file of the same name in this folder. The whole
-sign-off runs are recorded in ``signoff-1``, ``signoff-2`` and ``signoff-3``,
-and ``signoff.csv`` holds the figures that the sign-off command wrote for
-``signoff-3`` with ``--record``; it is generated and not edited.
+sign-off runs are recorded in ``signoff-1`` to ``signoff-5``, and
+``signoff.csv`` holds the figures that the sign-off command wrote with
+``--record`` on the layout of ``route-8`` (``signoff-4`` records how); it is
+generated and not edited. The stage-balance runs are recorded in
+``checks-1`` to ``checks-3``.
 The engines' sustained-arrival runs are recorded in ``deadline-1``.
 The testbench's run time before and after it was made cheaper is recorded
 in ``bench-1``.
@@ -131,3 +133,21 @@ in ``bench-1``.
      - none into detailed routing (6 edges at the first route), free tracks
      - 0
      - 19,316
+   * - checks-3
+     - ed11a1d
+     - placement and GDS on three placer seeds (two-stage requantizer)
+     - +9.8 (default seed, after the ECO)
+     - 0.0
+     - +2.7
+     - see the record
+     - 0
+     - 17,877 (placed)
+   * - route-8
+     - f775fe4
+     - GDS, whole sign-off ``signoff-4``; release layout
+     - +19.1
+     - 0.0
+     - +8.2
+     - none at the first route or into detailed routing
+     - 0
+     - 18,964
