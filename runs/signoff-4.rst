@@ -17,8 +17,15 @@ on ``route-6``, and the routed wire length missed by more than its 2%::
 
 Every other recorded figure lay within 2%. The layout changed since
 ``signoff-3`` (two-stage requantizer, reset-gated ports, SLVT tree, window
-padding), so the file was written again with ``--record`` on the same
-layout, and the release run ``signoff-5`` judges against it.
+padding), so the file was written again on the same layout, in a whole run
+with ``--record`` and eight jobs from the same checkout and build folder. That
+run took 38 minutes and ended::
+
+    SIGNOFF PASS cistus: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those below but for the bench's run time, 45.6 s against
+38.9 s, since with eight jobs the bench shares the machine with more checks.
+The release run ``signoff-5`` judges against the file it wrote.
 
 Results
 -------
