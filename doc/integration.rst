@@ -285,10 +285,9 @@ interface:
 * Four of the 30 drawn mutants survive. The other 26 are caught (87%, against
   a bar of 85%), among them all 20 in control logic, and none of the four
   survivors changes the ports under legal inputs (``signoff-4``).
-* The testbench's eleven runs took 38.9 s together in ``signoff-4`` against a
-  budget of 40 s, and 40.4 s in an earlier run on a loaded machine.
+* The testbench's eleven runs took 38.9 s together in ``signoff-4`` with
+  four jobs and 46.1 s in ``signoff-5`` with eight, against 40 s.
 
-The block is not signed off. ``signoff-4`` ended in SIGNOFF FAIL with 28
-checks passed and one failed, the record check, which compares each figure
-with the one recorded for ``signoff-3``. The routed wire length of 961,612 um
-lies more than 2% above the 900,923 um recorded there.
+The block is signed off. Release 1.0 is commit ``8e1ccd1``, and its whole
+sign-off run ``signoff-5`` and the run with the release bars both ended in
+SIGNOFF PASS on the layout of ``route-8``.

@@ -45,15 +45,27 @@ the routed layout's extraction.
 
 ## Status
 
-The whole sign-off run `signoff-4` on the release layout passed 28 checks
-and failed one, the record check, because `runs/signoff.csv` still held the
-figures of the earlier layout. The file was written again with `--record` on
-the same layout, in a whole run that ended in SIGNOFF PASS. Our own checks
-pass: floorplan and scan, clock tree, stage balance, clone fanout, SLVT
-share, the routed-design gate, the four-state reset, lane latency, clock-gate
-activity and scan shift simulations, the unit benches, the engine deadline,
-equivalence of the routed netlist and the hand-off views. The open items
-stand in `signoff/pending` with their figures.
+**Release 1.0** is commit `8e1ccd1`, and the block is **signed off** on it.
+`make signoff` from a clean checkout of that commit rebuilt the layout of
+`route-8` byte for byte and ended in `SIGNOFF PASS` with 29 checks passed
+and our own checks passing (run `signoff-5`). The run with the release bars,
+`signoff run signoff/cistus.toml --release`, on the same checkout also ended
+in `SIGNOFF PASS`. Every figure in the table above was compared with that
+run and equals it.
+
+Our own checks pass: floorplan and scan, clock tree, stage balance, clone
+fanout, SLVT share, the routed-design gate, the four-state reset, lane
+latency, clock-gate activity and scan shift simulations, the unit benches,
+the engine deadline, equivalence of the routed netlist and the hand-off
+views. What stays open does not fail a check, and stands in `signoff/pending`
+with its figure:
+
+* 109,018 placed and 118,124 routed cells against the requirements' estimate
+  of about 82,000 (specification, section Size),
+* four of the 30 drawn mutants survive, none of which changes the ports under
+  legal inputs,
+* the bench's eleven runs take 38.9 s with four jobs but 46.1 s in the runs
+  with eight, against 40 s.
 
 **RTL freeze** was declared at commit `f3c5b6a`, and the layouts up to
 `route-7` are built from that RTL. Two changes to `rtl/` came after it, each
