@@ -144,7 +144,7 @@ in ``bench-1``.
      - 17,877 (placed)
    * - route-8
      - f775fe4
-     - GDS, whole sign-off ``signoff-4``; release layout
+     - GDS, whole sign-off ``signoff-4``, and ``signoff-5`` from the release commit ``8e1ccd1``
      - +19.1
      - 0.0
      - +8.2
