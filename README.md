@@ -124,7 +124,8 @@ scan shift, four-state reset and lane latency simulations, the unit benches,
 the sustained-arrival runs of the engine deadline, the clock-gate activity
 of the workload, the hand-off views, the negative runs of our own checks, and
 the ECO on a damaged copy of the routed design. On this machine the flow
-takes about 3 minutes and the whole script about 25 minutes.
+takes about 3 minutes and the whole script 27 minutes (a clean checkout of
+`4b69267` with an empty home folder).
 
 Other targets:
 
