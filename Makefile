@@ -11,6 +11,7 @@ include tests/cases.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/eco.mk
 
 # CHECKS
 ci:
