@@ -3,7 +3,6 @@
 # starts from the final database of the release 1.0 flow, which this include
 # never rebuilds by other means than that flow's own targets.
 ECO_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
-ECO_BUILD ?= $(ECO_ROOT)/build/eco
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_RTL := $(ECO_BUILD)/rtl
 ECO_SYNTH := $(ECO_BUILD)/synth

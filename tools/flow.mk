@@ -43,6 +43,22 @@ define stamp
 endef
 
 SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+
+# LAYOUT UNDER CHECK
+# The project's reports and the equivalence check read the layout of
+# CHECK_VARIANT: base (release 1.0) or eco (release 1.1, whose RTL and
+# synthesis are the patched copy under ECO_BUILD).
+CHECK_VARIANT ?= base
+ECO_BUILD ?= $(FLOW_ROOT)/build/eco
+ifeq ($(CHECK_VARIANT),eco)
+CHECK_HOME = $(ECO_BUILD)
+CHECK_SOURCES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(SYNTH_SOURCES)))
+else
+CHECK_HOME = $(FLOW_BUILD)
+CHECK_SOURCES = $(SYNTH_SOURCES)
+endif
+CHECK_RESULTS = $(FLOW_BUILD)/results/asap7/cistus/$(CHECK_VARIANT)
+CHECK_RESULT_REPORTS = $(FLOW_BUILD)/reports/asap7/cistus/$(CHECK_VARIANT)
 FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
@@ -211,8 +227,14 @@ $(FLOW_REPORTS)/place_summary.rpt: $(FLOW_RESULTS)/3_place.odb
 
 # The project's reports run in the place-and-route shell on its own databases.
 CHECK_SHELL = $(LAYPNR)
+# The ECO layout keeps the placement of release 1.0 and has no placed
+# database of its own, so its placed-design reports read its final database.
+ifeq ($(CHECK_VARIANT),eco)
+CHECK_DB = $(CHECK_RESULTS)/6_final.odb
+else
 CHECK_DB = $(FLOW_RESULTS)/3_place.odb
-TREE_DB = $(FLOW_RESULTS)/6_final.odb
+endif
+TREE_DB = $(CHECK_RESULTS)/6_final.odb
 
 # CHECKS AND PICTURE
 # The floorplan is checked before placement and again once the chains are stitched.
@@ -237,7 +259,7 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def $(FLOW_ROOT)/flow/picture.tcl
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder and reads from folders below it.
 # Only exit 0 passes; 2 (no answer) can hide a real fault.
-EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+EQUIVALENCE_DIR := $(CHECK_HOME)/equivalence
 EQUIVALENCE_BUDGET ?= 1800
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STDCELL_LIBS := $(foreach vt,LVT SLVT,asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123 asap7sc7p5t_AO_$(vt)_SS_nldm_211120 \
@@ -247,16 +269,16 @@ EQUIVALENCE_LIBS := $(addprefix equivalence/lib/,$(addsuffix .lib,$(STDCELL_LIBS
 comma := ,
 space := $() $()
 
-$(EQUIVALENCE_DIR)/net.v: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/write_netlist.tcl
+$(EQUIVALENCE_DIR)/net.v: $(CHECK_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/write_netlist.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
 
 # The reference keeps the clock gate and the memories as library cells.
-$(EQUIVALENCE_DIR)/ref.v: $(FLOW_SYNTH)/cistus.v
+$(EQUIVALENCE_DIR)/ref.v: $(CHECK_HOME)/synth/cistus.v
 	@mkdir -p $(@D)
 	cd $(FLOW_ROOT) && $(GATESYN) ref --top cistus --lib $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 		$(foreach macro,$(MACRO_LIBS),--lib $(PLATFORM_LIBS)/$(macro).lib) --remove-port scan_out \
-		--findings $(EQUIVALENCE_DIR)/findings.txt -o $@ $(SYNTH_SOURCES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+		--findings $(EQUIVALENCE_DIR)/findings.txt -o $@ $(CHECK_SOURCES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
 		|| { tail -5 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 
 $(EQUIVALENCE_DIR)/lib/%.lib:
@@ -284,6 +306,6 @@ $(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/ref.v
 	  echo "log_file: 'equivalence/eqcheck.log'"; } > $@
 
 equivalence: $(EQUIVALENCE_DIR)/net.v $(EQUIVALENCE_DIR)/ref.v $(EQUIVALENCE_DIR)/job.yaml \
-		$(addprefix $(FLOW_BUILD)/,$(EQUIVALENCE_LIBS))
-	cd $(realpath $(FLOW_BUILD)) && $(EQCHECK) --config equivalence/job.yaml > equivalence/result.txt 2>&1; \
+		$(addprefix $(CHECK_HOME)/,$(EQUIVALENCE_LIBS))
+	cd $(realpath $(CHECK_HOME)) && $(EQCHECK) --config equivalence/job.yaml > equivalence/result.txt 2>&1; \
 		status=$$?; tail -5 equivalence/result.txt; echo "equivalence exit $$status"; [ $$status -eq 0 ]
