@@ -1,6 +1,26 @@
 # Cistus-QEC block build. Tool invocations live in the includes under tools/.
 
+# RELEASE UNDER CHECK
+# Sign-off and our own checks judge RELEASE: 1.1, the functional ECO on the
+# layout of 1.0 (the default), or 1.0 itself.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG := signoff/cistus_eco.toml
+CHECK_VARIANT := eco
+CHECK_REPORTS ?= build/checks-1.1
+SIM_BUILD ?= $(CURDIR)/build/simchecks-1.1
+SIM_RTL_DIR ?= $(CURDIR)/build/eco/rtl
+SCAN_DB ?= $(CURDIR)/build/flow/results/asap7/cistus/eco/6_final.odb
+VIEWS_SOURCE ?= $(CURDIR)/build/flow/results/asap7/cistus/eco
+VIEWS_BUILD ?= $(CURDIR)/build/views-1.1
+RELEASE_BUILD := release-1.1
+else ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG := signoff/cistus.toml
+CHECK_VARIANT := base
+RELEASE_BUILD := release-1.0
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci ci-signoff early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
@@ -36,7 +56,7 @@ checks: stage-balance clone-fanout slvt-share
 
 # The SLVT share is counted on the routed design, whose clock tree and repair
 # buffers the placed design does not yet have.
-slvt-share: CHECK_DB = $(FLOW_RESULTS)/6_final.odb
+slvt-share: CHECK_DB = $(CHECK_RESULTS)/6_final.odb
 
 stage-balance clone-fanout slvt-share: $(CHECK_DB)
 	@mkdir -p $(CHECK_REPORTS)
@@ -48,7 +68,7 @@ stage-balance clone-fanout slvt-share: $(CHECK_DB)
 # Insertion delay and skew over every register and memory clock pin, on the
 # final DEF with its extracted parasitics.
 TREE_DB ?= $(FLOW_BUILD)/final.def
-TREE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+TREE_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 
 clock-tree: $(TREE_DB)
 	@mkdir -p $(CHECK_REPORTS)
@@ -60,13 +80,13 @@ clock-tree: $(TREE_DB)
 # ROUTED DESIGN GATE
 # Router violations after the ECO, setup at SS and hold at FF on the final
 # layout's extraction; a miss fails unless signoff/pending lists it.
-route-gate: $(FLOW_RESULTS)/6_final.spef $(FLOW_REPORTS)/5_eco_drc.rpt
+route-gate: $(CHECK_RESULTS)/6_final.spef $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt
 	@mkdir -p $(CHECK_REPORTS)
 	for corner in SS FF; do \
-		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init \
+		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init \
 			scripts/report_routed_timing.tcl > $(CHECK_REPORTS)/routed_$$corner.log 2>&1 || exit 1; \
 	done
-	tclsh scripts/route_gate.tcl $(FLOW_REPORTS)/5_eco_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
+	tclsh scripts/route_gate.tcl $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
 
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation
@@ -97,7 +117,7 @@ SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
 
-signoff: final
+signoff: $(RELEASE_BUILD)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
