@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
 LAYPNR ?= /usr/local/bin/laypnr
 SIM_THREADS ?= 4
+SIM_RTL_DIR ?= $(SIM_ROOT)/rtl
 SIM_SEED ?= 5
 SIM_TIMEOUT ?= 600
 LANE_LATENCY_LIMIT ?= 10
@@ -14,13 +15,14 @@ LANE_LATENCY_CASES ?= workload density
 SCAN_DB ?= $(SIM_ROOT)/build/flow/results/asap7/cistus/base/6_final.odb
 SCAN_NETLIST ?= $(SIM_BUILD)/placed.v
 
-SIM_RTL = $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
+SIM_RTL = $(sort $(wildcard $(SIM_RTL_DIR)/*.sv))
 SIM_MODELS = $(sort $(wildcard $(SIM_ROOT)/macros/*.v))
 SIM_MEMORIES = $(sort $(wildcard $(SIM_ROOT)/macros/fake*.v))
 KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS)
 
-.PHONY: sim-checks reset-sim lane-latency gate-activity scan-shift unit-benches checks-negative deadline
+.PHONY: sim-checks reset-sim lane-latency gate-activity memory-activity memory-activity-negative scan-shift unit-benches \
+	checks-negative deadline
 
 sim-checks: reset-sim lane-latency gate-activity scan-shift
 
@@ -28,7 +30,7 @@ sim-checks: reset-sim lane-latency gate-activity scan-shift
 # Probes come from the reference RTL, so the negative runs probe the same registers.
 $(SIM_BUILD)/reset_probes.sv: $(SIM_RTL) $(SIM_ROOT)/scripts/reset_probes.py
 	@mkdir -p $(@D)
-	python3 $(SIM_ROOT)/scripts/reset_probes.py $(SIM_ROOT)/rtl $@
+	python3 $(SIM_ROOT)/scripts/reset_probes.py $(SIM_RTL_DIR) $@
 
 # run_reset(rtl folder, log)
 define run_reset
@@ -38,7 +40,7 @@ define run_reset
 endef
 
 reset-sim: $(SIM_BUILD)/reset_probes.sv
-	$(call run_reset,$(SIM_ROOT)/rtl,$(SIM_BUILD)/reset_x.log)
+	$(call run_reset,$(SIM_RTL_DIR),$(SIM_BUILD)/reset_x.log)
 	@grep -E '^(STEP|UNKNOWN|NOT RESET|FAULT|NOTE|SUMMARY|RESET_X)' $(SIM_BUILD)/reset_x.log || true
 	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/reset_x.log && grep -q '^RESET_X PASS' $(SIM_BUILD)/reset_x.log \
 		|| { echo "FAIL reset-sim, the log ends:"; tail -5 $(SIM_BUILD)/reset_x.log; exit 1; }
@@ -55,7 +57,7 @@ endef
 
 lane-latency:
 	@mkdir -p $(SIM_BUILD)
-	$(call run_latency,$(SIM_ROOT)/rtl,$(SIM_BUILD)/latency)
+	$(call run_latency,$(SIM_RTL_DIR),$(SIM_BUILD)/latency)
 	@status=0; for test in $(LANE_LATENCY_CASES); do \
 		grep -q '^simulator exit 0$$' $(SIM_BUILD)/latency_$$test.log || { echo "FAIL the $$test run did not end cleanly"; status=1; }; \
 	done; \
@@ -65,20 +67,62 @@ lane-latency:
 
 # CLOCK-GATE ACTIVITY
 # The workload run of the testbench with a probe on every clock-gate cell
-# run_gates(rtl folder, log)
+GATE_PROBES = tb/gate_activity.sv
+
+# run_gates(rtl folder, log, probes)
 define run_gates
 	ls $(1)/*.sv $(SIM_MODELS) > $(2:.log=.f)
-	cd $(SIM_ROOT) && $(SIM) -f $(2:.log=.f) tb/activity_tb.sv tb/cistus_tb.sv tb/gate_activity.sv --top cistus_tb \
+	cd $(SIM_ROOT) && $(SIM) -f $(2:.log=.f) tb/activity_tb.sv tb/cistus_tb.sv $(3) --top cistus_tb \
 		+test=workload > $(2) 2>&1; \
 		echo "simulator exit $$?" >> $(2)
 endef
 
 gate-activity:
 	@mkdir -p $(SIM_BUILD)
-	$(call run_gates,$(SIM_ROOT)/rtl,$(SIM_BUILD)/gate_activity.log)
+	$(call run_gates,$(SIM_RTL_DIR),$(SIM_BUILD)/gate_activity.log,$(GATE_PROBES))
 	@grep -E '^(ACTIVITY|FAULT|SUMMARY)' $(SIM_BUILD)/gate_activity.log || true
 	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/gate_activity.log && grep -q '^BENCH PASS' $(SIM_BUILD)/gate_activity.log \
 		|| { echo "FAIL gate-activity, the log ends:"; tail -5 $(SIM_BUILD)/gate_activity.log; exit 1; }
+
+# MEMORY ACTIVITY
+# The same run with a probe on every macro port and on each engine's edge
+# store: no access at all while the block is idle, and no edge read outside a
+# fetch. The release 1.0 RTL fails it, because an engine that commits with a
+# fetch under way goes on reading its edge store until the next window, so the
+# check stays out of gate-activity, which also runs on release 1.0.
+MEMORY_PROBES = $(GATE_PROBES) tb/memory_quiet.sv
+MEMORY_BAD_RTL ?= $(SIM_ROOT)/rtl
+MEMORY_NEGATIVE = $(SIM_BUILD)/memory_negative
+
+memory-activity:
+	@mkdir -p $(SIM_BUILD)
+	$(call run_gates,$(SIM_RTL_DIR),$(SIM_BUILD)/memory_activity.log,$(MEMORY_PROBES))
+	@grep -E '^(MEMORY|FAULT|SUMMARY|BENCH)' $(SIM_BUILD)/memory_activity.log || true
+	@grep -q '^simulator exit 0$$' $(SIM_BUILD)/memory_activity.log && grep -q '^BENCH PASS' $(SIM_BUILD)/memory_activity.log \
+		&& grep -q '^MEMORY_QUIET PASS' $(SIM_BUILD)/memory_activity.log \
+		|| { echo "FAIL memory-activity, the log ends:"; tail -5 $(SIM_BUILD)/memory_activity.log; exit 1; }
+
+# The bad input is the release 1.0 RTL. It must fail on edge reads outside a
+# fetch and while idle, and on nothing else: the bench passes, and every
+# fault line is the probe's.
+memory-activity-negative:
+	rm -rf $(MEMORY_NEGATIVE)
+	mkdir -p $(MEMORY_NEGATIVE)
+	$(call run_gates,$(MEMORY_BAD_RTL),$(MEMORY_NEGATIVE)/memory_activity.log,$(MEMORY_PROBES))
+	@log=$(MEMORY_NEGATIVE)/memory_activity.log; \
+	grep -E '^(MEMORY|FAULT|BENCH)' $$log | head -40; \
+	status=0; \
+	grep -q '^simulator exit 1$$' $$log || { echo "negative memory activity: the simulator did not end with the probe's error"; status=1; }; \
+	grep -q '^MEMORY_QUIET FAIL' $$log || { echo "negative memory activity: no MEMORY_QUIET FAIL"; status=1; }; \
+	grep -q '^FAULT memory: [0-9]* edge store reads of engine [XZ] outside a fetch' $$log \
+		|| { echo "negative memory activity: no edge read outside a fetch"; status=1; }; \
+	grep -q '^FAULT memory: [0-9]* accesses of fakeram_256x64 while the block is idle' $$log \
+		|| { echo "negative memory activity: no edge read while idle"; status=1; }; \
+	grep -q '^BENCH PASS' $$log || { echo "negative memory activity: the bench failed as well"; status=1; }; \
+	if grep '^FAULT' $$log | grep -v -q '^FAULT memory: '; then echo "negative memory activity: faults of other checks"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "negative memory activity on $(MEMORY_BAD_RTL): failed as it should"; \
+	else echo "negative memory activity: NOT CAUGHT, see $$log"; fi; \
+	exit $$status
 
 # SCAN SHIFT
 # The placed netlist is written again whenever the flow's database is newer.
@@ -120,23 +164,23 @@ scan-shift:
 # vector set and once with commits stalled at random.
 UNIT_TESTS ?= sparse busy dense disjoint boundary empty
 
-# run_units(folder holding rtl and macros, log folder)
+# run_units(rtl folder, macro folder, log folder)
 define run_units
-	mkdir -p $(2)
-	ls $(1)/rtl/*.sv $(1)/macros/*.v > $(2)/files.f
-	cd $(SIM_ROOT) && $(SIM) -f $(2)/files.f tests/unit/front_end_tb.sv --top front_end_tb > $(2)/front_end.log 2>&1; \
-		echo "simulator exit $$?" >> $(2)/front_end.log
+	mkdir -p $(3)
+	ls $(1)/*.sv $(2)/*.v > $(3)/files.f
+	cd $(SIM_ROOT) && $(SIM) -f $(3)/files.f tests/unit/front_end_tb.sv --top front_end_tb > $(3)/front_end.log 2>&1; \
+		echo "simulator exit $$?" >> $(3)/front_end.log
 	cd $(SIM_ROOT) && for test in $(UNIT_TESTS); do \
-		$(SIM) -f $(2)/files.f tests/unit/handoff_tb.sv --top handoff_tb +test=$$test > $(2)/handoff_$$test.log 2>&1; \
-		echo "simulator exit $$?" >> $(2)/handoff_$$test.log; \
+		$(SIM) -f $(3)/files.f tests/unit/handoff_tb.sv --top handoff_tb +test=$$test > $(3)/handoff_$$test.log 2>&1; \
+		echo "simulator exit $$?" >> $(3)/handoff_$$test.log; \
 	done
-	cd $(SIM_ROOT) && $(SIM) -f $(2)/files.f tests/unit/handoff_tb.sv --top handoff_tb +test=sparse +stall \
-		> $(2)/handoff_stall.log 2>&1; echo "simulator exit $$?" >> $(2)/handoff_stall.log
+	cd $(SIM_ROOT) && $(SIM) -f $(3)/files.f tests/unit/handoff_tb.sv --top handoff_tb +test=sparse +stall \
+		> $(3)/handoff_stall.log 2>&1; echo "simulator exit $$?" >> $(3)/handoff_stall.log
 endef
 
 unit-benches:
 	rm -rf $(SIM_BUILD)/unit
-	$(call run_units,$(SIM_ROOT),$(SIM_BUILD)/unit)
+	$(call run_units,$(SIM_RTL_DIR),$(SIM_ROOT)/macros,$(SIM_BUILD)/unit)
 	@grep -h -E '^(STEP|test |BENCH)' $(SIM_BUILD)/unit/*.log || true
 	@status=0; for log in $(SIM_BUILD)/unit/*.log; do \
 		grep -q '^simulator exit 0$$' $$log && grep -q '^BENCH PASS' $$log || { echo "FAIL $$log"; status=1; }; \
@@ -179,26 +223,26 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv
 	$(scan_netlist)
 	rm -rf $(NEGATIVE)
 	mkdir -p $(NEGATIVE)
-	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_pending front_end swap_pending
+	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_RTL_DIR) $(NEGATIVE)/reset_pending front_end swap_pending
 	$(call run_reset,$(NEGATIVE)/reset_pending,$(NEGATIVE)/reset_pending.log)
 	$(call expect,reset without swap_pending reset,$(NEGATIVE)/reset_pending.log,^RESET_X FAIL)
-	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_phase correction_output z_phase
+	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_RTL_DIR) $(NEGATIVE)/reset_phase correction_output z_phase
 	$(call run_reset,$(NEGATIVE)/reset_phase,$(NEGATIVE)/reset_phase.log)
 	$(call expect,reset without z_phase reset,$(NEGATIVE)/reset_phase.log,^RESET_X FAIL)
-	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_ROOT)/rtl $(NEGATIVE)/reset_gate clock_gate
+	python3 $(SIM_ROOT)/scripts/break_reset.py $(SIM_RTL_DIR) $(NEGATIVE)/reset_gate clock_gate
 	$(call run_reset,$(NEGATIVE)/reset_gate,$(NEGATIVE)/reset_gate.log)
 	$(call expect,reset with clock gates closed in reset,$(NEGATIVE)/reset_gate.log,^RESET_X FAIL)
-	$(call run_latency,$(SIM_ROOT)/rtl,$(NEGATIVE)/latency)
+	$(call run_latency,$(SIM_RTL_DIR),$(NEGATIVE)/latency)
 	-python3 $(SIM_ROOT)/scripts/lane_latency.py 7 $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/latency_$(test).log) \
 		> $(NEGATIVE)/latency_limit.rpt 2>&1
 	$(call expect,lane latency with a limit of 7,$(NEGATIVE)/latency_limit.rpt,^FAIL overall worst)
-	python3 $(SIM_ROOT)/scripts/break_latency.py $(SIM_ROOT)/rtl $(NEGATIVE)/late_rtl
+	python3 $(SIM_ROOT)/scripts/break_latency.py $(SIM_RTL_DIR) $(NEGATIVE)/late_rtl
 	$(call run_latency,$(NEGATIVE)/late_rtl,$(NEGATIVE)/late)
 	-python3 $(SIM_ROOT)/scripts/lane_latency.py $(LANE_LATENCY_LIMIT) $(foreach test,$(LANE_LATENCY_CASES),$(NEGATIVE)/late_$(test).log) \
 		> $(NEGATIVE)/latency_late.rpt 2>&1
 	$(call expect,lane latency with lanes three cycles late,$(NEGATIVE)/latency_late.rpt,^FAIL overall worst)
-	python3 $(SIM_ROOT)/scripts/break_gate.py $(SIM_ROOT)/rtl $(NEGATIVE)/gate_rtl
-	$(call run_gates,$(NEGATIVE)/gate_rtl,$(NEGATIVE)/gate_activity.log)
+	python3 $(SIM_ROOT)/scripts/break_gate.py $(SIM_RTL_DIR) $(NEGATIVE)/gate_rtl
+	$(call run_gates,$(NEGATIVE)/gate_rtl,$(NEGATIVE)/gate_activity.log,$(GATE_PROBES))
 	$(call expect,gate activity with the round-event control gate open when idle,$(NEGATIVE)/gate_activity.log,^ACTIVITY round-event control gate.*MISSED)
 	python3 $(SIM_ROOT)/scripts/break_scan.py $(SCAN_NETLIST) $(NEGATIVE)/scan_cut/netlist.v cut
 	$(call run_scan,$(NEGATIVE)/scan_cut/netlist.v,$(NEGATIVE)/scan_cut)
@@ -208,14 +252,14 @@ checks-negative: $(SIM_BUILD)/reset_probes.sv
 	$(call run_scan,$(NEGATIVE)/scan_swap/netlist.v,$(NEGATIVE)/scan_swap)
 	$(call expect,scan trace with scan and data inputs swapped,$(NEGATIVE)/scan_swap/chains.log,^scan_chains: FAIL)
 	$(call expect,scan shift with scan and data inputs swapped,$(NEGATIVE)/scan_swap/shift.log,^SCAN_SHIFT FAIL)
-	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_ROOT) $(NEGATIVE)/handoff_limit handoff_limit
-	$(call run_units,$(NEGATIVE)/handoff_limit,$(NEGATIVE)/handoff_limit/logs)
+	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_RTL_DIR) $(SIM_ROOT)/macros $(NEGATIVE)/handoff_limit handoff_limit
+	$(call run_units,$(NEGATIVE)/handoff_limit/rtl,$(NEGATIVE)/handoff_limit/macros,$(NEGATIVE)/handoff_limit/logs)
 	$(call expect,hand-off ring written over a window's oldest round,$(NEGATIVE)/handoff_limit/logs/handoff_sparse.log,^BENCH FAIL)
-	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_ROOT) $(NEGATIVE)/config_wait config_wait
-	$(call run_units,$(NEGATIVE)/config_wait,$(NEGATIVE)/config_wait/logs)
+	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_RTL_DIR) $(SIM_ROOT)/macros $(NEGATIVE)/config_wait config_wait
+	$(call run_units,$(NEGATIVE)/config_wait/rtl,$(NEGATIVE)/config_wait/macros,$(NEGATIVE)/config_wait/logs)
 	$(call expect,configuration packet taken while a swap is pending,$(NEGATIVE)/config_wait/logs/front_end.log,^BENCH FAIL)
-	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_ROOT) $(NEGATIVE)/root_late root_late
-	$(call run_units,$(NEGATIVE)/root_late,$(NEGATIVE)/root_late/logs)
+	python3 $(SIM_ROOT)/scripts/break_collision.py $(SIM_RTL_DIR) $(SIM_ROOT)/macros $(NEGATIVE)/root_late root_late
+	$(call run_units,$(NEGATIVE)/root_late/rtl,$(NEGATIVE)/root_late/macros,$(NEGATIVE)/root_late/logs)
 	$(call expect,root memory writing one edge late,$(NEGATIVE)/root_late/logs/handoff_busy.log,^BENCH FAIL)
 	@grep -h -E '^(NOT RESET|UNKNOWN)' $(NEGATIVE)/reset_*.log | head -4 || true
 	@grep -h '^FAIL overall' $(NEGATIVE)/latency_*.rpt || true
