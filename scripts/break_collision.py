@@ -31,14 +31,14 @@ FAULTS = {
         ("      mem[addr_in] <= wd_in;", "      ;")]),
 }
 
-if len(sys.argv) != 4 or sys.argv[3] not in FAULTS:
-    sys.exit(f"usage: break_collision.py ROOT OUTPUT_DIR {'|'.join(FAULTS)}")
-root, target, fault = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+if len(sys.argv) != 5 or sys.argv[4] not in FAULTS:
+    sys.exit(f"usage: break_collision.py RTL_DIR MACRO_DIR OUTPUT_DIR {'|'.join(FAULTS)}")
+rtl, macros, target, fault = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4]
 
 if target.exists():
     shutil.rmtree(target)
-for folder in ("rtl", "macros"):
-    shutil.copytree(root / folder, target / folder)
+shutil.copytree(rtl, target / "rtl")
+shutil.copytree(macros, target / "macros")
 name, changes = FAULTS[fault]
 path = target / name
 text = path.read_text()
