@@ -195,7 +195,8 @@ carries the reset as well, counting starts at the third edge after
      - set by the defects
      - at least 1,320 a window, the 22 rounds of 60 entries of the load
    * - edge growth, each engine
-     - set by the defects
+     - set by the defects, only in the fetches of a window that the engine
+       works on
      - at least 255 a window, the clear
 
 Rounds before the first accepted swap read no weight bank, because their flips
@@ -236,23 +237,63 @@ one commit for each window of each engine and one status for each swap
 packet. From the second edge after the last of them is taken, every gate
 enable must be low apart from the control gates of the sequencer and the
 window sequencer, whose enables are tied high, and no memory may be written or
-read apart from the edge reads below.
+read.
 
-An engine that commits a window while an edge fetch is still under way stops
-with its fetch counter behind the closed core gate. Its edge store then stays
-enabled for reads at one address until the next window starts, and the read
-data is not used. In the workload both engines stop this way, so their edge
-stores are read in every cycle that they wait.
+An engine may commit a window while an edge fetch is still under way. Its edge
+store is enabled only outside ``IDLE`` and ``COMMIT``, so such a fetch reads
+nothing more, and the fetch counter runs out once the core gate opens for the
+next window. In release 1.0 the enable lacked this hold, and an engine that
+stopped this way kept its edge store enabled for reads at one address in every
+cycle until the next window started. On the workload (55 rounds, 4 windows of
+each engine) that gave these reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge reads, workload
+     - X, 1.0
+     - X, 1.1
+     - Z, 1.0
+     - Z, 1.1
+   * - whole run
+     - 14,261
+     - 12,163
+     - 26,643
+     - 6,725
+   * - a window
+     - 3,565
+     - 3,041
+     - 6,661
+     - 1,681
+   * - a round
+     - 259.3
+     - 221.1
+     - 484.4
+     - 122.3
+   * - outside a fetch
+     - 2,098
+     - 0
+     - 19,918
+     - 0
+
+The reads within fetches are the same in both releases. In 1.0 the idle block
+read each edge store in every one of its 399 idle cycles.
 
 The memory models count their own accesses, and the testbench compares the
 counts with the table above on the workload and configuration-swap runs. It
 fails on any count that differs, on a root or edge write count below its
-minimum, and on any access other than an edge read while the block is idle.
+minimum, and on any access other than an edge read while the block is idle,
+which release 1.0 makes.
 The root and edge reads are not judged. Because the models are the same in the
 RTL and in every netlist, so are the counts. The testbench that sign-off runs
 may not look inside the design, so the gate figures and the closed gates of an
 idle block are checked by our own simulation of the workload, which binds a
-probe to every clock-gate cell (``make gate-activity``).
+probe to every clock-gate cell (``make gate-activity``). A second run of our own
+(``make memory-activity``) binds a probe to every macro port and to each
+engine's edge store, and fails on any access while the block is idle and on any
+edge read in a cycle where the engine issues no fetch or is in ``IDLE`` or
+``COMMIT``. Release 1.0 fails it, and its failure is kept as the check's
+negative run.
 
 Constraints
 -----------

@@ -145,7 +145,15 @@ also hold the second spatial word and its corners, and a boundary corner holds
 far stabilizer 63. The decode is then a table read with no logic behind it. It
 is driven by ``graph_node``, a copy of ``visit_node`` that feeds nothing else.
 The decoded graph is valid from the second cycle of a visit, and the edge words
-are read back to back from the decide cycle. When a leaf is stripped towards
+are read back to back from the decide cycle.
+
+The edge store is enabled only while the engine works on a window. Its enable
+is held low in ``IDLE`` and ``COMMIT``, so a fetch that is still under way
+when the window commits reads nothing more. The fetch counter then stops where
+it stood, behind the closed core gate, and runs out once the gate opens for the
+next window, while the enable is still held low or the edge clear of the load
+has the store. Release 1.0 lacked this hold, and its edge stores stayed enabled
+for reads at one address in every cycle that the engine waited. When a leaf is stripped towards
 a far end, the visited node moves to that end in the strip cycle, and a chained
 peel finds its graph decoded when it fetches.
 
