@@ -23,7 +23,7 @@ $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
 endif
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-signoff early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
+.PHONY: all ci ci-signoff ci-frozen early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
 
 all: place
 
@@ -39,6 +39,11 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+# The ECO's layout against the frozen 1.0 layout, and its netlist against the
+# synthesis of the patched RTL
+ci-frozen: release-1.1
+	signoff run signoff/cistus_eco.toml -j 4 --only frozen,equiv --out build/signoff/ci-frozen
 
 early: $(FLOW_BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $< --out build/signoff/early
@@ -116,6 +121,8 @@ $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
+# The memory check holds release 1.1 to no access while idle, which 1.0 misses.
+OWN_CHECKS += $(if $(filter 1.1,$(RELEASE)),memory-activity)
 
 signoff: $(RELEASE_BUILD)
 	status=0; \
