@@ -23,7 +23,7 @@ $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
 endif
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-signoff ci-frozen early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
+.PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
 
 all: place
 
@@ -92,6 +92,19 @@ route-gate: $(CHECK_RESULTS)/6_final.spef $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt
 			scripts/report_routed_timing.tcl > $(CHECK_REPORTS)/routed_$$corner.log 2>&1 || exit 1; \
 	done
 	tclsh scripts/route_gate.tcl $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
+
+# WORST PATHS
+# Short excerpts of the five worst setup paths at SS and hold paths at FF in
+# the mode func, and the worst path into each edge store enable
+WORST_PATHS_TO = u_x_engine.u_edge_store.u_macro/ce_in u_z_engine.u_edge_store.u_macro/ce_in
+
+worst-paths: $(CHECK_RESULTS)/6_final.spef
+	@mkdir -p $(CHECK_REPORTS)
+	for corner in SS FF; do \
+		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef CHECK_PATHS_TO='$(WORST_PATHS_TO)' \
+			$(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_worst_paths.tcl > $(CHECK_REPORTS)/worst_paths_$$corner.log 2>&1 || exit 1; \
+	done
+	sed -n '/^worst_paths:/,$$p' $(CHECK_REPORTS)/worst_paths_SS.log $(CHECK_REPORTS)/worst_paths_FF.log
 
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation
