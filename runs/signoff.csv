@@ -14,3 +14,18 @@ cistus,setup_slack_ns,0.02647
 cistus,synth_cells,102721
 cistus,timed_endpoints,97686
 cistus,wire_length_um,961612
+cistus_eco,bench_cycles,80045
+cistus_eco,bench_round_cycles,1196
+cistus_eco,cell_area_um2,18965.2
+cistus_eco,core_area_um2,46312.8
+cistus_eco,die_area_um2,47273
+cistus_eco,excepted_endpoints,4
+cistus_eco,exceptions,6
+cistus_eco,hold_slack_ns,0.007624
+cistus_eco,max_delays_ns,10.714
+cistus_eco,period_ns,0.714
+cistus_eco,power_mw,150.144
+cistus_eco,setup_slack_ns,0.025402
+cistus_eco,synth_cells,101714
+cistus_eco,timed_endpoints,97686
+cistus_eco,wire_length_um,962011
