@@ -240,6 +240,9 @@ foreach net $rerouted {
   }
 }
 note "nets_rerouted [llength $rerouted]"
+foreach net $rerouted {
+  puts $changes "net rerouted [$net getName]"
+}
 
 # ROUTING
 global_route -end_incremental

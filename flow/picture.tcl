@@ -7,13 +7,22 @@ read_def $::env(PICTURE_DEF)
 
 # Cells and macros only
 # At this size the signal wiring covers the whole core, so it goes from this
-# copy with the power grid.
+# copy with the power grid. A list of nets in PICTURE_NETS keeps their wiring,
+# so that the nets of an ECO stand out.
+set kept {}
+if {[info exists ::env(PICTURE_NETS)]} {
+    set handle [open $::env(PICTURE_NETS)]
+    foreach name [split [read $handle] "\n"] {
+        if {$name ne ""} { dict set kept $name 1 }
+    }
+    close $handle
+}
 foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] {
         odb::dbSWire_destroy $wire
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ![dict exists $kept [$net getName]]} {
         odb::dbWire_destroy $wire
     }
 }
