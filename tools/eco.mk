@@ -17,7 +17,7 @@ FUNCTIONAL_SCRIPTS = $(ECO_ROOT)/flow/functional_eco.tcl $(ECO_ROOT)/tools/trunk
 # The 1.0 final DEF of route-8, rebuilt from the release sources
 RELEASE_1_0_DEF_SHA256 := 8007f035a021a1cb33a725a2aa86bc4f1fc7801c44ba1a309e37053b2fd869cc
 
-.PHONY: eco-rtl eco-synth eco-functional eco-layout eco-final release-1.0 release-1.1
+.PHONY: eco-rtl eco-synth eco-functional eco-layout eco-final eco-picture release-1.0 release-1.1
 
 # RELEASE 1.0
 # The final DEF must equal that of route-8 byte for byte.
@@ -118,3 +118,16 @@ $(ECO_BUILD)/design.json: $(ROOT_DESIGN_JSON) $(ECO_RTL)/patched
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 		d["files"] = [f.replace("rtl/", sys.argv[2] + "/", 1) for f in d["files"]]; \
 		json.dump(d, open(sys.argv[3], "w"), indent=2)' $< build/eco/rtl $@
+
+# PICTURE
+# The 1.1 layout with the wiring of the nets that the two ECO stages routed again
+eco-picture: $(ECO_BUILD)/final.png
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def $(ECO_ROOT)/flow/picture.tcl
+	{ sed -n 's/^net rerouted \([^ ]*\) .*/\1/p' $(ECO_REPORTS)/functional_eco.rpt; \
+	  sed -n 's/^net rerouted \([^ ]*\).*/\1/p' $(ECO_REPORTS)/5_eco_changes.rpt; } > $(ECO_BUILD)/picture_nets.txt
+	test -s $(ECO_BUILD)/picture_nets.txt
+	rm -f $(ECO_BUILD)/final_full.png
+	cd $(ECO_BUILD) && FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=final_full.png \
+		PICTURE_NETS=$(ECO_BUILD)/picture_nets.txt $(OPENROAD) -exit -no_init $(ECO_ROOT)/flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	convert $(ECO_BUILD)/final_full.png -resize 1000x -colors 32 $@
