@@ -114,7 +114,7 @@ worst-paths: $(CHECK_RESULTS)/6_final.spef
 own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
 	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(CHECK_REPORTS)/bad_drc.rpt
 	! tclsh scripts/route_gate.tcl $(CHECK_REPORTS)/bad_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log /dev/null
-	! CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl > $(CHECK_REPORTS)/bad_clock_tree.log 2>&1
+	! CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl > $(CHECK_REPORTS)/bad_clock_tree.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_clock_tree.log
 	! CHECK_LIMIT=0.01 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_slvt_share.tcl > $(CHECK_REPORTS)/bad_slvt_share.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_slvt_share.log

@@ -8,12 +8,53 @@ returns Pauli-frame updates on its east edge. The block is a hard macro of
 chains, and the chip reaches it only through its edge pins, its clock pin and
 its M9 supply straps.
 
-Every figure names the run that made it. The release layout is ``route-8``,
-built from commit ``f775fe4``. The views were written from a second build of
-the same commit, whose final DEF, database, parasitics and netlist are equal
-byte for byte to those of ``route-8`` and whose GDS differs only in its time
-stamps, so its figures are given as ``route-8``. Whole sign-off figures are
-from ``signoff-4`` on the same layout.
+Every figure names the run that made it. The layout of release 1.0 is
+``route-8``, built from commit ``f775fe4``, and its whole sign-off figures are
+from ``signoff-4``. The layout of release 1.1 is ``eco-2``, a functional ECO
+on ``route-8``, with the whole sign-off ``signoff-6``. Where a figure below
+names ``route-8``, release 1.1 has the same value unless the section Release
+1.1 lists it.
+
+Release 1.1
+-----------
+
+Release 1.1 changes nothing at the pins. The ECO holds each engine's edge
+store enable low while the engine waits between windows, and adds nine cells
+to the 1.0 layout (``eco-2``). Sign-off's frozen check found 0 changes in the
+ports, the placement, the clock tree, the pin shapes, the pin order and the
+outline. The function at the ports, the cycle timing of every packet and the
+throughput are those of 1.0.
+
+The views were written again from the 1.1 database and each read back.
+Against the views of 1.0:
+
+========================  ==========================================================
+view                      change
+========================  ==========================================================
+``cistus.lef``            none, equal byte for byte
+``cistus_func.sdc``,      none, equal to the block's constraints as before
+``cistus_shift.sdc``
+``cistus.gds``            the nine cells and the wiring of 23 nets
+``cistus.v``              118,145 cells against 118,136, the nine new cells and
+                          their nets
+``cistus_ss.spef``,       the new and the rerouted nets, and their neighbours'
+``cistus_ff.spef``        coupling; 122,128 nets against 122,119
+``cistus_ss.lib``,        the arcs move by up to 1.2 ps, since the port budgets'
+``cistus_ff.lib``         reference register changed with the extraction: SS
+                          early/late 265.3 / 309.6 ps against 264.2 / 310.7 ps;
+                          the clock-to-output ranges are unchanged
+========================  ==========================================================
+
+The models' worst port slacks move by less than 1.2 ps (SS: ``cor_ready``
+setup 55.5 ps, ``syn_valid`` hold 41.8 ps; FF: ``cor_ready`` setup 192.4 ps,
+``syn_data[56]`` hold 14.9 ps). The model's clock tree path moves by 0.04 ps
+at most. A chip that was timed with the 1.0 views should be timed again with
+the 1.1 views, but no budget changes.
+
+Inside the block, sign-off reads setup +25.4 ps at SS and hold +7.6 ps at FF
+in release 1.1 (``signoff-6``), against +26.5 and +7.9 ps in 1.0. Power on the
+workload is 150.1 mW in both, since the memories' models charge their clock
+pin in every cycle whatever the enable (see Power).
 
 Abstract and pins
 -----------------
@@ -114,7 +155,8 @@ The models leave out the following, which the chip must cover itself:
   must apply its own derates to them, as the check does.
 * Internal paths. Register-to-register timing inside the block is closed by
   the block's own sign-off (setup +26.5 ps at SS and hold +7.9 ps at FF in
-  ``signoff-4``) and is not in the models.
+  ``signoff-4``, +25.4 and +7.6 ps in ``signoff-6`` for release 1.1) and is
+  not in the models.
 * Crosstalk. Neither the block's timing nor the models include coupling, and
   the abstract keeps the chip's wires off the block.
 * The memories' views. The port paths do not pass through a memory, but the
@@ -266,8 +308,12 @@ memories' delays. The estimates in this note are these:
 * the block's internal setup and hold slack on paths into and out of the
   memories (part of the ``signoff-4`` figures above),
 * the hold of about 1,000 memory inputs, which need 50 ps at every corner,
-* the power of 150.1 mW and the current derived from it, since the memories
-  draw nearly all of it,
+* the power of 150.1 mW and the current derived from it. The power check's
+  instance table (``signoff-6``, the same in both releases) gives 102.1 mW
+  over all instances, of which the 12 memories' Liberty views give 54.4 mW,
+  mostly the clock pin's energy in every cycle, and the limits add 4 mW a
+  memory, 48 mW. The memories thus draw about 102 mW of the 150.1 mW and the
+  cells about 48 mW,
 * the static drop of 2.27% and 2.10%, which adds 4 mW to each memory's own
   power,
 * the insertion delay and skew, as far as the memories' clock pin loads go.
@@ -280,14 +326,18 @@ Open items
 These stand on the sign-off's list of open items and do not change the
 interface:
 
-* The block has 109,018 placed and 118,124 routed cells against the
-  requirements' estimate of about 82,000 (``route-8``).
-* Four of the 30 drawn mutants survive. The other 26 are caught (87%, against
-  a bar of 85%), among them all 20 in control logic, and none of the four
-  survivors changes the ports under legal inputs (``signoff-4``).
+* The block has 109,018 placed and 118,124 routed cells in 1.0 and 118,133
+  in 1.1, against the requirements' estimate of about 82,000 (``route-8``,
+  ``eco-2``).
+* Four of the 30 drawn mutants survive, the same four in both releases. The
+  other 26 are caught (87%, against a bar of 85%), among them all 20 in
+  control logic, and none of the four survivors changes the ports under
+  legal inputs (``signoff-4``, ``signoff-6``).
 * The testbench's eleven runs took 38.9 s together in ``signoff-4`` with
-  four jobs and 46.1 s in ``signoff-5`` with eight, against 40 s.
+  four jobs, and 46.1 s in ``signoff-5`` and 55 s in ``signoff-6`` with
+  eight, against 40 s.
 
-The block is signed off. Release 1.0 is commit ``8e1ccd1``, and its whole
-sign-off run ``signoff-5`` and the run with the release bars both ended in
-SIGNOFF PASS on the layout of ``route-8``.
+Release 1.0 is commit ``8e1ccd1``, and its whole sign-off run ``signoff-5``
+and the run with the release bars both ended in SIGNOFF PASS on the layout of
+``route-8``. Release 1.1 passed the whole sign-off on the layout of ``eco-2``
+(``signoff-6``).

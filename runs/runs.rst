@@ -151,3 +151,21 @@ in ``bench-1``.
      - none at the first route or into detailed routing
      - 0
      - 18,964
+   * - rebuild-1
+     - e247577
+     - GDS, release 1.0 rebuilt, final DEF equal to ``route-8``
+     - +19.1
+     - 0.0
+     - +8.2
+     - as ``route-8``
+     - 0
+     - 18,964
+   * - eco-2
+     - 4cc22bb
+     - GDS through the functional ECO on the 1.0 final database and the post-route ECO; whole sign-off ``signoff-6``
+     - +15.7 (+25.4 in sign-off)
+     - 0.0
+     - +8.2 (+7.6 in sign-off)
+     - only the ECO's 23 nets routed again
+     - 0
+     - 18,965
