@@ -142,10 +142,19 @@ SLVT share        pass    10.4% of 118,133 routed cells
 clock tree        pass    315.8 ps insertion, 40.9 ps skew
 routed gate       pass    0 router violations, +15.7 ps at SS, +8.2 ps at FF
 equivalence       pass    routed netlist equal to the patched RTL
+four-state reset  pass    0 of 1,162 control registers and enables unknown
+lane latency      pass    8 cycles at most (limit 10)
+scan shift        pass    16 chains, 128 bits each, 0 wrong or unknown
+unit benches      pass    front end and hand-off rings, 8 runs
+deadline          pass    mean window 3,849 cycles (Z) at 0.5%, 6,440 at 1%,
+                          12,395 at 2%; ``syn_ready`` falls only in the two overload cases
+gate activity     pass    the 25 figures of release 1.0
+memory activity   pass    no access while idle, no edge read outside a fetch
+views             pass    each read back, in ``build/views-1.1``
 ================  ======  ====================================================
 
 The stage balance of ``route-8`` (68.2 ps) was read on its placed database,
 before the clock tree and repair. The 1.1 layout has no placed database of its
 own, so its figure comes from the final one, with the tree's buffers and the
 repairs in it. The same report on the final database of 1.0 also reads
-75.8 ps, with the same worst path in every stage, so the ECO moved none. The simulations and views are listed in ``signoff-6``.
+75.8 ps, with the same worst path in every stage, so the ECO moved none.
