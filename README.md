@@ -32,7 +32,7 @@ uncertainty, and hold at FF with 10 ps, on the routed layout's extraction.
 | frozen 1.0 layout | placement, clock tree, pins kept | 0 changes in ports, placement, clock tree, pins, pin order, outline; 9 cells added, 23 nets routed again | `signoff-6` |
 | idle memory accesses | none | 0 (release 1.0: 798 edge reads); edge reads 221.1 (X) and 122.3 (Z) a round, against 259.3 and 484.4 | `activity-1` |
 | round cycles | 1,400 at most | 1,196 at 80 lanes (`test=workload`) | `signoff-6` |
-| union-find window, mean | 15,400 cycles at most | 3,849 at a 0.5% error rate, 6,440 at 1%, 12,395 at 2%; `syn_ready` never falls | `deadline-1` (`make deadline`), 7,500 rounds a rate; the same figures on the release RTL after `signoff-4` |
+| union-find window, mean | 15,400 cycles at most | 3,849 at a 0.5% error rate, 6,440 at 1%, 12,395 at 2%; `syn_ready` never falls | `deadline-1` (`make deadline`), 7,500 rounds a rate; the same figures on the 1.1 RTL after `signoff-6` |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
 | placed cells | about 82,000 | 109,018 placed (`route-8`), 118,133 routed | `eco-2`, see `signoff/pending` |
 | outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um (47,273 um2, goal 47,300) | `route-8`, `signoff-6` |
