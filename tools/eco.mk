@@ -17,7 +17,7 @@ FUNCTIONAL_SCRIPTS = $(ECO_ROOT)/flow/functional_eco.tcl $(ECO_ROOT)/tools/trunk
 # The 1.0 final DEF of route-8, rebuilt from the release sources
 RELEASE_1_0_DEF_SHA256 := 8007f035a021a1cb33a725a2aa86bc4f1fc7801c44ba1a309e37053b2fd869cc
 
-.PHONY: eco-rtl eco-synth eco-functional eco-layout eco-final eco-picture release-1.0 release-1.1
+.PHONY: eco-rtl eco-design eco-synth eco-functional eco-layout eco-final eco-picture release-1.0 release-1.1
 
 # RELEASE 1.0
 # The final DEF must equal that of route-8 byte for byte.
@@ -114,6 +114,8 @@ $(ECO_BUILD)/final.gds: $(ECO_RESULTS)/6_final.gds
 
 # DESIGN DESCRIPTION OF RELEASE 1.1
 # design.json with the patched copy of the RTL in place of rtl/
+eco-design: $(ECO_BUILD)/design.json
+
 $(ECO_BUILD)/design.json: $(ROOT_DESIGN_JSON) $(ECO_RTL)/patched
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 		d["files"] = [f.replace("rtl/", sys.argv[2] + "/", 1) for f in d["files"]]; \
