@@ -14,10 +14,12 @@ SCAN_DB ?= $(CURDIR)/build/flow/results/asap7/cistus/eco/6_final.odb
 VIEWS_SOURCE ?= $(CURDIR)/build/flow/results/asap7/cistus/eco
 VIEWS_BUILD ?= $(CURDIR)/build/views-1.1
 RELEASE_BUILD := release-1.1
+RELEASE_DESIGN := eco-design
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG := signoff/cistus.toml
 CHECK_VARIANT := base
 RELEASE_BUILD := release-1.0
+RELEASE_DESIGN :=
 else
 $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
 endif
@@ -37,7 +39,7 @@ include tools/eco.mk
 ci:
 	bash .ci/run
 
-ci-signoff:
+ci-signoff: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
 # The ECO's layout against the frozen 1.0 layout, and its netlist against the
@@ -45,7 +47,7 @@ ci-signoff:
 ci-frozen: release-1.1
 	signoff run signoff/cistus_eco.toml -j 4 --only frozen,equiv --out build/signoff/ci-frozen
 
-early: $(FLOW_BUILD)/3_place.def
+early: $(FLOW_BUILD)/3_place.def $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $< --out build/signoff/early
 
 check-floorplan: flow-check
