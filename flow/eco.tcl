@@ -5,17 +5,12 @@ set reports $::env(ECO_REPORTS)
 file mkdir $reports
 set changes [open $reports/5_eco_changes.rpt w]
 
+source [file join [file dirname [info script]] eco_procs.tcl]
+
 proc note {line} {
   puts "eco: $line"
   puts $::changes $line
   flush $::changes
-}
-
-proc router_violations {report} {
-  set handle [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
 }
 
 # LIBRARIES
@@ -116,19 +111,6 @@ if {!$setup_fails && !$hold_fails && !$limits_fail} {
 # SNAPSHOT
 # Masters, places and connections before the repair, to tell new and resized
 # cells from the rest and to find the nets whose pins change.
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
-  }
-  foreach term [$net getBTerms] {
-    lappend pins [$term getName]
-  }
-  return [lsort $pins]
-}
-proc signal_net {net} {
-  expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
-}
 
 remove_fillers
 set cells {}
@@ -246,13 +228,7 @@ foreach net $rerouted {
 
 # ROUTING
 global_route -end_incremental
-set route_args [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
+set route_args [route_args $reports/5_eco_drc.rpt]
 detailed_route {*}$route_args
 set antennas [check_antennas]
 if {$antennas > 0} {

@@ -5,6 +5,8 @@ set reports $::env(FUNCTIONAL_REPORTS)
 file mkdir $reports
 set changes [open $reports/functional_eco.rpt w]
 
+source [file join [file dirname [info script]] eco_procs.tcl]
+
 proc note {line} {
   puts "functional_eco: $line"
   puts $::changes $line
@@ -27,19 +29,6 @@ if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
 # START
 # Masters, places and placement status of every cell, and the pins of every
 # signal net, before the change
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
-  }
-  foreach term [$net getBTerms] {
-    lappend pins [$term getName]
-  }
-  return [lsort $pins]
-}
-proc signal_net {net} {
-  expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
-}
 proc physical_only {inst} {
   foreach term [$inst getITerms] {
     if {[$term getSigType] ni {POWER GROUND}} { return 0 }
@@ -208,13 +197,7 @@ foreach net $rerouted {
 
 # ROUTING
 global_route -end_incremental
-set route_args [list -output_drc $reports/functional_eco_drc.rpt -verbose 1]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
+set route_args [route_args $reports/functional_eco_drc.rpt]
 detailed_route {*}$route_args
 set antennas [check_antennas]
 if {$antennas > 0} {
@@ -222,9 +205,7 @@ if {$antennas > 0} {
   detailed_route {*}$route_args
   set antennas [check_antennas]
 }
-set handle [open $reports/functional_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+set violations [router_violations $reports/functional_eco_drc.rpt]
 
 # FILLERS
 filler_placement $::env(FILL_CELLS)
