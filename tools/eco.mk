@@ -12,7 +12,7 @@ ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/cistus/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/cistus/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ROOT_DESIGN_JSON := $(ECO_ROOT)/design.json
-FUNCTIONAL_SCRIPTS = $(ECO_ROOT)/flow/functional_eco.tcl $(ECO_ROOT)/tools/trunk_layers.tcl
+FUNCTIONAL_SCRIPTS = $(ECO_ROOT)/flow/functional_eco.tcl $(ECO_ROOT)/flow/eco_procs.tcl $(ECO_ROOT)/tools/trunk_layers.tcl
 
 # The 1.0 final DEF of route-8, rebuilt from the release sources
 RELEASE_1_0_DEF_SHA256 := 8007f035a021a1cb33a725a2aa86bc4f1fc7801c44ba1a309e37053b2fd869cc

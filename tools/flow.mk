@@ -64,7 +64,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tc
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_post.tcl scan_restitch.tcl) $(FLOW_ROOT)/tools/trunk_layers.tcl
 ROUTE_SCRIPTS = $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/tools/trunk_layers.tcl
-ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_timing.tcl) $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/tools/trunk_layers.tcl
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_procs.tcl eco_timing.tcl) $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/tools/trunk_layers.tcl
 
 $(FLOW_STAMPS)/synth: FORCE
 	$(call stamp,$(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/func.sdc,$(DONT_USE))
