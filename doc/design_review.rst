@@ -196,3 +196,33 @@ Later findings
      - ``test=reset_ports`` (22 transfers in reset on the earlier RTL, none
        now) and the bench's check of every transfer against the internal
        reset worked out from ``core_rst_n``, in every run
+   * - L5
+     - An engine that commits a window while an edge fetch is still under way
+       stops with its fetch counter behind the closed core gate, and its edge
+       store stays enabled for reads at one address until the next window:
+       2,098 X and 19,918 Z reads that no fetch uses on the workload, among
+       them every cycle of the idle block (``activity-1``, release 1.0).
+     - minor (power only)
+     - Release 1.1 holds the edge store's enable low in ``IDLE`` and
+       ``COMMIT``, applied to the 1.0 layout as a functional ECO (``eco-2``).
+     - ``make memory-activity``, which fails on the 1.0 RTL; sign-off's
+       equivalence and frozen checks of the ECO layout (``signoff-6``)
+   * - L6
+     - The integration note gave the memories nearly all of the 150.1 mW,
+       while the power check's instance table gives them 54.4 mW from their
+       Liberty views plus the 48 mW that the limits add, and the cells about
+       48 mW.
+     - minor (documents)
+     - The integration note, section Estimates, gives the split from the
+       instance table (``signoff-6``).
+     - the power check of each whole sign-off run
+   * - L7
+     - The worst setup path of release 1.0 (``mul1_carry[1]`` to
+       ``mul2_sign_copy``, site 2, lane 0) ends in three hold buffers of
+       85.5 ps at SS, which a short path from ``mul1_sum[15]`` through the
+       same adder needs only because the capture branch is 9 ps later at FF.
+     - moderate (margin and area)
+     - None in release 1.1, whose placement is frozen. ``rebuild-1`` records
+       the path, the short path's FF hold picture and the slack without each
+       buffer, as the first lead for a later job.
+     - ``make worst-paths``
