@@ -26,7 +26,7 @@ release-1.0: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	if [ "$$sum" = "$(RELEASE_1_0_DEF_SHA256)" ]; then echo "release 1.0: final DEF $$sum, equal to route-8"; \
 	else echo "FAIL release 1.0: final DEF $$sum, route-8 has $(RELEASE_1_0_DEF_SHA256)"; exit 1; fi
 
-release-1.1: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/design.json $(ECO_SYNTH)/cistus.v
+release-1.1: release-1.0 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/design.json $(ECO_SYNTH)/cistus.v
 
 # PATCHED RTL
 $(ECO_STAMPS)/rtl: FORCE
@@ -62,7 +62,9 @@ $(ECO_SYNTH)/cistus.v: $(ECO_STAMPS)/synth
 # The gates of the fix are added to the final database of release 1.0 by name,
 # placed in free sites with every start cell locked, and only their nets are
 # routed again.
-$(ECO_STAMPS)/functional: $(FLOW_RESULTS)/6_final.odb FORCE
+# The start is checked against route-8 first, so that the ECO never runs on
+# another layout than release 1.0.
+$(ECO_STAMPS)/functional: $(FLOW_RESULTS)/6_final.odb release-1.0 FORCE
 	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FUNCTIONAL_SCRIPTS))
 
 eco-functional: $(ECO_RESULTS)/5_functional.odb
