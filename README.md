@@ -136,7 +136,7 @@ layout threads (`NUM_CORES`), which the figures assume.
 | release | command | what it builds |
 |---|---|---|
 | 1.0 | `make release-1.0` | synthesis of `rtl/` through placement, clock tree, routing and the post-route ECO to the final DEF and GDS in `build/flow/`; fails unless the final DEF has the SHA-256 of `route-8` (`8007f035...69cc`) |
-| 1.1 | `make release-1.1` | release 1.0 as above, then the patched RTL copy in `build/eco/rtl`, its synthesis (the ECO's equivalence reference), the functional ECO on the 1.0 final database, the post-route ECO stage and the final DEF and GDS in `build/eco/` |
+| 1.1 | `make release-1.1` | release 1.0 as above, with its checksum compared before the ECO starts, then the patched RTL copy in `build/eco/rtl`, its synthesis (the ECO's equivalence reference), the functional ECO on the 1.0 final database, the post-route ECO stage and the final DEF and GDS in `build/eco/` |
 
 `make signoff` builds the release named by `RELEASE` (1.1 by default), runs
 the whole sign-off with its configuration (`signoff/cistus_eco.toml` for 1.1,
