@@ -162,7 +162,7 @@ in ``bench-1``.
      - 18,964
    * - eco-2
      - 4cc22bb
-     - GDS through the functional ECO on the 1.0 final database and the post-route ECO; whole sign-off ``signoff-6``
+     - GDS through the functional ECO on the 1.0 final database and the post-route ECO; whole sign-off ``signoff-6``, and ``signoff-7`` from the release commit ``1e8f79c``
      - +15.7 (+25.4 in sign-off)
      - 0.0
      - +8.2 (+7.6 in sign-off)

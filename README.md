@@ -57,14 +57,19 @@ both edge stores in every cycle (`activity-1`). The RTL fix holds the store's
 enable low while the engine is in `IDLE` or `COMMIT` and adds no register. It
 is applied to the frozen 1.0 layout as an ECO: eight gates are added to the
 1.0 final database by name, with every start cell locked, and only their nets
-are routed again (`eco-2`). The clock tree, scan chains, pins and placement
-of 1.0 are unchanged, and sign-off's frozen check confirms it. Nothing
+are routed again (`eco-2`). The clock tree, pins and placement of 1.0 are
+unchanged, as sign-off's frozen check confirms, and the scan chains are those
+of 1.0, since the fix adds no register (the scan shift passes). Nothing
 changes at the pins (doc/integration.rst, section Release 1.1).
 
-The whole sign-off of the 1.1 layout, `signoff run signoff/cistus_eco.toml
---record`, ended in `SIGNOFF PASS` with 29 checks passed (`signoff-6`), and
-our own checks pass on it. The runs from a clean checkout of the release
-commit are recorded in `runs/`.
+**Release 1.1 is commit `1e8f79c`, and the block is signed off on it.**
+`make signoff` from a clean checkout of that commit rebuilt release 1.0 to
+the final DEF of `route-8`, built the 1.1 layout of `eco-2` byte for byte,
+and ended in `SIGNOFF PASS` with 29 checks passed and our own checks passing
+(run `signoff-7`). The run with the release bars, `signoff run
+signoff/cistus_eco.toml --release`, on a second clean checkout of the same
+commit also ended in `SIGNOFF PASS`, with the lock compared. The run with
+`--record` that wrote the 1.1 figures is `signoff-6`.
 
 What stays open does not fail a check, and stands in `signoff/pending` with
 its figure:
