@@ -166,7 +166,9 @@ latency simulations, the unit benches, the sustained-arrival runs of the
 engine deadline, the clock-gate and memory activity of the workload, the
 hand-off views, the negative runs of our own checks, and the ECO on a damaged
 copy of the routed design. Our own checks there read release 1.1. On this
-machine the two releases take about 5 minutes to build.
+machine the two releases take about 5 minutes to build and the whole script
+30 minutes, with all 20 steps passing (a clean checkout of `3d86941` with an
+empty home folder).
 
 Other targets:
 
