@@ -292,8 +292,10 @@ probe to every clock-gate cell (``make gate-activity``). A second run of our own
 (``make memory-activity``) binds a probe to every macro port and to each
 engine's edge store, and fails on any access while the block is idle and on any
 edge read in a cycle where the engine issues no fetch or is in ``IDLE`` or
-``COMMIT``. Release 1.0 fails it, and its failure is kept as the check's
-negative run.
+``COMMIT``. The probe judges every edge at which the block is idle, but the
+workload offers packets until its last round, so its block is idle only at the
+end of the run. The check has two negative runs. Release 1.0 fails it, and so
+does release 1.1 with one read of the X engine's edge store in that idle end.
 
 Constraints
 -----------

@@ -34,7 +34,11 @@ package memory_quiet;
   longint unsigned unknown_enables [2] = '{0, 0};
   int stray_shown = 0;
 
+  // IDLE SPANS
   longint unsigned idle_edges = 0;
+  int spans = 0;
+  realtime span_start [SHOWN];
+  longint unsigned span_edges [SHOWN];
 
   // The path of the probe without its own instance name is the macro's
   function automatic string parent_of(string path);
@@ -136,7 +140,9 @@ package memory_quiet;
       quiet_reads[port_model[port]] += idle_reads[port];
       quiet_writes[port_model[port]] += idle_writes[port];
     end
-    $display("MEMORY block idle at %0d edges", idle_edges);
+    $display("MEMORY block idle at %0d edges in %0d span%s", idle_edges, spans, spans == 1 ? "" : "s");
+    for (int span = 0; span < spans && span < SHOWN; span++)
+      $display("MEMORY idle span %0d from %0.3f ns, %0d edges", span + 1, span_start[span], span_edges[span]);
     if (idle_edges == 0) begin
       $display("FAULT memory: the block was never idle, so no idle access was judged");
       faults++;
@@ -344,9 +350,23 @@ module memory_quiet_report (
   input logic clk
 );
 
-  always @(posedge clk)
-    if (memory_activity::counting && memory_activity::idle)
+  bit was_idle = 1'b0;
+
+  always @(posedge clk) begin
+    if (memory_activity::counting && memory_activity::idle) begin
+      if (!was_idle) begin
+        if (memory_quiet::spans < memory_quiet::SHOWN) begin
+          memory_quiet::span_start[memory_quiet::spans] = $realtime;
+          memory_quiet::span_edges[memory_quiet::spans] = 0;
+        end
+        memory_quiet::spans++;
+      end
+      if (memory_quiet::spans <= memory_quiet::SHOWN)
+        memory_quiet::span_edges[memory_quiet::spans - 1]++;
       memory_quiet::idle_edges++;
+    end
+    was_idle = memory_activity::counting && memory_activity::idle;
+  end
 
   final begin
     int faults;
