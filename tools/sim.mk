@@ -102,26 +102,55 @@ memory-activity:
 		&& grep -q '^MEMORY_QUIET PASS' $(SIM_BUILD)/memory_activity.log \
 		|| { echo "FAIL memory-activity, the log ends:"; tail -5 $(SIM_BUILD)/memory_activity.log; exit 1; }
 
-# The bad input is the release 1.0 RTL. It must fail on edge reads outside a
-# fetch and while idle, and on nothing else: the bench passes, and every
-# fault line is the probe's.
-memory-activity-negative:
+# The second bad input is release 1.1 with one edge read of the X engine in
+# the idle end of the run. It must fail on that read alone, once as an access
+# while idle and once as a read outside a fetch.
+MEMORY_RELEASE_RTL ?= $(ECO_BUILD)/rtl
+MEMORY_IDLE_READ = $(SIM_ROOT)/tests/negative/x_edge_read_once_idle.patch
+
+# Both bad inputs must fail on the probe's faults alone: the bench passes,
+# and every fault line is the probe's.
+memory-activity-negative: eco-rtl
+	@ls $(MEMORY_BAD_RTL)/*.sv > /dev/null 2>&1 || { echo "FAIL no RTL in $(MEMORY_BAD_RTL)"; exit 1; }
+	@ls $(MEMORY_RELEASE_RTL)/*.sv > /dev/null 2>&1 || { echo "FAIL no release 1.1 RTL in $(MEMORY_RELEASE_RTL)"; exit 1; }
 	rm -rf $(MEMORY_NEGATIVE)
-	mkdir -p $(MEMORY_NEGATIVE)
-	$(call run_gates,$(MEMORY_BAD_RTL),$(MEMORY_NEGATIVE)/memory_activity.log,$(MEMORY_PROBES))
-	@log=$(MEMORY_NEGATIVE)/memory_activity.log; \
+	mkdir -p $(MEMORY_NEGATIVE)/release_1.0 $(MEMORY_NEGATIVE)/idle_read/rtl
+	$(call run_gates,$(MEMORY_BAD_RTL),$(MEMORY_NEGATIVE)/release_1.0/memory_activity.log,$(MEMORY_PROBES))
+	cp $(MEMORY_RELEASE_RTL)/*.sv $(MEMORY_NEGATIVE)/idle_read/rtl/
+	patch -d $(MEMORY_NEGATIVE)/idle_read -p1 --no-backup-if-mismatch < $(MEMORY_IDLE_READ) \
+		|| { echo "FAIL $(MEMORY_IDLE_READ) does not apply to $(MEMORY_RELEASE_RTL)"; exit 1; }
+	$(call run_gates,$(MEMORY_NEGATIVE)/idle_read/rtl,$(MEMORY_NEGATIVE)/idle_read/memory_activity.log,$(MEMORY_PROBES))
+	@status=0; \
+	log=$(MEMORY_NEGATIVE)/release_1.0/memory_activity.log; \
+	name="negative memory activity, release 1.0"; \
+	missed=0; \
 	grep -E '^(MEMORY|FAULT|BENCH)' $$log | head -40; \
-	status=0; \
-	grep -q '^simulator exit 1$$' $$log || { echo "negative memory activity: the simulator did not end with the probe's error"; status=1; }; \
-	grep -q '^MEMORY_QUIET FAIL' $$log || { echo "negative memory activity: no MEMORY_QUIET FAIL"; status=1; }; \
+	grep -q '^simulator exit 1$$' $$log || { echo "$$name: the simulator did not end with the probe's error"; missed=1; }; \
+	grep -q '^MEMORY_QUIET FAIL' $$log || { echo "$$name: no MEMORY_QUIET FAIL"; missed=1; }; \
 	grep -q '^FAULT memory: [0-9]* edge store reads of engine [XZ] outside a fetch' $$log \
-		|| { echo "negative memory activity: no edge read outside a fetch"; status=1; }; \
+		|| { echo "$$name: no edge read outside a fetch"; missed=1; }; \
 	grep -q '^FAULT memory: [0-9]* accesses of fakeram_256x64 while the block is idle' $$log \
-		|| { echo "negative memory activity: no edge read while idle"; status=1; }; \
-	grep -q '^BENCH PASS' $$log || { echo "negative memory activity: the bench failed as well"; status=1; }; \
-	if grep '^FAULT' $$log | grep -v -q '^FAULT memory: '; then echo "negative memory activity: faults of other checks"; status=1; fi; \
-	if [ $$status -eq 0 ]; then echo "negative memory activity on $(MEMORY_BAD_RTL): failed as it should"; \
-	else echo "negative memory activity: NOT CAUGHT, see $$log"; fi; \
+		|| { echo "$$name: no edge read while idle"; missed=1; }; \
+	grep -q '^BENCH PASS' $$log || { echo "$$name: the bench failed as well"; missed=1; }; \
+	if grep '^FAULT' $$log | grep -v -q '^FAULT memory: '; then echo "$$name: faults of other checks"; missed=1; fi; \
+	if [ $$missed -eq 0 ]; then echo "$$name: failed as it should"; else echo "FAIL $$name: NOT CAUGHT, see $$log"; status=1; fi; \
+	log=$(MEMORY_NEGATIVE)/idle_read/memory_activity.log; \
+	name="negative memory activity, one X edge read while idle"; \
+	missed=0; \
+	grep -E '^(MEMORY|FAULT|BENCH)' $$log | head -40; \
+	grep -q '^simulator exit 1$$' $$log || { echo "$$name: the simulator did not end with the probe's error"; missed=1; }; \
+	grep -q '^MEMORY_QUIET FAIL' $$log || { echo "$$name: no MEMORY_QUIET FAIL"; missed=1; }; \
+	grep -q '^BENCH PASS' $$log || { echo "$$name: the bench failed as well"; missed=1; }; \
+	[ "$$(grep -c '^FAULT memory: .* while the block is idle at ' $$log)" = 1 ] \
+		&& grep -q '^FAULT memory: fakeram_256x64 read while the block is idle at .*\.u_x_engine\.u_edge_store\.u_macro$$' $$log \
+		|| { echo "$$name: not exactly one idle access, the X edge read"; missed=1; }; \
+	grep -q '^FAULT memory: 1 accesses of fakeram_256x64 while the block is idle$$' $$log \
+		|| { echo "$$name: the idle accesses are not counted as one edge store read"; missed=1; }; \
+	grep -q '^FAULT memory: edge store of engine X read outside a fetch at .*, in IDLE$$' $$log \
+		&& grep -q '^FAULT memory: 1 edge store reads of engine X outside a fetch$$' $$log \
+		|| { echo "$$name: the read is not the one stray edge read of engine X"; missed=1; }; \
+	[ "$$(grep -c '^FAULT' $$log)" = 4 ] || { echo "$$name: fault lines besides the four of the read"; missed=1; }; \
+	if [ $$missed -eq 0 ]; then echo "$$name: failed as it should"; else echo "FAIL $$name: NOT CAUGHT, see $$log"; status=1; fi; \
 	exit $$status
 
 # SCAN SHIFT
