@@ -1,2 +1,2 @@
-read_db results/asap7/cistus/base/3_place.odb
-write_def 3_place.def
+read_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "results/asap7/cistus/base/3_place.odb"}]
+write_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "3_place.def"}]
