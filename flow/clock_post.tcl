@@ -93,7 +93,12 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# HOLD_REPAIR_CELLS, where set, names cells barred everywhere else that hold
+# repair alone may use (the kit's delay cells), and HOLD_REPAIR_ARGS further
+# options of hold repair.
+if {[info exists ::env(HOLD_REPAIR_CELLS)]} { unset_dont_use $::env(HOLD_REPAIR_CELLS) }
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+if {[info exists ::env(HOLD_REPAIR_CELLS)]} { set_dont_use $::env(HOLD_REPAIR_CELLS) }
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -26,6 +26,17 @@ if {$lane_count == 0} { error "clock_trunk: no lane array cells found" }
 set centre_x [expr {int($sum_x / $lane_count)}]
 set centre_y [expr {int($sum_y / $lane_count)}]
 
+# With CLOCK_TRUNK_END=core the trunk ends at the core's centre instead. A
+# lane array that fills the west part of the core puts its centre so far from
+# the engines that the tree below it grows by the difference.
+set trunk_end lane_array
+if {[info exists ::env(CLOCK_TRUNK_END)] && $::env(CLOCK_TRUNK_END) eq "core"} {
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set trunk_end core
+}
+
 # TRUNK BUFFERS
 # One buffer stands at the pin, the last at the lane array's centre, and the
 # others split the path into legs of at most 80 um.
@@ -107,5 +118,5 @@ foreach name [lrange $trunk_nets 0 end-1] {
   set_dont_touch [get_nets $name]
 }
 set ::clock_trunk_nets $trunk_nets
-puts [format "clock_trunk: %d legs over %.1f um to the lane array centre (%.1f, %.1f) um, %d sinks" \
-  $legs [expr {$path_length / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [llength $sinks]]
+puts [format "clock_trunk: %d legs over %.1f um to the %s centre (%.1f, %.1f) um, %d sinks" \
+  $legs [expr {$path_length / double($dbu)}] [regsub _ $trunk_end " "] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [llength $sinks]]

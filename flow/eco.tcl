@@ -133,7 +133,11 @@ if {$setup_fails} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_fails || [worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  if {[info exists ::env(HOLD_REPAIR_CELLS)]} { unset_dont_use $::env(HOLD_REPAIR_CELLS) }
+  set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_args
+  if {[info exists ::env(HOLD_REPAIR_CELLS)]} { set_dont_use $::env(HOLD_REPAIR_CELLS) }
+  if {[info exists ::env(HOLD_BRANCH_CELLS)]} { source [file join [file dirname [info script]] hold_branch.tcl] }
 }
 
 # PLACEMENT OF THE CHANGES

@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] place.tcl]
+
+# ENGINE REGIONS
+# Each engine's cells are kept in its band, from the far edge of its memory
+# column to its root's pin face. The global placer otherwise leaves a cluster
+# of one engine behind the roots, where it landed early, and no later step
+# moves it through the macros. A cell belongs to the unit of the nearest
+# register or memory that it feeds, found level by level backwards from
+# every register and memory at once; with the registers alone in the regions,
+# their logic stayed outside and the placer pinned them to the regions' edges.
+# The regions are inclusive, so other cells may stand in them too.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc unit_of {name} {
+  if {[regexp {^(u_x_engine|u_z_engine)\.} $name -> unit]} { return $unit }
+  return other
+}
+
+set owner [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    dict set owner [$inst getName] [unit_of [$inst getName]]
+    lappend queue $inst
+  }
+}
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set inst [lindex $queue $index]
+  set unit [dict get $owner [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      if {[dict exists $owner [$source getName]] || [[$source getMaster] getType] ne "CORE"} continue
+      dict set owner [$source getName] $unit
+      lappend queue $source
+    }
+  }
+}
+
+foreach engine {x z} {
+  if {[$block findRegion ${engine}_engine] ne "NULL"} continue
+  set root [[$block findInst u_${engine}_engine.u_root_store.u_macro] getBBox]
+  set edge [[$block findInst u_${engine}_engine.u_edge_store.u_macro] getBBox]
+  if {[$edge xMax] <= [$root xMin]} {
+    set band [list [$edge xMin] [$root xMin]]
+  } else {
+    set band [list [$root xMax] [$edge xMax]]
+  }
+  set region [odb::dbRegion_create $block ${engine}_engine]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [lindex $band 0] [$core yMin] [lindex $band 1] [$core yMax]
+  set group [odb::dbGroup_create $region ${engine}_engine]
+  set cells 0
+  dict for {name unit} $owner {
+    if {$unit ne "u_${engine}_engine"} continue
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} continue
+    $group addInst $inst
+    incr cells
+  }
+  puts "regions: $engine engine, $cells cells in the band"
+}
