@@ -14,8 +14,9 @@ ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ROOT_DESIGN_JSON := $(ECO_ROOT)/design.json
 FUNCTIONAL_SCRIPTS = $(ECO_ROOT)/flow/functional_eco.tcl $(ECO_ROOT)/flow/eco_procs.tcl $(ECO_ROOT)/tools/trunk_layers.tcl
 
-# The 1.0 final DEF of route-8, rebuilt from the release sources
+# The final DEFs of route-8 (1.0) and eco-2 (1.1), rebuilt from the release sources
 RELEASE_1_0_DEF_SHA256 := 8007f035a021a1cb33a725a2aa86bc4f1fc7801c44ba1a309e37053b2fd869cc
+RELEASE_1_1_DEF_SHA256 := bb7c518d1bef16b9afe278edea19fab56a237f0c5f01e562ea479ecf0a888464
 
 .PHONY: eco-rtl eco-design eco-synth eco-functional eco-layout eco-final eco-picture release-1.0 release-1.1
 
@@ -26,7 +27,11 @@ release-1.0: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	if [ "$$sum" = "$(RELEASE_1_0_DEF_SHA256)" ]; then echo "release 1.0: final DEF $$sum, equal to route-8"; \
 	else echo "FAIL release 1.0: final DEF $$sum, route-8 has $(RELEASE_1_0_DEF_SHA256)"; exit 1; fi
 
+# The final DEF must equal that of eco-2 byte for byte.
 release-1.1: release-1.0 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/design.json $(ECO_SYNTH)/cistus.v
+	@sum=$$(sha256sum $(ECO_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_1_1_DEF_SHA256)" ]; then echo "release 1.1: final DEF $$sum, equal to eco-2"; \
+	else echo "FAIL release 1.1: final DEF $$sum, eco-2 has $(RELEASE_1_1_DEF_SHA256)"; exit 1; fi
 
 # PATCHED RTL
 $(ECO_STAMPS)/rtl: FORCE

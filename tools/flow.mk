@@ -46,12 +46,16 @@ SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
 # LAYOUT UNDER CHECK
 # The project's reports and the equivalence check read the layout of
-# CHECK_VARIANT: base (release 1.0) or eco (release 1.1, whose RTL and
-# synthesis are the patched copy under ECO_BUILD).
+# CHECK_VARIANT: base (release 1.0), eco (release 1.1, whose RTL and
+# synthesis are the patched copy under ECO_BUILD) or dataflow (release 1.2,
+# the same RTL and synthesis, with a copy of the synthesis in its own folder).
 CHECK_VARIANT ?= base
 ECO_BUILD ?= $(FLOW_ROOT)/build/eco
 ifeq ($(CHECK_VARIANT),eco)
 CHECK_HOME = $(ECO_BUILD)
+CHECK_SOURCES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(SYNTH_SOURCES)))
+else ifeq ($(CHECK_VARIANT),dataflow)
+CHECK_HOME = $(FLOW_ROOT)/build/dataflow
 CHECK_SOURCES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(SYNTH_SOURCES)))
 else
 CHECK_HOME = $(FLOW_BUILD)
@@ -60,7 +64,7 @@ endif
 CHECK_RESULTS = $(FLOW_BUILD)/results/asap7/cistus/$(CHECK_VARIANT)
 CHECK_RESULT_REPORTS = $(FLOW_BUILD)/reports/asap7/cistus/$(CHECK_VARIANT)
 FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
-FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl macro_procs.tcl taps.tcl power_grid.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl clock_post.tcl scan_restitch.tcl) $(FLOW_ROOT)/tools/trunk_layers.tcl
 ROUTE_SCRIPTS = $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/tools/trunk_layers.tcl
@@ -129,11 +133,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
 # and routed again. Each corner and mode is then timed in a session of its own,
 # before and after. With nothing to repair the routed database is copied.
 # $(1) routed database, $(2) its router report, $(3) stem of the results,
-# $(4) folder of the reports, $(5) the flow variant (base by default)
+# $(4) folder of the reports, $(5) the flow variant (base by default),
+# $(6) the flow's command (that of release 1.0 by default)
 define eco_run
 	@mkdir -p $(4) $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)
 	@start=$$(date +%s); \
-	$(ORFS) FLOW_VARIANT=$(or $(5),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(3)) \
+	$(or $(6),$(ORFS)) FLOW_VARIANT=$(or $(5),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(3)) \
 		ECO_SOURCE=$(1) ECO_SOURCE_DRC=$(2) ECO_TARGET=$(3) ECO_REPORTS=$(4) > /dev/null \
 		|| { grep -E '^(eco|\[ERROR)' $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$(notdir $(3)).log; tail -5 $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$(notdir $(3)).log; exit 1; }; \
 	for stage in source eco; do \
@@ -141,7 +146,7 @@ define eco_run
 		if [ $$stage = source ]; then database=$(1); parasitics=$(3)_source.spef; fi; \
 		for corner in SS FF; do for mode in func flow shift; do \
 			log=$(notdir $(3))_timing_$${stage}_$${corner}_$${mode}; \
-			$(ORFS) FLOW_VARIANT=$(or $(5),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$$log \
+			$(or $(6),$(ORFS)) FLOW_VARIANT=$(or $(5),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$$log \
 				ECO_STAGE=$$stage ECO_CORNER=$$corner ECO_MODE=$$mode ECO_DB=$$database ECO_SPEF=$$parasitics > /dev/null \
 				|| { tail -5 $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$$log.log; exit 1; }; \
 			grep -h '^eco_timing:' $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$$log.log > /dev/null || { echo "no figures in $$log.log"; exit 1; }; \
@@ -231,18 +236,21 @@ CHECK_SHELL = $(LAYPNR)
 # database of its own, so its placed-design reports read its final database.
 ifeq ($(CHECK_VARIANT),eco)
 CHECK_DB = $(CHECK_RESULTS)/6_final.odb
+FLOORPLAN_RESULTS = $(FLOW_RESULTS)
 else
-CHECK_DB = $(FLOW_RESULTS)/3_place.odb
+CHECK_DB = $(CHECK_RESULTS)/3_place.odb
+FLOORPLAN_RESULTS = $(CHECK_RESULTS)
 endif
+FLOORPLAN_PLAN = $(if $(filter dataflow,$(CHECK_VARIANT)),dataflow,first)
 TREE_DB = $(CHECK_RESULTS)/6_final.odb
 
 # CHECKS AND PICTURE
 # The floorplan is checked before placement and again once the chains are stitched.
-flow-check: $(FLOW_RESULTS)/3_place.odb
-	cd $(FLOW_ROOT) && CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+flow-check: $(FLOORPLAN_RESULTS)/3_place.odb
+	cd $(FLOW_ROOT) && CHECK_DB=$(FLOORPLAN_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk FLOOR_PLAN=$(FLOORPLAN_PLAN) \
 		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1 \
 		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_floorplan.log; exit 1; }
-	cd $(FLOW_ROOT) && CHECK_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
+	cd $(FLOW_ROOT) && CHECK_DB=$(FLOORPLAN_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk FLOOR_PLAN=$(FLOORPLAN_PLAN) \
 		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_placed.log 2>&1 \
 		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_placed.log; exit 1; }
 	grep -h '^check_floorplan' $(FLOW_BUILD)/check_floorplan.log $(FLOW_BUILD)/check_placed.log
