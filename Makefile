@@ -1,10 +1,22 @@
 # Cistus-QEC block build. Tool invocations live in the includes under tools/.
 
 # RELEASE UNDER CHECK
-# Sign-off and our own checks judge RELEASE: 1.1, the functional ECO on the
-# layout of 1.0 (the default), or 1.0 itself.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
+# Sign-off and our own checks judge RELEASE: 1.2, the RTL of 1.1 placed and
+# routed again along the data flow (the default), 1.1, the functional ECO on
+# the layout of 1.0, or 1.0 itself.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+SIGNOFF_CONFIG := signoff/cistus_dataflow.toml
+CHECK_VARIANT := dataflow
+CHECK_REPORTS ?= build/checks-1.2
+SIM_BUILD ?= $(CURDIR)/build/simchecks-1.2
+SIM_RTL_DIR ?= $(CURDIR)/build/eco/rtl
+SCAN_DB ?= $(CURDIR)/build/flow/results/asap7/cistus/dataflow/6_final.odb
+VIEWS_SOURCE ?= $(CURDIR)/build/flow/results/asap7/cistus/dataflow
+VIEWS_BUILD ?= $(CURDIR)/build/views-1.2
+RELEASE_BUILD := release-1.2
+RELEASE_DESIGN := eco-design
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG := signoff/cistus_eco.toml
 CHECK_VARIANT := eco
 CHECK_REPORTS ?= build/checks-1.1
@@ -21,11 +33,11 @@ CHECK_VARIANT := base
 RELEASE_BUILD := release-1.0
 RELEASE_DESIGN :=
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate own-checks own-negative signoff clean
+.PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate regions hold-cells own-checks own-negative signoff clean
 
 all: place
 
@@ -34,6 +46,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/dataflow.mk
 
 # CHECKS
 ci:
@@ -42,12 +55,15 @@ ci:
 ci-signoff: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
-# The ECO's layout against the frozen 1.0 layout, and its netlist against the
-# synthesis of the patched RTL
-ci-frozen: release-1.1
-	signoff run signoff/cistus_eco.toml -j 4 --only frozen,equiv --out build/signoff/ci-frozen
+# The release's layout against the frozen one it starts from, and its netlist
+# against the synthesis of the patched RTL. Releases 1.0 and 1.1 rebuild byte
+# for byte, so CI runs this for 1.2 alone.
+ci-frozen: $(RELEASE_BUILD)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only frozen,equiv --out build/signoff/ci-frozen
 
-early: $(FLOW_BUILD)/3_place.def $(RELEASE_DESIGN)
+EARLY_DEF = $(if $(filter 1.2,$(RELEASE)),$(DATAFLOW_BUILD)/3_place.def,$(FLOW_BUILD)/3_place.def)
+
+early: $(EARLY_DEF) $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $< --out build/signoff/early
 
 check-floorplan: flow-check
@@ -108,11 +124,37 @@ worst-paths: $(CHECK_RESULTS)/6_final.spef
 	done
 	sed -n '/^worst_paths:/,$$p' $(CHECK_REPORTS)/worst_paths_SS.log $(CHECK_REPORTS)/worst_paths_FF.log
 
+# UNIT REGIONS
+# Where each unit's registers lie, on the placed and on the final database,
+# against regions drawn from the macro positions
+regions: $(CHECK_RESULTS)/6_final.odb
+	@mkdir -p $(CHECK_REPORTS)
+	status=0; for stage in place final; do \
+		database=$(CHECK_RESULTS)/3_place.odb; [ $$stage = final ] && database=$(CHECK_RESULTS)/6_final.odb; \
+		CHECK_DB=$$database $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_regions.tcl > $(CHECK_REPORTS)/regions_$$stage.log 2>&1 || status=1; \
+		grep -E '^(report_regions|FAIL|PASS)' $(CHECK_REPORTS)/regions_$$stage.log; \
+	done; exit $$status
+
+# HOLD CELLS
+# The hold cells by the kind of pin their chains end at, with their setup
+# slack at SS and the ends' hold slack and causes at FF
+hold-cells: $(CHECK_RESULTS)/6_final.spef
+	@mkdir -p $(CHECK_REPORTS)
+	status=0; for corner in SS FF; do \
+		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef \
+			$(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_hold_cells.tcl > $(CHECK_REPORTS)/hold_cells_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FAIL|PASS)' $(CHECK_REPORTS)/hold_cells_$$corner.log; \
+	done; \
+	grep -h -E '^hold_cells: (found|kind|memory|lane|other reg|scan|combinational|clock-gate|total|setup slack below)' $(CHECK_REPORTS)/hold_cells_SS.log; \
+	exit $$status
+
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation
 # that no row lists, the clock tree report on the placed design, which has no
-# tree yet, and the placed-design reports with limits that the design cannot
-# meet (SLVT share 1%, stage spread 10 ps, 4 sinks, utilization 50%).
+# tree yet, the placed-design reports with limits that the design cannot
+# meet (SLVT share 1%, stage spread 10 ps, 4 sinks, utilization 50%), the
+# region report on route-8, whose X engine stands east of the roots, and the
+# hold cell report with a limit of 100 cells.
 own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
 	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(CHECK_REPORTS)/bad_drc.rpt
 	! tclsh scripts/route_gate.tcl $(CHECK_REPORTS)/bad_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log /dev/null
@@ -126,6 +168,10 @@ own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
 	grep '^FAIL' $(CHECK_REPORTS)/bad_clone_fanout.log
 	! CHECK_LIMIT=0.5 CHECK_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(CHECK_SHELL) -exit -no_init scripts/check_floorplan.tcl > $(CHECK_REPORTS)/bad_utilization.log 2>&1
 	grep '^FAIL utilization' $(CHECK_REPORTS)/bad_utilization.log
+	! CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_regions.tcl > $(CHECK_REPORTS)/bad_regions.log 2>&1
+	grep '^FAIL x_engine has' $(CHECK_REPORTS)/bad_regions.log
+	! HOLD_CELLS_MAX=100 HOLD_CAUSES=0 CHECK_CORNER=SS CHECK_DB=$(TREE_DB) CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_hold_cells.tcl > $(CHECK_REPORTS)/bad_hold_cells.log 2>&1
+	grep '^FAIL .* hold cells, at most 100' $(CHECK_REPORTS)/bad_hold_cells.log
 
 $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 	$(MAKE) --no-print-directory route-gate
@@ -136,8 +182,10 @@ $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
-# The memory check holds release 1.1 to no access while idle, which 1.0 misses.
-OWN_CHECKS += $(if $(filter 1.1,$(RELEASE)),memory-activity)
+# The memory check holds the RTL of release 1.1 to no access while idle, which
+# 1.0 misses; the place of each unit's registers is judged from release 1.2 on.
+OWN_CHECKS += $(if $(filter 1.1 1.2,$(RELEASE)),memory-activity)
+OWN_CHECKS += $(if $(filter 1.2,$(RELEASE)),regions hold-cells)
 
 signoff: $(RELEASE_BUILD)
 	status=0; \

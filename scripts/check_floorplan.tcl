@@ -101,9 +101,11 @@ if {$root_x eq "" || $root_z eq ""} {
     fail "both root memories present"
 } else {
     # The macro script snaps each macro to the 48 nm pin grid, up from the edge.
-    check [expr {[$root_x getOrient] eq "R0" && [microns [expr {[[$root_x getBBox] yMin] - [$core yMin]}]] < 0.048}] \
+    # The data-flow floorplan of release 1.2 turns the roots end over end.
+    set turned [expr {[info exists ::env(FLOOR_PLAN)] && $::env(FLOOR_PLAN) eq "dataflow"}]
+    check [expr {[$root_x getOrient] eq ($turned ? "MX" : "R0") && [microns [expr {[[$root_x getBBox] yMin] - [$core yMin]}]] < 0.048}] \
         "X root memory upright on the south edge, pins facing west ([$root_x getOrient])"
-    check [expr {[$root_z getOrient] eq "MY" && [microns [expr {[[$root_z getBBox] yMin] - [$core yMin]}]] < 0.048}] \
+    check [expr {[$root_z getOrient] eq ($turned ? "R180" : "MY") && [microns [expr {[[$root_z getBBox] yMin] - [$core yMin]}]] < 0.048}] \
         "Z root memory upright on the south edge, pins facing east ([$root_z getOrient])"
     check [expr {[[$root_x getBBox] xMax] == [[$root_z getBBox] xMin]}] "root memories back to back"
 }

@@ -95,14 +95,14 @@ proc top_counts {counts limit} {
 }
 
 # HOLD CELLS
-# A hold cell is an instance named hold<N>, the hold repair's naming, on a
+# A hold cell is an instance named hold<N> (the hold repair's naming) or hold_branch<N> (the ECO stage's cells on short paths' own branches), on a
 # buffer master. Setup repair may have resized one, so any buffer counts.
 set dbu [$block getDbUnitsPerMicron]
 set hold_cells [dict create]
 set misnamed {}
 foreach cell [get_cells -quiet hold*] {
     set name [get_full_name $cell]
-    if {![regexp {^hold[0-9]+$} $name]} continue
+    if {![regexp {^hold(_branch_?)?[0-9]+$} $name]} continue
     if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
         lappend misnamed "$name [get_property $cell ref_name]"
         continue
@@ -117,12 +117,12 @@ foreach cell [get_cells -quiet hold*] {
     }
     dict set hold_cells $name [dict create input $input output $output area $area master [get_property $cell ref_name]]
 }
-puts "hold_cells: found [dict size $hold_cells] (named hold<N>, buffer master)"
+puts "hold_cells: found [dict size $hold_cells] (named hold<N> or hold_branch<N>, buffer master)"
 set masters [dict create]
 dict for {name cell} $hold_cells { dict incr masters [dict get $cell master] }
 foreach {master count} [top_counts $masters 100] { puts "hold_cells: master $master $count" }
 if {[llength $misnamed]} {
-    puts "hold_cells: named hold<N> but not a buffer, left out: [llength $misnamed] ([lrange $misnamed 0 4])"
+    puts "hold_cells: named as a hold cell but not a buffer, left out: [llength $misnamed] ([lrange $misnamed 0 4])"
 }
 
 # PIN KINDS
@@ -379,6 +379,7 @@ if {!$early} {
     foreach {place count} [top_counts $tight_ends 8] {
         puts "hold_cells: below 50 ps, $count cells in chains ending at $place"
     }
+    set tight_cells [dict get $overall below_50]
 }
 
 # HOLD AT THE CHAIN ENDS
@@ -860,3 +861,20 @@ if {$early} {
 }
 
 puts [format "hold_cells: run time %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+# TARGETS
+# At most HOLD_CELLS_MAX hold cells (3,000) and, at SS, none on a path with
+# less than 50 ps of setup slack. A negative run sets a count that the layout
+# cannot meet.
+set cells_max [expr {[info exists ::env(HOLD_CELLS_MAX)] ? $::env(HOLD_CELLS_MAX) : 3000}]
+set verdicts {}
+if {[dict size $hold_cells] > $cells_max} {
+    lappend verdicts "FAIL [dict size $hold_cells] hold cells, at most $cells_max"
+}
+if {[info exists tight_cells] && $tight_cells > 0} {
+    lappend verdicts "FAIL $tight_cells hold cells on paths with less than 50 ps of setup slack at SS"
+}
+foreach verdict $verdicts { puts $verdict }
+if {[llength $verdicts]} { exit 1 }
+puts [format "PASS %d hold cells, at most %d%s" [dict size $hold_cells] $cells_max \
+    [expr {[info exists tight_cells] ? ", none on a path under 50 ps of setup slack" : ""}]]
