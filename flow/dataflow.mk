@@ -38,9 +38,10 @@ export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7
 
 # The ends that hold repair leaves under the margin in the ECO stage, where a
 # setup-critical path shares the last segment (the lanes' mul2 product bits),
-# get delay cells on the short path's own first net.
+# get delay cells on the short path's own first net, leaving 50 ps of setup
+# slack where they can and 25 ps where they cannot. Hold at FF comes first.
 export HOLD_BRANCH_CELLS = $(HOLD_REPAIR_CELLS)
-export HOLD_BRANCH_SETUP_MARGIN = 50
+export HOLD_BRANCH_SETUP_MARGIN = 50 25
 
 # SETUP
 # Sign-off read setup at SS about 10 ps above the flow (route-8, eco-2), and

@@ -21,7 +21,10 @@ lassign [size_of $handoff_x] handoff_width handoff_height
 
 # BACK END WIDTH
 # Each engine gets a band between its memory column and its root, as narrow as
-# a row that still takes a tap (14 um) and the rows' 1 um halo on each side.
+# a row that takes a tap (14 um) and the rows' 1 um halo on each side. The
+# rows beside the columns snap to just under 14 um and are dropped, so those
+# stretches of the bands stay empty. A 17 um band that kept them placed and
+# routed worse (dataflow-5).
 # The Z column keeps 4 um from the east edge, room for the correction pins'
 # vias beside it, and the pre-decoder takes everything west of the X column.
 set engine_band 16.0
