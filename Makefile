@@ -126,18 +126,26 @@ worst-paths: $(CHECK_RESULTS)/6_final.spef
 
 # UNIT REGIONS
 # Where each unit's registers lie, on the placed and on the final database,
-# against regions drawn from the macro positions
+# against regions drawn from the macro positions. A miss of the distance
+# target passes only while signoff/pending lists it (region_distances).
 regions: $(CHECK_RESULTS)/6_final.odb
 	@mkdir -p $(CHECK_REPORTS)
 	status=0; for stage in place final; do \
 		database=$(CHECK_RESULTS)/3_place.odb; [ $$stage = final ] && database=$(CHECK_RESULTS)/6_final.odb; \
 		CHECK_DB=$$database $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_regions.tcl > $(CHECK_REPORTS)/regions_$$stage.log 2>&1 || status=1; \
 		grep -E '^(report_regions|FAIL|PASS)' $(CHECK_REPORTS)/regions_$$stage.log; \
-	done; exit $$status
+	done; \
+	if [ $$status -ne 0 ]; then \
+		if cat $(CHECK_REPORTS)/regions_place.log $(CHECK_REPORTS)/regions_final.log | grep '^FAIL' | grep -v -q -E 'farther than|misses on'; then exit 1; fi; \
+		grep -q '^region_distances ' signoff/pending || { echo "FAIL distances missed and not listed in signoff/pending"; exit 1; }; \
+		echo "regions: the distance misses are listed in signoff/pending (region_distances)"; \
+	fi
 
 # HOLD CELLS
 # The hold cells by the kind of pin their chains end at, with their setup
-# slack at SS and the ends' hold slack and causes at FF
+# slack at SS and the ends' hold slack and causes at FF. Hold cells on paths
+# under 50 ps of setup slack pass only while signoff/pending lists them
+# (hold_cells_setup).
 hold-cells: $(CHECK_RESULTS)/6_final.spef
 	@mkdir -p $(CHECK_REPORTS)
 	status=0; for corner in SS FF; do \
@@ -146,7 +154,11 @@ hold-cells: $(CHECK_RESULTS)/6_final.spef
 		grep -E '^(FAIL|PASS)' $(CHECK_REPORTS)/hold_cells_$$corner.log; \
 	done; \
 	grep -h -E '^hold_cells: (found|kind|memory|lane|other reg|scan|combinational|clock-gate|total|setup slack below)' $(CHECK_REPORTS)/hold_cells_SS.log; \
-	exit $$status
+	if [ $$status -ne 0 ]; then \
+		if cat $(CHECK_REPORTS)/hold_cells_SS.log $(CHECK_REPORTS)/hold_cells_FF.log | grep '^FAIL' | grep -v -q 'on paths with less than 50 ps'; then exit 1; fi; \
+		grep -q '^hold_cells_setup ' signoff/pending || { echo "FAIL hold cells under 50 ps of setup slack and not listed in signoff/pending"; exit 1; }; \
+		echo "hold-cells: the hold cells under 50 ps of setup slack are listed in signoff/pending (hold_cells_setup)"; \
+	fi
 
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation

@@ -99,6 +99,23 @@ lassign [dict get $summary nominal all] low high low_pin high_pin
 puts "earliest: $low_pin"
 puts "latest:   $high_pin"
 
+# MEMORIES AGAINST THE REGISTER MEDIAN
+set register_arrivals {}
+foreach row $nominal {
+    lassign $row kind pin_name arrival
+    if {$kind eq "register" && [string is double -strict $arrival]} { lappend register_arrivals $arrival }
+}
+set register_arrivals [lsort -real $register_arrivals]
+if {[llength $register_arrivals]} {
+    set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+    puts [format "register median %.1f ps (nominal)" $median]
+    foreach row [lsort -index 1 $nominal] {
+        lassign $row kind pin_name arrival
+        if {$kind ne "memory" || ![string is double -strict $arrival]} continue
+        puts [format "memory %-58s %7.1f ps, %+6.1f ps from the median" $pin_name $arrival [expr {$arrival - $median}]]
+    }
+}
+
 set failures 0
 if {[llength $unclocked]} {
     puts "FAIL [llength $unclocked] sinks have no clock arrival, such as [lrange $unclocked 0 4]"
