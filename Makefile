@@ -193,6 +193,7 @@ $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 # earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
 # The memory check holds the RTL of release 1.1 to no access while idle, which
 # 1.0 misses; the place of each unit's registers is judged from release 1.2 on.
@@ -201,7 +202,7 @@ OWN_CHECKS += $(if $(filter 1.2,$(RELEASE)),regions hold-cells)
 
 signoff: $(RELEASE_BUILD)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 
