@@ -169,3 +169,57 @@ in ``bench-1``.
      - only the ECO's 23 nets routed again
      - 0
      - 18,965
+   * - dataflow-1
+     - a9fbced and the working tree
+     - GDS (plan A, run d); runs a to c to placement
+     - +7.2 (d), -485 (b), -432 (c) at placement
+     - 0.0 (d)
+     - +7.5 (d)
+     - see the record
+     - 0
+     - see the record
+   * - dataflow-2
+     - a9fbced and the working tree
+     - placement (plan B)
+     - -39.2
+     - see the record
+     - --
+     - --
+     - --
+     - see the record
+   * - dataflow-3
+     - a9fbced and the working tree
+     - GDS (plan C), runs a and b
+     - +15.2 (a), +9.3 (b)
+     - 0.0
+     - +8.5 (a), +7.5 (b)
+     - see the record
+     - 0
+     - see the record
+   * - dataflow-4
+     - a9fbced and the working tree
+     - GDS (plan C, engine regions kept through the tree)
+     - -7.6
+     - see the record
+     - +1.3
+     - see the record
+     - 0
+     - see the record
+   * - dataflow-5
+     - 62aade4
+     - GDS, release 1.2; ``signoff run --only slack,electrical``, and the whole sign-off ``signoff-8`` from a clean checkout
+     - +35.0 (+39.4 in sign-off)
+     - 0.0
+     - +3.5 (+2.7 in sign-off)
+     - 3 gcell edges one track over into detailed routing
+     - 0
+     - 18,413
+   * - dataflow-6
+     - b300c79 and the working tree
+     - GDS (port budgets tightened to 1.1's slacks)
+     - -41.8
+     - -6.46
+     - -0.2
+     - see the record
+     - 0
+     - see the record
