@@ -2,6 +2,11 @@
 # the macros placed along the data flow. Only what differs is set here.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# CONSTRAINTS
+# Those of release 1.0 with a bound on the outputs' edges (flow_dataflow.sdc)
+export SDC_FILE = $(FLOW_DIR)/flow_dataflow.sdc
+export CISTUS_FLOW_SDC = $(FLOW_DIR)/flow_dataflow.sdc
+
 # FLOORPLAN
 # Pins are read from the 1.1 final DEF (PIN_SOURCE_DEF) and fixed, so the
 # flow places none.

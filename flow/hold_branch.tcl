@@ -54,3 +54,13 @@ note [format "hold_branch: %d delay cells on short paths' own branches, %d ends 
 foreach cell $branch_low {
   note "hold_branch: under the first setup margin, $cell"
 }
+
+# LIMITS
+# A delay cell can leave its load's edge over the slew limit on the
+# extracted wires (hold30357 at 321.6 ps against 320 in a build of this
+# floorplan), so the limits are repaired once more, with the delay cells
+# barred, and then hold once more, for what that repair took back.
+repair_design
+unset_dont_use $branch_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args
+set_dont_use $branch_cells

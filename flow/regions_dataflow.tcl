@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 proc unit_of {name} {
-  if {[regexp {^(u_x_engine|u_z_engine)\.} $name -> unit]} { return $unit }
+  if {[regexp {^(u_x_engine|u_z_engine|u_correction)\.} $name -> unit]} { return $unit }
   return other
 }
 
@@ -64,4 +64,39 @@ foreach engine {x z} {
     incr cells
   }
   puts "regions: $engine engine, $cells cells in the band"
+}
+
+# CORRECTION PORT REGION
+# The correction buffer and the port's own buffers are kept at the port's pins,
+# at the south end of the east edge, below the Z column. Without the region the
+# placer drew the buffer west of the roots, to the residual flips and the X
+# masks that it merges, and its 128 outputs crossed the roots to the pins with
+# 230 ps edges.
+if {[$block findRegion correction] eq "NULL"} {
+  set root [[$block findInst u_z_engine.u_root_store.u_macro] getBBox]
+  set column [[$block findInst u_z_engine.u_edge_store.u_macro] getBBox]
+  set handoff [[$block findInst u_handoff.u_z_ring.u_macro] getBBox]
+  set top [expr {min([$column yMin], [$handoff yMin])}]
+  set region [odb::dbRegion_create $block correction]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$root xMax] [$core yMin] [$core xMax] $top
+  set group [odb::dbGroup_create $region correction]
+  set cells 0
+  dict for {name unit} $owner {
+    if {$unit ne "u_correction"} continue
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} continue
+    $group addInst $inst
+    incr cells
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match cor_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+      $group addInst $inst
+      incr cells
+    }
+  }
+  puts "regions: correction port, $cells cells at its pins"
 }
