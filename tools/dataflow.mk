@@ -9,6 +9,7 @@ DATAFLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/cistus/dataflow
 DATAFLOW_LOGS := $(FLOW_BUILD)/logs/asap7/cistus/dataflow
 DATAFLOW_CONFIG := $(DATAFLOW_ROOT)/flow/dataflow.mk
 DATAFLOW_PINS := $(ECO_BUILD)/final.def
+DATAFLOW_SDC = $(FLOW_SDC) $(DATAFLOW_ROOT)/flow/flow_dataflow.sdc
 
 # CELLS
 # The list of release 1.0; hold repair frees the delay cells for itself
@@ -35,7 +36,7 @@ DATAFLOW_ROUTE_SCRIPTS = $(ROUTE_SCRIPTS) $(FLOW_ROOT)/flow/route_dataflow.tcl
 
 # STAMPS
 $(DATAFLOW_STAMPS)/floorplan: $(ECO_SYNTH)/cistus.v $(DATAFLOW_PINS) FORCE
-	$(call stamp,$(ECO_SYNTH)/cistus.v $(DATAFLOW_PINS) $(FLOW_SDC) $(DATAFLOW_FLOORPLAN_SCRIPTS),$(DATAFLOW_DONT_USE))
+	$(call stamp,$(ECO_SYNTH)/cistus.v $(DATAFLOW_PINS) $(DATAFLOW_SDC) $(DATAFLOW_FLOORPLAN_SCRIPTS),$(DATAFLOW_DONT_USE))
 
 $(DATAFLOW_STAMPS)/place: $(DATAFLOW_STAMPS)/floorplan $(DATAFLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(DATAFLOW_STAMPS)/floorplan $(DATAFLOW_PLACE_SCRIPTS))
@@ -47,7 +48,7 @@ $(DATAFLOW_STAMPS)/route: $(DATAFLOW_STAMPS)/cts $(DATAFLOW_RESULTS)/4_cts.odb F
 	$(call stamp,$(DATAFLOW_STAMPS)/cts $(DATAFLOW_ROUTE_SCRIPTS))
 
 $(DATAFLOW_STAMPS)/eco: $(DATAFLOW_STAMPS)/route $(DATAFLOW_RESULTS)/5_route.odb FORCE
-	$(call stamp,$(DATAFLOW_STAMPS)/route $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/hold_branch.tcl $(FLOW_SDC))
+	$(call stamp,$(DATAFLOW_STAMPS)/route $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/hold_branch.tcl $(DATAFLOW_SDC))
 
 # FLOORPLAN TO ROUTING
 dataflow-floorplan: $(DATAFLOW_RESULTS)/2_floorplan.odb
@@ -55,7 +56,7 @@ dataflow-floorplan: $(DATAFLOW_RESULTS)/2_floorplan.odb
 $(DATAFLOW_RESULTS)/2_floorplan.odb: $(DATAFLOW_STAMPS)/floorplan
 	@mkdir -p $(DATAFLOW_RESULTS)
 	cp $(ECO_SYNTH)/cistus.v $(DATAFLOW_RESULTS)/1_2_yosys.v
-	cp $(FLOW_ROOT)/flow/flow.sdc $(DATAFLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_ROOT)/flow/flow_dataflow.sdc $(DATAFLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS_DATAFLOW) do-1_synth do-floorplan
 
 dataflow-place: $(DATAFLOW_RESULTS)/3_place.odb
