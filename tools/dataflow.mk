@@ -20,11 +20,18 @@ DATAFLOW_DONT_USE = $(DONT_USE)
 # then pays for it. Route-8's tree spread 69 ps; 40 ps leaves it some of that.
 DATAFLOW_CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_slew 45 -max_skew 40
 
+# Hold repair pads only the ends that miss its margin. By default it also
+# pads ends that meet it, which gave 2,439 cells for 151 missing ends in the
+# ECO stage of this floorplan (dataflow-3); with -hold_missed_only that stage
+# took 119. The setup margin keeps 50 ps of setup slack on the paths it
+# lengthens.
+DATAFLOW_HOLD_ARGS = -setup_margin 50 -hold_missed_only
+
 ORFS_DATAFLOW = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DATAFLOW_CONFIG) FLOW_VARIANT=dataflow WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DATAFLOW_DONT_USE)' \
 	TRUNK_LAYERS_TCL=$(FLOW_ROOT)/tools/trunk_layers.tcl CTS_ARGS='$(DATAFLOW_CTS_ARGS)' \
-	PIN_SOURCE_DEF=$(DATAFLOW_PINS) \
+	PIN_SOURCE_DEF=$(DATAFLOW_PINS) HOLD_REPAIR_ARGS='$(DATAFLOW_HOLD_ARGS)' \
 	-o $(DATAFLOW_RESULTS)/1_2_yosys.v -o $(DATAFLOW_RESULTS)/1_2_yosys.sdc
 
 DATAFLOW_FLOORPLAN_SCRIPTS = $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins_frozen.tcl scan_swap.tcl \
@@ -42,13 +49,13 @@ $(DATAFLOW_STAMPS)/place: $(DATAFLOW_STAMPS)/floorplan $(DATAFLOW_RESULTS)/2_flo
 	$(call stamp,$(DATAFLOW_STAMPS)/floorplan $(DATAFLOW_PLACE_SCRIPTS))
 
 $(DATAFLOW_STAMPS)/cts: $(DATAFLOW_STAMPS)/place $(DATAFLOW_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(DATAFLOW_STAMPS)/place $(CTS_SCRIPTS),$(DATAFLOW_CTS_ARGS))
+	$(call stamp,$(DATAFLOW_STAMPS)/place $(CTS_SCRIPTS),$(DATAFLOW_CTS_ARGS) $(DATAFLOW_HOLD_ARGS))
 
 $(DATAFLOW_STAMPS)/route: $(DATAFLOW_STAMPS)/cts $(DATAFLOW_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(DATAFLOW_STAMPS)/cts $(DATAFLOW_ROUTE_SCRIPTS))
 
 $(DATAFLOW_STAMPS)/eco: $(DATAFLOW_STAMPS)/route $(DATAFLOW_RESULTS)/5_route.odb FORCE
-	$(call stamp,$(DATAFLOW_STAMPS)/route $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/hold_branch.tcl $(DATAFLOW_SDC))
+	$(call stamp,$(DATAFLOW_STAMPS)/route $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/hold_branch.tcl $(DATAFLOW_SDC),$(DATAFLOW_HOLD_ARGS))
 
 # FLOORPLAN TO ROUTING
 dataflow-floorplan: $(DATAFLOW_RESULTS)/2_floorplan.odb
@@ -117,4 +124,10 @@ $(DATAFLOW_BUILD)/synth/cistus.v: $(ECO_SYNTH)/cistus.v
 	cp -r $(ECO_SYNTH) $(DATAFLOW_BUILD)/synth
 
 # RELEASE 1.2
+# The final DEF must equal that of dataflow-7 byte for byte.
+RELEASE_1_2_DEF_SHA256 := 9ea806da1a34c6d727d57ad41ec1e7d456d178b72d6d656be843a788120bd955
+
 release-1.2: release-1.1 $(DATAFLOW_BUILD)/final.def $(DATAFLOW_BUILD)/final.gds $(DATAFLOW_BUILD)/synth/cistus.v
+	@sum=$$(sha256sum $(DATAFLOW_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_1_2_DEF_SHA256)" ]; then echo "release 1.2: final DEF $$sum, equal to dataflow-7"; \
+	else echo "FAIL release 1.2: final DEF $$sum, dataflow-7 has $(RELEASE_1_2_DEF_SHA256)"; exit 1; fi
