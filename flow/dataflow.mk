@@ -26,19 +26,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release.tcl
 export CLOCK_TRUNK_END = core
 
 # HOLD
-# Hold repair pads only the ends that miss its margin. By default it also pads
-# ends that meet it, which gave 2,439 cells for 151 missing ends in the ECO
-# stage of this floorplan; with -hold_missed_only that stage took 119.
-# After the tree only ends that miss by more than 10 ps are repaired, since
-# the placement's estimates read hold that much low. The rest is repaired on
-# the routed extraction, in the ECO stage, to 5 ps.
+# Hold repair pads only the ends that miss its margin (HOLD_REPAIR_ARGS, set
+# with the tools' options in the flow include), after the tree only those
+# that miss by more than 10 ps, since the placement's estimates read hold that
+# much low, and the rest on the routed extraction, in the ECO stage, to 5 ps.
 # Hold repair alone may use the kit's delay cells, which stay barred for every
 # other step, because port buffering and setup repair take them as the
 # smallest buffers. It must leave 50 ps of setup slack on the paths it
 # lengthens.
 export HOLD_SLACK_MARGIN = -10
 export ECO_HOLD_MARGIN = 5
-export HOLD_REPAIR_ARGS = -setup_margin 50 -hold_missed_only
 export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # The ends that hold repair leaves under the margin in the ECO stage, where a

@@ -21,7 +21,8 @@ Runs
 * b. Hold repair after the tree only for ends under -10 ps, the rest on the
   routed extraction in the ECO stage.
 * c. The routed design of b, with the ECO stage's hold repair told to pad only
-  the ends that miss its margin (``-hold_missed_only``), as a trial.
+  the ends that miss its margin (an option of the repair, set in
+  ``tools/dataflow.mk``), as a trial.
 
 ==========================================  ============  ============  ============
 figure                                      a             b             c
@@ -46,9 +47,9 @@ unit's flips, which they meet in the correction buffer. The global placer had
 put each cluster on the wrong side of the roots early, and no later step moves
 cells through the macros.
 
-In b the ECO stage found 151 ends under 0 ps and added 2,439 cells: without
-``-hold_missed_only`` the repair also pads ends that meet its margin. In c it
-added 119 for the same ends.
+In b the ECO stage found 151 ends under 0 ps and added 2,439 cells: by
+default the repair also pads ends that meet its margin. In c it added 119 for
+the same ends.
 
 Fix
 ---
