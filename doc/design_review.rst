@@ -224,5 +224,62 @@ Later findings
      - moderate (margin and area)
      - None in release 1.1, whose placement is frozen. ``rebuild-1`` records
        the path, the short path's FF hold picture and the slack without each
-       buffer, as the first lead for a later job.
-     - ``make worst-paths``
+       buffer, as the first lead for a later job. Release 1.2 repairs hold
+       only where it misses and puts the last cells on the short path's own
+       branch; the lanes' mul1 to mul2 paths carry no hold cell on their
+       setup-critical segment (``dataflow-7``).
+     - ``make worst-paths``, ``make hold-cells``
+   * - L8
+     - The lane array spread over the whole core, with 27% of its registers in
+       the pre-decoder's part, and 849 of the X engine's 1,119 registers stood
+       east of both roots, its state registers 100 um from its edge store,
+       though the floorplan note said the X engine filled the west half of the
+       east part (``route-8``). The X edge store's enable was 1.1's worst
+       setup path.
+     - moderate (margin)
+     - Release 1.2 places the macros along the data flow, with each unit's
+       width from its area; 99.3% of the pre-decoder's, 99.6% of the X
+       engine's and 99.9% of the Z engine's registers lie in their regions,
+       and the enable path has 123.5 ps (``dataflow-7``). The floorplan note
+       is corrected from the figures of ``route-8``.
+     - ``make regions``, which fails on ``route-8``
+   * - L9
+     - The routed design held 6,517 hold cells, 5.5% of its cells, against
+       about five an input for the memories' 1,000 inputs in the plan; 124 lay
+       on paths with under 50 ps of setup slack.
+     - moderate (area and margin)
+     - The repair had padded ends that met its margin, on estimated wires, and
+       4,166 cells were spare on the final extraction. Release 1.2 repairs
+       only missed ends, with the kit's delay cells, after the tree only
+       beyond 10 ps: 1,222 cells, 88.9 um2, one on a path under 50 ps
+       (``dataflow-7``; ``signoff/pending``, ``hold_cells_setup``).
+     - ``make hold-cells``, which fails with a limit of 100 cells
+   * - L10
+     - The memory check was said to judge the idle block only at the end of
+       the run, with the 1.0 RTL as its only bad input.
+     - minor (verification)
+     - The probe judges every edge at which the block is idle; the workload
+       offers packets until its last round, so its block is idle only in the
+       last 399 edges, and the check now reports each idle span. A second bad
+       input reads the X edge store once in that span
+       (``tests/negative``), and the check fails on it.
+     - ``make memory-activity-negative``
+   * - L11
+     - The engines' state and address registers lie up to 95.9 um from their
+       root's address pins in release 1.2, against the 50 um target.
+     - minor (margin)
+     - None: the root's address pins lie 70 to 140 um from its read data
+       along its face, and the next address is a field of the entry just
+       read. Three plans were tried (``dataflow-1`` to ``dataflow-3``); the
+       miss is listed (``region_distances``).
+     - ``make regions``
+   * - L12
+     - Several ports of release 1.2 leave more than 10 ps less slack than in
+       1.1 (``cor_data`` up to 108 ps of setup at SS, ``cor_ready`` 44 ps of
+       hold), so 1.2 is not a drop-in for a chip closed on the 1.1 models.
+     - moderate (integration)
+     - None in the layout: holding each port to its 1.1 slack broke the
+       internal timing (``dataflow-6``). The integration note, section Release
+       1.2, names the ports and what the chip must do; every port meets the
+       specification's budgets.
+     - the view checks and ``scripts/compare_views.py``

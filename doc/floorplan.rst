@@ -1,14 +1,17 @@
 Floorplan
 =========
 
-The block is one flat ASAP7 core, 267.3 um wide and 166.9 um tall, with the
-data flowing from west to east. Syndromes enter on the west edge, the
-pre-decoder fills the west part around a column of its four memories, and the
-union-find back end sits in the east part between the two root memories, which
-lie on their side along the north and south edges. Corrections leave on the
-east edge. The figure below is the placed design of run ``place-3``.
+The block is one flat ASAP7 core, 272.3 um wide and 170.1 um tall, with the
+data flowing from west to east. Syndromes enter on the west edge between the
+two history memories, the pre-decoder fills the west part around a column of
+its four memories, and each union-find engine has a band of its own in the
+east part, between its hand-off and edge-store column and its root memory. The
+two roots stand upright and back to back. Corrections leave at the south end
+of the east edge. This is the floorplan of release 1.2. Releases 1.0 and 1.1
+share an earlier one, described at the end of the section Macro placement.
+The figure is the final layout of run ``dataflow-7``.
 
-.. image:: ../runs/place-3.png
+.. image:: ../runs/dataflow-7.png
    :width: 100%
 
 Outline
@@ -63,55 +66,215 @@ memory stack 74.3 um deep from the core edge, so the core must be at least
 148.7 um tall. The derived outline stays above that while the cells with scan
 exceed about 10,800 um2.
 
+Unit areas
+----------
+
+Each unit's area is taken from the netlist of release 1.2 after the scan swap
+(``2_floorplan``). Only the registers keep their unit's name, so every other
+cell is counted with the unit of the nearest register or memory that it feeds,
+found level by level backwards from all of them at once. The standard cells
+fill 49.5% of the core's free area (46,313 um2 less 11,496 um2 of memories),
+and the width each part needs is its cells at that density plus its memories,
+over the core's height.
+
+=====================================  ==========  ========  ==============
+part                                   cells, um2  memories  width at 49.5%
+=====================================  ==========  ========  ==============
+pre-decoder                            13,971      4         \
+front end, history, residual           622         2         190.1 um
+X engine, with its hand-off ring       1,211       3         39.8 um
+Z engine, with its hand-off ring       1,207       3         39.7 um
+correction output, hand-off, reset     209         --        2.5 um
+=====================================  ==========  ========  ==============
+
+The pre-decoder's cells are the lanes (7,752 um2), the operand window
+(2,240), the weights (1,497), the partial sums (1,312) and the rest (1,170).
+The first two rows share one part of the core.
+
+The pre-decoder, with the front end, history and residual units beside it,
+holds 85% of the cells, while the two engines need 16% of the width between
+them. An engine's memories alone are 37.1 um wide, since its root is a 20.3 um
+column of the full core height. The plan therefore gives each engine the
+narrowest band that still holds rows with taps, and the pre-decoder the rest.
+
 Macro placement
 ---------------
 
-The macro script finds each memory by its master and its instance path, and
-places it relative to the core, so the same script serves every outline.
+The macro script finds each memory by its master and its instance path and
+places it relative to the core. From west to east the core holds:
 
-==========================  ===================  ===========  ==========================
+==============================  =========  ===========================
+part                            width, um  x, um
+==============================  =========  ===========================
+pre-decoder part                162.2      1.1 to 163.2
+X hand-off and edge store       16.7       163.2 to 180.0
+X engine band                   16.0       180.0 to 196.0
+X root, Z root, back to back    40.7       196.0 to 236.6
+Z engine band                   16.0       236.6 to 252.6
+Z hand-off and edge store       16.7       252.6 to 269.4
+gap for the correction pins     4.0        269.4 to 273.3
+==============================  =========  ===========================
+
+==========================  ===================  ===========  ==================================
 memory                      master               orientation  place
-==========================  ===================  ===========  ==========================
+==========================  ===================  ===========  ==================================
 X and Z history             fakeram_256x64       MY           north-west, south-west
-weights (2)                 fakeram7_128x64      R0           pre-decoder column
-activations (2)             fakeram7_128x64      MY           pre-decoder column
-X hand-off, X edge growth   fakeregfile_64x64,   MY           west side of the X engine
-                            fakeram_256x64
-Z hand-off, Z edge growth   fakeregfile_64x64,   R0           east side of the Z engine
-                            fakeram_256x64
-X root                      fakeram7_2048x39     R0           east part, south edge
-Z root                      fakeram7_2048x39     MY           east part, south edge
-==========================  ===================  ===========  ==========================
+weights (2)                 fakeram7_128x64      R0           column in the middle of the
+activations (2)             fakeram7_128x64      MY           pre-decoder part
+X hand-off, X edge store    fakeregfile_64x64,   R180         west side of the X band, 20 um
+                            fakeram_256x64                    above the south edge
+X root                      fakeram7_2048x39     MX           south edge, pins west
+Z root                      fakeram7_2048x39     R180         south edge, pins east
+Z hand-off, Z edge store    fakeregfile_64x64,   MX           east side of the Z band, 20 um
+                            fakeram_256x64                    above the south edge
+==========================  ===================  ===========  ==================================
 
-* The history memories sit in the west corners, mirrored so that their pins
-  face east. The front end lies between them, at the syndrome pins.
-* The pre-decoder's memories stand in one column at 18% of the core width, with
-  6 um between them. The weights face west and the activations east, so both
-  halves of the lane array, the operand window and the layer-1 registers have a
-  memory edge close by.
-* The root memories stand upright, back to back in the middle of the east
-  part, flush with the south edge of the core. The X root faces west and the
-  Z root east, each towards its own engine, so the X engine fills the west half
-  of the east part and the Z engine the east half. The east part is as wide as
-  a root is tall (166.6 um) and starts at x = 106.7 um in the frozen outline.
-* The plan laid the roots on their side along the north and south edges,
-  because a core of about 152 um could not hold them upright. The routed
-  ``route-1`` run showed that a turned root cannot be reached at all. Its pins
-  are 24 nm squares on M4, under the macro's own M4 obstruction, so they can
-  only be entered along an M4 track, and turned by 90 degrees they face the
-  wrong way for M4. The core is now 170.1 um tall, since the design grew to
-  about 109,000 cells, so the roots stand upright with 3.5 um to spare. The rows
-  above them run the whole width of the core and carry taps as usual.
-* Each engine's hand-off register file stands above its edge-growth memory,
-  centred on the core's height, on the outer side of the engine with pins
-  facing it. The X pair stands 8 um inside the east part and the Z pair 12 um
-  from the east edge of the core, which leaves room for the correction port's
-  registers and buffers.
-* Every macro is flush with the core edge or leaves a gap of 14 um or more, so
-  no short row is left without a tap. Rows stop 1 um short of each macro.
-* About 1,000 SRAM inputs will need hold buffers (50 ps at every corner). Each
-  macro has a soft keep-out 4 um deep along its pin edge, which global placement
-  leaves empty and repair can fill later, about 5 buffers an input.
+* The pre-decoder part fills to 59% of its free area before the tree, against
+  49.5% over the core, and each engine's band and column to about 28%. The
+  placer's target density is 0.66, which holds the pre-decoder in its part.
+* The pre-decoder's memories stand in one column in the middle of its part,
+  with 6 um between them, weights facing west and activations east, so that
+  the lane array lies around them.
+* A band is 16 um wide: a row needs 14 um to take a tap and stops 1 um short
+  of each macro. Beside the columns the rows snap to just under 14 um and are
+  dropped, so those stretches of the bands stay empty (black in the figure).
+  A 17 um band kept them, but placed and routed worse (``dataflow-5``).
+* The roots are turned end over end (MX and R180), which puts their address,
+  enable and clock pins at the south end. The hand-off register file and the
+  edge store above it are turned the same way, with their read address and
+  address pins low. Every engine's control sits between the roots' address
+  pins and the correction port, which the pins of release 1.1 fix at the south
+  end of the east edge. The columns stand 20 um above the south edge, so the
+  correction port's stretch of the east edge stays free for its registers.
+* Global placement keeps each engine's cells in its band: a region from the
+  far edge of the column to the root's pin face holds every register of the
+  engine and every cell that feeds one first. A third region holds the
+  correction buffer, its logic and the correction port's cells under the Z
+  column, at the port's pins. The regions are dropped once global placement
+  is done, before legalization and the tree.
+* Without the third region the placer drew the correction buffer west of the
+  roots, to the residual flips and the X engine's mask that it merges, and
+  its 128 outputs crossed the roots to the pins with edges of up to 232 ps
+  (``dataflow-5``). The layout's constraints also bound every output's edge
+  at 60 ps.
+* Every macro has a soft keep-out 3 um deep along its pin edge, which global
+  placement leaves empty and hold repair can fill later.
+
+The first two plans for release 1.2 kept the roots upright with their address
+pins at the north end. With the columns at the north end as well, the X
+engine's control and root-entry registers settled behind the roots, 40 to 50 um
+east of the X root's pin face, beside the correction port (``dataflow-1``: 72%
+of the X engine's registers in its band). With the roots at the band's outer
+edges and the columns back to back between them, both engines crowded the
+space under the columns (``dataflow-2``: 73% for the X engine, and -39 ps at
+placement). Regions for the registers alone pinned them to the regions' edges,
+away from their logic, and regions kept through legalization held the clock
+buffers out of the bands (``dataflow-1``, ``dataflow-4``).
+
+Releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The first floorplan, which releases 1.0 and 1.1 share, gave the back end the
+east part, as wide as a root is tall (166.6 um, 61% of the core's width),
+though the back end holds 2,885 of the 23,926 registers. The roots stood
+upright and back to back in the middle of it, the X root facing west and the Z
+root east, with each engine's hand-off and edge-growth pair centred on the
+core's height on the engine's outer side, the X pair 8 um inside the east
+part and the Z pair 12 um from the east edge. The lane array did not fit the
+106 um west part, where its memories stood at 18% of the core width. The
+layout of ``route-8`` counts the registers by band (region report, ``rebuild-1``):
+
+===========================  ===========  =====  ========  ========
+band (x, um)                 pre-decoder  lanes  X engine  Z engine
+===========================  ===========  =====  ========  ========
+1.1 to 114.8 (west part)     12,690       3,261  0         0
+114.8 to 131.5 (X column)    1,103        825    66        24
+131.5 to 169.7 (X band)      3,828        3,531  204       65
+169.7 to 210.4 (roots)       57           57     0         0
+210.4 to 273.3 (Z side)      2,605        2,591  849       1,030
+===========================  ===========  =====  ========  ========
+
+The X engine did not fill the west half of the east part, as this note said
+before: 849 of its 1,119 registers stood east of both roots, among the Z
+engine's, with its state registers at about (233, 19) um, 100 um from its edge
+store. Only 24% of its registers and 63% of the pre-decoder's lay in their own
+regions (see Unit regions).
+
+Unit regions
+------------
+
+Our own report (``make regions``) draws each unit's region from the layout's
+macro positions by one rule, the same for every layout. The regions are bands
+of the full core height. An engine's region runs from its root's pin face to
+the far edge of its own edge store, and the pre-decoder's from the core's west
+edge to the nearer of the two engine regions. A register is inside when its
+centre lies in the band. The report passes when each of the three units has
+90% of its registers in its own region and no distance below exceeds 50 um.
+
+===========================  =============  =============  =============
+share of registers inside    ``route-8``    1.2, placed    1.2, final
+===========================  =============  =============  =============
+pre-decoder (20,283)         62.6%          99.3%          99.3%
+X engine (1,119)             24.1%          99.5%          99.6%
+Z engine (1,119)             91.6%          99.9%          99.9%
+===========================  =============  =============  =============
+
+The report also gives, for each engine, the Manhattan distance from its state
+registers and from every register whose output reaches an address pin of the
+engine's memories through logic alone (the edge store's and root's
+``addr_in``, the hand-off ring's ``raddr_in``) to the centre of that memory's
+address pins. Release 1.2 misses the 50 um target:
+
+===============================  ==================  ==================
+largest distance (1.2, final)    X engine            Z engine
+===============================  ==================  ==================
+state to root address            47.4 um             95.9 um
+state to edge store address      37.8 um             47.4 um
+state to hand-off read address   15.4 um             71.1 um
+address registers, root          126.4 um (139)      159.9 um (139)
+address registers, edge store    75.0 um (54)        90.6 um (54)
+address registers, hand-off      19.4 um (6)         19.0 um (6)
+===============================  ==================  ==================
+
+In ``route-8`` the same distances reach 205 um for the X engine and 100 um for
+the Z engine. The cause of the miss is the root memory's pin face. Its read
+data leave along 70 um at one end of the 166.6 um face and its address pins
+lie 70 to 140 um away, at the other. The next root address is a field of the
+root entry just read (``node_entry``, ``walk_entry``, ``find_entry``,
+``full_slots``), so the registers that hold those fields sit at the read data
+and are all address registers by this rule. The three plans above put the
+address pins at either end, and none brings the engine's state and entry
+registers within 50 um of both.
+
+Hold cells
+----------
+
+The first plan expected about 1,000 memory inputs to need hold cells, about
+five an input, since the memories ask 50 ps of hold at every corner. The
+routed ``route-8`` held 6,517 hold cells (535.6 um2). Our own report (``make
+hold-cells``) follows each chain of hold cells to the pins that it ends at:
+
+=================================  ==============  ==============
+chain ends at                      ``route-8``     1.2 (final)
+=================================  ==============  ==============
+memory input                       798 (342)       347 (332)
+lane register data input           2,851 (1,760)   314 (300)
+other register data input          1,020 (547)     80 (77)
+scan input of a chain link         588 (446)       101 (98)
+clock-gate enable                  1 (1)           0
+combinational logic                1,259 (559)     380 (433)
+all                                6,517           1,222
+area of all                        535.6 um2       88.9 um2
+=================================  ==============  ==============
+
+The figures in brackets count the chains' end pins. The memory inputs took
+2.3 cells an end in ``route-8``, not five. The large kinds had one cause in
+common: the repair padded ends that met its margin as well as those that
+missed it, on estimated wires after the tree (3,489 cells) and on global routes
+(2,709), and on the final extraction 4,166 of the 6,517 were spare at a 5 ps
+margin. Release 1.2 repairs hold only where it misses, with the kit's delay
+cells, after the tree only beyond 10 ps and then on the routed extraction, and
+puts the last few cells on the short path's own branch (section Clock plan).
 
 Pins
 ----
@@ -129,7 +292,11 @@ ports                                   edge    span
 ======================================  ======  ====================================
 
 Pins are on M4 on the east and west edges and on M5 on the south edge, two
-tracks apart at least.
+tracks apart at least. Releases 1.0 and 1.1 placed each pin within its span by
+the placement. Release 1.2 takes every signal pin, with its layer and shape,
+from the final DEF of release 1.1 and fixes it, so the chip sees the same
+pins. All 128 ``cor_data`` pins lie between 5.1 and 17.3 um above the south
+edge.
 
 Power grid
 ----------
@@ -213,3 +380,27 @@ most 380 ps of insertion and 60 ps of skew.
   clocked some memories 50 ps away from the registers they talk to.
 * Port budgets follow the tree through the mean register arrival, so the
   constraints are read again after the tree, before timing repair.
+
+In release 1.2 the lane array fills the west part, and a trunk to its centre
+(x = 88 um) left the engines 190 um of tree away: the registers' median
+arrival after the tree rose from 318 to 389 ps (``dataflow-1``). The trunk of
+1.2 ends at the core's centre instead, which the far west of the lane array
+and the engines are about equally far from. The tree builder's skew is bounded
+at 40 ps, against the 69 ps it spent on setup in ``route-8``, and the trim
+rule finds no memory to trim. Release 1.2 reaches 332.5 ps at the latest
+register with 51.0 ps of skew (``dataflow-7``). Its mean register arrival
+is 7.8 ps later than that of 1.1 at SS and 6.2 ps later at FF (integration
+note, section Release 1.2).
+
+Hold in release 1.2 is repaired in three steps, each with the kit's delay
+cells (HB1 to HB4), which stay barred for every other step:
+
+* after the tree, only ends that miss by more than 10 ps, since the
+  placement's estimates read hold that much low;
+* after routing, on the extracted wires, every end under 5 ps, and only those;
+  the repair may not take a path's setup slack under 50 ps;
+* the ends that this leaves under 5 ps, because a setup-critical path shares
+  their last segment (the lanes' ``mul2_product`` bits), get delay cells on the
+  short path's own first net, before the one load pin that the short path
+  takes (``flow/hold_branch.tcl``).
+

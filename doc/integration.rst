@@ -13,7 +13,96 @@ Every figure names the run that made it. The layout of release 1.0 is
 from ``signoff-4``. The layout of release 1.1 is ``eco-2``, a functional ECO
 on ``route-8``, with the whole sign-off ``signoff-6``. Where a figure below
 names ``route-8``, release 1.1 has the same value unless the section Release
-1.1 lists it.
+1.1 lists it. Release 1.2 is a new layout of the 1.1 RTL, ``dataflow-7``,
+and the section Release 1.2 gives what changes for the chip.
+
+Release 1.2
+-----------
+
+Release 1.2 places and routes the RTL of release 1.1 again, on a floorplan
+that follows the data flow (floorplan note). The function at the ports, the
+cycle timing of every packet and the throughput are those of 1.1. The
+outline, the ports and every pin are those of 1.1: each signal pin is taken
+with its layer and shape from the 1.1 final DEF and fixed, and sign-off's
+frozen check compares the ports, the pins, their order and the outline with
+1.1 (``signoff-8``). Placement, the clock tree and the routing are new.
+
+The views were written from the 1.2 database, one session a corner, and each
+read back. Against the views of 1.1 (``scripts/compare_views.py``):
+
+========================  ==========================================================
+view                      change
+========================  ==========================================================
+``cistus.lef``            none, equal byte for byte
+``cistus_func.sdc``,      none, equal to the block's constraints as before
+``cistus_shift.sdc``
+``cistus.gds``            new layout inside the same outline
+``cistus.v``              112,857 cells against 118,145
+``cistus_ss.spef``,       new, 116,793 nets against 122,128
+``cistus_ff.spef``
+``cistus_ss.lib``,        new arcs: clock-to-output 345.3 to 564.2 ps at SS
+``cistus_ff.lib``         (1.1: 348.6 to 539.3 ps) and 228.7 to 353.3 ps at FF
+                          (1.1: 227.8 to 352.0 ps); the clock tree path
+                          +5.7 to +24.7 ps
+========================  ==========================================================
+
+The mean register arrival, which the chip's tree balances to, stays within
+10 ps of 1.1's:
+
+==============================  ==========  ==========  ==========
+figure (extracted)              1.1         1.2         change
+==============================  ==========  ==========  ==========
+mean register arrival, SS       287.5 ps    295.3 ps    +7.8 ps
+mean register arrival, FF       194.6 ps    200.8 ps    +6.2 ps
+model's clock tree path, SS     252.9 /     258.7 /     +5.7 /
+(min / max, rise)               304.9 ps    321.3 ps    +16.4 ps
+model's clock tree path, FF     170.1 /     178.5 /     +8.4 /
+(min / max, rise)               217.2 ps    240.0 ps    +22.8 ps
+==============================  ==========  ==========  ==========
+
+Every port meets the specification's budgets at both corners, as before, but
+the slack that each port leaves moves with the new placement. The routed
+netlists' own worst slack of each port group against the budgets, 1.1's
+figure first and then 1.2's (view checks ``ports_ss`` and ``ports_ff``):
+
+================  ===========  ===========  ===========  ===========
+port group        SS setup     SS hold      FF setup     FF hold
+================  ===========  ===========  ===========  ===========
+``cor_data``      218.6 to     77.0 to      291.3 to     36.8 to
+                  110.4 ps     71.0 ps      226.1 ps     32.7 ps
+``cor_ready``     56.1 to      62.4 to      192.8 to     25.1 to
+                  103.2 ps     18.8 ps      209.0 ps     5.8 ps
+``cor_valid``     128.7 to     90.3 to      230.9 to     43.9 to
+                  156.9 ps     104.7 ps     246.6 ps     48.5 ps
+``syn_data``      88.1 to      56.5 to      238.1 to     15.6 to
+                  177.6 ps     41.9 ps      284.1 ps     5.4 ps
+``syn_ready``     149.7 to     95.2 to      255.6 to     42.2 to
+                  113.4 ps     62.7 ps      242.7 ps     33.3 ps
+``syn_valid``     155.2 to     41.8 to      256.3 to     17.0 to
+                  93.6 ps      28.8 ps      227.8 ps     4.5 ps
+================  ===========  ===========  ===========  ===========
+
+Several ports lose more than 10 ps, so release 1.2 is not a drop-in for a
+chip that was closed on the slack of the 1.1 models:
+
+* ``cor_data``: up to 108 ps of setup at SS, since four of the 128 outputs
+  (``cor_data[37]`` among them) keep their port buffer more than 20 um from
+  the pin; ``cor_data[37]`` leaves 152.6 ps later at SS than in 1.1.
+* ``cor_ready``: 44 ps of hold at SS and 19 ps at FF.
+* ``syn_ready``: 36 ps of setup and 32 ps of hold at SS.
+* ``syn_valid``: 62 ps of setup at SS, and 13 and 12 ps of hold at SS and FF.
+* ``syn_data``: 15 ps of hold at SS and 10.2 ps at FF. The chip's 14.5 ps of
+  hold on ``syn_data`` at FF falls to about 4 ps.
+
+The chip must time its paths to these ports again with the 1.2 models. A chip
+whose paths meet the specification's budgets (285 ps outside the block on the
+syndrome port, 320 ps on the correction port, 0 ps of hold, from the mean
+register arrival) needs no change, since every port of 1.2 meets them. The
+mean register arrival moves by less than 10 ps, so the chip's tree needs no
+change either.
+
+Inside the block, sign-off reads setup +37.2 ps at SS and hold +2.5 ps at FF
+in release 1.2 (``dataflow-7``), against +25.4 and +7.6 ps in 1.1.
 
 Release 1.1
 -----------

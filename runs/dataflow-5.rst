@@ -1,11 +1,13 @@
 dataflow-5
 ==========
 
-The layout of release 1.2: the synthesis of the 1.1 RTL, placed and routed
-again on plan C (``dataflow-3``), with the pins of the 1.1 final DEF. Commit
-``62aade4``, ``make release-1.2`` on 8 threads, 3 minutes from the floorplan
-to GDS. The final DEF has the SHA-256 ``2c2c3d82...634e``, the same from
-three builds of the same scripts.
+The first candidate layout of release 1.2: the synthesis of the 1.1 RTL,
+placed and routed again on plan C (``dataflow-3``), with the pins of the 1.1
+final DEF. Commit ``62aade4``, ``make release-1.2`` on 8 threads, 3 minutes
+from the floorplan to GDS; the final DEF (SHA-256 ``2c2c3d82...634e``) was
+the same from three builds. Its view checks showed the correction buffer west
+of the roots, 62 port buffers more than 20 um from their pins and edges of up
+to 232 ps at the ``cor_data`` pins, so ``dataflow-7`` replaced it.
 
 .. image:: dataflow-5.png
    :width: 100%
@@ -35,7 +37,7 @@ with 10 ps, on each layout's extraction. ``eco-2`` is release 1.1, whose
 hold cells are those of ``route-8``.
 
 ======================================  ======================  ======================
-figure                                  ``eco-2`` (1.1)         ``dataflow-5`` (1.2)
+figure                                  ``eco-2`` (1.1)         ``dataflow-5``        
 ======================================  ======================  ======================
 setup WNS at SS, flow / sign-off        +15.7 / +25.4 ps        +35.0 / +39.4 ps
 hold WNS at FF, flow / sign-off         +8.2 / +7.6 ps          +3.5 / +2.7 ps
@@ -61,9 +63,8 @@ router violations                       0                       0
 pre-decoder, X, Z registers in regions  62.6, 24.1, 91.6%       99.5, 99.0, 100%
 ======================================  ======================  ======================
 
-The sign-off figures of 1.2 are from ``signoff run --only slack,electrical``
-on this layout. The power figure comes with the whole sign-off
-(``signoff-8``).
+The sign-off figures of this layout are from ``signoff run --only
+slack,electrical``.
 
 Each memory's clock pin against the median of the register clock pins, at SS
 with nominal delays (``make clock-tree``):
@@ -116,15 +117,12 @@ In 1.1 the X edge store's enable was the worst setup path; in 1.2 it has
 108.1 ps. The worst setup paths of 1.2 are the lanes' mul1 to mul2 carry
 chains, as in 1.0.
 
-What is open
-------------
+Port timing
+-----------
 
-* The engines' state and address registers lie farther than 50 um from their
-  memories' address pins (floorplan note, section Unit regions;
-  ``signoff/pending``, ``region_distances``).
-* Three hold cells lie on paths with under 50 ps of setup slack
-  (``hold_cells_setup``).
-* Three gcell edges were one track over after global routing. Detailed
-  routing closed them with no violation.
-* Hold at FF is 2.7 ps in sign-off, against 7.6 ps in 1.1, since the repair no
-  longer pads ends that meet its margin.
+Against the views of 1.1 (``scripts/compare_views.py``), the mean register
+arrival moved by +5.3 ps at SS and +6.1 ps at FF, but the correction buffer's
+128 registers stood at about (175, 15) um, west of the roots, and their
+output buffers 120 to 130 um from the pins: ``cor_data[0]`` had a 232 ps edge
+at 4 fF and lost 90 ps of setup slack against 1.1. ``dataflow-7`` holds the
+correction buffer at the pins and bounds every output's edge.
