@@ -102,7 +102,10 @@ mean register arrival moves by less than 10 ps, so the chip's tree needs no
 change either.
 
 Inside the block, sign-off reads setup +37.2 ps at SS and hold +2.5 ps at FF
-in release 1.2 (``dataflow-7``), against +25.4 and +7.6 ps in 1.1.
+in release 1.2, against +25.4 and +7.6 ps in 1.1. Power on the workload is
+147.9 mW, 102.4 mW of it in the memories, against 150.1 mW, and the static
+drop 2.36% on VDD and 2.09% on VSS, against 2.27% and 2.10%, with the same
+bumps (``signoff-8``).
 
 Release 1.1
 -----------

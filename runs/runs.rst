@@ -10,6 +10,8 @@ sign-off runs are recorded in ``signoff-1`` to ``signoff-5``, and
 generated and not edited. The stage-balance runs are recorded in
 ``checks-1`` to ``checks-3``.
 The engines' sustained-arrival runs are recorded in ``deadline-1``.
+The layouts of release 1.2 are ``dataflow-1`` to ``dataflow-7``, the release
+being ``dataflow-7``, and ``signoff-8`` records its whole sign-off.
 The testbench's run time before and after it was made cheaper is recorded
 in ``bench-1``.
 
@@ -207,7 +209,7 @@ in ``bench-1``.
      - see the record
    * - dataflow-5
      - 62aade4
-     - GDS, release 1.2; ``signoff run --only slack,electrical``, and the whole sign-off ``signoff-8`` from a clean checkout
+     - GDS, the first candidate of release 1.2; ``signoff run --only slack,electrical``
      - +35.0 (+39.4 in sign-off)
      - 0.0
      - +3.5 (+2.7 in sign-off)
@@ -223,3 +225,21 @@ in ``bench-1``.
      - see the record
      - 0
      - see the record
+   * - dataflow-7
+     - 5c485ce
+     - GDS, release 1.2; ``signoff run --only slack,electrical``, and the whole sign-off ``signoff-8`` from a clean checkout
+     - +31.7 (+37.2 in sign-off)
+     - 0.0
+     - +3.9 (+2.5 in sign-off)
+     - 7 gcell edges one track over into detailed routing
+     - 0
+     - 18,454
+   * - signoff-8
+     - 5c485ce
+     - whole sign-off of release 1.2 from a clean checkout, ``SIGNOFF PASS``, 28 checks; our own checks passed
+     - +37.2
+     - 0.0
+     - +2.5
+     - as ``dataflow-7``
+     - 0
+     - 18,453

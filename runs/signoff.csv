@@ -14,6 +14,21 @@ cistus,setup_slack_ns,0.02647
 cistus,synth_cells,102721
 cistus,timed_endpoints,97686
 cistus,wire_length_um,961612
+cistus_dataflow,bench_cycles,80045
+cistus_dataflow,bench_round_cycles,1196
+cistus_dataflow,cell_area_um2,18453.5
+cistus_dataflow,core_area_um2,46312.8
+cistus_dataflow,die_area_um2,47273
+cistus_dataflow,excepted_endpoints,4
+cistus_dataflow,exceptions,6
+cistus_dataflow,hold_slack_ns,0.002514
+cistus_dataflow,max_delays_ns,10.714
+cistus_dataflow,period_ns,0.714
+cistus_dataflow,power_mw,147.915
+cistus_dataflow,setup_slack_ns,0.037165
+cistus_dataflow,synth_cells,101714
+cistus_dataflow,timed_endpoints,97686
+cistus_dataflow,wire_length_um,945634
 cistus_eco,bench_cycles,80045
 cistus_eco,bench_round_cycles,1196
 cistus_eco,cell_area_um2,18965.2
