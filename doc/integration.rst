@@ -46,6 +46,30 @@ view                      change
                           +5.7 to +24.7 ps
 ========================  ==========================================================
 
+The Liberty port arcs, read at 10 ps of input slew and 4 fF over each pin's
+own load, move as follows (largest increase and decrease of each kind, ps,
+``scripts/compare_views.py``):
+
+==========  ================  ==========================  ==========================
+ports       arc               SS                          FF
+==========  ================  ==========================  ==========================
+``cor_*``   clock-to-output   +152.6 (``cor_data[37]``),  +90.2 (``cor_data[42]``),
+                              -47.1 (``cor_data[78]``)    -24.4 (``cor_data[78]``)
+``cor_*``   setup             -50.5 (``cor_ready``)       -22.2 (``cor_ready``)
+``cor_*``   hold              +47.1 (``cor_ready``)       +26.1 (``cor_ready``)
+``syn_*``   clock-to-output   +43.7, -27.3                +19.1, -5.3
+                              (``syn_ready``)             (``syn_ready``)
+``syn_*``   setup             +57.4 (``syn_valid``),      +23.0 (``syn_valid``),
+                              -102.6 (``syn_data[103]``)  -55.9 (``syn_data[103]``)
+``syn_*``   hold              +67.4 (``syn_data[9]``),    +38.0 (``syn_data[9]``)
+                              -4.8 (``syn_data[53]``)
+``scan_*``  clock-to-output   +87.3, -31.5                +47.2, -35.1
+``scan_*``  setup, hold       -125.0 to +112.6            -65.7 to +58.7
+==========  ================  ==========================  ==========================
+
+A positive setup or hold change asks the chip for more time at that input; a
+positive clock-to-output change gives the chip less.
+
 The mean register arrival, which the chip's tree balances to, stays within
 10 ps of 1.1's:
 
