@@ -58,3 +58,23 @@ Every check of our own passed after it, and the target ended with exit 0
   200.8 ps at FF);
 * unit regions (99.3, 99.6 and 99.9%) and hold cells (1,222), each with its
   listed miss (``region_distances``, ``hold_cells_setup``).
+
+Release bars
+------------
+
+A second clean checkout of ``46ac96a``, beside the locked copy of the
+testbench and limits, ran ``make release-1.2`` (the same three final DEFs)
+and then ``signoff run signoff/cistus_dataflow.toml -j 4 --release``. It took
+68 minutes of sign-off and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cistus_dataflow: run once with --record, and commit it
+    SIGNOFF FAIL cistus_dataflow (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, the lock among them, and the run's figures equal
+those of the run above. The record failed because the rows that the run above
+wrote were committed only after ``46ac96a``, in ``6cfd132``, which is
+therefore the release commit. The release bars were not run again on
+``6cfd132``: a release run takes every check (``--only`` is refused with
+``--release``), and there was no time left for another.

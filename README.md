@@ -7,79 +7,102 @@ sure of, and two union-find engines decode the residual detection events over
 a 22-round sliding window. It is one flat ASAP7 block, `cistus`, built for
 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, with 12 SRAM macros.
 
-![Routed layout of release 1.1, run eco-2](runs/eco-2.png)
+![Routed layout of release 1.2, run dataflow-7](runs/dataflow-7.png)
 
-*Routed layout of release 1.1, run `eco-2` (commit `4cc22bb`): the layout of
-`route-8` with the functional ECO, cells and macros with the M9 supply straps.
-Only the wiring of the nets that the ECO routed again is drawn, from the X
-edge store in the middle to the engines' state registers in the east part.
-History memories stand in the west corners, the weight and activation
-memories in the middle, and the two root memories back to back in the east
-part between the engines' edge memories and the hand-off register files.*
+*Routed layout of release 1.2, run `dataflow-7` (commit `5c485ce`): cells and
+macros with the M9 supply straps. History memories stand in the west corners
+and the weight and activation memories in the middle of the pre-decoder's
+part. East of it each engine has a 16 um band between its hand-off and edge
+store column and its root; the two roots stand back to back, turned end over
+end. The black stretches beside the columns are rows too short for a tap.*
 
 ## Targets and results
 
-Figures are from the run named. `eco-2` is the layout of release 1.1, the
-functional ECO on `route-8`, the layout of release 1.0, and `signoff-6` is a
-whole sign-off run on it. Timing is at SS with 5% derates and 21 ps setup
+Figures are from the run named. `dataflow-7` is the layout of release 1.2,
+`signoff-8` the whole sign-off on it from a clean checkout, and `eco-2` the
+layout of release 1.1. Timing is at SS with 5% derates and 21 ps setup
 uncertainty, and hold at FF with 10 ps, on the routed layout's extraction.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +15.7 ps WNS, 0 TNS in the flow; +25.4 ps in sign-off | `eco-2`, `signoff-6` |
-| hold, FF, 10 ps uncertainty | met | +8.2 ps WNS in the flow; +7.6 ps in sign-off | `eco-2`, `signoff-6` |
-| router violations | none | 0 in both ECO stages; `route-8` had no overflowed edge into detailed routing | `eco-2`, `route-8` |
-| frozen 1.0 layout | placement, clock tree, pins kept | 0 changes in ports, placement, clock tree, pins, pin order, outline; 9 cells added, 23 nets routed again | `signoff-6` |
-| idle memory accesses | none | 0 (release 1.0: 798 edge reads); edge reads 221.1 (X) and 122.3 (Z) a round, against 259.3 and 484.4 | `activity-1` |
-| round cycles | 1,400 at most | 1,196 at 80 lanes (`test=workload`) | `signoff-6` |
-| union-find window, mean | 15,400 cycles at most | 3,849 at a 0.5% error rate, 6,440 at 1%, 12,395 at 2%; `syn_ready` never falls | `deadline-1` (`make deadline`), 7,500 rounds a rate; the same figures on the 1.1 RTL after `signoff-6` |
+| clock, SS 0.63 V 100 C | 714 ps | +31.7 ps WNS, 0 TNS in the flow; +37.2 ps in sign-off (1.1: +25.4) | `dataflow-7` |
+| hold, FF, 10 ps uncertainty | met | +3.9 ps WNS in the flow; +2.5 ps in sign-off | `dataflow-7` |
+| hold cells | at most 3,000, none on a path under 50 ps of setup | 1,222 (88.9 um2; 1.1: 6,517, 535.6 um2), 1 on a path with 41.3 ps | `dataflow-7`, see `signoff/pending` |
+| units in their regions | 90% of each unit's registers | pre-decoder 99.3%, X engine 99.6%, Z engine 99.9% (1.1: 62.6, 24.1, 91.6%) | `dataflow-7` (`make regions`) |
+| engine registers to memory address pins | 50 um at most | up to 95.9 um (state) and 159.9 um (root address registers) | `dataflow-7`, see `signoff/pending` |
+| frozen interface of 1.1 | ports, pins, pin order, outline kept | 0 changes in each; placement, tree and routing new | `signoff-8` |
+| mean register arrival | within 10 ps of 1.1 | +7.8 ps at SS, +6.2 ps at FF | `dataflow-7` (view checks) |
+| router violations | none | 0; 7 gcell edges one track over into detailed routing | `dataflow-7` |
+| idle memory accesses | none | 0; edge reads 221.1 (X) and 122.3 (Z) a round | `activity-1` (RTL of 1.1 and 1.2) |
+| round cycles | 1,400 at most | 1,196 at 80 lanes (`test=workload`) | `signoff-6`, same RTL |
+| union-find window, mean | 15,400 cycles at most | 3,849 at a 0.5% error rate, 6,440 at 1%, 12,395 at 2%; `syn_ready` never falls | `deadline-1` (`make deadline`) |
 | lanes | 48 to 128 (planned 96) | 80 (`LANE_SITES` = 10) | see the specification, section Size |
-| placed cells | about 82,000 | 109,018 placed (`route-8`), 118,133 routed | `eco-2`, see `signoff/pending` |
-| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um (47,273 um2, goal 47,300) | `route-8`, `signoff-6` |
-| SLVT share | 28% of cells at most | 10.4% of the routed cells | `eco-2` |
-| lane latency | 10 cycles at most | 8 cycles (layer-3 flips), 6 in layers 1 and 2 | `make lane-latency` on the 1.1 RTL after `signoff-6` |
-| insertion delay, skew | 380 ps, 60 ps | 315.8 ps, 40.9 ps | `eco-2` |
-| static IR drop | 3% per rail | 2.27% VDD, 2.10% VSS | `signoff-6` |
-| broadcast fanout after cloning | 24 sinks | 24 | `eco-2` |
-| stage balance | 107 ps | 75.8 ps on the final database (the same on that of 1.0); 68.2 ps on the placed database of `route-8` | `eco-2`, `route-8` |
-| scan | 16 chains, shift simulation | 16 chains, 0 wrong bits | `eco-2` |
-| pins | syndrome west, correction east, clock NE, scan south | checked on the 1.0 floorplan; kept by the ECO | floorplan check, `signoff-6` |
+| placed cells | about 82,000 | 108,087 placed, 112,845 routed | `dataflow-7`, see `signoff/pending` |
+| outline | 1.6:1 at 63% | 1.60:1, 63% at the floorplan; core 272.268 x 170.100 um, die 274.428 x 172.260 um (47,273 um2, goal 47,300) | `route-8`, kept |
+| SLVT share | 28% of cells at most | 14.3% of the routed cells | `dataflow-7` |
+| lane latency | 10 cycles at most | 8 cycles (layer-3 flips), 6 in layers 1 and 2 | `make lane-latency` on the 1.1 RTL |
+| insertion delay, skew | 380 ps, 60 ps | 332.5 ps, 51.0 ps | `dataflow-7` |
+| static IR drop | 3% per rail | 2.36% VDD, 2.09% VSS | `signoff-8` |
+| broadcast fanout after cloning | 24 sinks | 24 | `dataflow-7` |
+| stage balance | 107 ps | 95.0 ps on the placed database, 88.0 ps on the final one | `dataflow-7` |
+| scan | 16 chains, shift simulation | 16 chains, stitched again for the new placement | `signoff-8` |
+| pins | syndrome west, correction east, clock NE, scan south | those of 1.1, from its final DEF, fixed | floorplan check, `signoff-8` |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
-| power | workload activity | 150.1 mW at TT on `test=workload` (memories estimated, see `signoff-6`) | `signoff-6` |
+| power | workload activity | 147.9 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated from their Liberty, see `signoff-8`; 1.1: 150.1 mW) | `signoff-8` |
 
 ## Status
 
-**Release 1.1** is the functional ECO of release 1.0 that stops each engine's
-edge store from reading while the engine waits for its next window. Release
-1.0 held the store enabled for reads at one address whenever an engine
-committed a window with an edge fetch still under way, so the idle block read
-both edge stores in every cycle (`activity-1`). The RTL fix holds the store's
-enable low while the engine is in `IDLE` or `COMMIT` and adds no register. It
-is applied to the frozen 1.0 layout as an ECO: eight gates are added to the
-1.0 final database by name, with every start cell locked, and only their nets
-are routed again (`eco-2`). The clock tree, pins and placement of 1.0 are
-unchanged, as sign-off's frozen check confirms, and the scan chains are those
-of 1.0, since the fix adds no register (the scan shift passes). Nothing
-changes at the pins (doc/integration.rst, section Release 1.1).
+**Release 1.2** places and routes the RTL of release 1.1 again, on a
+floorplan that follows the data flow, with half the hold cells or fewer. In
+releases 1.0 and 1.1 the lane array spread over the whole core and the X
+engine stood east of both roots, 100 um from its edge store, whose enable was
+1.1's worst path; and 6,517 hold cells, 5.5% of the cells, padded ends that
+already met hold (design review L8, L9). Release 1.2 gives the pre-decoder
+the west 162 um of the core and each engine a band between its memory column
+and its root, with the roots turned so that their address pins meet the
+correction port at the south end (floorplan note). Hold repair pads only the
+ends that miss, with the kit's delay cells, and puts the last cells on the
+short path's own branch. Against 1.1: 1,222 hold cells instead of 6,517,
+setup +37.2 ps in sign-off instead of +25.4 ps, hold +2.5 ps instead of
++7.6 ps, and 99.3 to 99.9% of each unit's registers in its region
+(`dataflow-7`).
 
-**Release 1.1 is commit `1e8f79c`, and the block is signed off on it.**
-`make signoff` from a clean checkout of that commit rebuilt release 1.0 to
-the final DEF of `route-8`, built the 1.1 layout of `eco-2` byte for byte,
-and ended in `SIGNOFF PASS` with 29 checks passed and our own checks passing
-(run `signoff-7`). The run with the release bars, `signoff run
-signoff/cistus_eco.toml --release`, on a second clean checkout of the same
-commit also ended in `SIGNOFF PASS`, with the lock compared. The run with
-`--record` that wrote the 1.1 figures is `signoff-6`.
+The outline, the ports and every pin are those of 1.1, taken from its final
+DEF, and the mean register arrival is within 8 ps of 1.1's. Several ports'
+slack moves by more than 10 ps, though every port meets the specification's
+budgets, so release 1.2 is not a drop-in for a chip that was closed on the
+1.1 models' slack (doc/integration.rst, section Release 1.2).
+
+**Release 1.2 is commit `6cfd132`, and the block is signed off on its layout.** `make
+signoff` from a clean checkout of `5c485ce`, which differs from the release
+commit only in where two settings are kept and in documents, rebuilt releases 1.0 and 1.1 to the final DEFs of
+`route-8` and `eco-2`, built the 1.2 layout of `dataflow-7` (final DEF
+`9ea806da...d955`, which `make release-1.2` of `6cfd132` checks), and ended
+in `SIGNOFF PASS` with 28 checks passed, the frozen check finding 0 changes
+in the ports, pins, pin order and outline of 1.1 (run `signoff-8`). That run
+wrote the 1.2 figures into `runs/signoff.csv` with `--record`.
+The run with the release bars on a clean checkout of `46ac96a`, beside the locked copy, passed 29 checks, the lock among them, but failed the record check, since the recorded rows were committed only in `6cfd132`; it has not been run again on `6cfd132` (`signoff-8`, section Release bars). CI (`.ci/run`) on a clean checkout of `46ac96a`
+with an empty home folder passed all 23 steps in 38 minutes, with that
+sign-off running beside it.
 
 What stays open does not fail a check, and stands in `signoff/pending` with
 its figure:
 
-* 109,018 placed and 118,133 routed cells against the requirements' estimate
+* 108,087 placed and 112,845 routed cells against the requirements' estimate
   of about 82,000 (specification, section Size),
+* the engines' state and address registers lie up to 95.9 um (state) and
+  159.9 um (root address registers) from their memories' address pins, against
+  50 um; three floorplans were tried (floorplan note, section Unit regions),
+* one hold cell lies on a path with under 50 ps of setup slack (41.3 ps),
 * four of the 30 drawn mutants survive, none of which changes the ports under
   legal inputs, the same four as in 1.0,
 * the bench's eleven runs take more than the 40 s that the sign-off asks for
-  when other checks run beside them (55 s in `signoff-6`).
+  when other checks run beside them.
+
+**Release 1.1** is commit `1e8f79c` (layout `eco-2`, sign-off runs `signoff-6`
+and `signoff-7`): the functional ECO of release 1.0 that stops each engine's
+edge store from reading while the engine waits for its next window. It stays
+buildable, and `make release-1.1` rebuilds its final DEF byte for byte.
 
 **Release 1.0** is commit `8e1ccd1` (layout `route-8`, sign-off runs
 `signoff-4` and `signoff-5`). It stays buildable from this repository, and
@@ -99,10 +122,11 @@ reason found after the freeze:
 * release 1.1: the edge store's enable is held low while its engine is idle
   or committing, from the review of release 1.0's activity figures. It is a
   patch in `eco/` on a copy of `rtl/`, which stays the 1.0 RTL, and the
-  layout change is an ECO on the 1.0 database (`eco-2`).
+  layout change is an ECO on the 1.0 database (`eco-2`). Release 1.2 keeps
+  that RTL and changes only the layout.
 
 The outline of the frozen RTL, a die of 274.428 by 172.260 um, is derived in
-the floorplan note, section Outline, and both releases keep it.
+the floorplan note, section Outline, and all three releases keep it.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 join.
@@ -112,12 +136,12 @@ join.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
-| `eco/` | the RTL change of release 1.1, a patch that the build applies to a copy of `rtl/` |
+| `eco/` | the RTL change of release 1.1, which release 1.2 keeps, a patch that the build applies to a copy of `rtl/` |
 | `macros/` | simulation models of the four SRAM macros and of the clock-gate cell, written from their LEF and Liberty views |
 | `model/` | Python reference model: network, union-find engines, packets, whole block, schedule; and the case generator |
-| `tb/`, `tests/` | the self-checking testbench, its generated cases (`tests/cases/`) and unit benches (`tests/unit/`) |
+| `tb/`, `tests/` | the self-checking testbench, its generated cases (`tests/cases/`), unit benches (`tests/unit/`) and bad inputs of our own checks (`tests/negative/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, pin, macro, power-grid, scan, placement, post-route ECO and functional ECO scripts (OpenROAD commands) |
+| `flow/` | floorplan, pin, macro, power-grid, scan, placement, post-route ECO and functional ECO scripts (OpenROAD commands); `dataflow.mk` and the `*_dataflow.tcl` scripts hold what release 1.2 changes |
 | `scripts/` | our own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
@@ -135,18 +159,21 @@ checkout creates it as a plain folder.
 
 ### Rebuilding each release
 
-Both releases build from this repository and the installed tools, on 8
+The three releases build from this repository and the installed tools, on 8
 layout threads (`NUM_CORES`), which the figures assume.
 
 | release | command | what it builds |
 |---|---|---|
 | 1.0 | `make release-1.0` | synthesis of `rtl/` through placement, clock tree, routing and the post-route ECO to the final DEF and GDS in `build/flow/`; fails unless the final DEF has the SHA-256 of `route-8` (`8007f035...69cc`) |
-| 1.1 | `make release-1.1` | release 1.0 as above, with its checksum compared before the ECO starts, then the patched RTL copy in `build/eco/rtl`, its synthesis (the ECO's equivalence reference), the functional ECO on the 1.0 final database, the post-route ECO stage and the final DEF and GDS in `build/eco/` |
+| 1.1 | `make release-1.1` | release 1.0 as above, then the patched RTL copy in `build/eco/rtl`, its synthesis (the equivalence reference of 1.1 and 1.2), the functional ECO on the 1.0 final database, the post-route ECO stage and the final DEF and GDS in `build/eco/`; fails unless the final DEF has the SHA-256 of `eco-2` (`bb7c518d...8464`) |
+| 1.2 | `make release-1.2` | release 1.1 as above, then the synthesis of the 1.1 RTL placed and routed again on the data-flow floorplan (`flow/dataflow.mk`), with every pin taken from the 1.1 final DEF, to the final DEF and GDS in `build/dataflow/`; fails unless the final DEF has the SHA-256 of `dataflow-7` (`9ea806da...d955`) |
 
-`make signoff` builds the release named by `RELEASE` (1.1 by default), runs
-the whole sign-off with its configuration (`signoff/cistus_eco.toml` for 1.1,
-`signoff/cistus.toml` for 1.0), then our own checks on that release's layout
-and RTL. `RELEASE=1.0` works for every target of our own checks.
+`make signoff` builds the release named by `RELEASE` (1.2 by default), runs
+the whole sign-off with its configuration (`signoff/cistus_dataflow.toml` for
+1.2, `signoff/cistus_eco.toml` for 1.1, `signoff/cistus.toml` for 1.0), then
+our own checks on that release's layout and RTL. `RELEASE=1.1` and
+`RELEASE=1.0` work for every target of our own checks, and `SIGNOFF_FLAGS`
+passes `--record` or `--release` to the sign-off command.
 
 ### Test command
 
@@ -154,21 +181,24 @@ CI runs exactly this:
 
     bash .ci/run
 
-It runs `signoff run signoff/cistus_eco.toml --only lock,design,bench,coverage,mutants`
-on the 1.1 RTL, the rebuild of release 1.0 with its checksum, the functional
-ECO of release 1.1 through GDS, sign-off's frozen and equivalence checks on
-the 1.1 layout, `signoff run --early` on the placed design, the floorplan
-and scan check, the stage-balance, clone-fanout and SLVT reports, the
-routed-design gate (router violations, setup at SS and hold at FF against
-`signoff/pending`), the clock tree report, the equivalence check of the
-routed netlist against the RTL, the scan shift, four-state reset and lane
-latency simulations, the unit benches, the sustained-arrival runs of the
-engine deadline, the clock-gate and memory activity of the workload, the
-hand-off views, the negative runs of our own checks, and the ECO on a damaged
-copy of the routed design. Our own checks there read release 1.1. On this
-machine the two releases take about 5 minutes to build and the whole script
-30 minutes, with all 20 steps passing (a clean checkout of `3d86941` with an
-empty home folder).
+It runs `signoff run signoff/cistus_dataflow.toml --only lock,design,bench,coverage,mutants`
+on the RTL of releases 1.1 and 1.2, the rebuilds of releases 1.0 and 1.1
+with their checksums, the layout of release 1.2 through GDS, sign-off's
+frozen and equivalence checks on the 1.2 layout, `signoff run --early` on its
+placed design, the floorplan and scan check, the stage-balance, clone-fanout
+and SLVT reports, the routed-design gate (router violations, setup at SS and
+hold at FF against `signoff/pending`), the clock tree report, the unit
+regions and hold-cell reports, the equivalence check of the routed netlist
+against the RTL, the scan shift, four-state reset and lane latency
+simulations, the unit benches, the sustained-arrival runs of the engine
+deadline, the clock-gate and memory activity of the workload, the hand-off
+views, the negative runs of our own checks, and the ECO on a damaged copy of
+the 1.0 routed design. Our own checks there read release 1.2.
+
+Releases 1.0 and 1.1 rebuild byte for byte, which the checksums show, so
+their sign-off results stand as recorded. Sign-off's frozen and equivalence
+checks of release 1.1, which CI ran while 1.1 was the release, moved to
+`make signoff RELEASE=1.1` (or `make ci-frozen RELEASE=1.1`).
 
 Other targets:
 
@@ -180,8 +210,10 @@ Other targets:
 | `make eco-functional`, `eco-layout`, `eco-final` | the stages of release 1.1: the functional ECO on the 1.0 final database (report in `build/flow/reports/asap7/cistus/eco/functional_eco.rpt`), the post-route ECO stage on its result, and the final report and GDS |
 | `make eco-negative` | the ECO on a copy of the routed design with cells on the worst paths and the most loaded buffers downsized and hold buffers taken out, which it must repair and route clean; its report with the change counts set to zero must fail the check that cells changed, and a router report with one violation must fail the stage |
 | `make picture`, `eco-picture` | pictures of the 1.0 placed and routed layout, and of the 1.1 layout with the ECO's nets |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back (`build/views-1.1`, or `build/views` with `RELEASE=1.0`) |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back (`build/views-1.2`, `build/views-1.1` with `RELEASE=1.1`, or `build/views` with `RELEASE=1.0`); `python3 scripts/compare_views.py OLD NEW` compares two releases' views |
 | `make checks`, `clock-tree`, `route-gate`, `worst-paths` | our own placed and routed design reports |
+| `make regions`, `hold-cells` | where each unit's registers lie against regions drawn from the macro positions, with the engines' distances to their memories' address pins; the hold cells by the kind of pin their chains end at, with area, delay, the setup slack through them and their causes at FF |
+| `make release-1.2`, `dataflow-place`, `dataflow-cts`, `dataflow-route`, `dataflow-eco`, `dataflow-final` | release 1.2 and its stages |
 | `make reset-sim`, `lane-latency`, `gate-activity`, `memory-activity`, `scan-shift` | our own simulations; `gate-activity` runs the workload with a probe on every clock gate against the specification, section Activity, and `memory-activity` adds probes on every memory port (no access while idle, no edge read outside a fetch) |
 | `make sustained-cases`, `deadline` | the sustained-arrival cases from the model, and the runs of the top bench on them with the deadline report |
 | `make unit-benches` | the unit benches of the front end, the hand-off rings and the root memories, on the RTL |
