@@ -35,11 +35,13 @@ CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
-# change, so a stage is redone for new content, never for a new date.
+# change, so a stage is redone for new content, never for a new date. The
+# hashes go to a file of this shell's own first, so that two make runs side by
+# side (CI runs some steps at once) never share it; a missing input fails.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1) && echo '$(2)'; } > $$tmp || { rm -f $$tmp; exit 1; }; \
+		if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))

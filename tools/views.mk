@@ -37,8 +37,8 @@ $(notdir $(VIEWS_ALL)): %: $(VIEWS_BUILD)/%
 # rewritten only when they change.
 define views_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1) && echo '$(2)'; } > $$tmp || { rm -f $$tmp; exit 1; }; \
+		if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 $(VIEWS_STAMPS)/ss $(VIEWS_STAMPS)/ff: FORCE
