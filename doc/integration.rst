@@ -456,4 +456,7 @@ interface:
 Release 1.0 is commit ``8e1ccd1``, and its whole sign-off run ``signoff-5``
 and the run with the release bars both ended in SIGNOFF PASS on the layout of
 ``route-8``. Release 1.1 is commit ``1e8f79c``, and its whole sign-off run
-``signoff-7`` ended in SIGNOFF PASS on the layout of ``eco-2``.
+``signoff-7`` ended in SIGNOFF PASS on the layout of ``eco-2``. Release 1.2 is
+commit ``6cfd132``, and its whole sign-off run ``signoff-8`` and the run with
+the release bars ``signoff-9`` ended in SIGNOFF PASS on the layout of
+``dataflow-7``.

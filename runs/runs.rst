@@ -11,7 +11,8 @@ generated and not edited. The stage-balance runs are recorded in
 ``checks-1`` to ``checks-3``.
 The engines' sustained-arrival runs are recorded in ``deadline-1``.
 The layouts of release 1.2 are ``dataflow-1`` to ``dataflow-7``, the release
-being ``dataflow-7``, and ``signoff-8`` records its whole sign-off.
+being ``dataflow-7``; ``signoff-8`` records its whole sign-off, and
+``signoff-9`` the run with the release bars on the release commit.
 The testbench's run time before and after it was made cheaper is recorded
 in ``bench-1``.
 
@@ -237,6 +238,15 @@ in ``bench-1``.
    * - signoff-8
      - 5c485ce
      - whole sign-off of release 1.2 from a clean checkout, ``SIGNOFF PASS``, 28 checks; our own checks passed
+     - +37.2
+     - 0.0
+     - +2.5
+     - as ``dataflow-7``
+     - 0
+     - 18,453
+   * - signoff-9
+     - 6cfd132
+     - release bars of release 1.2 from a clean checkout beside the locked copy, ``SIGNOFF PASS``, 30 checks, the lock and the record among them
      - +37.2
      - 0.0
      - +2.5

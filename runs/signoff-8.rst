@@ -75,6 +75,6 @@ and then ``signoff run signoff/cistus_dataflow.toml -j 4 --release``. It took
 Every other check passed, the lock among them, and the run's figures equal
 those of the run above. The record failed because the rows that the run above
 wrote were committed only after ``46ac96a``, in ``6cfd132``, which is
-therefore the release commit. The release bars were not run again on
-``6cfd132``: a release run takes every check (``--only`` is refused with
-``--release``), and there was no time left for another.
+therefore the release commit. The release bars were run again on a clean
+checkout of ``6cfd132`` and passed, 30 checks with the lock and the record
+(``signoff-9``).

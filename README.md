@@ -81,9 +81,11 @@ commit only in where two settings are kept and in documents, rebuilt releases 1.
 in `SIGNOFF PASS` with 28 checks passed, the frozen check finding 0 changes
 in the ports, pins, pin order and outline of 1.1 (run `signoff-8`). That run
 wrote the 1.2 figures into `runs/signoff.csv` with `--record`.
-The run with the release bars on a clean checkout of `46ac96a`, beside the locked copy, passed 29 checks, the lock among them, but failed the record check, since the recorded rows were committed only in `6cfd132`; it has not been run again on `6cfd132` (`signoff-8`, section Release bars). CI (`.ci/run`) on a clean checkout of `46ac96a`
-with an empty home folder passed all 23 steps in 38 minutes, with that
-sign-off running beside it.
+The run with the release bars on a clean checkout of `6cfd132`, beside the
+locked copy of the testbench and limits, ended in `SIGNOFF PASS` with 30
+checks passed, the lock and the record among them, and the same figures
+(run `signoff-9`). CI (`.ci/run`) on a clean checkout of `9165933`, with an
+empty home folder, passed all 24 steps in 19 minutes.
 
 What stays open does not fail a check, and stands in `signoff/pending` with
 its figure:
@@ -194,6 +196,16 @@ simulations, the unit benches, the sustained-arrival runs of the engine
 deadline, the clock-gate and memory activity of the workload, the hand-off
 views, the negative runs of our own checks, and the ECO on a damaged copy of
 the 1.0 routed design. Our own checks there read release 1.2.
+
+CI first stops if less than 40 GB are free under `build/` (a clean run
+fills about 14 GB; a CI run on a nearly full disk once failed three late
+steps on `No space left on device`). It then runs sign-off's checks of the
+sources and the engine deadline while the three releases are built, and the
+frozen, early and view checks side by side with the short checks; each step
+that runs beside others prints its own log, result and time when it is
+joined. If a release fails to build, the steps after it run one at a time.
+On a clean checkout of `9165933` with an empty home folder, CI passed all 24
+steps in 1,131 s (19 minutes; 38 minutes one step at a time on `46ac96a`).
 
 Releases 1.0 and 1.1 rebuild byte for byte, which the checksums show, so
 their sign-off results stand as recorded. Sign-off's frozen and equivalence
