@@ -199,7 +199,9 @@ the 1.0 routed design. Our own checks there read release 1.2.
 
 CI first stops if less than 40 GB are free under `build/` (a clean run
 fills about 14 GB; a CI run on a nearly full disk once failed three late
-steps on `No space left on device`). It then runs sign-off's checks of the
+steps on `No space left on device`); `CI_DISK_GB` sets the bound, and
+`CI_DISK_GB=100000 bash .ci/run` was seen to stop at once with
+`FAIL disk` and exit 1. It then runs sign-off's checks of the
 sources and the engine deadline while the three releases are built, and the
 frozen, early and view checks side by side with the short checks; each step
 that runs beside others prints its own log, result and time when it is
