@@ -84,8 +84,8 @@ wrote the 1.2 figures into `runs/signoff.csv` with `--record`.
 The run with the release bars on a clean checkout of `6cfd132`, beside the
 locked copy of the testbench and limits, ended in `SIGNOFF PASS` with 30
 checks passed, the lock and the record among them, and the same figures
-(run `signoff-9`). CI (`.ci/run`) on a clean checkout of `9165933`, with an
-empty home folder, passed all 24 steps in 19 minutes.
+(run `signoff-9`). CI (`.ci/run`) on a clean checkout of `bc19989`, with an
+empty home folder, passed all 24 steps in 16 minutes.
 
 What stays open does not fail a check, and stands in `signoff/pending` with
 its figure:
@@ -207,7 +207,9 @@ frozen, early and view checks side by side with the short checks; each step
 that runs beside others prints its own log, result and time when it is
 joined. If a release fails to build, the steps after it run one at a time.
 On a clean checkout of `9165933` with an empty home folder, CI passed all 24
-steps in 1,131 s (19 minutes; 38 minutes one step at a time on `46ac96a`).
+steps in 1,131 s (19 minutes, the last minutes of a sign-off run beside
+it), and on `bc19989` alone in 982 s (16 minutes); one step at a time it
+took 38 minutes on `46ac96a`.
 
 Releases 1.0 and 1.1 rebuild byte for byte, which the checksums show, so
 their sign-off results stand as recorded. Sign-off's frozen and equivalence
