@@ -1,6 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 set out_dir $::env(SYNTH_DIR)
+set top cistus
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -36,7 +40,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top cistus {*}$::env(SYNTH_SOURCES)
+read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
@@ -45,7 +49,7 @@ synthesize -effort medium -stages $out_dir/stages
 
 # RESULTS
 report_results
-write_netlist -flat $out_dir/cistus.v
+write_netlist -flat $out_dir/$top.v
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
