@@ -47,6 +47,7 @@ include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/dataflow.mk
+include tools/cistus48.mk
 
 # CHECKS
 ci:
