@@ -38,3 +38,70 @@ $(D48_SYNTH)/cistus48.v: $(D48_STAMPS)/synth
 		SYNTH_SDC=constraints/func.sdc SYNTH_SOURCES='$(D48_SOURCES)' \
 		$(GATESYN) tools/synth.tcl > $(D48_SYNTH)/synth.log 2>&1 || { tail -20 $(D48_SYNTH)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(D48_SYNTH)/synth.log
+
+# LAYOUT
+# The flow variant base of the design cistus48, in a work folder of its own,
+# with the options of release 1.2 (DATAFLOW_* in dataflow.mk).
+D48_FLOW := $(D48_BUILD)/flow
+D48_RESULTS := $(D48_FLOW)/results/asap7/cistus48/base
+D48_REPORTS := $(D48_FLOW)/reports/asap7/cistus48/base
+D48_LOGS := $(D48_FLOW)/logs/asap7/cistus48/base
+D48_CONFIG := $(D48_ROOT)/flow/cistus48.mk
+D48_SDC = $(FLOW_SDC) $(D48_ROOT)/flow/flow_dataflow.sdc
+D48_CTS_ARGS = $(DATAFLOW_CTS_ARGS)
+D48_HOLD_ARGS = $(DATAFLOW_HOLD_ARGS)
+
+ORFS_D48 = $(MAKE) --no-print-directory -C $(D48_FLOW) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(D48_CONFIG) FLOW_VARIANT=base WORK_HOME=$(D48_FLOW) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DATAFLOW_DONT_USE)' \
+	TRUNK_LAYERS_TCL=$(FLOW_ROOT)/tools/trunk_layers.tcl CTS_ARGS='$(D48_CTS_ARGS)' \
+	HOLD_REPAIR_ARGS='$(D48_HOLD_ARGS)' \
+	-o $(D48_RESULTS)/1_2_yosys.v -o $(D48_RESULTS)/1_2_yosys.sdc
+
+D48_FLOORPLAN_SCRIPTS = $(D48_CONFIG) $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl scan_swap.tcl \
+	macros_cistus48.tcl macro_procs.tcl taps.tcl power_grid.tcl power_grid_cistus48.tcl)
+D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS) $(FLOW_ROOT)/flow/pins_cistus48.tcl
+D48_ROUTE_SCRIPTS = $(DATAFLOW_ROUTE_SCRIPTS)
+
+.PHONY: d48-floorplan d48-place d48-cts d48-route d48-eco d48-final
+
+$(D48_STAMPS)/floorplan: $(D48_SYNTH)/cistus48.v FORCE
+	$(call stamp,$(D48_SYNTH)/cistus48.v $(D48_SDC) $(D48_FLOORPLAN_SCRIPTS),$(DATAFLOW_DONT_USE))
+
+$(D48_STAMPS)/place: $(D48_STAMPS)/floorplan $(D48_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(D48_STAMPS)/floorplan $(D48_PLACE_SCRIPTS))
+
+$(D48_STAMPS)/cts: $(D48_STAMPS)/place $(D48_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(D48_STAMPS)/place $(CTS_SCRIPTS),$(D48_CTS_ARGS) $(D48_HOLD_ARGS))
+
+$(D48_STAMPS)/route: $(D48_STAMPS)/cts $(D48_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(D48_STAMPS)/cts $(D48_ROUTE_SCRIPTS))
+
+$(D48_STAMPS)/eco: $(D48_STAMPS)/route $(D48_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(D48_STAMPS)/route $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/hold_branch.tcl $(D48_SDC),$(D48_HOLD_ARGS))
+
+d48-floorplan: $(D48_RESULTS)/2_floorplan.odb
+
+$(D48_RESULTS)/2_floorplan.odb: $(D48_STAMPS)/floorplan
+	@mkdir -p $(D48_RESULTS)
+	cp $(D48_SYNTH)/cistus48.v $(D48_RESULTS)/1_2_yosys.v
+	cp $(FLOW_ROOT)/flow/flow_dataflow.sdc $(D48_RESULTS)/1_2_yosys.sdc
+	$(ORFS_D48) do-1_synth do-floorplan
+
+d48-place: $(D48_RESULTS)/3_place.odb $(D48_BUILD)/3_place.def
+
+$(D48_RESULTS)/3_place.odb: $(D48_STAMPS)/place | $(D48_RESULTS)/2_floorplan.odb
+	$(ORFS_D48) do-place
+
+d48-cts: $(D48_RESULTS)/4_cts.odb
+
+$(D48_RESULTS)/4_cts.odb: $(D48_STAMPS)/cts
+	$(ORFS_D48) do-cts
+
+d48-route: $(D48_RESULTS)/5_route.odb
+
+$(D48_RESULTS)/5_route.odb: $(D48_STAMPS)/route
+	$(ORFS_D48) do-route
+
+$(D48_BUILD)/3_place.def: $(D48_RESULTS)/3_place.odb
+	cd $(D48_FLOW) && PLACED_DB=$< PLACED_DEF=$@ $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(D48_BUILD)/write_def.log 2>&1
