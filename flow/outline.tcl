@@ -50,6 +50,7 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_target [expr {$total / $utilization}]
 set rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
+
 set height [expr {$rows * $row_height}]
 set sites [expr {round($core_target / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
@@ -57,13 +58,18 @@ set width [expr {$sites * $site_width}]
 # FROZEN OUTLINE
 # The outline was frozen with the RTL and is held in the sign-off limits
 # (die_area_um2). Later netlists only report their own derivation beside it,
-# so that a small RTL change cannot move the macros, pins and grid.
-set frozen_rows 630
-set frozen_sites 5042
+# so that a small RTL change cannot move the macros, pins and grid. A level
+# gives its own frozen rows and sites in OUTLINE_FROZEN, or "derived" before
+# its outline is frozen.
+set frozen {630 5042}
+if {[info exists ::env(OUTLINE_FROZEN)]} {
+    set frozen $::env(OUTLINE_FROZEN)
+}
 set derived_rows $rows
 set derived_sites $sites
-set rows $frozen_rows
-set sites $frozen_sites
+if {$frozen ne "derived"} {
+    lassign $frozen rows sites
+}
 set height [expr {$rows * $row_height}]
 set width [expr {$sites * $site_width}]
 

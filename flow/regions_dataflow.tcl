@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] place.tcl]
 
 # ENGINE REGIONS
 # Each engine's cells are kept in its band, from the far edge of its memory
-# column to its root's pin face. The global placer otherwise leaves a cluster
+# column or row to its root's pin face. The global placer otherwise leaves a cluster
 # of one engine behind the roots, where it landed early, and no later step
 # moves it through the macros. A cell belongs to the unit of the nearest
 # register or memory that it feeds, found level by level backwards from
@@ -46,14 +46,20 @@ foreach engine {x z} {
   if {[$block findRegion ${engine}_engine] ne "NULL"} continue
   set root [[$block findInst u_${engine}_engine.u_root_store.u_macro] getBBox]
   set edge [[$block findInst u_${engine}_engine.u_edge_store.u_macro] getBBox]
+  # An upright root has its band beside it over the core's height, a turned
+  # one above or below it over its own length.
   if {[$edge xMax] <= [$root xMin]} {
-    set band [list [$edge xMin] [$root xMin]]
+    set band [list [$edge xMin] [$core yMin] [$root xMin] [$core yMax]]
+  } elseif {[$edge xMin] >= [$root xMax]} {
+    set band [list [$root xMax] [$core yMin] [$edge xMax] [$core yMax]]
+  } elseif {[$edge yMin] >= [$root yMax]} {
+    set band [list [$root xMin] [$root yMax] [$root xMax] [$edge yMin]]
   } else {
-    set band [list [$root xMax] [$edge xMax]]
+    set band [list [$root xMin] [$edge yMax] [$root xMax] [$root yMin]]
   }
   set region [odb::dbRegion_create $block ${engine}_engine]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [lindex $band 0] [$core yMin] [lindex $band 1] [$core yMax]
+  odb::dbBox_create $region {*}$band
   set group [odb::dbGroup_create $region ${engine}_engine]
   set cells 0
   dict for {name unit} $owner {
@@ -76,10 +82,16 @@ if {[$block findRegion correction] eq "NULL"} {
   set root [[$block findInst u_z_engine.u_root_store.u_macro] getBBox]
   set column [[$block findInst u_z_engine.u_edge_store.u_macro] getBBox]
   set handoff [[$block findInst u_handoff.u_z_ring.u_macro] getBBox]
-  set top [expr {min([$column yMin], [$handoff yMin])}]
   set region [odb::dbRegion_create $block correction]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$root xMax] [$core yMin] [$core xMax] $top
+  if {[$root xMax] < [$column xMin]} {
+    set top [expr {min([$column yMin], [$handoff yMin])}]
+    odb::dbBox_create $region [$root xMax] [$core yMin] [$core xMax] $top
+  } else {
+    # Turned roots: between the two memory rows at the east end, as wide as a row
+    set x_column [[$block findInst u_x_engine.u_edge_store.u_macro] getBBox]
+    odb::dbBox_create $region [$x_column xMin] [$x_column yMax] [$core xMax] [$column yMin]
+  }
   set group [odb::dbGroup_create $region correction]
   set cells 0
   dict for {name unit} $owner {
