@@ -59,7 +59,7 @@ ORFS_D48 = $(MAKE) --no-print-directory -C $(D48_FLOW) -f $(FLOW_HOME)/Makefile 
 	-o $(D48_RESULTS)/1_2_yosys.v -o $(D48_RESULTS)/1_2_yosys.sdc
 
 D48_FLOORPLAN_SCRIPTS = $(D48_CONFIG) $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl scan_swap.tcl \
-	macros_cistus48.tcl macro_procs.tcl taps.tcl power_grid.tcl power_grid_cistus48.tcl)
+	macros_dataflow.tcl macro_procs.tcl taps.tcl power_grid.tcl)
 D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS) $(FLOW_ROOT)/flow/pins_cistus48.tcl
 D48_ROUTE_SCRIPTS = $(DATAFLOW_ROUTE_SCRIPTS)
 
@@ -105,3 +105,32 @@ $(D48_RESULTS)/5_route.odb: $(D48_STAMPS)/route
 
 $(D48_BUILD)/3_place.def: $(D48_RESULTS)/3_place.odb
 	cd $(D48_FLOW) && PLACED_DB=$< PLACED_DEF=$@ $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(D48_BUILD)/write_def.log 2>&1
+
+# ECO AFTER ROUTING
+d48-eco: $(D48_RESULTS)/5_eco.odb
+
+$(D48_RESULTS)/5_eco.odb: $(D48_STAMPS)/eco
+	$(call eco_run,$(D48_RESULTS)/5_route.odb,$(D48_REPORTS)/5_route_drc.rpt,$(D48_RESULTS)/5_eco,$(D48_REPORTS),base,$(ORFS_D48),$(D48_LOGS))
+	cp $(D48_RESULTS)/5_route.sdc $(D48_RESULTS)/5_eco.sdc
+
+$(D48_RESULTS)/5_eco.sdc $(D48_RESULTS)/5_eco.spef $(D48_REPORTS)/5_eco_drc.rpt $(D48_REPORTS)/5_eco.rpt: $(D48_RESULTS)/5_eco.odb ;
+
+# FINAL DATABASE, DEF AND GDS
+d48-final: $(D48_BUILD)/final.def $(D48_BUILD)/final.gds
+
+$(D48_RESULTS)/6_final.def: $(D48_RESULTS)/5_eco.odb
+	cp $(D48_RESULTS)/5_eco.odb $(D48_RESULTS)/6_1_fill.odb
+	cp $(D48_RESULTS)/5_eco.sdc $(D48_RESULTS)/6_1_fill.sdc
+	cp $(D48_RESULTS)/5_eco.sdc $(D48_RESULTS)/6_final.sdc
+	$(ORFS_D48) do-6_report elapsed
+
+$(D48_RESULTS)/6_final.gds: $(D48_RESULTS)/6_final.def
+	$(ORFS_D48) do-gds
+
+$(D48_RESULTS)/6_final.odb $(D48_RESULTS)/6_final.spef: $(D48_RESULTS)/6_final.def ;
+
+$(D48_BUILD)/final.def: $(D48_RESULTS)/6_final.def
+	cp $< $@
+
+$(D48_BUILD)/final.gds: $(D48_RESULTS)/6_final.gds
+	cp $< $@

@@ -136,13 +136,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
 # before and after. With nothing to repair the routed database is copied.
 # $(1) routed database, $(2) its router report, $(3) stem of the results,
 # $(4) folder of the reports, $(5) the flow variant (base by default),
-# $(6) the flow's command (that of release 1.0 by default)
+# $(6) the flow's command (that of release 1.0 by default), $(7) the flow's
+# log folder (that of the variant of cistus by default)
 define eco_run
-	@mkdir -p $(4) $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)
+	@mkdir -p $(4) $(or $(7),$(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base))
 	@start=$$(date +%s); \
 	$(or $(6),$(ORFS)) FLOW_VARIANT=$(or $(5),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(notdir $(3)) \
 		ECO_SOURCE=$(1) ECO_SOURCE_DRC=$(2) ECO_TARGET=$(3) ECO_REPORTS=$(4) > /dev/null \
-		|| { grep -E '^(eco|\[ERROR)' $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$(notdir $(3)).log; tail -5 $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$(notdir $(3)).log; exit 1; }; \
+		|| { grep -E '^(eco|\[ERROR)' $(or $(7),$(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base))/$(notdir $(3)).log; tail -5 $(or $(7),$(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base))/$(notdir $(3)).log; exit 1; }; \
 	for stage in source eco; do \
 		database=$(3).odb; parasitics=$(3).spef; \
 		if [ $$stage = source ]; then database=$(1); parasitics=$(3)_source.spef; fi; \
@@ -150,13 +151,13 @@ define eco_run
 			log=$(notdir $(3))_timing_$${stage}_$${corner}_$${mode}; \
 			$(or $(6),$(ORFS)) FLOW_VARIANT=$(or $(5),base) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$$log \
 				ECO_STAGE=$$stage ECO_CORNER=$$corner ECO_MODE=$$mode ECO_DB=$$database ECO_SPEF=$$parasitics > /dev/null \
-				|| { tail -5 $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$$log.log; exit 1; }; \
-			grep -h '^eco_timing:' $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$$log.log > /dev/null || { echo "no figures in $$log.log"; exit 1; }; \
+				|| { tail -5 $(or $(7),$(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base))/$$log.log; exit 1; }; \
+			grep -h '^eco_timing:' $(or $(7),$(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base))/$$log.log > /dev/null || { echo "no figures in $$log.log"; exit 1; }; \
 		done; done; \
 	done; \
 	{ cat $(4)/5_eco_changes.rpt; \
 	  for stage in source eco; do for corner in SS FF; do for mode in func flow shift; do \
-		grep -h '^eco_timing:' $(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base)/$(notdir $(3))_timing_$${stage}_$${corner}_$${mode}.log | sed 's/^eco_timing: //'; \
+		grep -h '^eco_timing:' $(or $(7),$(FLOW_BUILD)/logs/asap7/cistus/$(or $(5),base))/$(notdir $(3))_timing_$${stage}_$${corner}_$${mode}.log | sed 's/^eco_timing: //'; \
 	  done; done; done; \
 	  echo "stage_run_time_s $$(( $$(date +%s) - start ))"; } > $(4)/5_eco.rpt
 	@cat $(4)/5_eco.rpt
