@@ -28,6 +28,9 @@ lassign [size_of $handoff_x] handoff_width handoff_height
 # The Z column keeps 4 um from the east edge, room for the correction pins'
 # vias beside it, and the pre-decoder takes everything west of the X column.
 set engine_band 16.0
+if {[info exists ::env(ENGINE_BAND)]} {
+    set engine_band $::env(ENGINE_BAND)
+}
 set east_gap 4.0
 set z_column_east [expr {$core_right - $east_gap}]
 set z_face [expr {$z_column_east - $edge_width}]

@@ -51,6 +51,17 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_target [expr {$total / $utilization}]
 set rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
 
+# The root memories can only stand upright, since the router reaches their
+# pins only along M4 from outside the long edge. A core lower than a macro
+# takes the macro's height in whole rows, and the width keeps the utilization.
+set macro_height 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_height [expr {max($macro_height, [$master getHeight] / double($dbu))}]
+    }
+}
+set rows [expr {max($rows, int(ceil($macro_height / $row_height)))}]
 set height [expr {$rows * $row_height}]
 set sites [expr {round($core_target / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
@@ -85,6 +96,7 @@ puts $report [format "sizing in the floorplan repair  %10.0f um2" $sizing_area]
 puts $report [format "macros                          %10.0f um2" $macro_area]
 puts $report [format "total                           %10.0f um2" $total]
 puts $report [format "core at %.0f%%                     %10.0f um2" [expr {100 * $utilization}] $core_target]
+puts $report [format "tallest macro                   %10.3f um" $macro_height]
 puts $report [format "derived core %d rows by %d sites, %.0f um2" $derived_rows $derived_sites \
     [expr {$derived_rows * $row_height * $derived_sites * $site_width}]]
 puts $report [format "frozen core %d rows by %d sites, %.3f by %.3f um, ratio %.3f" $rows $sites $width $height [expr {$width / $height}]]

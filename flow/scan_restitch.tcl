@@ -6,9 +6,10 @@ set chain_count 16
 
 # Placement repair put buffers and inverters on some scan links and replaced
 # some port buffers, so a scan input is traced back through single-input
-# cells to the flop or the port that feeds it.
+# cells to the flop or the port that feeds it. A link from the reset
+# synchronizer's flop runs through the reset tree, 25 cells deep in cistus48.
 proc scan_source {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
         }
