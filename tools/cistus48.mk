@@ -58,9 +58,9 @@ ORFS_D48 = $(MAKE) --no-print-directory -C $(D48_FLOW) -f $(FLOW_HOME)/Makefile 
 	HOLD_REPAIR_ARGS='$(D48_HOLD_ARGS)' \
 	-o $(D48_RESULTS)/1_2_yosys.v -o $(D48_RESULTS)/1_2_yosys.sdc
 
-D48_FLOORPLAN_SCRIPTS = $(D48_CONFIG) $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl scan_swap.tcl \
+D48_FLOORPLAN_SCRIPTS = $(D48_CONFIG) $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins_frozen.tcl cistus48_pins.def scan_swap.tcl \
 	macros_dataflow.tcl macro_procs.tcl taps.tcl power_grid.tcl)
-D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS) $(FLOW_ROOT)/flow/pins_cistus48.tcl
+D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS)
 D48_ROUTE_SCRIPTS = $(DATAFLOW_ROUTE_SCRIPTS)
 
 .PHONY: d48-floorplan d48-place d48-cts d48-route d48-eco d48-final
@@ -134,3 +134,25 @@ $(D48_BUILD)/final.def: $(D48_RESULTS)/6_final.def
 
 $(D48_BUILD)/final.gds: $(D48_RESULTS)/6_final.gds
 	cp $< $@
+
+# PINS FROM THE FIRST PLACEMENT
+# The flow variant pins places the pins after global placement; its placed
+# DEF's pin section is written to flow/cistus48_pins.def, which is committed.
+D48_PINS_RESULTS := $(D48_FLOW)/results/asap7/cistus48/pins
+ORFS_D48_PINS = $(ORFS_D48) FLOW_VARIANT=pins -o $(D48_PINS_RESULTS)/1_2_yosys.v -o $(D48_PINS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: d48-pins
+
+d48-pins: $(D48_SYNTH)/cistus48.v
+	rm -rf $(D48_PINS_RESULTS)
+	@mkdir -p $(D48_PINS_RESULTS)
+	cp $(D48_SYNTH)/cistus48.v $(D48_PINS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_ROOT)/flow/flow_dataflow.sdc $(D48_PINS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_D48_PINS) do-1_synth do-floorplan do-place
+	cd $(D48_FLOW) && PLACED_DB=$(D48_PINS_RESULTS)/3_place.odb PLACED_DEF=$(D48_PINS_RESULTS)/3_place.def \
+		$(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl > $(D48_PINS_RESULTS)/write_def.log 2>&1
+	{ echo "# Pins of cistus48 as its first placement put them, written by make d48-pins"; \
+	  sed -n -e '/^VERSION /p' -e '/^DIVIDERCHAR /p' -e '/^BUSBITCHARS /p' -e '/^DESIGN /p' -e '/^UNITS /p' -e '/^DIEAREA /p' $(D48_PINS_RESULTS)/3_place.def; \
+	  sed -n '/^PINS /,/^END PINS/p' $(D48_PINS_RESULTS)/3_place.def; \
+	  echo "END DESIGN"; } > $(FLOW_ROOT)/flow/cistus48_pins.def
+	grep -c ' + PLACED ' $(FLOW_ROOT)/flow/cistus48_pins.def
