@@ -12,11 +12,18 @@ export SYNTH_NETLIST_FILES = $(CISTUS_ROOT)/build/cistus48/synth/cistus48.v
 # of the floorplan note (section Outline) and is frozen: 618 rows by 4,450
 # sites, a core of 240.300 by 166.860 um, as low as the root memories allow.
 export OUTLINE_FROZEN = 618 4450
-# The first layout places the pins after global placement, within the sides
-# that pins_cistus48.tcl gives them.
+# PINS
+# The first layout (flow variant pins, make d48-pins) places the pins after
+# global placement, within the sides that pins_cistus48.tcl gives them. Every
+# other layout reads them from cistus48_pins.def, written from that placement,
+# and fixes them (pins_frozen.tcl of release 1.2).
+ifeq ($(FLOW_VARIANT),pins)
 export FOOTPRINT_TCL =
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_cistus48.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+else
+export PIN_SOURCE_DEF = $(FLOW_DIR)/cistus48_pins.def
+endif
 
 # MACROS
 # The macros of release 1.2, upright, with the engine bands 0.2 um wider so
