@@ -1,5 +1,4 @@
 import argparse
-import functools
 import os
 import random
 import sys
@@ -718,7 +717,7 @@ def case_windows(seed):
 # other cases adds wrong flips from its random terms, so its residual holds
 # more defects than the raw events.
 
-def case_sustained(name, rate, silent, seed):
+def case_sustained(name, rate, silent, seed, interval=ARRIVAL_CYCLES):
     case = Case(name, seed)
     rng = case.random
     noise = Noise(rng, rate)
@@ -728,7 +727,7 @@ def case_sustained(name, rate, silent, seed):
     case.stalls(0)
     for _ in range(SUSTAINED_ROUNDS):
         case.send(round_packet(*noise.next()))
-        case.idle(ARRIVAL_CYCLES - 1)
+        case.idle(interval - 1)
     case.stalls(0)
     case.drain()
     case.idle(400)
@@ -747,13 +746,19 @@ CASES = {
     "density": (case_density, 9),
     "requant": (case_requant, 10),
     "windows": (case_windows, 11),
-    "sustained_05": (functools.partial(case_sustained, "sustained_05", 0.005, True), 13),
-    "sustained_10": (functools.partial(case_sustained, "sustained_10", 0.01, True), 14),
-    "sustained_20": (functools.partial(case_sustained, "sustained_20", 0.02, True), 17),
-    "sustained_30": (functools.partial(case_sustained, "sustained_30", 0.03, True), 18),
-    "network_05": (functools.partial(case_sustained, "network_05", 0.005, False), 15),
-    "network_10": (functools.partial(case_sustained, "network_10", 0.01, False), 16),
-    "network_10_heavy": (functools.partial(case_sustained, "network_10_heavy", 0.01, False), 14),
+}
+
+# name: error rate, silent network, seed
+SUSTAINED = {
+    "sustained_05": (0.005, True, 13),
+    "sustained_10": (0.01, True, 14),
+    "sustained_20": (0.02, True, 17),
+    "sustained_30": (0.03, True, 18),
+    "sustained_40": (0.04, True, 19),
+    "sustained_50": (0.05, True, 20),
+    "network_05": (0.005, False, 15),
+    "network_10": (0.01, False, 16),
+    "network_10_heavy": (0.01, False, 14),
 }
 
 
@@ -761,11 +766,25 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--interval", type=int, default=ARRIVAL_CYCLES,
+                        help=f"cycles from one round to the next in the sustained cases (default {ARRIVAL_CYCLES})")
     arguments = parser.parse_args()
+    names = arguments.names or sorted(CASES | SUSTAINED)
+    unknown = [name for name in names if name not in CASES and name not in SUSTAINED]
+    if unknown:
+        parser.error("no case " + ", ".join(unknown))
+    if arguments.interval != ARRIVAL_CYCLES and any(name in CASES for name in names):
+        parser.error("--interval paces only the sustained cases")
+    if arguments.interval < 1:
+        parser.error("--interval must be positive")
     os.makedirs(arguments.out, exist_ok=True)
-    for name in arguments.names or sorted(CASES):
-        build, seed = CASES[name]
-        case = build(seed)
+    for name in names:
+        if name in SUSTAINED:
+            rate, silent, seed = SUSTAINED[name]
+            case = case_sustained(name, rate, silent, seed, arguments.interval)
+        else:
+            build, seed = CASES[name]
+            case = build(seed)
         words = case.write(os.path.join(arguments.out, name + ".hex"))
         print(f"{name}: {len(case.commands)} commands, {len(case.epochs)} epochs, {words} words")
 

@@ -21,3 +21,13 @@ sustained-cases: $(SUSTAINED_FILES)
 
 $(SUSTAINED_FILES) &: $(CASE_SOURCES)
 	python3 model/gen_cases.py $(SUSTAINED_NAMES)
+
+# The derivative cistus48 takes a round every 2,100 cycles (1.5 us). Its
+# engines keep up with 3% at that pace, so 4% and 5% streams are added.
+D48_SUSTAINED_NAMES := $(SUSTAINED_NAMES) sustained_40 sustained_50
+D48_SUSTAINED_FILES := $(addprefix tests/cases/cistus48/,$(addsuffix .hex,$(D48_SUSTAINED_NAMES)))
+
+sustained-cases: $(D48_SUSTAINED_FILES)
+
+$(D48_SUSTAINED_FILES) &: $(CASE_SOURCES)
+	python3 model/gen_cases.py --interval 2100 --out tests/cases/cistus48 $(D48_SUSTAINED_NAMES)
