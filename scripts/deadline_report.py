@@ -6,12 +6,11 @@ import re
 import sys
 
 ROUND_INTERVAL = 1400
-DEADLINE = 11 * ROUND_INTERVAL
+COMMIT_ROUNDS = 11
 HANDOFF_ROUNDS = 64
 WINDOW_ROUNDS = 22
-BURST = (HANDOFF_ROUNDS - WINDOW_ROUNDS) * ROUND_INTERVAL - DEADLINE
 
-ENGINE = re.compile(r"^DEADLINE engine (\w) windows (\d+) mean (\d+) worst (\d+) \(window (-?\d+)\) over \d+ cycles (\d+)")
+ENGINE = re.compile(r"^DEADLINE engine (\w) windows (\d+) mean (\d+) worst (\d+) \(window (-?\d+)\) over (\d+) cycles (\d+)")
 HANDOFF = re.compile(r"^DEADLINE hand-off peak (\d+) of 64 rounds, full (\d+) cycles, (\d+) rounds written")
 RESIDUAL = re.compile(r"^DEADLINE residual defects X (\d+) Z (\d+)")
 HISTORY = re.compile(r"^DEADLINE history peak (\d+) of 256 rounds")
@@ -25,9 +24,9 @@ def read_log(path):
         for line in handle:
             line = line.rstrip("\n")
             if match := ENGINE.match(line):
-                name, windows, mean, worst, worst_window, late = match.groups()
+                name, windows, mean, worst, worst_window, deadline, late = match.groups()
                 result["engines"][name] = dict(windows=int(windows), mean=int(mean), worst=int(worst),
-                                               worst_window=int(worst_window), late=int(late))
+                                               worst_window=int(worst_window), deadline=int(deadline), late=int(late))
             elif match := WINDOW.match(line):
                 result["windows"][match.group(1)].append(int(match.group(3)))
             elif match := HANDOFF.match(line):
@@ -51,12 +50,12 @@ def read_log(path):
     return result
 
 
-def longest_run(cycles):
+def longest_run(cycles, deadline):
     """Largest excess over the deadline that a run of windows piles up, from an idle start."""
     backlog = 0
     worst = 0
     for length in cycles:
-        backlog = max(backlog + length - DEADLINE, 0)
+        backlog = max(backlog + length - deadline, 0)
         worst = max(worst, backlog)
     return worst
 
@@ -67,11 +66,22 @@ def main():
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--expect-fall", action="append", default=[],
                         help="a case whose residual outruns the engines, where syn_ready must fall")
+    parser.add_argument("--expect-over", action="append", default=[],
+                        help="a case whose mean window is over the deadline, with a backlog that the history still"
+                             " holds at the end of the run")
+    parser.add_argument("--interval", type=int, default=ROUND_INTERVAL,
+                        help=f"cycles from one offered round to the next (default {ROUND_INTERVAL})")
     arguments = parser.parse_args()
+    both = set(arguments.expect_fall) & set(arguments.expect_over)
+    if both:
+        parser.error("expected both to fall and to stay over the deadline: " + ", ".join(sorted(both)))
+    interval = arguments.interval
+    deadline = COMMIT_ROUNDS * interval
+    burst = (HANDOFF_ROUNDS - WINDOW_ROUNDS) * interval - deadline
 
     failed = False
-    print(f"deadline: {DEADLINE} cycles a window (11 rounds of {ROUND_INTERVAL}) on average; a hand-off of"
-          f" {HANDOFF_ROUNDS} rounds absorbs a backlog of {BURST} cycles over it")
+    print(f"deadline: {deadline} cycles a window ({COMMIT_ROUNDS} rounds of {interval}) on average; a hand-off of"
+          f" {HANDOFF_ROUNDS} rounds absorbs a backlog of {burst} cycles over it")
     print(f"{'case':17s} {'rounds':>6s} {'engine':>6s} {'defects':>7s} {'windows':>7s} {'mean':>6s} {'worst':>6s} {'late':>5s}"
           f" {'backlog':>7s} {'hand-off':>8s} {'history':>7s} {'falls':>5s}")
     for name in arguments.cases:
@@ -87,13 +97,21 @@ def main():
             print(f"FAIL {name}: the run did not end with its bench verdict and every figure (simulator exit {log['exit']})")
             failed = True
             continue
+        judged = {log["engines"][engine]["deadline"] for engine in log["engines"]}
+        if judged != {deadline}:
+            print(f"FAIL {name}: the monitor counted windows over {', '.join(map(str, sorted(judged)))} cycles,"
+                  f" not {deadline}")
+            failed = True
+            continue
         for engine in ("X", "Z"):
             figures = log["engines"][engine]
             defects = log["defects"][engine] / max(log["rounds"], 1)
             print(f"{name:17s} {log['rounds']:6d} {engine:>6s} {defects:7.2f} {figures['windows']:7d} {figures['mean']:6d}"
-                  f" {figures['worst']:6d} {figures['late']:5d} {longest_run(log['windows'][engine]):7d}"
+                  f" {figures['worst']:6d} {figures['late']:5d} {longest_run(log['windows'][engine], deadline):7d}"
                   f" {log['handoff']:8d} {log['history']:7d} {log['falls']:5d}")
         fell = log["falls"] > 0
+        over = [f"{engine} {log['engines'][engine]['mean']}" for engine in ("X", "Z")
+                if log["engines"][engine]["mean"] > deadline]
         if name in arguments.expect_fall:
             if fell:
                 print(f"{name}: syn_ready fell as expected, first at cycle {log['first_fall']}, low {log['low']} cycles")
@@ -102,6 +120,16 @@ def main():
                 failed = True
         elif fell or log["verdict"] != "PASS":
             print(f"FAIL {name}: syn_ready fell {log['falls']} times, low {log['low']} cycles")
+            failed = True
+        elif name in arguments.expect_over:
+            if over:
+                print(f"{name}: mean window over the deadline ({', '.join(over)}), syn_ready never fell,"
+                      f" history peak {log['history']} of 256 rounds")
+            else:
+                print(f"FAIL {name}: every mean window is within the deadline, over it expected")
+                failed = True
+        elif over:
+            print(f"FAIL {name}: mean window over the deadline ({', '.join(over)}) in a case that must keep up")
             failed = True
     print("FAIL deadline" if failed else "PASS deadline")
     return 1 if failed else 0

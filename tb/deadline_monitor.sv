@@ -1,3 +1,8 @@
+// Deadline monitor for sustained arrival, bound into the block under test.
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+
 // ENGINE WINDOWS
 module engine_watch #(
   parameter int Z_TYPE = 0
@@ -9,9 +14,8 @@ module engine_watch #(
   input logic commit_ready
 );
 
-  localparam longint unsigned ROUND_INTERVAL = 1400;
-  localparam longint unsigned DEADLINE = 11 * ROUND_INTERVAL;
-
+  longint unsigned round_interval;    // cycles between offered rounds, +round_interval
+  longint unsigned deadline;
   longint unsigned cycle;
   longint unsigned started;
   longint unsigned total;
@@ -23,6 +27,9 @@ module engine_watch #(
   string           name;
 
   initial begin
+    if (!$value$plusargs("round_interval=%d", round_interval))
+      round_interval = 1400;
+    deadline = 11 * round_interval;
     name = Z_TYPE ? "Z" : "X";
     cycle = 0;
     total = 0;
@@ -51,7 +58,7 @@ module engine_watch #(
           worst = length;
           worst_window = windows;
         end
-        if (length > DEADLINE)
+        if (length > deadline)
           late++;
         windows++;
         busy <= 1'b0;
@@ -61,7 +68,7 @@ module engine_watch #(
 
   final
     $display("DEADLINE engine %s windows %0d mean %0d worst %0d (window %0d) over %0d cycles %0d",
-             name, windows, windows ? total / longint'(windows) : 0, worst, worst_window, DEADLINE, late);
+             name, windows, windows ? total / longint'(windows) : 0, worst, worst_window, deadline, late);
 
 endmodule
 
@@ -214,7 +221,7 @@ bind syndrome_history history_watch u_history_watch (
   .stored (stored)
 );
 
-bind cistus ready_watch u_ready_watch (
+bind `CISTUS_TOP ready_watch u_ready_watch (
   .clk       (core_clk),
   .reset     (reset),
   .syn_ready (syn_ready)
