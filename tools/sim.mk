@@ -220,22 +220,105 @@ unit-benches:
 # thousands of rounds at the specified arrival interval. At a 3% error rate,
 # and with the test network whose wrong flips double the defects at 1%, the
 # residual outruns the engines, and syn_ready must fall there.
-DEADLINE_BUILD = $(SIM_BUILD)/deadline
-DEADLINE_CASES ?= sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10 network_10_heavy
-DEADLINE_FALLS ?= sustained_30 network_10_heavy
+# BLOCK=cistus48 runs the derivative: 48 lanes, a round every 2,100 cycles
+# (1.5 us) and its own cases. There the 4% stream and the heavy test network
+# stay just over the deadline, and the 256-round history holds their backlog
+# to the end of the run, so syn_ready must fall only at 5%.
+BLOCK ?= cistus
 DEADLINE_TIMEOUT ?= 1800
 
-deadline:
-	@mkdir -p $(DEADLINE_BUILD)
-	{ ls $(SIM_RTL) $(SIM_MODELS); echo $(SIM_ROOT)/tb/activity_tb.sv; echo $(SIM_ROOT)/tb/cistus_tb.sv; echo $(SIM_ROOT)/tb/deadline_monitor.sv; } > $(DEADLINE_BUILD)/files.f
-	cd $(SIM_ROOT) && for test in $(DEADLINE_CASES); do \
-		timeout $(DEADLINE_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) -f $(DEADLINE_BUILD)/files.f \
-			--top cistus_tb +test=$$test > $(DEADLINE_BUILD)/$$test.log 2>&1; \
-		echo "simulator exit $$?" >> $(DEADLINE_BUILD)/$$test.log; \
-	done
-	python3 $(SIM_ROOT)/scripts/deadline_report.py $(DEADLINE_BUILD) $(DEADLINE_CASES) \
-		$(addprefix --expect-fall ,$(DEADLINE_FALLS)) > $(DEADLINE_BUILD)/deadline.rpt 2>&1; \
+ifeq ($(BLOCK),cistus)
+DEADLINE_BUILD = $(SIM_BUILD)/deadline
+DEADLINE_SOURCES = $(SIM_RTL) $(SIM_MODELS)
+DEADLINE_CASES ?= sustained_05 sustained_10 sustained_20 sustained_30 network_05 network_10 network_10_heavy
+DEADLINE_FALLS ?= sustained_30 network_10_heavy
+DEADLINE_OVER ?=
+DEADLINE_OPTIONS =
+DEADLINE_REPORT_OPTIONS =
+DEADLINE_OTHER_INTERVAL = 2100
+else ifeq ($(BLOCK),cistus48)
+DEADLINE_RTL_DIR ?= $(SIM_ROOT)/build/cistus48/rtl
+DEADLINE_INTERVAL = 2100
+DEADLINE_BUILD = $(SIM_ROOT)/build/cistus48/deadline
+DEADLINE_SOURCES = $(DEADLINE_RTL_DIR)/*.sv $(SIM_MODELS)
+DEADLINE_CASES ?= sustained_05 sustained_10 sustained_20 sustained_30 sustained_40 sustained_50 network_05 network_10 \
+	network_10_heavy
+DEADLINE_FALLS ?= sustained_50
+DEADLINE_OVER ?= sustained_40 network_10_heavy
+DEADLINE_OPTIONS = -D CISTUS_TOP=cistus48 -D LANE_SITES=6 +cases=tests/cases/cistus48 +round_interval=$(DEADLINE_INTERVAL)
+DEADLINE_REPORT_OPTIONS = --interval $(DEADLINE_INTERVAL)
+DEADLINE_OTHER_INTERVAL = 1400
+DEADLINE_NEEDS = $(DEADLINE_RTL_DIR)/patched
+
+# The bench instantiates cistus until it takes its top from CISTUS_TOP. Until
+# then the derivative runs inside a wrapper of that name, and the monitor's
+# bind still finds cistus48 below it.
+ifeq ($(shell grep -c CISTUS_TOP $(SIM_ROOT)/tb/cistus_tb.sv),0)
+DEADLINE_WRAPPER = $(DEADLINE_BUILD)/cistus_wrapper.sv
+DEADLINE_PORTS = input logic core_clk, input logic core_rst_n, input logic syn_valid, output logic syn_ready, \
+	input logic [127:0] syn_data, output logic cor_valid, input logic cor_ready, output logic [127:0] cor_data, \
+	input logic scan_en, input logic [15:0] scan_in, output logic [15:0] scan_out
+endif
+else
+$(error BLOCK is cistus or cistus48, not $(BLOCK))
+endif
+
+DEADLINE_LOGS = $(addprefix $(DEADLINE_BUILD)/,$(addsuffix .log,$(DEADLINE_CASES)))
+
+.PHONY: $(DEADLINE_BUILD)/files.f $(DEADLINE_LOGS) deadline-negative
+
+# Each case is a target of its own, so make -j2 runs two side by side.
+deadline: $(DEADLINE_LOGS)
+	python3 $(SIM_ROOT)/scripts/deadline_report.py $(DEADLINE_BUILD) $(DEADLINE_CASES) $(DEADLINE_REPORT_OPTIONS) \
+		$(addprefix --expect-fall ,$(DEADLINE_FALLS)) $(addprefix --expect-over ,$(DEADLINE_OVER)) > $(DEADLINE_BUILD)/deadline.rpt 2>&1; \
 		status=$$?; cat $(DEADLINE_BUILD)/deadline.rpt; exit $$status
+
+$(DEADLINE_BUILD)/files.f: $(DEADLINE_NEEDS)
+	@mkdir -p $(DEADLINE_BUILD)
+	$(if $(DEADLINE_WRAPPER),printf 'module cistus ($(DEADLINE_PORTS));\n  cistus48 u_block (.*);\nendmodule\n' > $(DEADLINE_WRAPPER))
+	{ ls $(DEADLINE_SOURCES); $(if $(DEADLINE_WRAPPER),echo $(DEADLINE_WRAPPER);) echo $(SIM_ROOT)/tb/activity_tb.sv; \
+		echo $(SIM_ROOT)/tb/cistus_tb.sv; echo $(SIM_ROOT)/tb/deadline_monitor.sv; } > $@
+
+$(DEADLINE_LOGS): $(DEADLINE_BUILD)/%.log: $(DEADLINE_BUILD)/files.f
+	cd $(SIM_ROOT) && timeout $(DEADLINE_TIMEOUT) $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) -f $< \
+		--top cistus_tb +test=$* $(DEADLINE_OPTIONS) > $@ 2>&1; \
+		echo "simulator exit $$?" >> $@
+
+# The report on the last run's logs with wrong expectations, each of which must
+# fail with its own line for every case concerned.
+DEADLINE_NEGATIVE = $(DEADLINE_BUILD)/negative
+DEADLINE_KEEPS = $(filter-out $(DEADLINE_FALLS) $(DEADLINE_OVER),$(DEADLINE_CASES))
+DEADLINE_EXPECTED = $(addprefix --expect-fall ,$(DEADLINE_FALLS)) $(addprefix --expect-over ,$(DEADLINE_OVER))
+
+# wrong_report(name, report options)
+define wrong_report
+	-python3 $(SIM_ROOT)/scripts/deadline_report.py $(DEADLINE_BUILD) $(DEADLINE_CASES) $(2) \
+		> $(DEADLINE_NEGATIVE)/$(1).rpt 2>&1; echo "report exit $$?" >> $(DEADLINE_NEGATIVE)/$(1).rpt
+endef
+
+# report_caught(name, failure after the case name, cases)
+define report_caught
+	@missed=0; grep -q '^report exit 1$$' $(DEADLINE_NEGATIVE)/$(1).rpt || missed=1; \
+	for case in $(3); do grep -q "^FAIL $$case: $(2)" $(DEADLINE_NEGATIVE)/$(1).rpt || missed=1; done; \
+	if [ $$missed -eq 0 ]; then echo "negative deadline, $(1), $(2): failed as it should"; \
+	else echo "negative deadline, $(1), $(2): NOT CAUGHT, see $(DEADLINE_NEGATIVE)/$(1).rpt"; touch $(DEADLINE_NEGATIVE)/missed; fi
+endef
+
+deadline-negative:
+	@grep -q '^PASS deadline' $(DEADLINE_BUILD)/deadline.rpt \
+		|| { echo "FAIL no passing deadline report in $(DEADLINE_BUILD) to start from"; exit 1; }
+	rm -rf $(DEADLINE_NEGATIVE)
+	mkdir -p $(DEADLINE_NEGATIVE)
+	$(call wrong_report,keeps_up_as_falling,$(DEADLINE_REPORT_OPTIONS) $(DEADLINE_EXPECTED) $(addprefix --expect-fall ,$(DEADLINE_KEEPS)))
+	$(call report_caught,keeps_up_as_falling,syn_ready never fell,$(DEADLINE_KEEPS))
+	$(call wrong_report,keeps_up_as_over,$(DEADLINE_REPORT_OPTIONS) $(DEADLINE_EXPECTED) $(addprefix --expect-over ,$(DEADLINE_KEEPS)))
+	$(call report_caught,keeps_up_as_over,every mean window is within the deadline,$(DEADLINE_KEEPS))
+	$(call wrong_report,nothing_expected,$(DEADLINE_REPORT_OPTIONS))
+	$(call report_caught,nothing_expected,syn_ready fell,$(DEADLINE_FALLS))
+	$(if $(DEADLINE_OVER),$(call report_caught,nothing_expected,mean window over the deadline,$(DEADLINE_OVER)))
+	$(call wrong_report,other_interval,--interval $(DEADLINE_OTHER_INTERVAL) $(DEADLINE_EXPECTED))
+	$(call report_caught,other_interval,the monitor counted windows over,$(DEADLINE_CASES))
+	@test ! -e $(DEADLINE_NEGATIVE)/missed
 
 # NEGATIVE RUNS
 # Each check runs on a bad input and must report its own failure there. A run
