@@ -289,3 +289,64 @@ raw events. Its mean windows were 23,197 and 21,322 cycles, and ``syn_ready``
 first fell after about 930 rounds. How many flips such a network adds depends
 on its weights, so a deployed network's residual must be judged against the
 deadline in the same way.
+
+Rounds every 1.5 us
+~~~~~~~~~~~~~~~~~~~
+
+The derivative ``cistus48`` takes a round every 1.5 us, 2,100 cycles at
+1.40 GHz, with the same engines, hand-off and history. Its pre-decoder needs
+1,862 cycles a round, so, as above, only the arrival sets the deadline:
+
+    11 x 2,100 = 23,100 cycles
+
+The hand-off then absorbs a lone window of up to 42 x 2,100 = 88,200 cycles,
+and a run of slow windows whose excess over the deadline stays within 65,100
+cycles (31 round intervals). The history's 256 rounds hold another
+256 x 2,100 = 537,600 cycles of backlog before ``syn_ready`` falls.
+
+We ran the streams of the 1 us table on the ``cistus48`` RTL, offered every
+2,100 cycles (``make deadline BLOCK=cistus48``), and added streams at 4% and
+5%. A window's cycles do not depend on the interval. Every mean and worst
+window of the seven earlier streams equals that of the 1 us runs, and only
+the deadline moves.
+
+=====  ============  ==============  ==============  ========  ==========  =========  =======  =============
+rate   defects a     mean cycles     worst cycles    windows   largest     hand-off   history  ``syn_ready``
+       round, X, Z   X, Z            X, Z            over      backlog     peak       peak
+                                                     23,100
+=====  ============  ==============  ==============  ========  ==========  =========  =======  =============
+0.5%   1.64, 1.64    3,774, 3,849    15,662, 22,324  0, 0      0           32         1        never fell
+1%     3.23, 3.24    6,327, 6,440    17,466, 17,255  0, 0      0           30         1        never fell
+2%     6.20, 6.19    12,230, 12,395  26,286, 22,188  2, 0      3,186       34         1        never fell
+3%     8.93, 8.87    18,488, 18,576  32,002, 29,779  49, 49    8,902       37         1        never fell
+4%     11.25, 11.29  23,437, 23,623  32,662, 32,138  358, 402  373,476     64         160      never fell
+5%     13.46, 13.51  26,782, 27,066  37,219, 35,258  653, 653  grows       64         256      fell, first
+                                                                                               after about
+                                                                                               2,130 rounds
+=====  ============  ==============  ==============  ========  ==========  =========  =======  =============
+
+At 1.5 us the engines keep real time up to a 3% error rate. At 3% the mean
+window is 80% of the deadline and the largest backlog a seventh of what the
+hand-off absorbs. Between 3% and 4% the mean grows by about 5,000 cycles a
+percent, less than the 6,200 between 2% and 3%, so it meets the deadline near
+3.9%.
+
+At 4% both means are over the deadline, by 1.5% (X) and 2.3% (Z), more than
+three standard errors of the mean (about 100 cycles). The backlog grows by
+about 340 and 520 cycles a window, and the history held 160 rounds at the end
+of the 7,500 rounds, so ``syn_ready`` did not fall in the run. At the Z
+engine's rate the history would fill after about 12,700 rounds, and the
+bench's vector memory (32,768 words) holds no stream much longer than 7,500
+rounds. The check
+therefore takes 5% as the stream that must fall, and requires the 4% stream to
+end over the deadline without a fall.
+
+The test network's streams keep up at 0.5% and 1%, with hand-off peaks of 32
+and 33 rounds. The heavy one's X mean of 23,197 cycles is 0.4% over the
+deadline, within one standard error, and its history held at most 66 rounds.
+At 1.5 us that residual is at the deadline, and the check requires it to end
+over the deadline without a fall, as at 4%.
+
+Once the engines have caught up, the pre-decoder works off a backlog in the
+history with its 238 spare cycles a round (specification, section Derivative
+cistus48).
