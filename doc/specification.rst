@@ -368,3 +368,122 @@ release RTL give 102,733 cells after synthesis (23,926 registers) and 109,018
 placed, and the release layout holds 118,124 routed cells besides fill and
 taps (run ``route-8``). The planned size is corrected to about 109,000 placed
 cells; the run records give the measured count of each run.
+
+Derivative cistus48
+-------------------
+
+``cistus48`` is the block for a controller that sends a round every 1.5 us,
+2,100 cycles at 1.40 GHz. It is the RTL of release 1.1 at ``LANE_SITES`` = 6
+(48 lanes) under the top module ``cistus48``, made by a patch on a copy of
+that RTL. Ports, clock, modes, constraints, the 12 memories, the hand-off, the
+history and both engines are those of ``cistus``. Only the lane array
+changes, with 6 sites a pass and so ``P = 20`` passes a layer instead of 12.
+The sections above give
+``cistus`` at 10 sites, and where a figure follows from the pass count or the
+round interval, the table gives its value for ``cistus48``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cistus48``
+     - from
+   * - round interval
+     - 2,100 cycles (1.5 us)
+     - the controller
+   * - pre-decoder round
+     - 1,862 cycles
+     - schedule model; the testbench's ``test=workload`` measures 1,862
+       (``FIGURE round_cycles``)
+   * - spare cycles a round
+     - 238 (11.3% of the interval)
+     - 2,100 - 1,862
+   * - weight reads a round
+     - 1,600
+     - ``80 P``; the workload read 88,037 words, 1,600 for each of its 55
+       rounds and 37 for its swap
+   * - engine deadline, mean window
+     - 23,100 cycles
+     - 11 x 2,100
+   * - longest lone window
+     - 88,200 cycles
+     - 42 x 2,100, the hand-off rounds beyond a window
+   * - backlog over the deadline that the hand-off absorbs
+     - 65,100 cycles (31 intervals)
+     - 88,200 - 23,100
+   * - further backlog that the history absorbs
+     - 537,600 cycles (0.38 ms)
+     - 256 x 2,100
+   * - full history drained
+     - 2,003 intervals (3.0 ms)
+     - 256 x 1,862 / 238
+   * - synthesized cells, registers
+     - 79,899, 19,683
+     - synthesis of the derivative's RTL (``make d48-synth``)
+
+The round is the pre-decoder chapter's formula at ``S = 6`` (section Round
+cycles), which the schedule model computes. The bench measured it on the
+``cistus48`` RTL as the spacing of the X flip packets of the workload. The
+engines took 1,443 cycles a round over the same run, so the pre-decoder set
+the pace there, and it keeps 11.3% of each interval to work off a backlog.
+
+Once the hand-off is full, the pre-decoder stops and the history fills by one
+round an interval until ``syn_ready`` falls. When the engines have caught up,
+the pre-decoder works off ``2,100 / 1,862`` rounds an interval while one
+arrives, so the history shrinks by ``238 / 1,862`` of a round an interval.
+A full history of 256 rounds drains in
+
+    256 x 1,862 / 238 = 2,003 intervals = 3.0 ms
+
+This holds while the engines' mean window stays under 11 x 1,862 = 20,482
+cycles. Above that they set the pace, and the drain takes longer.
+
+The union-find chapter (section Deadline) derives the deadline and gives the
+sustained runs at 1.5 us. Their mean windows, from ``make deadline
+BLOCK=cistus48`` on 7,500 rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - mean window, X and Z
+     - ``syn_ready``
+   * - 0.5%, no flips
+     - 3,774, 3,849
+     - never fell
+   * - 1%, no flips
+     - 6,327, 6,440
+     - never fell
+   * - 2%, no flips
+     - 12,230, 12,395
+     - never fell
+   * - 3%, no flips
+     - 18,488, 18,576
+     - never fell
+   * - 4%, no flips
+     - 23,437, 23,623
+     - never fell, history peak 160 rounds
+   * - 5%, no flips
+     - 26,782, 27,066
+     - fell, first after about 2,130 rounds
+   * - 0.5%, test network
+     - 5,492, 7,154
+     - never fell
+   * - 1%, test network
+     - 7,835, 9,192
+     - never fell
+   * - 1%, test network of another seed
+     - 23,197, 21,322
+     - never fell, history peak 66 rounds
+
+With every detection event left to the engines, ``cistus48`` keeps real time
+up to a 3% error rate, where the mean window is 80% of the deadline. Near 4%
+the mean reaches the deadline. The backlog then grows slowly enough for the
+history to hold it through a 7,500-round run, and at 5% ``syn_ready`` falls.
+
+The derivative synthesizes to 79,899 cells with 19,683 registers, 21% fewer
+cells than the 101,726 of the same RTL at 10 sites (run ``eco-2``). The requirements expect
+about 38% fewer cells at 48 lanes than at the planned 96. Four sites fewer
+save about 5,700 cells each, while the 61,000 or so cells that do not scale
+with the site count stay (section Size), so the derivative sheds about a
+fifth of the block.
