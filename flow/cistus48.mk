@@ -27,8 +27,13 @@ endif
 
 # MACROS
 # The macros of release 1.2, upright, with the engine bands 0.2 um wider so
-# that the rows beside the hand-off and edge-store columns keep a tap.
+# that the rows beside the hand-off and edge-store columns keep a tap. The Z
+# column stands against the east edge, since the correction pins lie under it,
+# and the Z hand-off flush with that edge (macros_cistus48.tcl), so that no
+# stretch east of the column is left too narrow for rows.
 export ENGINE_BAND = 16.2
+export EAST_GAP = 0
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_cistus48.tcl
 
 # PLACEMENT
 # Those of release 1.2 (regions_dataflow.tcl), which place the bands by the

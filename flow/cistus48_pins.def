@@ -583,375 +583,375 @@ PINS 297 ;
     - core_rst_n + NET core_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 3036 ) N ;
+        + PLACED ( 42 8508 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 90684 42 ) N ;
+        + PLACED ( 90588 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25212 42 ) N ;
+        + PLACED ( 25116 42 ) N ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25308 42 ) N ;
+        + PLACED ( 25212 42 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25404 42 ) N ;
+        + PLACED ( 25308 42 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25500 42 ) N ;
+        + PLACED ( 25404 42 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25596 42 ) N ;
+        + PLACED ( 25500 42 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25692 42 ) N ;
+        + PLACED ( 25596 42 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25788 42 ) N ;
+        + PLACED ( 25692 42 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25884 42 ) N ;
+        + PLACED ( 25788 42 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 25980 42 ) N ;
+        + PLACED ( 25884 42 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26076 42 ) N ;
+        + PLACED ( 25980 42 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26172 42 ) N ;
+        + PLACED ( 26076 42 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26268 42 ) N ;
+        + PLACED ( 26172 42 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26364 42 ) N ;
+        + PLACED ( 26268 42 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26460 42 ) N ;
+        + PLACED ( 26364 42 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26556 42 ) N ;
+        + PLACED ( 26460 42 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 26652 42 ) N ;
+        + PLACED ( 26556 42 ) N ;
     - scan_out[0] + NET scan_out_port_0 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126492 42 ) N ;
+        + PLACED ( 130332 42 ) N ;
     - scan_out[10] + NET scan_out_port_10 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126684 42 ) N ;
+        + PLACED ( 130620 42 ) N ;
     - scan_out[11] + NET scan_out_port_11 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 125628 42 ) N ;
+        + PLACED ( 129468 42 ) N ;
     - scan_out[12] + NET scan_out_port_12 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126012 42 ) N ;
+        + PLACED ( 130236 42 ) N ;
     - scan_out[13] + NET scan_out_port_13 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126108 42 ) N ;
+        + PLACED ( 129948 42 ) N ;
     - scan_out[14] + NET scan_out_port_14 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 125436 42 ) N ;
+        + PLACED ( 129372 42 ) N ;
     - scan_out[15] + NET scan_out_port_15 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126396 42 ) N ;
+        + PLACED ( 130044 42 ) N ;
     - scan_out[1] + NET scan_out_port_1 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126588 42 ) N ;
+        + PLACED ( 130524 42 ) N ;
     - scan_out[2] + NET scan_out_port_2 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126300 42 ) N ;
+        + PLACED ( 130140 42 ) N ;
     - scan_out[3] + NET scan_out_port_3 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 125820 42 ) N ;
+        + PLACED ( 129852 42 ) N ;
     - scan_out[4] + NET scan_out_port_4 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126204 42 ) N ;
+        + PLACED ( 130428 42 ) N ;
     - scan_out[5] + NET scan_out_port_5 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 125916 42 ) N ;
+        + PLACED ( 129756 42 ) N ;
     - scan_out[6] + NET scan_out_port_6 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126780 42 ) N ;
+        + PLACED ( 130716 42 ) N ;
     - scan_out[7] + NET scan_out_port_7 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 126876 42 ) N ;
+        + PLACED ( 130812 42 ) N ;
     - scan_out[8] + NET scan_out_port_8 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 125724 42 ) N ;
+        + PLACED ( 129660 42 ) N ;
     - scan_out[9] + NET scan_out_port_9 + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 125532 42 ) N ;
+        + PLACED ( 129564 42 ) N ;
     - syn_data[0] + NET syn_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119388 ) N ;
+        + PLACED ( 42 118812 ) N ;
     - syn_data[100] + NET syn_data[100] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46716 ) N ;
+        + PLACED ( 42 48252 ) N ;
     - syn_data[101] + NET syn_data[101] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45564 ) N ;
+        + PLACED ( 42 47676 ) N ;
     - syn_data[102] + NET syn_data[102] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46332 ) N ;
+        + PLACED ( 42 47868 ) N ;
     - syn_data[103] + NET syn_data[103] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46524 ) N ;
+        + PLACED ( 42 48348 ) N ;
     - syn_data[104] + NET syn_data[104] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47292 ) N ;
+        + PLACED ( 42 48636 ) N ;
     - syn_data[105] + NET syn_data[105] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47388 ) N ;
+        + PLACED ( 42 48156 ) N ;
     - syn_data[106] + NET syn_data[106] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47196 ) N ;
+        + PLACED ( 42 48732 ) N ;
     - syn_data[107] + NET syn_data[107] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47676 ) N ;
+        + PLACED ( 42 49020 ) N ;
     - syn_data[108] + NET syn_data[108] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48444 ) N ;
+        + PLACED ( 42 49116 ) N ;
     - syn_data[109] + NET syn_data[109] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48060 ) N ;
+        + PLACED ( 42 48924 ) N ;
     - syn_data[10] + NET syn_data[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119772 ) N ;
+        + PLACED ( 42 118908 ) N ;
     - syn_data[110] + NET syn_data[110] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48348 ) N ;
+        + PLACED ( 42 49500 ) N ;
     - syn_data[111] + NET syn_data[111] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48732 ) N ;
+        + PLACED ( 42 49212 ) N ;
     - syn_data[112] + NET syn_data[112] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48252 ) N ;
+        + PLACED ( 42 49404 ) N ;
     - syn_data[113] + NET syn_data[113] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47004 ) N ;
+        + PLACED ( 42 49596 ) N ;
     - syn_data[114] + NET syn_data[114] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45084 ) N ;
+        + PLACED ( 42 62748 ) N ;
     - syn_data[115] + NET syn_data[115] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47772 ) N ;
+        + PLACED ( 42 48444 ) N ;
     - syn_data[116] + NET syn_data[116] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47484 ) N ;
+        + PLACED ( 42 48828 ) N ;
     - syn_data[117] + NET syn_data[117] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48156 ) N ;
+        + PLACED ( 42 48540 ) N ;
     - syn_data[118] + NET syn_data[118] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46236 ) N ;
+        + PLACED ( 42 47964 ) N ;
     - syn_data[119] + NET syn_data[119] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48828 ) N ;
+        + PLACED ( 42 49308 ) N ;
     - syn_data[11] + NET syn_data[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120444 ) N ;
+        + PLACED ( 42 120156 ) N ;
     - syn_data[120] + NET syn_data[120] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 51420 ) N ;
+        + PLACED ( 42 50172 ) N ;
     - syn_data[121] + NET syn_data[121] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 51324 ) N ;
+        + PLACED ( 42 50076 ) N ;
     - syn_data[122] + NET syn_data[122] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 51228 ) N ;
+        + PLACED ( 42 49980 ) N ;
     - syn_data[123] + NET syn_data[123] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 51132 ) N ;
+        + PLACED ( 42 49884 ) N ;
     - syn_data[124] + NET syn_data[124] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 51036 ) N ;
+        + PLACED ( 42 49788 ) N ;
     - syn_data[125] + NET syn_data[125] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50940 ) N ;
+        + PLACED ( 42 49692 ) N ;
     - syn_data[126] + NET syn_data[126] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45180 ) N ;
+        + PLACED ( 42 64476 ) N ;
     - syn_data[127] + NET syn_data[127] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45276 ) N ;
+        + PLACED ( 42 64572 ) N ;
     - syn_data[12] + NET syn_data[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119292 ) N ;
+        + PLACED ( 42 120060 ) N ;
     - syn_data[13] + NET syn_data[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120732 ) N ;
+        + PLACED ( 42 119292 ) N ;
     - syn_data[14] + NET syn_data[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120540 ) N ;
+        + PLACED ( 42 119676 ) N ;
     - syn_data[15] + NET syn_data[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120348 ) N ;
+        + PLACED ( 42 119772 ) N ;
     - syn_data[16] + NET syn_data[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45372 ) N ;
+        + PLACED ( 42 73596 ) N ;
     - syn_data[17] + NET syn_data[17] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120252 ) N ;
+        + PLACED ( 42 119100 ) N ;
     - syn_data[18] + NET syn_data[18] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123900 ) N ;
+        + PLACED ( 42 121692 ) N ;
     - syn_data[19] + NET syn_data[19] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121596 ) N ;
+        + PLACED ( 42 121980 ) N ;
     - syn_data[1] + NET syn_data[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121692 ) N ;
+        + PLACED ( 42 119580 ) N ;
     - syn_data[20] + NET syn_data[20] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119196 ) N ;
+        + PLACED ( 42 120348 ) N ;
     - syn_data[21] + NET syn_data[21] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121404 ) N ;
+        + PLACED ( 42 120540 ) N ;
     - syn_data[22] + NET syn_data[22] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123612 ) N ;
+        + PLACED ( 42 121788 ) N ;
     - syn_data[23] + NET syn_data[23] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119580 ) N ;
+        + PLACED ( 42 119868 ) N ;
     - syn_data[24] + NET syn_data[24] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121500 ) N ;
+        + PLACED ( 42 122844 ) N ;
     - syn_data[25] + NET syn_data[25] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119868 ) N ;
+        + PLACED ( 42 120732 ) N ;
     - syn_data[26] + NET syn_data[26] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120156 ) N ;
+        + PLACED ( 42 123420 ) N ;
     - syn_data[27] + NET syn_data[27] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121884 ) N ;
+        + PLACED ( 42 121020 ) N ;
     - syn_data[28] + NET syn_data[28] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119100 ) N ;
+        + PLACED ( 42 118428 ) N ;
     - syn_data[29] + NET syn_data[29] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120060 ) N ;
+        + PLACED ( 42 121308 ) N ;
     - syn_data[2] + NET syn_data[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119004 ) N ;
+        + PLACED ( 42 119196 ) N ;
     - syn_data[30] + NET syn_data[30] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123804 ) N ;
+        + PLACED ( 42 123132 ) N ;
     - syn_data[31] + NET syn_data[31] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121116 ) N ;
+        + PLACED ( 42 122364 ) N ;
     - syn_data[32] + NET syn_data[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123516 ) N ;
+        + PLACED ( 42 122652 ) N ;
     - syn_data[33] + NET syn_data[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122172 ) N ;
+        + PLACED ( 42 121212 ) N ;
     - syn_data[34] + NET syn_data[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122748 ) N ;
+        + PLACED ( 42 120828 ) N ;
     - syn_data[35] + NET syn_data[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122652 ) N ;
+        + PLACED ( 42 122172 ) N ;
     - syn_data[36] + NET syn_data[36] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121020 ) N ;
+        + PLACED ( 42 120636 ) N ;
     - syn_data[37] + NET syn_data[37] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122364 ) N ;
+        + PLACED ( 42 121116 ) N ;
     - syn_data[38] + NET syn_data[38] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -959,282 +959,282 @@ PINS 297 ;
     - syn_data[39] + NET syn_data[39] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121308 ) N ;
+        + PLACED ( 42 120252 ) N ;
     - syn_data[3] + NET syn_data[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119484 ) N ;
+        + PLACED ( 42 118524 ) N ;
     - syn_data[40] + NET syn_data[40] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123420 ) N ;
+        + PLACED ( 42 120924 ) N ;
     - syn_data[41] + NET syn_data[41] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122940 ) N ;
+        + PLACED ( 42 123324 ) N ;
     - syn_data[42] + NET syn_data[42] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123708 ) N ;
+        + PLACED ( 42 122748 ) N ;
     - syn_data[43] + NET syn_data[43] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123324 ) N ;
+        + PLACED ( 42 122076 ) N ;
     - syn_data[44] + NET syn_data[44] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122844 ) N ;
+        + PLACED ( 42 121884 ) N ;
     - syn_data[45] + NET syn_data[45] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123228 ) N ;
+        + PLACED ( 42 119964 ) N ;
     - syn_data[46] + NET syn_data[46] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123132 ) N ;
+        + PLACED ( 42 123036 ) N ;
     - syn_data[47] + NET syn_data[47] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122076 ) N ;
+        + PLACED ( 42 122460 ) N ;
     - syn_data[48] + NET syn_data[48] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 123036 ) N ;
+        + PLACED ( 42 121404 ) N ;
     - syn_data[49] + NET syn_data[49] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122460 ) N ;
+        + PLACED ( 42 123612 ) N ;
     - syn_data[4] + NET syn_data[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119964 ) N ;
+        + PLACED ( 42 118620 ) N ;
     - syn_data[50] + NET syn_data[50] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 122268 ) N ;
+        + PLACED ( 42 123804 ) N ;
     - syn_data[51] + NET syn_data[51] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121980 ) N ;
+        + PLACED ( 42 121596 ) N ;
     - syn_data[52] + NET syn_data[52] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121788 ) N ;
+        + PLACED ( 42 121500 ) N ;
     - syn_data[53] + NET syn_data[53] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 121212 ) N ;
+        + PLACED ( 42 123516 ) N ;
     - syn_data[54] + NET syn_data[54] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120924 ) N ;
+        + PLACED ( 42 123708 ) N ;
     - syn_data[55] + NET syn_data[55] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118908 ) N ;
+        + PLACED ( 42 118716 ) N ;
     - syn_data[56] + NET syn_data[56] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120828 ) N ;
+        + PLACED ( 42 122940 ) N ;
     - syn_data[57] + NET syn_data[57] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 120636 ) N ;
+        + PLACED ( 42 122268 ) N ;
     - syn_data[58] + NET syn_data[58] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 119676 ) N ;
+        + PLACED ( 42 123228 ) N ;
     - syn_data[59] + NET syn_data[59] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118812 ) N ;
+        + PLACED ( 42 123900 ) N ;
     - syn_data[5] + NET syn_data[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118716 ) N ;
+        + PLACED ( 42 119484 ) N ;
     - syn_data[60] + NET syn_data[60] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 74652 ) N ;
+        + PLACED ( 42 85884 ) N ;
     - syn_data[61] + NET syn_data[61] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 82812 ) N ;
+        + PLACED ( 42 88188 ) N ;
     - syn_data[62] + NET syn_data[62] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 80604 ) N ;
+        + PLACED ( 42 89052 ) N ;
     - syn_data[63] + NET syn_data[63] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 79932 ) N ;
+        + PLACED ( 42 90012 ) N ;
     - syn_data[64] + NET syn_data[64] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45468 ) N ;
+        + PLACED ( 42 82140 ) N ;
     - syn_data[65] + NET syn_data[65] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45660 ) N ;
+        + PLACED ( 42 82908 ) N ;
     - syn_data[66] + NET syn_data[66] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45756 ) N ;
+        + PLACED ( 42 82428 ) N ;
     - syn_data[67] + NET syn_data[67] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45852 ) N ;
+        + PLACED ( 42 81852 ) N ;
     - syn_data[68] + NET syn_data[68] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 45948 ) N ;
+        + PLACED ( 42 81468 ) N ;
     - syn_data[69] + NET syn_data[69] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46044 ) N ;
+        + PLACED ( 42 80892 ) N ;
     - syn_data[6] + NET syn_data[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118620 ) N ;
+        + PLACED ( 42 118332 ) N ;
     - syn_data[70] + NET syn_data[70] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46140 ) N ;
+        + PLACED ( 42 81276 ) N ;
     - syn_data[71] + NET syn_data[71] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46428 ) N ;
+        + PLACED ( 42 45660 ) N ;
     - syn_data[72] + NET syn_data[72] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46620 ) N ;
+        + PLACED ( 42 45564 ) N ;
     - syn_data[73] + NET syn_data[73] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46812 ) N ;
+        + PLACED ( 42 46428 ) N ;
     - syn_data[74] + NET syn_data[74] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 46908 ) N ;
+        + PLACED ( 42 48060 ) N ;
     - syn_data[75] + NET syn_data[75] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47100 ) N ;
+        + PLACED ( 42 45180 ) N ;
     - syn_data[76] + NET syn_data[76] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47580 ) N ;
+        + PLACED ( 42 45084 ) N ;
     - syn_data[77] + NET syn_data[77] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47868 ) N ;
+        + PLACED ( 42 45372 ) N ;
     - syn_data[78] + NET syn_data[78] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 47964 ) N ;
+        + PLACED ( 42 45276 ) N ;
     - syn_data[79] + NET syn_data[79] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48540 ) N ;
+        + PLACED ( 42 45468 ) N ;
     - syn_data[7] + NET syn_data[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118524 ) N ;
+        + PLACED ( 42 119388 ) N ;
     - syn_data[80] + NET syn_data[80] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48636 ) N ;
+        + PLACED ( 42 45948 ) N ;
     - syn_data[81] + NET syn_data[81] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 48924 ) N ;
+        + PLACED ( 42 46140 ) N ;
     - syn_data[82] + NET syn_data[82] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49020 ) N ;
+        + PLACED ( 42 45756 ) N ;
     - syn_data[83] + NET syn_data[83] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49116 ) N ;
+        + PLACED ( 42 46524 ) N ;
     - syn_data[84] + NET syn_data[84] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49212 ) N ;
+        + PLACED ( 42 45852 ) N ;
     - syn_data[85] + NET syn_data[85] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49308 ) N ;
+        + PLACED ( 42 46044 ) N ;
     - syn_data[86] + NET syn_data[86] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49404 ) N ;
+        + PLACED ( 42 46332 ) N ;
     - syn_data[87] + NET syn_data[87] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49500 ) N ;
+        + PLACED ( 42 46236 ) N ;
     - syn_data[88] + NET syn_data[88] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49596 ) N ;
+        + PLACED ( 42 46620 ) N ;
     - syn_data[89] + NET syn_data[89] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49692 ) N ;
+        + PLACED ( 42 46812 ) N ;
     - syn_data[8] + NET syn_data[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118428 ) N ;
+        + PLACED ( 42 120444 ) N ;
     - syn_data[90] + NET syn_data[90] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49788 ) N ;
+        + PLACED ( 42 46716 ) N ;
     - syn_data[91] + NET syn_data[91] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49884 ) N ;
+        + PLACED ( 42 47196 ) N ;
     - syn_data[92] + NET syn_data[92] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 49980 ) N ;
+        + PLACED ( 42 47388 ) N ;
     - syn_data[93] + NET syn_data[93] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50076 ) N ;
+        + PLACED ( 42 47484 ) N ;
     - syn_data[94] + NET syn_data[94] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50172 ) N ;
+        + PLACED ( 42 46908 ) N ;
     - syn_data[95] + NET syn_data[95] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50268 ) N ;
+        + PLACED ( 42 47100 ) N ;
     - syn_data[96] + NET syn_data[96] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50364 ) N ;
+        + PLACED ( 42 47004 ) N ;
     - syn_data[97] + NET syn_data[97] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50460 ) N ;
+        + PLACED ( 42 47580 ) N ;
     - syn_data[98] + NET syn_data[98] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50556 ) N ;
+        + PLACED ( 42 47292 ) N ;
     - syn_data[99] + NET syn_data[99] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50652 ) N ;
+        + PLACED ( 42 47772 ) N ;
     - syn_data[9] + NET syn_data[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 118332 ) N ;
+        + PLACED ( 42 119004 ) N ;
     - syn_ready + NET syn_ready + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50748 ) N ;
+        + PLACED ( 42 63036 ) N ;
     - syn_valid + NET syn_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 50844 ) N ;
+        + PLACED ( 42 65436 ) N ;
 END PINS
 END DESIGN

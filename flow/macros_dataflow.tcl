@@ -32,6 +32,9 @@ if {[info exists ::env(ENGINE_BAND)]} {
     set engine_band $::env(ENGINE_BAND)
 }
 set east_gap 4.0
+if {[info exists ::env(EAST_GAP)]} {
+    set east_gap $::env(EAST_GAP)
+}
 set z_column_east [expr {$core_right - $east_gap}]
 set z_face [expr {$z_column_east - $edge_width}]
 set z_root_east [expr {$z_face - $engine_band}]
