@@ -38,3 +38,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_cistus48.tcl
 # PLACEMENT
 # Those of release 1.2 (regions_dataflow.tcl), which place the bands by the
 # roots and memory rows that they find.
+
+# HOLD
+# Sign-off read hold at FF 2.4 ps below the flow on cistus48-3 (+2.4 ps
+# against +4.8 ps), so the ECO stage repairs hold to 8 ps for the +5 ps that
+# the derivative aims at in sign-off.
+export ECO_HOLD_MARGIN = 8
