@@ -5,7 +5,6 @@ import re
 import sys
 from pathlib import Path
 
-TOP = "cistus"
 TESTBENCH = "reset_x_tb"
 
 # Enables that must be known whenever the clock runs
@@ -119,10 +118,11 @@ def module_probe(module, names):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: reset_probes.py RTL_DIR OUTPUT")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: reset_probes.py RTL_DIR OUTPUT [TOP]")
     rtl, output = Path(sys.argv[1]), Path(sys.argv[2])
-    top_text = strip_comments((rtl / f"{TOP}.sv").read_text())
+    top = sys.argv[3] if len(sys.argv) == 4 else "cistus"
+    top_text = strip_comments((rtl / f"{top}.sv").read_text())
     lane_sites = parameters(top_text, {})["LANE_SITES"]
     overrides = {"LANE_SITES": lane_sites, "PORTS": (lane_sites + 7) // 8}
 
@@ -162,7 +162,7 @@ def main():
 
     out += binds
     output.write_text("\n".join(out) + "\n")
-    print(f"reset_probes: {total} registers and enables in {len(binds)} modules")
+    print(f"reset_probes: {total} registers and enables in {len(binds)} modules, {top} at {lane_sites} lane sites")
 
 
 if __name__ == "__main__":

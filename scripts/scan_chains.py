@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 THRESHOLD = re.compile(r"(_ASAP7_75t_)(L|SL|SRAM)\b")
+LANE_SITE = re.compile(r"u_predecoder\.u_lanes\.g_site\[(\d+)\]\.")
 
 
 def usage():
@@ -205,6 +206,13 @@ def main():
     if doubled:
         faults.append(f"{len(doubled)} scan flops are on two chains, first {doubled[0]}")
 
+    # LANE SITES
+    sites = {int(match.group(1)) for name in design.cells for match in [LANE_SITE.search(name)] if match}
+    if not sites:
+        faults.append("no lane-site instances, the site count is unknown")
+    elif sites != set(range(len(sites))):
+        faults.append(f"lane-site instances of sites {sorted(sites)}, not 0 to {len(sites) - 1}")
+
     first_stages = reset_first_stage(design)
     if not first_stages:
         faults.append("no scan flop samples core_rst_n")
@@ -214,10 +222,11 @@ def main():
 
     # RESULTS
     with open(output / "chains.f", "w") as plusargs:
+        plusargs.write(f"+netlist_sites={len(sites)}\n")
         for index, (members, inversions, _) in enumerate(chains):
             plusargs.write(f"+chain_length_{index}={len(members)} +chain_invert_{index}={inversions % 2}\n")
     with open(output / "chains.rpt", "w") as report:
-        report.write(f"netlist {netlist}\n{len(flops)} scan flops, {len(assigns)} assigns\n")
+        report.write(f"netlist {netlist}\n{len(flops)} scan flops, {len(assigns)} assigns, {len(sites)} lane sites\n")
         report.write(f"reset synchronizer first stage {', '.join(first_stages) or 'not found'}\n\n")
         report.write("chain  length  inversions  polarity  state   last flop\n")
         for index, (members, inversions, whole) in enumerate(chains):

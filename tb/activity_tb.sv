@@ -1,10 +1,15 @@
 `timescale 1ns/1ps
 
+`ifndef LANE_SITES
+`define LANE_SITES 10
+`endif
+
 package activity;
 
-  // FIGURES AT LANE_SITES = 10
-  localparam int PASSES = 12;
+  // FIGURES FROM THE SITE COUNT
+  localparam int LANE_SITES = `LANE_SITES;
   localparam int SITES = 120;
+  localparam int PASSES = (SITES + LANE_SITES - 1) / LANE_SITES;
   localparam int ROUND_WEIGHT_READS = (72 + 8) * PASSES;
   localparam int SWAP_WEIGHT_READS = 27 + 10;
   localparam int WEIGHT_WORDS = 117;
@@ -32,6 +37,15 @@ package activity;
   bit gates_counted = 1'b0;
   longint unsigned gate_edges [OTHER_GATE + 1];
   longint unsigned idle_gate_edges;
+
+  // SITES SEEN AT THE LAYER-2 BANK
+  // A layer-2 pass writes one word a site in consecutive cycles, and the
+  // passes are 72 steps apart, so the longest run of writes is the site count.
+  int layer2_slot = -1;
+  longint unsigned layer2_writes;
+  int write_run;
+  int longest_run;
+  int rtl_sites = 0;                    // LANE_SITES of the RTL, where a probe can read it
 
   // PORT TRAFFIC SINCE THE LAST RESET
   longint unsigned rounds;
@@ -104,7 +118,40 @@ package activity;
            taken[4] == swap_packets;
   endfunction
 
+  function automatic void watch_layer2();
+    longint unsigned writes;
+    if (layer2_slot < 0)
+      for (int slot = 0; slot < memory_activity::instances; slot++)
+        if (memory_of(memory_activity::names[slot]) == LAYER2)
+          layer2_slot = slot;
+    if (layer2_slot < 0)
+      return;
+    writes = memory_activity::writes[layer2_slot];
+    write_run = writes > layer2_writes ? write_run + 1 : 0;
+    if (write_run > longest_run)
+      longest_run = write_run;
+    layer2_writes = writes;
+  endfunction
+
   // REPORT
+  function automatic int site_verdict();
+    int missed;
+    missed = 0;
+    $display("SITES elaborated %0d, from the longest run of layer-2 bank writes; %0d asked for", longest_run,
+             LANE_SITES);
+    if (rtl_sites != 0)
+      $display("SITES elaborated %0d, the RTL's LANE_SITES", rtl_sites);
+    if (longest_run != LANE_SITES) begin
+      $display("FAULT sites: %0d lane sites elaborated, %0d asked for", longest_run, LANE_SITES);
+      missed++;
+    end
+    if (rtl_sites != 0 && rtl_sites != LANE_SITES) begin
+      $display("FAULT sites: the RTL has LANE_SITES = %0d, %0d asked for", rtl_sites, LANE_SITES);
+      missed++;
+    end
+    return missed;
+  endfunction
+
   function automatic int compare(string name, longint unsigned measured, longint unsigned expected, bit at_least);
     bit met;
     met = at_least ? measured >= expected : measured == expected;
@@ -212,6 +259,9 @@ module activity_monitor (
     memory_activity::counting = 1'b0;
     memory_activity::idle = 1'b0;
     activity::clear();
+    activity::layer2_writes = 0;
+    activity::write_run = 0;
+    activity::longest_run = 0;
     samples = 2'b00;
     quiet_edges = 0;
   end
@@ -242,6 +292,7 @@ module activity_monitor (
 
   // The synchronized reset at an edge is core_rst_n as sampled two edges earlier
   always @(negedge clk) begin
+    activity::watch_layer2();
     activity::live = samples[1];
     if (!activity::live)
       activity::clear();

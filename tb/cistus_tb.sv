@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+
 module cistus_tb;
 
   localparam int DEPTH = 32768;
@@ -45,7 +49,7 @@ module cistus_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  cistus dut (
+  `CISTUS_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .syn_valid  (syn_valid),
@@ -120,6 +124,7 @@ module cistus_tb;
     $display("STEP cycle %0d: %0d edges in reset with syn_valid high, %0d with cor_ready high",
              cycle, reset_offers, reset_receives);
     faults += activity::verdict();
+    faults += activity::site_verdict();
     $display("SUMMARY test=%s cycles %0d accepted %0d delivered %0d mismatches %0d faults %0d",
              test_name, cycle, accepted, delivered, mismatches, faults);
     $display("FIGURE cycles %0d", cycle);

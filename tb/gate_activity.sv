@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+
 module gate_activity (
   input logic clk,
   input logic enable
@@ -28,4 +32,14 @@ module gate_activity (
 
 endmodule
 
+// SITE COUNT OF THE RTL
+module gate_sites (
+  input int sites
+);
+
+  initial #0 activity::rtl_sites = sites;
+
+endmodule
+
 bind ICGx2_ASAP7_75t_SL gate_activity u_activity (.clk(CLK), .enable(ENA));
+bind `CISTUS_TOP gate_sites u_gate_sites (.sites(LANE_SITES));

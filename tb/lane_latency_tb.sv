@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+`ifndef LANE_SITES
+`define LANE_SITES 10
+`endif
+
 module lane_latency_tb;
 
   localparam int DEPTH = 32768;
@@ -32,7 +39,7 @@ module lane_latency_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  cistus dut (
+  `CISTUS_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .syn_valid  (syn_valid),
@@ -346,6 +353,9 @@ module lane_latency_tb;
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
     load_vectors();
+    $display("SITES elaborated %0d, %0d asked for", dut.LANE_SITES, `LANE_SITES);
+    if (dut.LANE_SITES != `LANE_SITES)
+      fault($sformatf("%0d lane sites elaborated, %0d asked for", dut.LANE_SITES, `LANE_SITES));
 
     @(negedge core_clk);
     for (int index = 1; index <= stim_count; index++) begin

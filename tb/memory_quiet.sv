@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+
 package memory_quiet;
 
   localparam int MODELS = 4;
@@ -347,10 +351,13 @@ endmodule
 
 // VERDICT
 module memory_quiet_report (
-  input logic clk
+  input logic clk,
+  input int   sites
 );
 
   bit was_idle = 1'b0;
+
+  initial #0 activity::rtl_sites = sites;
 
   always @(posedge clk) begin
     if (memory_activity::counting && memory_activity::idle) begin
@@ -402,4 +409,4 @@ bind uf_engine edge_fetch_watch #(.Z_TYPE(Z_TYPE)) u_edge_fetch_watch (
   .commit_state (state == COMMIT)
 );
 
-bind cistus memory_quiet_report u_memory_quiet (.clk(core_clk));
+bind `CISTUS_TOP memory_quiet_report u_memory_quiet (.clk(core_clk), .sites(LANE_SITES));

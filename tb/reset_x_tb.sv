@@ -1,12 +1,22 @@
 `timescale 1ns/1ps
 
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+`ifndef LANE_SITES
+`define LANE_SITES 10
+`endif
+`ifndef ROUND_CYCLES
+`define ROUND_CYCLES 1196
+`endif
+
 module reset_x_tb;
 
   localparam real PERIOD_NS = 0.714;
   localparam int RESET_CYCLES = 16;     // the specified minimum
   localparam int IDLE_CYCLES = 32;
   localparam int SETTLE_EDGES = 3;      // the synchronizer's two stages and the reset itself
-  localparam int TRAFFIC_CYCLES = 1800; // the reset falls inside the second round
+  localparam int TRAFFIC_CYCLES = `ROUND_CYCLES + 604;  // in layer 2 of the second round
 
   // CLOCK AND PORTS
   logic         core_clk;
@@ -21,7 +31,7 @@ module reset_x_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  cistus dut (
+  `CISTUS_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .syn_valid  (syn_valid),
@@ -150,6 +160,10 @@ module reset_x_tb;
     data_notes = 0;
     in_reset = 1'b1;
     watching = 1'b0;
+
+    $display("SITES elaborated %0d, %0d asked for, %0d cycles a round", dut.LANE_SITES, `LANE_SITES, `ROUND_CYCLES);
+    if (dut.LANE_SITES != `LANE_SITES)
+      port_fault($sformatf("%0d lane sites elaborated, %0d asked for", dut.LANE_SITES, `LANE_SITES));
 
     wait (edges == SETTLE_EDGES);
     watching = 1'b1;

@@ -1,5 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef CISTUS_TOP
+`define CISTUS_TOP cistus
+`endif
+`ifndef LANE_SITES
+`define LANE_SITES 10
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -20,7 +27,7 @@ module scan_shift_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  cistus dut (
+  `CISTUS_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .syn_valid  (syn_valid),
@@ -57,8 +64,20 @@ module scan_shift_tb;
 
   initial begin
     int longest;
+    int sites;
     failed_chains = 0;
     longest = 0;
+
+    // The netlist's site count, from its lane-site instances
+    if (!$value$plusargs("netlist_sites=%d", sites))
+      sites = 0;
+    $display("SITES elaborated %0d, %0d asked for", sites, `LANE_SITES);
+    if (sites != `LANE_SITES) begin
+      $display("SCAN_SHIFT FAIL");
+      $error("%0d lane sites in the netlist, %0d asked for", sites, `LANE_SITES);
+      $finish;
+    end
+
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain]) ||
           !$value$plusargs($sformatf("chain_invert_%0d=%%d", chain), invert[chain])) begin
