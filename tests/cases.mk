@@ -1,14 +1,21 @@
 # TESTBENCH VECTORS
 CASE_NAMES := arrival backpressure config_swap density overrun requant reset_phase reset_ports reset_traffic windows workload
 CASE_FILES := $(addprefix tests/cases/,$(addsuffix .hex,$(CASE_NAMES)))
-CASE_SOURCES := model/gen_cases.py model/cistus.py model/packets.py model/network.py model/union_find.py
+D48_CASE_FILES := $(addprefix tests/cases/cistus48/,$(addsuffix .hex,$(CASE_NAMES)))
+CASE_SOURCES := model/gen_cases.py model/cistus.py model/packets.py model/network.py model/union_find.py model/schedule.py
 
-.PHONY: cases
+.PHONY: cases d48-cases
 
-cases: $(CASE_FILES)
+cases: $(CASE_FILES) $(D48_CASE_FILES)
 
 $(CASE_FILES) &: $(CASE_SOURCES)
 	python3 model/gen_cases.py $(CASE_NAMES)
+
+# The same cases for the derivative cistus48, timed for its round at six lane sites
+d48-cases: $(D48_CASE_FILES)
+
+$(D48_CASE_FILES) &: $(CASE_SOURCES)
+	python3 model/gen_cases.py --sites 6 --out tests/cases/cistus48 $(CASE_NAMES)
 
 # SUSTAINED ARRIVAL
 # Thousands of rounds at the specified interval, far beyond the bench's budget.
