@@ -189,6 +189,23 @@ own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
 $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log:
 	$(MAKE) --no-print-directory route-gate
 
+# DERIVATIVE CISTUS48
+# The design description of cistus48: its RTL copy and top, and the bench at
+# six lane sites on the cases timed for them.
+D48_CASES := tests/cases/cistus48
+
+d48-design: $(D48_BUILD)/design.json
+
+$(D48_BUILD)/design.json: design.json $(D48_RTL)/patched
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); cases = sys.argv[2]; \
+		d["top"] = "cistus48"; \
+		d["files"] = [f.replace("rtl/cistus.sv", "rtl/cistus48.sv").replace("rtl/", "build/cistus48/rtl/", 1) for f in d["files"]]; \
+		bench = d["bench"]; \
+		bench["defines"] = {"CISTUS_TOP": "cistus48", "LANE_SITES": "6"}; \
+		bench["data"] = [f.replace("tests/cases/", cases + "/") for f in bench["data"]]; \
+		bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]; \
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(D48_CASES) $@
+
 # SIGN-OFF
 # The whole run, then the project's own scripts. Each step runs even when an
 # earlier one fails, and the target fails if any did.
