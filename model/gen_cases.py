@@ -481,6 +481,9 @@ def case_backpressure(seed):
     return case
 
 
+ENGINE_ROUND_CYCLES = 3500  # the engines on the overrun's rounds, 3,498 at 10 sites and 3,664 at 6
+
+
 def case_overrun(seed, name="overrun", density=0.3):
     """Dense rounds that fill the hand-off, so that the engines hold the
     pre-decoder back. The pace bound lies 8.7% above the pre-decoder's round
@@ -488,12 +491,18 @@ def case_overrun(seed, name="overrun", density=0.3):
     the case must then fail its pace check."""
     case = Case(name, seed)
     rng = case.random
+
+    # The pre-decoder gains on the engines by 1 - R / E rounds a round, and
+    # at ten sites its lead fills the hand-off by round 70. A slower round
+    # fills it later, so the check and the rounds behind it move with it.
+    gain = ENGINE_ROUND_CYCLES - schedule.round_cycles(BUILT_SITES)
+    first = 70 * gain // (ENGINE_ROUND_CYCLES - schedule.round_cycles(case.sites))
     case.reset(20)
     case.load(silent_config())
     case.send(swap_packet())
-    send_rounds(case, 88, lambda: (random_bits(rng, density), random_bits(rng, density)))
-    case.drain(dense_windows=8)
-    case.pace(70, 85, stretched(1300, case.sites))
+    send_rounds(case, first + 18, lambda: (random_bits(rng, density), random_bits(rng, density)))
+    case.drain(dense_windows=8 + (first - 70) // 11)
+    case.pace(first, first + 15, stretched(1300, case.sites))
     case.idle(400)
     return case
 
