@@ -199,6 +199,7 @@ d48-design: $(D48_BUILD)/design.json
 $(D48_BUILD)/design.json: design.json $(D48_RTL)/patched
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); cases = sys.argv[2]; \
 		d["top"] = "cistus48"; \
+		d["flow"]["config"] = "flow/cistus48.mk"; \
 		d["files"] = [f.replace("rtl/cistus.sv", "rtl/cistus48.sv").replace("rtl/", "build/cistus48/rtl/", 1) for f in d["files"]]; \
 		bench = d["bench"]; \
 		bench["defines"] = {"CISTUS_TOP": "cistus48", "LANE_SITES": "6"}; \
