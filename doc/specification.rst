@@ -440,7 +440,7 @@ cycles. Above that they set the pace, and the drain takes longer.
 
 The union-find chapter (section Deadline) derives the deadline and gives the
 sustained runs at 1.5 us. Their mean windows, from ``make deadline
-BLOCK=cistus48`` on 7,500 rounds:
+LEVEL=cistus48`` on 7,500 rounds:
 
 .. list-table::
    :header-rows: 1

@@ -305,7 +305,7 @@ cycles (31 round intervals). The history's 256 rounds hold another
 256 x 2,100 = 537,600 cycles of backlog before ``syn_ready`` falls.
 
 We ran the streams of the 1 us table on the ``cistus48`` RTL, offered every
-2,100 cycles (``make deadline BLOCK=cistus48``), and added streams at 4% and
+2,100 cycles (``make deadline LEVEL=cistus48``), and added streams at 4% and
 5%. A window's cycles do not depend on the interval. Every mean and worst
 window of the seven earlier streams equals that of the 1 us runs, and only
 the deadline moves.

@@ -2,7 +2,7 @@ deadline-2
 ==========
 
 We ran the engine deadline of the derivative ``cistus48`` with
-``make -j2 deadline BLOCK=cistus48`` on the tree at ``7bba148``, two cases
+``make -j2 deadline BLOCK=cistus48`` (now ``LEVEL=cistus48``) on the tree at ``7bba148``, two cases
 side by side with four simulator threads each and seed 5. The RTL is
 ``build/cistus48/rtl`` (``make d48-rtl``), the RTL of release 1.1 at
 ``LANE_SITES`` = 6 under the top module ``cistus48``. Each case offers 7,500
@@ -136,7 +136,7 @@ The first falls are at the same cycles in both runs.
 Failing inputs
 --------------
 
-``make deadline-negative BLOCK=cistus48`` runs the report on these logs with
+``make deadline-negative LEVEL=cistus48`` runs the report on these logs with
 wrong expectations, and each run must fail on every case concerned:
 
 * every case that keeps up expected to fall, which gives, among others,
