@@ -404,3 +404,108 @@ cells (HB1 to HB4), which stay barred for every other step:
   short path's own first net, before the one load pin that the short path
   takes (``flow/hold_branch.tcl``).
 
+
+Derivative cistus48
+-------------------
+
+The derivative ``cistus48`` is the RTL of release 1.1 at six lane sites a pass
+(48 lanes), for 1.5 us rounds. It has the floorplan of release 1.2 on an
+outline of its own, derived from its own netlist.
+
+Outline
+~~~~~~~
+
+The rule of the section Outline, applied to the derivative's first synthesis
+(79,899 cells, 19,683 registers), gives:
+
+=====================================  ============
+item (areas in um2)                    cistus48
+=====================================  ============
+standard cells after synthesis         12,170
+SDFH over DFFHQN                       1,435
+sizing in the floorplan's repair       163
+standard cells with scan               13,768
+macros (12)                            11,496
+total                                  25,263
+core at 63%                            40,101
+=====================================  ============
+
+At 1.6:1 that core would be 586 rows (158.220 um) by 4,693 sites
+(253.422 um), lower than a root memory (166.6 um). The plan laid both roots
+turned along the north and south edges of the east part, pins facing inward,
+and we tried that first (``cistus48-1``). Every signal pin of the root and of
+the edge store is a 24 nm square on M4 under the macro's own M4 obstruction,
+which covers the whole macro. The router can enter such a pin only along an
+M4 track from outside the macro's edge, and on a turned macro the M4 tracks
+run along the pin edge instead of into it. With each turned macro moved by a
+few nanometres, so that every pin centre sat on a crossing of the M4 and M5
+tracks, global routing still found no access point for any of the 184 root
+pins and 278 edge-store pins, since a via from M5 needs M4 enclosure inside
+the obstruction. This is the failure of release 1.0's first plan (design
+review, finding L2, and ``route-1``) on the derivative's own floorplan. The
+hand-off register files, whose obstruction stops 0.1 um short of the pins,
+were reached turned.
+
+The roots must therefore stand upright, and the core must be at least as
+tall as a root. The stage now takes the height of the tallest macro, in whole
+rows, where the 1.6:1 height is lower, and keeps the width for 63%. For the
+derivative this gives 618 rows (166.860 um) by 4,450 sites (240.300 um), a
+ratio of 1.44:1 at 63.0%. The die is 242.460 by 169.020 um (40,981 um2). This
+outline is frozen for the derivative (``OUTLINE_FROZEN`` in its settings). The
+requirements' 1.6:1 cannot hold with upright roots below about 55%
+utilization (a core of 267 by 166.9 um), so we kept the utilization and the
+area and gave up the ratio. For ``cistus`` the rule changes nothing, since
+its 1.6:1 height (170.1 um) is above the roots'.
+
+Unit areas and macros
+~~~~~~~~~~~~~~~~~~~~~
+
+Unit areas come from the derivative's netlist after the scan swap, by the rule
+of the section Unit areas (``scripts/report_unit_areas.tcl`` on the floorplan
+of ``cistus48-3``). The cells fill 47.5% of the free core.
+
+=====================================  ==========  ========  ==============
+part                                   cells, um2  memories  width at 47.5%
+=====================================  ==========  ========  ==============
+pre-decoder                            10,387      4         \
+front end, history, residual           621         2         155.9 um
+X engine, with its hand-off ring       1,221       3         41.3 um
+Z engine, with its hand-off ring       1,183       3         40.8 um
+correction output, hand-off, reset     183         --        2.3 um
+=====================================  ==========  ========  ==============
+
+The engines are the same as in ``cistus``, and their memories alone are 37.1 um
+wide, so the east part is that of release 1.2, placed by the same script from
+the east edge. The pre-decoder part is 129.7 um wide instead of 162.2 um, and
+the pre-decoder fills it to about 57% before the tree. Three changes leave no
+stretch of the core without rows, other than under the macros and their 1 um
+halos and a 0.26 um strip above the roots:
+
+* The engine bands are 16.2 um wide instead of 16.0 um (``ENGINE_BAND``), so
+  that the rows beside the hand-off and edge-store columns keep 14 um and a
+  tap, where release 1.2 drops them.
+* The Z column stands against the east edge (``EAST_GAP`` = 0). Release 1.2
+  keeps 4 um there for the correction pins' vias, but those pins lie under
+  the column, which stands 20 um above the south edge, and the 4 um strip
+  beside the column (about 300 um2) had no rows.
+* The Z hand-off register file, half as wide as the edge store, stands flush
+  with the east edge (``flow/macros_cistus48.tcl``), so the 8.4 um beside it
+  joins the band's rows instead of a 12.4 um strip at the edge that is too
+  narrow for a tap (about 350 um2 in ``cistus48-3``).
+
+The pre-decoder part is then 133.7 um wide. The figure is the final layout of
+``cistus48-4``.
+
+.. image:: ../runs/cistus48-4.png
+   :width: 100%
+
+Pins
+~~~~
+
+The pins stand on the sides of ``cistus``: syndrome west between the history
+memories, correction east, clock 3 um under the north-east corner, scan south
+west of the east part. The first layout (flow variant ``pins``, ``make
+d48-pins``) placed them after global placement within those sides, and their
+section of its placed DEF is committed as ``flow/cistus48_pins.def``. Every
+later layout reads them from that file and fixes them, as release 1.2 does
+with the pins of release 1.1.

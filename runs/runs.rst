@@ -14,7 +14,10 @@ The layouts of release 1.2 are ``dataflow-1`` to ``dataflow-7``, the release
 being ``dataflow-7``; ``signoff-8`` records its whole sign-off, and
 ``signoff-9`` the run with the release bars on the release commit.
 The testbench's run time before and after it was made cheaper is recorded
-in ``bench-1``.
+in ``bench-1``, and the generic testbench on both levels in ``bench-2``.
+The derivative ``cistus48`` has the layouts ``cistus48-1`` to ``cistus48-5``
+and the whole sign-off runs ``signoff48-1`` onward; its engine deadline at
+1.5 us is recorded in ``deadline-2``.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +256,57 @@ in ``bench-1``.
      - as ``dataflow-7``
      - 0
      - 18,453
+   * - cistus48-1
+     - b64b6b2
+     - global routing: no access to the turned roots' and edge stores' pins
+     - +31.3 (placed)
+     - 0.0
+     - --
+     - --
+     - --
+     - --
+   * - cistus48-2
+     - f13ecc5
+     - GDS, upright roots, pins placed by the flow
+     - +36.9
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - --
+   * - cistus48-3
+     - 58a7cfb
+     - GDS, pins fixed
+     - +31.4
+     - 0.0
+     - +4.8
+     - 0
+     - 0
+     - 14,425
+   * - signoff48-1
+     - 6d8972d
+     - whole sign-off on ``cistus48-3``, ``SIGNOFF FAIL`` (testbench not yet generic)
+     - +38.3
+     - 0.0
+     - +2.4
+     - --
+     - 0
+     - 14,425
+   * - cistus48-4
+     - eb2678a
+     - GDS, rows beside the Z column
+     - +33.5
+     - 0.0
+     - +4.6
+     - 4 (global)
+     - 0
+     - 14,489
+   * - cistus48-5
+     - 4581d3f
+     - GDS, hold repaired to 8 ps
+     - +33.5
+     - 0.0
+     - +7.4
+     - as cistus48-4
+     - 0
+     - --
