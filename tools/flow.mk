@@ -49,22 +49,30 @@ SYNTH_SOURCES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 # LAYOUT UNDER CHECK
 # The project's reports and the equivalence check read the layout of
 # CHECK_VARIANT: base (release 1.0), eco (release 1.1, whose RTL and
-# synthesis are the patched copy under ECO_BUILD) or dataflow (release 1.2,
-# the same RTL and synthesis, with a copy of the synthesis in its own folder).
+# synthesis are the patched copy under ECO_BUILD), dataflow (release 1.2,
+# the same RTL and synthesis, with a copy of the synthesis in its own folder)
+# or cistus48 (the derivative, in its own work folder, cistus48.mk).
 CHECK_VARIANT ?= base
 ECO_BUILD ?= $(FLOW_ROOT)/build/eco
+CHECK_TOP = cistus
+CHECK_RESULTS = $(FLOW_BUILD)/results/asap7/cistus/$(CHECK_VARIANT)
+CHECK_RESULT_REPORTS = $(FLOW_BUILD)/reports/asap7/cistus/$(CHECK_VARIANT)
 ifeq ($(CHECK_VARIANT),eco)
 CHECK_HOME = $(ECO_BUILD)
 CHECK_SOURCES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(SYNTH_SOURCES)))
 else ifeq ($(CHECK_VARIANT),dataflow)
 CHECK_HOME = $(FLOW_ROOT)/build/dataflow
 CHECK_SOURCES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(SYNTH_SOURCES)))
+else ifeq ($(CHECK_VARIANT),cistus48)
+CHECK_HOME = $(FLOW_ROOT)/build/cistus48
+CHECK_SOURCES = $(D48_SOURCES)
+CHECK_TOP = cistus48
+CHECK_RESULTS = $(CHECK_HOME)/flow/results/asap7/cistus48/base
+CHECK_RESULT_REPORTS = $(CHECK_HOME)/flow/reports/asap7/cistus48/base
 else
 CHECK_HOME = $(FLOW_BUILD)
 CHECK_SOURCES = $(SYNTH_SOURCES)
 endif
-CHECK_RESULTS = $(FLOW_BUILD)/results/asap7/cistus/$(CHECK_VARIANT)
-CHECK_RESULT_REPORTS = $(FLOW_BUILD)/reports/asap7/cistus/$(CHECK_VARIANT)
 FLOW_SDC = $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl macro_procs.tcl taps.tcl power_grid.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,place.tcl scan_stitch.tcl repair_place.tcl)
@@ -244,19 +252,21 @@ else
 CHECK_DB = $(CHECK_RESULTS)/3_place.odb
 FLOORPLAN_RESULTS = $(CHECK_RESULTS)
 endif
-FLOORPLAN_PLAN = $(if $(filter dataflow,$(CHECK_VARIANT)),dataflow,first)
+FLOORPLAN_PLAN = $(if $(filter dataflow cistus48,$(CHECK_VARIANT)),dataflow,first)
+FLOORPLAN_CONFIG = $(if $(filter cistus48,$(CHECK_VARIANT)),flow/cistus48.mk,flow/config.mk)
+FLOORPLAN_LOGS = $(if $(filter cistus48,$(CHECK_VARIANT)),$(CHECK_HOME),$(FLOW_BUILD))
 TREE_DB = $(CHECK_RESULTS)/6_final.odb
 
 # CHECKS AND PICTURE
 # The floorplan is checked before placement and again once the chains are stitched.
 flow-check: $(FLOORPLAN_RESULTS)/3_place.odb
-	cd $(FLOW_ROOT) && CHECK_DB=$(FLOORPLAN_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk FLOOR_PLAN=$(FLOORPLAN_PLAN) \
-		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1 \
-		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_floorplan.log; exit 1; }
-	cd $(FLOW_ROOT) && CHECK_DB=$(FLOORPLAN_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk FLOOR_PLAN=$(FLOORPLAN_PLAN) \
-		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_placed.log 2>&1 \
-		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOW_BUILD)/check_placed.log; exit 1; }
-	grep -h '^check_floorplan' $(FLOW_BUILD)/check_floorplan.log $(FLOW_BUILD)/check_placed.log
+	cd $(FLOW_ROOT) && CHECK_DB=$(FLOORPLAN_RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOORPLAN_CONFIG) FLOOR_PLAN=$(FLOORPLAN_PLAN) \
+		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_LOGS)/check_floorplan.log 2>&1 \
+		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOORPLAN_LOGS)/check_floorplan.log; exit 1; }
+	cd $(FLOW_ROOT) && CHECK_DB=$(FLOORPLAN_RESULTS)/3_place.odb FLOW_CONFIG=$(FLOORPLAN_CONFIG) FLOOR_PLAN=$(FLOORPLAN_PLAN) \
+		$(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_LOGS)/check_placed.log 2>&1 \
+		|| { grep -E '^(FAIL|NOTE|check_floorplan)' $(FLOORPLAN_LOGS)/check_placed.log; exit 1; }
+	grep -h '^check_floorplan' $(FLOORPLAN_LOGS)/check_floorplan.log $(FLOORPLAN_LOGS)/check_placed.log
 
 picture: $(FLOW_BUILD)/3_place.png $(FLOW_BUILD)/final.png
 
@@ -285,9 +295,9 @@ $(EQUIVALENCE_DIR)/net.v: $(CHECK_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/write_n
 	PLACED_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
 
 # The reference keeps the clock gate and the memories as library cells.
-$(EQUIVALENCE_DIR)/ref.v: $(CHECK_HOME)/synth/cistus.v
+$(EQUIVALENCE_DIR)/ref.v: $(CHECK_HOME)/synth/$(CHECK_TOP).v
 	@mkdir -p $(@D)
-	cd $(FLOW_ROOT) && $(GATESYN) ref --top cistus --lib $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	cd $(FLOW_ROOT) && $(GATESYN) ref --top $(CHECK_TOP) --lib $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 		$(foreach macro,$(MACRO_LIBS),--lib $(PLATFORM_LIBS)/$(macro).lib) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/findings.txt -o $@ $(CHECK_SOURCES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
 		|| { tail -5 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
@@ -300,8 +310,8 @@ $(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/ref.v
 	{ echo "input_paths:"; \
 	  echo "  - ['equivalence/ref.v', 'equivalence/ref.v.boxes']"; \
 	  echo "  - ['equivalence/net.v', 'equivalence/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'cistus'"; \
-	  echo "verilog_design2_top: 'cistus'"; \
+	  echo "verilog_design1_top: '$(CHECK_TOP)'"; \
+	  echo "verilog_design2_top: '$(CHECK_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
