@@ -195,9 +195,22 @@ set from_corner [expr {[microns [expr {[$die yMax] - [$clock_box yMax]}]]}]
 check [expr {[edge_of $clock] eq "east" && $from_corner < 30}] [format "core_clk %.1f um from the north-east corner" $from_corner]
 
 # ROUTING LAYERS
-set settings [open $::env(FLOW_CONFIG)]
-set text [read $settings]
-close $settings
+# A variant's settings include those that it builds on, from the same folder.
+proc settings_text {path} {
+    set settings [open $path]
+    set text [read $settings]
+    close $settings
+    set expanded {}
+    foreach line [split $text \n] {
+        if {[regexp {^include \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> name]} {
+            lappend expanded [settings_text [file join [file dirname $path] $name]]
+        } else {
+            lappend expanded $line
+        }
+    }
+    join $expanded \n
+}
+set text [settings_text $::env(FLOW_CONFIG)]
 check [regexp -line {^export MAX_ROUTING_LAYER\s*=\s*M7\s*$} $text] "signal routing stops at M7 in the settings"
 check [regexp -line {^export MIN_ROUTING_LAYER\s*=\s*M[12]\s*$} $text] "signal routing starts at M1 or M2 in the settings"
 
