@@ -1,5 +1,6 @@
 set views $::env(VIEWS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
+set cell [expr {[info exists ::env(VIEWS_CELL)] ? $::env(VIEWS_CELL) : "cistus"}]
 set failed 0
 
 proc result {view verdict text} {
@@ -11,7 +12,7 @@ proc result {view verdict text} {
 # PORTS OF THE NETLIST
 # {direction name bits range}, from the module header of the hand-off netlist.
 set ports {}
-set netlist [open $views/cistus.v]
+set netlist [open $views/$cell.v]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $line -> direction msb lsb name]} {
     set bits [expr {$msb eq "" ? 1 : abs($msb - $lsb) + 1}]
@@ -25,6 +26,7 @@ set port_bits [tcl::mathop::+ {*}[lmap port $ports { lindex $port 2 }]]
 
 # A top that instantiates the block once, with a port for each of its ports.
 proc write_wrapper {top ports} {
+  global cell
   file mkdir [file dirname $top]
   set wrapper [open $top w]
   puts $wrapper "module views_top ([join [lmap port $ports { lindex $port 1 }] {, }]);"
@@ -32,7 +34,7 @@ proc write_wrapper {top ports} {
     lassign $port direction name bits range
     puts $wrapper "  $direction $range $name;"
   }
-  puts $wrapper "  cistus block ([join [lmap port $ports { format .%s(%s) [lindex $port 1] [lindex $port 1] }] {, }]);"
+  puts $wrapper "  $cell block ([join [lmap port $ports { format .%s(%s) [lindex $port 1] [lindex $port 1] }] {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
 }
@@ -55,14 +57,63 @@ proc port_slacks {} {
   return $found
 }
 
+# NAMES IN THE VIEWS
+# The design named in the header of a SPEF file, empty if it names none.
+proc spef_design {path} {
+  set design ""
+  set handle [open $path]
+  for {set count 0} {$count < 50 && [gets $handle line] >= 0} {incr count} {
+    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design]} { break }
+  }
+  close $handle
+  return $design
+}
+
+# The cells of a GDS file that no other cell places, from its STRNAME and
+# SNAME records.
+proc gds_top_cells {path} {
+  set handle [open $path rb]
+  set data [read $handle]
+  close $handle
+  set size [string length $data]
+  set defined {}
+  set placed {}
+  set offset 0
+  while {$offset + 4 <= $size} {
+    binary scan $data @${offset}SuSu length kind
+    if {$length < 4} { error "record of $length bytes at byte $offset" }
+    if {$kind == 0x0606 || $kind == 0x1206} {
+      set name [string trimright [string range $data [expr {$offset + 4}] [expr {$offset + $length - 1}]] \0]
+      if {$kind == 0x0606} { dict set defined $name 1 } else { dict set placed $name 1 }
+    } elseif {$kind == 0x0400} {
+      break
+    }
+    incr offset $length
+  }
+  lmap name [dict keys $defined] { if {[dict exists $placed $name]} continue; set name }
+}
+
+# The GDS names its top cells, and a constraints file the designs that it
+# sets current, none as a rule.
+proc view_names {path} {
+  if {[file extension $path] eq ".gds"} {
+    set top [gds_top_cells $path]
+    return [expr {[llength $top] ? $top : [list "no top cell"]}]
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  lsort -unique [lmap {match design} [regexp -all -inline -line {^\s*current_design\s+(\S+)} $text] { set design }]
+}
+
 switch $::env(VIEWS_PART) {
 
   lef {
     # ABSTRACT AGAINST THE DIE
-    set lef $views/cistus.lef
+    set lef $views/$cell.lef
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $lef
-    set master [[ord::get_db] findMaster cistus]
+    set master [[ord::get_db] findMaster $cell]
     set def [open $::env(VIEWS_DEF)]
     set die 0
     set def_units 0
@@ -72,7 +123,7 @@ switch $::env(VIEWS_PART) {
     }
     close $def
     if {$master eq "NULL"} {
-      result [file tail $lef] FAIL "no macro cistus"
+      result [file tail $lef] FAIL "no macro $cell"
     } elseif {!$die || $def_units == 0} {
       result [file tail $lef] FAIL "no die area in $::env(VIEWS_DEF)"
     } else {
@@ -96,8 +147,26 @@ switch $::env(VIEWS_PART) {
     # once, so that each clock-to-output is timed at the same slew and load at
     # both corners.
     define_corners ss ff
-    read_liberty -corner ss $views/cistus_ss.lib
-    read_liberty -corner ff $views/cistus_ff.lib
+    read_liberty -corner ss $views/${cell}_ss.lib
+    read_liberty -corner ff $views/${cell}_ff.lib
+
+    # Each model must hold the one cell, in a library named after it and the corner.
+    set misnamed {}
+    foreach corner {ss ff} {
+      set held [lmap lib_cell [get_lib_cells -quiet ${cell}_$corner/*] { get_name $lib_cell }]
+      if {$held ne [list $cell]} {
+        lappend misnamed ${cell}_$corner.lib
+        result ${cell}_$corner.lib FAIL "library ${cell}_$corner holds the cells {$held}, not $cell alone"
+      }
+    }
+    if {[llength $misnamed]} {
+      foreach corner {ss ff} {
+        if {"${cell}_$corner.lib" ni $misnamed} {
+          result ${cell}_$corner.lib FAIL "not timed, since [join $misnamed { and }] names another cell"
+        }
+      }
+      exit 1
+    }
     set top $views/check/views_top.v
     write_wrapper $top $ports
     read_verilog $top
@@ -139,28 +208,30 @@ switch $::env(VIEWS_PART) {
     foreach pin [get_pins block/*] {
       incr arcs [llength [get_timing_edges -from $pin]]
     }
-    result cistus_ss.lib [expr {[llength $outputs] > 0 ? "PASS" : "FAIL"}] \
+    result ${cell}_ss.lib [expr {[llength $outputs] > 0 ? "PASS" : "FAIL"}] \
       [format "read, %d arc sets, clock-to-output %.1f to %.1f ps over %d outputs" \
         $arcs $earliest(ss) $latest(ss) [llength $outputs]]
     if {[llength $outputs] == 0 || [llength $slower] > 0} {
-      result cistus_ff.lib FAIL [format "%d output arrivals not earlier than at SS: %s" \
+      result ${cell}_ff.lib FAIL [format "%d output arrivals not earlier than at SS: %s" \
         [llength $slower] [lrange $slower 0 4]]
     } else {
-      result cistus_ff.lib PASS [format "read, clock-to-output %.1f to %.1f ps, every output earlier than at SS, early and late" \
+      result ${cell}_ff.lib PASS [format "read, clock-to-output %.1f to %.1f ps, every output earlier than at SS, early and late" \
         $earliest(ff) $latest(ff)]
     }
   }
 
   copies {
     # COPIED VIEWS
-    set sources [list cistus.gds $::env(VIEWS_GDS) \
-      cistus_func.sdc $::env(CISTUS_ROOT)/constraints/func.sdc \
-      cistus_shift.sdc $::env(CISTUS_ROOT)/constraints/shift.sdc]
+    set sources [list $cell.gds $::env(VIEWS_GDS) \
+      ${cell}_func.sdc $::env(CISTUS_ROOT)/constraints/func.sdc \
+      ${cell}_shift.sdc $::env(CISTUS_ROOT)/constraints/shift.sdc]
     foreach {view source} $sources {
       if {![file exists $views/$view]} {
         result $view FAIL "missing"
       } elseif {[catch {exec cmp -s $views/$view $source}]} {
         result $view FAIL "differs from $source"
+      } elseif {[set named [view_names $views/$view]] ni [list "" [list $cell]]} {
+        result $view FAIL "names [join $named {, }], not $cell"
       } else {
         result $view PASS "equal to $source, [file size $source] bytes"
       }
@@ -184,13 +255,16 @@ switch $::env(VIEWS_PART) {
     foreach memory {fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64} {
       read_liberty $libs/$memory.lib
     }
-    if {[catch {read_verilog $views/cistus.v; link_design cistus} message]} {
-      result cistus.v FAIL "does not link: $message"
+    if {[catch {read_verilog $views/$cell.v; link_design $cell} message]} {
+      result $cell.v FAIL "does not link: $message"
     } else {
       set cells [llength [get_cells *]]
-      result cistus.v PASS "links at $corner, $cells cells, $port_bits port bits"
-      if {[catch {read_spef $views/cistus_$suffix.spef} message]} {
-        result cistus_$suffix.spef FAIL "not read: $message"
+      result $cell.v PASS "links at $corner, $cells cells, $port_bits port bits"
+      set design [spef_design $views/${cell}_$suffix.spef]
+      if {$design ne $cell} {
+        result ${cell}_$suffix.spef FAIL "names the design '$design', not $cell"
+      } elseif {[catch {read_spef $views/${cell}_$suffix.spef} message]} {
+        result ${cell}_$suffix.spef FAIL "not read: $message"
       } else {
         # A driver whose net has no load, such as an unused adder carry or
         # memory bit, carries no metal and needs no parasitics.
@@ -222,11 +296,11 @@ switch $::env(VIEWS_PART) {
         }
         set nets [llength [get_nets *]]
         if {![regexp {Found \d+ unannotated drivers} $text]} {
-          result cistus_$suffix.spef FAIL "no annotation report"
+          result ${cell}_$suffix.spef FAIL "no annotation report"
         } elseif {[llength $loaded] > 0} {
-          result cistus_$suffix.spef FAIL [format "%d drivers with loads unannotated: %s" [llength $loaded] [lrange $loaded 0 4]]
+          result ${cell}_$suffix.spef FAIL [format "%d drivers with loads unannotated: %s" [llength $loaded] [lrange $loaded 0 4]]
         } else {
-          result cistus_$suffix.spef PASS "read back on $nets nets, every loaded driver annotated ($dangling without loads)"
+          result ${cell}_$suffix.spef PASS "read back on $nets nets, every loaded driver annotated ($dangling without loads)"
 
           # PORTS OF THE ROUTED NETLIST
           # The block's own timing of its ports under the functional constraints,
@@ -288,7 +362,7 @@ switch $::env(VIEWS_PART) {
     }
 
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz
-    read_liberty $views/cistus_$suffix.lib
+    read_liberty $views/${cell}_$suffix.lib
     set top $views/check/views_top.v
     write_wrapper $top $ports
     read_verilog $top
