@@ -156,3 +156,21 @@ d48-pins: $(D48_SYNTH)/cistus48.v
 	  sed -n '/^PINS /,/^END PINS/p' $(D48_PINS_RESULTS)/3_place.def; \
 	  echo "END DESIGN"; } > $(FLOW_ROOT)/flow/cistus48_pins.def
 	grep -c ' + PLACED ' $(FLOW_ROOT)/flow/cistus48_pins.def
+
+# PLACEMENT WITHOUT REGIONS
+# The flow variant scattered places the base layout's floorplan without the
+# engine and correction regions (flow/cistus48_scattered.mk), so the region
+# report has a layout of this floorplan that must fail.
+D48_SCATTERED_RESULTS := $(D48_FLOW)/results/asap7/cistus48/scattered
+ORFS_D48_SCATTERED = $(ORFS_D48) DESIGN_CONFIG=$(D48_ROOT)/flow/cistus48_scattered.mk FLOW_VARIANT=scattered \
+	-o $(D48_SCATTERED_RESULTS)/1_2_yosys.v -o $(D48_SCATTERED_RESULTS)/1_2_yosys.sdc
+
+.PHONY: d48-scattered
+
+d48-scattered: $(D48_SCATTERED_RESULTS)/3_place.odb
+
+$(D48_SCATTERED_RESULTS)/3_place.odb: $(D48_RESULTS)/2_floorplan.odb $(D48_ROOT)/flow/cistus48_scattered.mk $(D48_PLACE_SCRIPTS)
+	rm -rf $(D48_SCATTERED_RESULTS)
+	@mkdir -p $(D48_SCATTERED_RESULTS)
+	cp $(D48_RESULTS)/1_2_yosys.v $(D48_RESULTS)/1_2_yosys.sdc $(D48_RESULTS)/2_floorplan.odb $(D48_RESULTS)/2_floorplan.sdc $(D48_SCATTERED_RESULTS)/
+	$(ORFS_D48_SCATTERED) do-place
