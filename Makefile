@@ -5,7 +5,33 @@
 # routed again along the data flow (the default), 1.1, the functional ECO on
 # the layout of 1.0, or 1.0 itself.
 RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+
+# LEVEL UNDER CHECK
+# LEVEL=cistus48 points the layout checks, the equivalence check and the views
+# at the derivative's layout (make d48-final) and sets RELEASE aside; the
+# default, cistus, judges the release named by RELEASE.
+LEVEL ?= cistus
+ifeq ($(LEVEL),cistus48)
+SIGNOFF_CONFIG := signoff/cistus48.toml
+CHECK_VARIANT := cistus48
+CHECK_REPORTS ?= build/checks-cistus48
+SCAN_DB ?= $(CURDIR)/build/cistus48/flow/results/asap7/cistus48/base/6_final.odb
+VIEWS_SOURCE ?= $(CURDIR)/build/cistus48/flow/results/asap7/cistus48/base
+VIEWS_BUILD ?= $(CURDIR)/build/views-cistus48
+VIEWS_CELL := cistus48
+RELEASE_BUILD := d48-final
+RELEASE_DESIGN := d48-design
+EARLY_OUT := build/signoff/early-cistus48
+EARLY_JOBS := 4
+# No open item of cistus48 is listed, so every miss of its checks fails.
+PENDING := /dev/null
+NEGATIVE_PLACED_DB = $(CHECK_RESULTS)/3_place.odb
+NEGATIVE_CONFIG := flow/cistus48.mk
+NEGATIVE_REGIONS_DB = $(D48_SCATTERED_RESULTS)/3_place.odb
+NEGATIVE_BUILD := d48-scattered
+else ifneq ($(LEVEL),cistus)
+$(error LEVEL is cistus or cistus48, not $(LEVEL))
+else ifeq ($(RELEASE),1.2)
 SIGNOFF_CONFIG := signoff/cistus_dataflow.toml
 CHECK_VARIANT := dataflow
 CHECK_REPORTS ?= build/checks-1.2
@@ -36,6 +62,11 @@ else
 $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+PENDING ?= signoff/pending
+NEGATIVE_PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
+NEGATIVE_CONFIG ?= flow/config.mk
+NEGATIVE_REGIONS_DB ?= $(FLOW_RESULTS)/6_final.odb
+NEGATIVE_BUILD ?=
 
 .PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate regions hold-cells own-checks own-negative signoff clean
 
@@ -62,10 +93,12 @@ ci-signoff: $(RELEASE_DESIGN)
 ci-frozen: $(RELEASE_BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only frozen,equiv --out build/signoff/ci-frozen
 
-EARLY_DEF = $(if $(filter 1.2,$(RELEASE)),$(DATAFLOW_BUILD)/3_place.def,$(FLOW_BUILD)/3_place.def)
+EARLY_DEF = $(if $(filter cistus48,$(LEVEL)),$(D48_BUILD)/3_place.def,$(if $(filter 1.2,$(RELEASE)),$(DATAFLOW_BUILD)/3_place.def,$(FLOW_BUILD)/3_place.def))
+EARLY_OUT ?= build/signoff/early
+EARLY_JOBS ?= 8
 
 early: $(EARLY_DEF) $(RELEASE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_JOBS) --early $< --out $(EARLY_OUT)
 
 check-floorplan: flow-check
 
@@ -110,7 +143,7 @@ route-gate: $(CHECK_RESULTS)/6_final.spef $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt
 		CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init \
 			scripts/report_routed_timing.tcl > $(CHECK_REPORTS)/routed_$$corner.log 2>&1 || exit 1; \
 	done
-	tclsh scripts/route_gate.tcl $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log signoff/pending
+	tclsh scripts/route_gate.tcl $(CHECK_RESULT_REPORTS)/5_eco_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log $(PENDING)
 
 # WORST PATHS
 # Short excerpts of the five worst setup paths at SS and hold paths at FF in
@@ -138,8 +171,8 @@ regions: $(CHECK_RESULTS)/6_final.odb
 	done; \
 	if [ $$status -ne 0 ]; then \
 		if cat $(CHECK_REPORTS)/regions_place.log $(CHECK_REPORTS)/regions_final.log | grep '^FAIL' | grep -v -q -E 'farther than|misses on'; then exit 1; fi; \
-		grep -q '^region_distances ' signoff/pending || { echo "FAIL distances missed and not listed in signoff/pending"; exit 1; }; \
-		echo "regions: the distance misses are listed in signoff/pending (region_distances)"; \
+		grep -q '^region_distances ' $(PENDING) || { echo "FAIL distances missed and not listed in $(PENDING)"; exit 1; }; \
+		echo "regions: the distance misses are listed in $(PENDING) (region_distances)"; \
 	fi
 
 # HOLD CELLS
@@ -157,8 +190,8 @@ hold-cells: $(CHECK_RESULTS)/6_final.spef
 	grep -h -E '^hold_cells: (found|kind|memory|lane|other reg|scan|combinational|clock-gate|total|setup slack below)' $(CHECK_REPORTS)/hold_cells_SS.log; \
 	if [ $$status -ne 0 ]; then \
 		if cat $(CHECK_REPORTS)/hold_cells_SS.log $(CHECK_REPORTS)/hold_cells_FF.log | grep '^FAIL' | grep -v -q 'on paths with less than 50 ps'; then exit 1; fi; \
-		grep -q '^hold_cells_setup ' signoff/pending || { echo "FAIL hold cells under 50 ps of setup slack and not listed in signoff/pending"; exit 1; }; \
-		echo "hold-cells: the hold cells under 50 ps of setup slack are listed in signoff/pending (hold_cells_setup)"; \
+		grep -q '^hold_cells_setup ' $(PENDING) || { echo "FAIL hold cells under 50 ps of setup slack and not listed in $(PENDING)"; exit 1; }; \
+		echo "hold-cells: the hold cells under 50 ps of setup slack are listed in $(PENDING) (hold_cells_setup)"; \
 	fi
 
 # BAD INPUTS
@@ -166,12 +199,13 @@ hold-cells: $(CHECK_RESULTS)/6_final.spef
 # that no row lists, the clock tree report on the placed design, which has no
 # tree yet, the placed-design reports with limits that the design cannot
 # meet (SLVT share 1%, stage spread 10 ps, 4 sinks, utilization 50%), the
-# region report on route-8, whose X engine stands east of the roots, and the
-# hold cell report with a limit of 100 cells.
-own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
+# region report on route-8, whose X engine stands east of the roots (for
+# cistus48, on its placement without regions), and the hold cell report with
+# a limit of 100 cells.
+own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log $(NEGATIVE_BUILD)
 	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(CHECK_REPORTS)/bad_drc.rpt
 	! tclsh scripts/route_gate.tcl $(CHECK_REPORTS)/bad_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log /dev/null
-	! CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl > $(CHECK_REPORTS)/bad_clock_tree.log 2>&1
+	! CHECK_DB=$(NEGATIVE_PLACED_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clock_tree.tcl > $(CHECK_REPORTS)/bad_clock_tree.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_clock_tree.log
 	! CHECK_LIMIT=0.01 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_slvt_share.tcl > $(CHECK_REPORTS)/bad_slvt_share.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_slvt_share.log
@@ -179,9 +213,9 @@ own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log
 	grep '^FAIL' $(CHECK_REPORTS)/bad_stage_balance.log
 	! CHECK_LIMIT=4 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clone_fanout.tcl > $(CHECK_REPORTS)/bad_clone_fanout.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_clone_fanout.log
-	! CHECK_LIMIT=0.5 CHECK_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(CHECK_SHELL) -exit -no_init scripts/check_floorplan.tcl > $(CHECK_REPORTS)/bad_utilization.log 2>&1
+	! CHECK_LIMIT=0.5 CHECK_DB=$(NEGATIVE_PLACED_DB) FLOW_CONFIG=$(NEGATIVE_CONFIG) $(CHECK_SHELL) -exit -no_init scripts/check_floorplan.tcl > $(CHECK_REPORTS)/bad_utilization.log 2>&1
 	grep '^FAIL utilization' $(CHECK_REPORTS)/bad_utilization.log
-	! CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_regions.tcl > $(CHECK_REPORTS)/bad_regions.log 2>&1
+	! CHECK_DB=$(NEGATIVE_REGIONS_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_regions.tcl > $(CHECK_REPORTS)/bad_regions.log 2>&1
 	grep '^FAIL x_engine has' $(CHECK_REPORTS)/bad_regions.log
 	! HOLD_CELLS_MAX=100 HOLD_CAUSES=0 CHECK_CORNER=SS CHECK_DB=$(TREE_DB) CHECK_SPEF=$(CHECK_RESULTS)/6_final.spef $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_hold_cells.tcl > $(CHECK_REPORTS)/bad_hold_cells.log 2>&1
 	grep '^FAIL .* hold cells, at most 100' $(CHECK_REPORTS)/bad_hold_cells.log
