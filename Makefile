@@ -68,7 +68,7 @@ NEGATIVE_CONFIG ?= flow/config.mk
 NEGATIVE_REGIONS_DB ?= $(FLOW_RESULTS)/6_final.odb
 NEGATIVE_BUILD ?=
 
-.PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate regions hold-cells own-checks own-negative signoff clean
+.PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate regions hold-cells correction-port rows own-checks own-negative signoff clean
 
 all: place
 
@@ -194,6 +194,24 @@ hold-cells: $(CHECK_RESULTS)/6_final.spef
 		echo "hold-cells: the hold cells under 50 ps of setup slack are listed in $(PENDING) (hold_cells_setup)"; \
 	fi
 
+# CORRECTION PORT
+# The distance from each cor_* output's driver and from cor_ready's farthest
+# load to the port's pin, on the final database, at most 20 um.
+correction-port: $(CHECK_RESULTS)/6_final.odb
+	@mkdir -p $(CHECK_REPORTS)
+	CHECK_DB=$< $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_correction_port.tcl > $(CHECK_REPORTS)/correction_port.log 2>&1; \
+		status=$$?; grep -E '^(correction_port|FAIL|PASS)' $(CHECK_REPORTS)/correction_port.log; \
+		grep -q '^PASS' $(CHECK_REPORTS)/correction_port.log && [ $$status -eq 0 ]
+
+# ROWS
+# Stretches of the core without rows, outside the macros and the halo that
+# the tap step keeps around them.
+rows: $(CHECK_RESULTS)/6_final.odb
+	@mkdir -p $(CHECK_REPORTS)
+	CHECK_DB=$< $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_rows.tcl > $(CHECK_REPORTS)/rows.log 2>&1; \
+		status=$$?; grep -E '^(rows|FAIL|PASS)' $(CHECK_REPORTS)/rows.log; \
+		grep -q '^PASS' $(CHECK_REPORTS)/rows.log && [ $$status -eq 0 ]
+
 # BAD INPUTS
 # Each of these runs must fail: the gate on a router report with one violation
 # that no row lists, the clock tree report on the placed design, which has no
@@ -234,6 +252,7 @@ OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree ro
 # 1.0 misses; the place of each unit's registers is judged from release 1.2 on.
 OWN_CHECKS += $(if $(filter 1.1 1.2,$(RELEASE)),memory-activity)
 OWN_CHECKS += $(if $(filter 1.2,$(RELEASE)),regions hold-cells)
+OWN_CHECKS += $(if $(filter cistus48,$(LEVEL)),correction-port rows)
 
 signoff: $(RELEASE_BUILD)
 	status=0; \
