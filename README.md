@@ -177,6 +177,17 @@ our own checks on that release's layout and RTL. `RELEASE=1.1` and
 `RELEASE=1.0` work for every target of our own checks, and `SIGNOFF_FLAGS`
 passes `--record` or `--release` to the sign-off command.
 
+### Derivative cistus48
+
+`make d48-final` builds the layout of the derivative `cistus48` in
+`build/cistus48/`. `LEVEL=cistus48` on the command line points our own layout
+checks, the equivalence check, `make early` and `make views` at that layout,
+with `signoff/cistus48.toml`, reports in `build/checks-cistus48` and views in
+`build/views-cistus48`; `RELEASE` is then not used. No open item of the
+derivative is listed, so a miss of the distance or hold-cell targets fails.
+`make d48-scattered` places its floorplan without the engine regions, the bad
+input of the region report in `make own-negative LEVEL=cistus48`.
+
 ### Test command
 
 CI runs exactly this:
@@ -226,12 +237,13 @@ Other targets:
 | `make eco-functional`, `eco-layout`, `eco-final` | the stages of release 1.1: the functional ECO on the 1.0 final database (report in `build/flow/reports/asap7/cistus/eco/functional_eco.rpt`), the post-route ECO stage on its result, and the final report and GDS |
 | `make eco-negative` | the ECO on a copy of the routed design with cells on the worst paths and the most loaded buffers downsized and hold buffers taken out, which it must repair and route clean; its report with the change counts set to zero must fail the check that cells changed, and a router report with one violation must fail the stage |
 | `make picture`, `eco-picture` | pictures of the 1.0 placed and routed layout, and of the 1.1 layout with the ECO's nets |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back (`build/views-1.2`, `build/views-1.1` with `RELEASE=1.1`, or `build/views` with `RELEASE=1.0`); `python3 scripts/compare_views.py OLD NEW` compares two releases' views |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and the mode SDC files, each read back and each naming the block (`build/views-1.2`, `build/views-1.1` with `RELEASE=1.1`, or `build/views` with `RELEASE=1.0`); `python3 scripts/compare_views.py OLD NEW` compares two releases' views; `views-name-negative` must fail on a model that names another cell |
 | `make checks`, `clock-tree`, `route-gate`, `worst-paths` | our own placed and routed design reports |
 | `make regions`, `hold-cells` | where each unit's registers lie against regions drawn from the macro positions, with the engines' distances to their memories' address pins; the hold cells by the kind of pin their chains end at, with area, delay, the setup slack through them and their causes at FF |
 | `make release-1.2`, `dataflow-place`, `dataflow-cts`, `dataflow-route`, `dataflow-eco`, `dataflow-final` | release 1.2 and its stages |
 | `make reset-sim`, `lane-latency`, `gate-activity`, `memory-activity`, `scan-shift` | our own simulations; `gate-activity` runs the workload with a probe on every clock gate against the specification, section Activity, and `memory-activity` adds probes on every memory port (no access while idle, no edge read outside a fetch) |
 | `make sustained-cases`, `deadline` | the sustained-arrival cases from the model, and the runs of the top bench on them with the deadline report |
 | `make unit-benches` | the unit benches of the front end, the hand-off rings and the root memories, on the RTL |
+| `make correction-port`, `rows` | the distance from each correction port's last cell to its pin (20 um at most), and the stretches of the core left without rows outside the macros and their halos |
 | `make own-checks` | all of our own checks |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off, then our own checks (`SIGNOFF_JOBS` sets the jobs, 4 by default) |
