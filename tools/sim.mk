@@ -17,8 +17,8 @@ SCAN_NETLIST ?= $(SIM_BUILD)/placed.v
 
 # LEVEL UNDER SIMULATION
 # cistus at ten lane sites by default, or the derivative cistus48 at six with
-# its own RTL copy, cases and folder. The routed database of cistus48 must be
-# given with SCAN_DB or SCAN_NETLIST.
+# its own RTL copy, cases and folder. The scan shift reads the derivative's
+# final database unless SCAN_DB or SCAN_NETLIST names another.
 LEVEL ?= cistus
 ifeq ($(LEVEL),cistus)
 SIM_TOP := cistus
@@ -33,8 +33,8 @@ SIM_CASES := tests/cases/cistus48
 OTHER_CASES := tests/cases
 SIM_RTL_DIR := $(SIM_ROOT)/build/cistus48/rtl
 SIM_BUILD := $(SIM_ROOT)/build/simchecks-cistus48
-SCAN_DB := $(if $(filter command line environment,$(origin SCAN_DB)),$(SCAN_DB))
-SCAN_NEGATIVE := $(if $(SCAN_DB)$(filter command line environment,$(origin SCAN_NETLIST)),yes)
+SCAN_DB := $(if $(filter command line environment,$(origin SCAN_DB)),$(SCAN_DB),$(SIM_ROOT)/build/cistus48/flow/results/asap7/cistus48/base/6_final.odb)
+SCAN_NEGATIVE := yes
 else
 $(error LEVEL is cistus or cistus48, not $(LEVEL))
 endif
