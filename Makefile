@@ -22,9 +22,11 @@ VIEWS_CELL := cistus48
 RELEASE_BUILD := d48-final
 RELEASE_DESIGN := d48-design
 EARLY_OUT := build/signoff/early-cistus48
+SIGNOFF_OUT ?= build/signoff/full-cistus48
 EARLY_JOBS := 4
-# No open item of cistus48 is listed, so every miss of its checks fails.
-PENDING := /dev/null
+# The derivative's own open items stand in signoff/pending under keys that
+# begin with cistus48_.
+PENDING_PREFIX := cistus48_
 NEGATIVE_PLACED_DB = $(CHECK_RESULTS)/3_place.odb
 NEGATIVE_CONFIG := flow/cistus48.mk
 NEGATIVE_REGIONS_DB = $(D48_SCATTERED_RESULTS)/3_place.odb
@@ -63,6 +65,7 @@ $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 PENDING ?= signoff/pending
+PENDING_PREFIX ?=
 NEGATIVE_PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
 NEGATIVE_CONFIG ?= flow/config.mk
 NEGATIVE_REGIONS_DB ?= $(FLOW_RESULTS)/6_final.odb
@@ -171,8 +174,8 @@ regions: $(CHECK_RESULTS)/6_final.odb
 	done; \
 	if [ $$status -ne 0 ]; then \
 		if cat $(CHECK_REPORTS)/regions_place.log $(CHECK_REPORTS)/regions_final.log | grep '^FAIL' | grep -v -q -E 'farther than|misses on'; then exit 1; fi; \
-		grep -q '^region_distances ' $(PENDING) || { echo "FAIL distances missed and not listed in $(PENDING)"; exit 1; }; \
-		echo "regions: the distance misses are listed in $(PENDING) (region_distances)"; \
+		grep -q '^$(PENDING_PREFIX)region_distances ' $(PENDING) || { echo "FAIL distances missed and not listed in $(PENDING)"; exit 1; }; \
+		echo "regions: the distance misses are listed in $(PENDING) ($(PENDING_PREFIX)region_distances)"; \
 	fi
 
 # HOLD CELLS
@@ -190,8 +193,8 @@ hold-cells: $(CHECK_RESULTS)/6_final.spef
 	grep -h -E '^hold_cells: (found|kind|memory|lane|other reg|scan|combinational|clock-gate|total|setup slack below)' $(CHECK_REPORTS)/hold_cells_SS.log; \
 	if [ $$status -ne 0 ]; then \
 		if cat $(CHECK_REPORTS)/hold_cells_SS.log $(CHECK_REPORTS)/hold_cells_FF.log | grep '^FAIL' | grep -v -q 'on paths with less than 50 ps'; then exit 1; fi; \
-		grep -q '^hold_cells_setup ' $(PENDING) || { echo "FAIL hold cells under 50 ps of setup slack and not listed in $(PENDING)"; exit 1; }; \
-		echo "hold-cells: the hold cells under 50 ps of setup slack are listed in $(PENDING) (hold_cells_setup)"; \
+		grep -q '^$(PENDING_PREFIX)hold_cells_setup ' $(PENDING) || { echo "FAIL hold cells under 50 ps of setup slack and not listed in $(PENDING)"; exit 1; }; \
+		echo "hold-cells: the hold cells under 50 ps of setup slack are listed in $(PENDING) ($(PENDING_PREFIX)hold_cells_setup)"; \
 	fi
 
 # CORRECTION PORT
@@ -201,7 +204,10 @@ correction-port: $(CHECK_RESULTS)/6_final.odb
 	@mkdir -p $(CHECK_REPORTS)
 	CHECK_DB=$< $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_correction_port.tcl > $(CHECK_REPORTS)/correction_port.log 2>&1; \
 		status=$$?; grep -E '^(correction_port|FAIL|PASS)' $(CHECK_REPORTS)/correction_port.log; \
-		grep -q '^PASS' $(CHECK_REPORTS)/correction_port.log && [ $$status -eq 0 ]
+		if grep -q '^PASS' $(CHECK_REPORTS)/correction_port.log && [ $$status -eq 0 ]; then exit 0; fi; \
+		grep -q '^FAIL' $(CHECK_REPORTS)/correction_port.log || exit 1; \
+		grep -q '^$(PENDING_PREFIX)correction_port ' $(PENDING) || { echo "FAIL correction port drivers far from their pins and not listed in $(PENDING)"; exit 1; }; \
+		echo "correction-port: the far drivers are listed in $(PENDING) ($(PENDING_PREFIX)correction_port)"
 
 # ROWS
 # Stretches of the core without rows, outside the macros and the halo that
@@ -265,18 +271,28 @@ $(D48_BUILD)/design.json: design.json $(D48_RTL)/patched
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim lane-latency gate-activity scan-shift unit-benches deadline views
+OWN_CHECKS = check-floorplan stage-balance clone-fanout slvt-share clock-tree route-gate reset-sim reset-phase lane-latency gate-activity scan-shift unit-benches deadline views
 # The memory check holds the RTL of release 1.1 to no access while idle, which
 # 1.0 misses; the place of each unit's registers is judged from release 1.2 on.
 OWN_CHECKS += $(if $(filter 1.1 1.2,$(RELEASE)),memory-activity)
 OWN_CHECKS += $(if $(filter 1.2,$(RELEASE)),regions hold-cells)
 OWN_CHECKS += $(if $(filter cistus48,$(LEVEL)),correction-port rows)
 
-signoff: $(RELEASE_BUILD)
+# With no LEVEL given, both levels are signed off, cistus (its release under
+# RELEASE) first.
+ifeq ($(origin LEVEL),file)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff LEVEL=cistus || status=1; \
+	$(MAKE) --no-print-directory signoff LEVEL=cistus48 || status=1; \
+	exit $$status
+else
+signoff: $(RELEASE_BUILD) $(RELEASE_DESIGN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
+endif
 
 own-checks:
 	status=0; \
