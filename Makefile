@@ -23,6 +23,8 @@ RELEASE_BUILD := d48-final
 RELEASE_DESIGN := d48-design
 EARLY_OUT := build/signoff/early-cistus48
 SIGNOFF_OUT ?= build/signoff/full-cistus48
+CI_SIGNOFF_OUT := build/signoff/ci-cistus48
+CI_SIGNOFF_JOBS := 4
 EARLY_JOBS := 4
 # The derivative's own open items stand in signoff/pending under keys that
 # begin with cistus48_.
@@ -87,8 +89,11 @@ include tools/cistus48.mk
 ci:
 	bash .ci/run
 
+CI_SIGNOFF_OUT ?= build/signoff/ci
+CI_SIGNOFF_JOBS ?= 8
+
 ci-signoff: $(RELEASE_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(CI_SIGNOFF_OUT)
 
 # The release's layout against the frozen one it starts from, and its netlist
 # against the synthesis of the patched RTL. Releases 1.0 and 1.1 rebuild byte
