@@ -75,7 +75,7 @@ NEGATIVE_BUILD ?=
 
 .PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate regions hold-cells correction-port rows own-checks own-negative signoff clean
 
-all: place
+all: release-1.2 d48-final
 
 include tests/cases.mk
 include tools/flow.mk

@@ -283,3 +283,68 @@ Later findings
        1.2, names the ports and what the chip must do; every port meets the
        specification's budgets.
      - the view checks and ``scripts/compare_views.py``
+
+Derivative review
+-----------------
+
+The plan of the derivative ``cistus48`` (48 lanes for 1.5 us rounds) was
+read against the requirements and the block plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The activity bench held 12 passes and 960 weight reads a round; at 6
+       sites the sequencer makes 20 passes and 1,600 reads, so the workload
+       run fails.
+     - serious
+     - The expected figures come from the site count (960 at 10 sites, 1,600
+       at 6).
+     - ``test=workload`` and ``test=config_swap`` on both levels (``bench-2``)
+   * - D2
+     - The scan-shift, reset and lane-latency benches instantiated ``cistus``,
+       and the deadline monitor and memory probe bound to it, so on
+       ``cistus48`` they ran the wrong design or nothing.
+     - serious
+     - Every bench and probe takes the top module and the site count from
+       defines, prints the site count it elaborated and fails on any other.
+     - each own check on ``cistus48``; a bench asked for 6 sites on a
+       10-site build fails (``bench-2``)
+   * - D3
+     - The deadline cases were paced at 1,400 cycles and judged against
+       15,400, so at 6 sites the history filled and the falling case stayed
+       under 23,100.
+     - serious
+     - The cases are generated at 2,100 cycles, windows are judged against
+       23,100 cycles, and the 5% case must fall (the 4% case stays just over
+       the deadline without a fall).
+     - ``make deadline LEVEL=cistus48`` (``deadline-2``)
+   * - D4
+     - The overrun's pace bound (1,300 cycles) could not fail at 1,862 cycles
+       a round, and the reset-phase gaps missed layer 3 of round 1.
+     - serious
+     - The generator writes the schedule-timed vectors for each site count
+       (``--sites``); the overrun's check starts where the hand-off fills.
+     - the overrun and reset-phase runs at 6 sites, each failing on a bad
+       input (``bench-2``)
+   * - D5
+     - The budgets were scaled instead of recomputed (2,000 cycles, 5%
+       spare).
+     - moderate
+     - The specification, section Derivative cistus48, gives 1,862 cycles,
+       11.3% spare and a full history drained in about 2,000 intervals.
+     - ``round_cycles`` in sign-off (1,862 against 2,100) and ``deadline-2``
+   * - D6
+     - The plan laid the 166.6 um roots turned along the north and south
+       edges; the router reaches none of their pins (``cistus48-1``), as in
+       finding L2.
+     - serious
+     - The roots stand upright and the core is as tall as a root, at 63%
+       (1.44:1 core instead of 1.6:1).
+     - the router's pin access in every flow run; the floorplan check

@@ -14,7 +14,97 @@ from ``signoff-4``. The layout of release 1.1 is ``eco-2``, a functional ECO
 on ``route-8``, with the whole sign-off ``signoff-6``. Where a figure below
 names ``route-8``, release 1.1 has the same value unless the section Release
 1.1 lists it. Release 1.2 is a new layout of the 1.1 RTL, ``dataflow-7``,
-and the section Release 1.2 gives what changes for the chip.
+and the section Release 1.2 gives what changes for the chip. The derivative
+``cistus48``, at 48 lanes for 1.5 us rounds, has a section of its own.
+
+Derivative cistus48
+-------------------
+
+``cistus48`` is the RTL of release 1.1 at six lane sites a pass (48 lanes),
+for a controller that sends a round every 1.5 us (2,100 cycles). Its ports,
+their cycle behaviour, the clock, the modes, the constraints, the budgets and
+the scan interface are those of ``cistus``; a round takes 1,862 cycles instead
+of 1,196 (specification, section Derivative cistus48). It is a hard macro of
+its own, with the cell name ``cistus48`` in every view, so that a library can
+hold both blocks. It is not yet released. The figures are from
+``cistus48-6`` and its whole sign-off ``signoff48-3``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract (``cistus48.lef``) is 242.460 by 169.020 um (40,981 um2), equal to
+the die, a ratio of 1.43:1. It is as tall as the root memories allow
+(floorplan note, section Derivative cistus48). It has the 295 signal pins of
+``cistus`` and the supply pins ``VDD`` and ``VSS``, on the same sides and
+layers:
+
+=================================================  =====  =====  ==================
+ports                                              edge   layer  position (um)
+=================================================  =====  =====  ==================
+``syn_valid``, ``syn_ready``, ``syn_data[127:0]``  west   M4     y = 45.1 to 123.9
+``core_rst_n``                                     west   M4     y = 8.5
+``cor_valid``, ``cor_ready``, ``cor_data[127:0]``  east   M4     y = 5.1 to 17.5
+``core_clk``                                       east   M4     y = 164.9
+``scan_in[15:0]``                                  south  M5     x = 25.1 to 26.6
+``scan_en``                                        south  M5     x = 90.6
+``scan_out[15:0]``                                 south  M5     x = 129.4 to 130.8
+=================================================  =====  =====  ==================
+
+The pins were placed from the derivative's first placement and are fixed in
+``flow/cistus48_pins.def``, so later layouts keep them.
+
+Clock
+~~~~~
+
+``core_clk`` enters 4.1 um under the north-east corner, as in ``cistus``. The
+tree reaches the registers at 277.0 ps of latency with 34.3 ps of skew at SS in
+sign-off (``signoff48-2``), and every port register lies within 14.1 ps of
+the mean at SS, 10.7 ps at FF. The chip's tree must balance the mean register
+arrival, which the timing models carry in every arc (``cistus48_ss.lib``,
+``cistus48_ff.lib``), as for ``cistus``.
+
+Port timing
+~~~~~~~~~~~
+
+Every port meets the budgets of the specification, section Constraints
+(285 ps outside the block on the syndrome port, 320 ps on the correction
+port, 0 ps of hold), with the driver and load that they assume. In sign-off
+(``signoff48-2``):
+
+=================================  ================  ================
+figure                             SS                FF
+=================================  ================  ================
+correction outputs, setup          +76.0 ps          +191.7 ps
+correction outputs, hold           +68.7 ps          +31.5 ps
+worst path from a port (setup)     as the core       +183.5 ps (``cor_ready``)
+=================================  ================  ================
+
+The models' port arcs read within 10.1 ps of the routed netlist at SS and
+5.7 ps at FF (view check): worst setup at ``cor_ready`` (47.1 ps at SS) and
+worst hold at ``cor_ready`` at SS (28.0 ps) and at ``syn_data[73]`` at FF
+(7.0 ps).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+On the workload run at TT the block draws 133.0 mW, 102.4 mW of it in the 12
+memories (``signoff48-2``; estimated from their Liberty, which has a typical
+view only, with 4 mW added for each macro as the requirements assume). The
+static drop is 2.16% on VDD and 2.89% on VSS, at the Z hand-off register
+file, against 3% per rail. The grid is fed from bumps on a 25 um grid for each
+rail (70 for VDD and 63 for VSS, ``signoff/power_sources_cistus48.toml``).
+
+What the chip must provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A round at most every 1,862 cycles on average; 2,100 cycles (1.5 us) leaves
+  238 cycles a round to spare, and the hand-off and history absorb what the
+  specification's section Derivative cistus48 gives.
+* ``core_clk`` at 714 ps, balanced to the mean register arrival, and the
+  chip's own registers timed against the models.
+* Supply bumps on a 25 um grid on the M9 straps, with the static drop of the
+  chip's own grid shared with the block's 2.89%, since their drops add.
+* Drivers and loads at the ports no weaker than the budgets assume.
 
 Release 1.2
 -----------
