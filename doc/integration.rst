@@ -57,9 +57,9 @@ Clock
 ~~~~~
 
 ``core_clk`` enters 4.1 um under the north-east corner, as in ``cistus``. The
-tree reaches the registers at 277.0 ps of latency with 34.3 ps of skew at SS in
-sign-off (``signoff48-2``), and every port register lies within 14.1 ps of
-the mean at SS, 10.7 ps at FF. The chip's tree must balance the mean register
+tree reaches the registers at 265.7 ps of latency with 24.8 ps of skew at SS in
+sign-off (``signoff48-3``), and every port register lies within 11.1 ps of the
+mean at SS and 9.6 ps at FF. The chip's tree must balance the mean register
 arrival, which the timing models carry in every arc (``cistus48_ss.lib``,
 ``cistus48_ff.lib``), as for ``cistus``.
 
@@ -69,28 +69,27 @@ Port timing
 Every port meets the budgets of the specification, section Constraints
 (285 ps outside the block on the syndrome port, 320 ps on the correction
 port, 0 ps of hold), with the driver and load that they assume. In sign-off
-(``signoff48-2``):
+(``signoff48-3``):
 
 =================================  ================  ================
 figure                             SS                FF
 =================================  ================  ================
-correction outputs, setup          +76.0 ps          +191.7 ps
-correction outputs, hold           +68.7 ps          +31.5 ps
-worst path from a port (setup)     as the core       +183.5 ps (``cor_ready``)
+correction outputs, setup          +106.2 ps         +221.5 ps
+correction outputs, hold           +71.6 ps          +36.7 ps
 =================================  ================  ================
 
-The models' port arcs read within 10.1 ps of the routed netlist at SS and
-5.7 ps at FF (view check): worst setup at ``cor_ready`` (47.1 ps at SS) and
-worst hold at ``cor_ready`` at SS (28.0 ps) and at ``syn_data[73]`` at FF
-(7.0 ps).
+The models' port arcs read within 7.2 ps of the routed netlist at SS and
+6.3 ps at FF (view check in CI on ``fb803a3``): worst setup at ``cor_ready``
+(56.9 ps at SS) and worst hold at ``cor_ready`` at SS (33.4 ps) and at
+``syn_data[12]`` at FF (7.8 ps).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload run at TT the block draws 133.0 mW, 102.4 mW of it in the 12
-memories (``signoff48-2``; estimated from their Liberty, which has a typical
+On the workload run at TT the block draws 133.1 mW, 102.4 mW of it in the 12
+memories (``signoff48-3``; estimated from their Liberty, which has a typical
 view only, with 4 mW added for each macro as the requirements assume). The
-static drop is 2.16% on VDD and 2.89% on VSS, at the Z hand-off register
+static drop is 2.16% on VDD and 2.88% on VSS, at the Z hand-off register
 file, against 3% per rail. The grid is fed from bumps on a 25 um grid for each
 rail (70 for VDD and 63 for VSS, ``signoff/power_sources_cistus48.toml``).
 
@@ -103,7 +102,7 @@ What the chip must provide
 * ``core_clk`` at 714 ps, balanced to the mean register arrival, and the
   chip's own registers timed against the models.
 * Supply bumps on a 25 um grid on the M9 straps, with the static drop of the
-  chip's own grid shared with the block's 2.89%, since their drops add.
+  chip's own grid shared with the block's 2.88%, since their drops add.
 * Drivers and loads at the ports no weaker than the budgets assume.
 
 Release 1.2

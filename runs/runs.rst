@@ -310,3 +310,30 @@ and the whole sign-off runs ``signoff48-1`` onward; its engine deadline at
      - as cistus48-4
      - 0
      - --
+   * - signoff48-2
+     - 4581d3f
+     - whole sign-off on ``cistus48-5``, 28 checks passed, ``SIGNOFF FAIL`` on the record alone (no row yet)
+     - +37.7
+     - 0.0
+     - +5.9
+     - as cistus48-4
+     - 0
+     - 14,502
+   * - cistus48-6
+     - 9d0f3d9
+     - GDS, keep-outs drawn after the Z hand-off moves; the layout of record
+     - +21.7
+     - 0.0
+     - +7.1
+     - --
+     - 0
+     - --
+   * - signoff48-3
+     - 9d0f3d9
+     - whole sign-off of ``cistus48-6`` from a clean checkout beside the locked copy, with ``--record``, ``SIGNOFF PASS``, 28 checks
+     - +29.2
+     - 0.0
+     - +5.5
+     - as ``cistus48-6``
+     - 0
+     - 14,373

@@ -66,16 +66,16 @@ tall as a root and keeps 63% at 1.43:1 instead of 1.6:1.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +21.7 ps WNS in the flow; SIGNOFF_SETUP in sign-off (aim +25) | `cistus48-6`, `signoff48-3` |
-| hold, FF | met (aim +5 ps) | +7.1 ps in the flow; SIGNOFF_HOLD in sign-off | `cistus48-6`, `signoff48-3` |
-| round cycles | 2,100 at most (1.5 us) | 1,862 (`test=workload`) | `signoff48-2`, `bench-2` |
+| clock, SS 0.63 V 100 C | 714 ps | +21.7 ps WNS in the flow; +29.2 ps in sign-off (aim +25) | `cistus48-6`, `signoff48-3` |
+| hold, FF | met (aim +5 ps) | +7.1 ps in the flow; +5.5 ps in sign-off | `cistus48-6`, `signoff48-3` |
+| round cycles | 2,100 at most (1.5 us) | 1,862 (`test=workload`) | `signoff48-3`, `bench-2` |
 | union-find window, mean | 23,100 cycles at most | 6,440 at 1%, 18,576 at 3%; `syn_ready` falls only at 5% | `deadline-2` |
 | synthesized cells | 101,700 (twice the requirements' figure for 48 lanes) | 79,899 | `make d48-synth` |
-| placed cells | about 84,000 (budget) | PLACED_CELLS | `signoff48-3`, see `signoff/pending` |
+| placed cells | about 84,000 (budget) | 86,429 | `signoff48-3`, see `signoff/pending` |
 | outline | 1.6:1 at 63% | 1.44:1 (core), 63.0%; core 240.300 x 166.860 um, die 242.460 x 169.020 um (40,981 um2) | `cistus48-2`, frozen |
 | router violations | none | 0 | `cistus48-6` |
-| insertion delay, skew | 380 ps, 60 ps | 302.6 ps, 43.9 ps | `cistus48-6` (`make clock-tree LEVEL=cistus48`) |
-| static IR drop | 3% per rail | SIGNOFF_IR | `signoff48-3` |
+| insertion delay, skew | 380 ps, 60 ps | 288.0 ps, 40.7 ps | `cistus48-6` (`make clock-tree LEVEL=cistus48`) |
+| static IR drop | 3% per rail | 2.16% VDD, 2.88% VSS | `signoff48-3` |
 | hold cells | none on a path under 50 ps of setup | 877 (61.2 um2), 2 on paths with 25 to 50 ps | `cistus48-6`, see `signoff/pending` |
 | units in their regions | 90% | pre-decoder, X and Z engines 100.0% each | `cistus48-6` |
 | engine registers to memory address pins | 50 um | root address registers up to 105.3 um | `cistus48-6`, see `signoff/pending` |
@@ -84,13 +84,24 @@ tall as a root and keeps 63% at 1.43:1 instead of 1.6:1.
 | SLVT share | 28% | 8.2% | `cistus48-6` |
 | lane latency | 10 cycles | 8 | `bench-2` |
 | broadcast fanout after cloning | 24 | 24 | `cistus48-6` |
-| stage balance | 107 ps | 59.2 ps | `cistus48-6` |
-| power | workload activity | SIGNOFF_POWER | `signoff48-3` |
+| stage balance | 107 ps | 88.1 ps | `cistus48-6` |
+| power | workload activity | 133.1 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated) | `signoff48-3` |
 
 `make` builds release 1.2 and `cistus48`; `make d48-final` builds the
 derivative alone (`build/cistus48/final.def` and `final.gds`), and
 `make signoff` signs off both levels (`LEVEL=cistus` or `LEVEL=cistus48`
 selects one). Our own checks and simulations take `LEVEL=cistus48`.
+
+**`cistus48` is signed off on the layout of `cistus48-6`.** `make signoff
+LEVEL=cistus48 SIGNOFF_FLAGS=--record` from a clean checkout of `9d0f3d9`,
+beside the locked copy and with an empty home folder, rebuilt the final DEF of
+`cistus48-6` (`41692e02...d79e`) and ended in `SIGNOFF PASS` with 28 checks
+passed, the lock among them, and wrote the derivative's figures into
+`runs/signoff.csv` (run `signoff48-3`). What stays open stands in
+`signoff/pending` under keys beginning with `cistus48_`: placed cells over the
+budget, the engines' distances to their memories' address pins, 2 hold cells
+on paths under 50 ps of setup, 15 correction-port drivers more than 20 um from
+their pins, and the bench's 53 s.
 
 ## Status
 
