@@ -7,8 +7,8 @@ the locked copy, with an empty build folder and an empty home folder. The
 target built the RTL copy, its synthesis and the layout of ``cistus48-6``
 (final DEF ``41692e02...d79e``, the same as the working tree's), the design
 description, and ran the whole sign-off of ``signoff/cistus48.toml`` on four
-jobs with ``--record``, then our own checks. The sign-off took about 80
-minutes, with a CI run beside it for 28 of them::
+jobs with ``--record``, then our own checks. The target took 89 minutes in
+all and ended with exit 0, with a CI run beside it for 28 of them::
 
     SIGNOFF PASS cistus48: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -30,6 +30,11 @@ size         pass    79,887 synthesized cells (limit 101,700, times 1.5), 86,429
 others       pass    design, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, electrical, clocks, sdc, constrained, exceptions, coverage, equiv, rtl, goals
 ===========  ======  ==========================================================
 
-Our own checks ran after it in the same target; those of the layout are the
-same as in CI on ``fb803a3`` (``cistus48-6``), and each listed miss stands
-in ``signoff/pending`` under its ``cistus48_`` key.
+Our own checks ran after it in the same target and passed, each listed miss
+under its ``cistus48_`` key in ``signoff/pending``: floorplan and scan check,
+stage balance 88.1 ps, clone fanout 24, SLVT 8.2%, clock tree 288.0 ps and
+40.7 ps, the routed-design gate, four-state reset, reset phase, lane latency
+8 cycles, clock-gate activity, scan shift, unit benches, the engine deadline
+at 1.5 us, the views, memory activity, regions (100.0% each, distances
+listed), hold cells (877, 2 listed), correction port (15 drivers listed) and
+rows (0 um2 without rows).
