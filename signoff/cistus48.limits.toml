@@ -58,3 +58,10 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_round_cycles"
 max = 2100
+
+# OUTLINE
+# 63% starting utilization of the 48-lane netlist, core as tall as an upright
+# cluster-root memory (1.44:1): die 242.460 x 169.020 um
+[[goal]]
+figure = "die_area_um2"
+max = 41000
