@@ -6,8 +6,9 @@ Reads the per-terminal voltages that the sign-off writes for one supply net
 memories, and the supply points of that rail; writes a PNG in which each
 square of GRID um takes the colour of the worst drop among the terminals in
 it, from dark blue (no drop) to red (the SCALE given, in percent of the
-supply), with the memories outlined in white and the supply points as white
-crosses. It prints the worst terminals. It judges nothing: the limit is the
+supply); a memory, which the file gives as one terminal, is filled with the
+colour of its drop and outlined in white; the supply points of the rail are
+white crosses. It prints the worst terminals. It judges nothing: the limit is the
 sign-off's. It fails on a file it cannot read or an empty map.
 
     ir_map.py --voltages VSS.voltage.csv --net VSS --supply 0.7 \
@@ -111,11 +112,12 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    width_um, height_um, _, placed = read_def(args.def_file)
+    width_um, height_um, units, placed = read_def(args.def_file)
     columns = int(width_um / GRID) + 1
     rows = int(height_um / GRID) + 1
     worst = [[-1.0] * columns for _ in range(rows)]
     terminals = []
+    instance_drop = {}
     with open(args.voltages) as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
@@ -130,6 +132,7 @@ def main():
             drop = args.supply - volts if args.net == "VDD" else volts
             percent = 100.0 * drop / args.supply
             terminals.append((percent, row[0], x, y))
+            instance_drop[row[0]] = max(percent, instance_drop.get(row[0], -1.0))
             column, line = int(x / GRID), int(y / GRID)
             if 0 <= column < columns and 0 <= line < rows:
                 worst[line][column] = max(worst[line][column], percent)
@@ -157,12 +160,18 @@ def main():
                 for dx in range(PIXELS):
                     put(column * PIXELS + dx, line * PIXELS + dy, rgb)
     white = (255, 255, 255)
-    for _, master, x, y, orient in [(m[0], m[1], int(m[2]), int(m[3]), m[4]) for m in macros]:
+    for name, master, x, y, orient in [(m[0], m[1], int(m[2]), int(m[3]), m[4]) for m in macros]:
         w, h = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
-        x0, y0 = int(x / 1000 * PIXELS / GRID), int(y / 1000 * PIXELS / GRID)
+        x0, y0 = int(x / units * PIXELS / GRID), int(y / units * PIXELS / GRID)
         x1, y1 = x0 + int(w * PIXELS / GRID), y0 + int(h * PIXELS / GRID)
+        if name not in instance_drop:
+            fail(f"{args.voltages}: no voltage for the memory {name}")
+        fill = colour(instance_drop[name] / args.scale)
+        for py in range(y0, y1 + 1):
+            for px in range(x0, x1 + 1):
+                put(px, py, fill)
         for px in range(x0, x1 + 1):
             put(px, y0, white)
             put(px, y1, white)
