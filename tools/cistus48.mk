@@ -59,8 +59,8 @@ ORFS_D48 = $(MAKE) --no-print-directory -C $(D48_FLOW) -f $(FLOW_HOME)/Makefile 
 	-o $(D48_RESULTS)/1_2_yosys.v -o $(D48_RESULTS)/1_2_yosys.sdc
 
 D48_FLOORPLAN_SCRIPTS = $(D48_CONFIG) $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins_frozen.tcl cistus48_pins.def scan_swap.tcl \
-	macros_dataflow.tcl macros_cistus48.tcl macro_procs.tcl taps.tcl power_grid.tcl)
-D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS)
+	macros_dataflow.tcl macros_cistus48.tcl macro_procs.tcl taps.tcl power_grid.tcl power_grid_cistus48.tcl)
+D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/,regions_cistus48.tcl regions_release_cistus48.tcl)
 D48_ROUTE_SCRIPTS = $(DATAFLOW_ROUTE_SCRIPTS)
 
 .PHONY: d48-floorplan d48-place d48-cts d48-route d48-eco d48-final
