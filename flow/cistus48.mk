@@ -35,9 +35,20 @@ export ENGINE_BAND = 16.2
 export EAST_GAP = 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_cistus48.tcl
 
+# POWER GRID
+# That of release 1.2, with more M8 straps over the height of a memory beyond
+# a rail's last supply column and M5 straps at half the pitch over it
+# (power_grid_cistus48.tcl).
+export PDN_TCL = $(FLOW_DIR)/power_grid_cistus48.tcl
+
 # PLACEMENT
 # Those of release 1.2 (regions_dataflow.tcl), which place the bands by the
-# roots and memory rows that they find.
+# roots and memory rows that they find, with a strip along the east edge for
+# the registers that drive the correction port and its output buffers set down
+# at their pins after global placement (regions_cistus48.tcl,
+# regions_release_cistus48.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_cistus48.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release_cistus48.tcl
 
 # HOLD
 # Sign-off read hold at FF 2.4 ps below the flow on cistus48-3 (+2.4 ps
