@@ -60,7 +60,7 @@ ORFS_D48 = $(MAKE) --no-print-directory -C $(D48_FLOW) -f $(FLOW_HOME)/Makefile 
 
 D48_FLOORPLAN_SCRIPTS = $(D48_CONFIG) $(DATAFLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,config.mk outline.tcl pins_frozen.tcl cistus48_pins.def scan_swap.tcl \
 	macros_dataflow.tcl macros_cistus48.tcl macro_procs.tcl taps.tcl power_grid.tcl power_grid_cistus48.tcl)
-D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS) $(addprefix $(FLOW_ROOT)/flow/,regions_cistus48.tcl regions_release_cistus48.tcl)
+D48_PLACE_SCRIPTS = $(DATAFLOW_PLACE_SCRIPTS) $(FLOW_ROOT)/flow/regions_release_cistus48.tcl
 D48_ROUTE_SCRIPTS = $(DATAFLOW_ROUTE_SCRIPTS)
 
 .PHONY: d48-floorplan d48-place d48-cts d48-route d48-eco d48-final
