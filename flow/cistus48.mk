@@ -43,11 +43,9 @@ export PDN_TCL = $(FLOW_DIR)/power_grid_cistus48.tcl
 
 # PLACEMENT
 # Those of release 1.2 (regions_dataflow.tcl), which place the bands by the
-# roots and memory rows that they find, with a strip along the east edge for
-# the registers that drive the correction port and its output buffers set down
-# at their pins after global placement (regions_cistus48.tcl,
-# regions_release_cistus48.tcl).
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_cistus48.tcl
+# roots and memory rows that they find; after global placement, the correction
+# port's output buffers and the registers behind them are set down at their
+# pins (regions_release_cistus48.tcl).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_release_cistus48.tcl
 
 # HOLD

@@ -1,40 +1,53 @@
-# The port registers' strip of regions_cistus48.tcl goes with the other regions.
+# The regions of release 1.2 go (regions_release.tcl) once the correction
+# port's output cells are set down at their pins.
 set block [ord::get_db_block]
-set group [$block findGroup correction_port]
-if {$group ne "NULL"} {
-  foreach inst [$group getInsts] { $group removeInst $inst }
-  odb::dbGroup_destroy $group
-}
-set region [$block findRegion correction_port]
-if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 
-# CORRECTION PORT BUFFERS AT THEIR PINS
-# The port's output buffers are made after the strip is drawn, so global
-# placement left some of them 20 to 31 um from their pins, beyond their own
-# registers. Each output buffer is set down at its pin, for detailed placement
-# to legalize. The input cor_ready keeps its place, so that its hold is not
-# shortened.
+# CORRECTION PORT OUTPUTS AT THEIR PINS
+# The 130 correction pins of cistus48 lie in 12.4 um of the east edge below
+# the Z column, and the correction region spans the 33 um between the Z root
+# and that edge. In cistus48-6 global placement spread the registers that
+# drive the port over that region, up to 29 um from their pins, and with 320 ps
+# of the 714 ps cycle given to the chip outside, the repair after the clock
+# tree put slew and repair buffers between them and their pins, 15 of them
+# more than 20 um from their pins. After global placement, each output buffer
+# of the port is set down at its pin and the register behind it just west of
+# it, for detailed placement to legalize. The input cor_ready and its loads
+# keep their places, so that its hold is not shortened. (Kept in a strip by a
+# region during global placement instead, the registers drew the engines'
+# registers away from their memories: port-1.)
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set moved 0
+set buffers 0
+set registers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![string match cor_* [$bterm getName]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set pin [$bterm getBBox]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isCoreAutoPlaceable] || [$inst isFixed]} continue
-    set width [[$inst getMaster] getWidth]
-    set x [expr {min([$pin xMin], [$core xMax]) - $width}]
-    set y [expr {max([$core yMin], ([$pin yMin] + [$pin yMax]) / 2 - [[$inst getMaster] getHeight] / 2)}]
-    $inst setLocation $x $y
-    incr moved
+  set x [expr {min([$pin xMin], [$core xMax])}]
+  set y [expr {max([$core yMin], ([$pin yMin] + [$pin yMax]) / 2)}]
+  # Back from the pin through cells with one input, to the register
+  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver isFixed]} break
+    set master [$driver getMaster]
+    set x [expr {$x - [$master getWidth]}]
+    $driver setLocation $x [expr {max([$core yMin], $y - [$master getHeight] / 2)}]
+    if {[$master isSequential]} {
+      incr registers
+      break
+    }
+    incr buffers
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    if {[llength $inputs] != 1} break
+    set net [lindex $inputs 0]
   }
 }
-if {$moved == 0} {
-  error "regions: no output buffer of the correction port found"
+if {$registers == 0} {
+  error "regions: no register behind the correction port's outputs"
 }
-puts "regions: $moved correction port output buffers set down at their pins"
+puts "regions: correction port, $buffers output buffers and $registers registers set down at their pins"
 source [file join [file dirname [info script]] regions_release.tcl]
