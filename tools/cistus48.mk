@@ -174,3 +174,16 @@ $(D48_SCATTERED_RESULTS)/3_place.odb: $(D48_RESULTS)/2_floorplan.odb $(D48_ROOT)
 	@mkdir -p $(D48_SCATTERED_RESULTS)
 	cp $(D48_RESULTS)/1_2_yosys.v $(D48_RESULTS)/1_2_yosys.sdc $(D48_RESULTS)/2_floorplan.odb $(D48_RESULTS)/2_floorplan.sdc $(D48_SCATTERED_RESULTS)/
 	$(ORFS_D48_SCATTERED) do-place
+
+# RELEASE 1.3
+# cistus48 on its locked outline: the final DEF must equal that of cistus48-8
+# byte for byte. It needs the patched RTL of release 1.1, not the layouts of
+# the releases of cistus.
+RELEASE_1_3_DEF_SHA256 := d8839f2cbcabd83b7337b103f46412564cf3ff688b63b9a41770ba4f5dbe2811
+
+.PHONY: release-1.3
+
+release-1.3: $(D48_BUILD)/final.def $(D48_BUILD)/final.gds
+	@sum=$$(sha256sum $(D48_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_1_3_DEF_SHA256)" ]; then echo "release 1.3: final DEF of cistus48 $$sum, equal to cistus48-8"; \
+	else echo "FAIL release 1.3: final DEF of cistus48 $$sum, cistus48-8 has $(RELEASE_1_3_DEF_SHA256)"; exit 1; fi
