@@ -8,8 +8,8 @@ RELEASE ?= 1.2
 
 # LEVEL UNDER CHECK
 # LEVEL=cistus48 points the layout checks, the equivalence check and the views
-# at the derivative's layout (make d48-final) and sets RELEASE aside; the
-# default, cistus, judges the release named by RELEASE.
+# at the derivative's layout, release 1.3 (make release-1.3), and sets RELEASE
+# aside; the default, cistus, judges the release named by RELEASE.
 LEVEL ?= cistus
 ifeq ($(LEVEL),cistus48)
 SIGNOFF_CONFIG := signoff/cistus48.toml
@@ -19,7 +19,7 @@ SCAN_DB ?= $(CURDIR)/build/cistus48/flow/results/asap7/cistus48/base/6_final.odb
 VIEWS_SOURCE ?= $(CURDIR)/build/cistus48/flow/results/asap7/cistus48/base
 VIEWS_BUILD ?= $(CURDIR)/build/views-cistus48
 VIEWS_CELL := cistus48
-RELEASE_BUILD := d48-final
+RELEASE_BUILD := release-1.3
 RELEASE_DESIGN := d48-design
 EARLY_OUT := build/signoff/early-cistus48
 SIGNOFF_OUT ?= build/signoff/full-cistus48
@@ -75,7 +75,7 @@ NEGATIVE_BUILD ?=
 
 .PHONY: all ci ci-signoff ci-frozen worst-paths early check-floorplan checks stage-balance clone-fanout slvt-share clock-tree route-gate regions hold-cells correction-port rows own-checks own-negative signoff clean
 
-all: release-1.2 d48-final
+all: release-1.2 release-1.3
 
 include tests/cases.mk
 include tools/flow.mk
