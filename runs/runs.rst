@@ -15,9 +15,13 @@ being ``dataflow-7``; ``signoff-8`` records its whole sign-off, and
 ``signoff-9`` the run with the release bars on the release commit.
 The testbench's run time before and after it was made cheaper is recorded
 in ``bench-1``, and the generic testbench on both levels in ``bench-2``.
-The derivative ``cistus48`` has the layouts ``cistus48-1`` to ``cistus48-5``
-and the whole sign-off runs ``signoff48-1`` onward; its engine deadline at
-1.5 us is recorded in ``deadline-2``.
+The derivative ``cistus48`` has the layouts ``cistus48-1`` to ``cistus48-8``,
+release 1.3 being ``cistus48-8``, and the whole sign-off runs ``signoff48-1``
+onward; its engine deadline at 1.5 us is recorded in ``deadline-2``. The
+trials of its grid rule are ``grid-1`` to ``grid-3`` and those of its
+correction port ``port-1`` to ``port-4``; ``ir48-1`` and ``ir48-2`` are the
+sign-off's power and IR checks on ``cistus48-6`` and ``cistus48-8``, with the
+drop maps.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +341,102 @@ and the whole sign-off runs ``signoff48-1`` onward; its engine deadline at
      - as ``cistus48-6``
      - 0
      - 14,373
+   * - ir48-1
+     - 58cacf3
+     - power and IR checks on ``cistus48-6``: VSS 2.88% at the Z hand-off, beyond the last VSS column
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - grid-1
+     - 04fe2c1, trial
+     - GDS; M5 at 1.35 um over memories beyond a supply column: VSS 2.68%, VDD 1.98%
+     - +52.4
+     - 0.0
+     - +7.3
+     - --
+     - 0
+     - --
+   * - grid-2
+     - 04fe2c1, trial
+     - GDS; M5 and M6 at 1.35 um: VSS 2.70%, VDD 1.89%
+     - +34.4
+     - 0.0
+     - +7.4
+     - --
+     - 0
+     - --
+   * - grid-3
+     - d2a7d86
+     - GDS; M8 straps over the memory's height and M5 at 1.35 um: VSS 2.17%, VDD 1.98%
+     - -18.4
+     - -0.054
+     - +3.8
+     - --
+     - 0
+     - --
+   * - port-1
+     - 04fe2c1, trial
+     - GDS; port registers in an east strip: 10 of 130 drivers beyond 20 um
+     - +36.7
+     - 0.0
+     - +6.9
+     - --
+     - 0
+     - --
+   * - port-2
+     - 04fe2c1, trial
+     - GDS; strip and output buffers at their pins: outputs within 4.4 um, engines' state registers 101 um
+     - +37.2
+     - 0.0
+     - +8.0
+     - --
+     - 0
+     - --
+   * - cistus48-7
+     - f13411e
+     - GDS; grid rule with ``port-2``: VSS 2.17%, state registers 104 um; dropped
+     - +40.1
+     - 0.0
+     - +8.1
+     - --
+     - 0
+     - --
+   * - port-3
+     - ff62f29, trial
+     - GDS; output buffers at their pins, no strip: 7 drivers beyond 20 um
+     - +34.1
+     - 0.0
+     - +5.7
+     - --
+     - 0
+     - --
+   * - port-4
+     - ff62f29, trial
+     - GDS; output buffers and their registers at their pins: outputs within 3.9 um; DEF equal to ``cistus48-8``
+     - +35.8
+     - 0.0
+     - +7.7
+     - --
+     - 0
+     - --
+   * - cistus48-8
+     - f366098
+     - GDS, the layout of release 1.3 (tag ``v1.3``)
+     - +35.8
+     - 0.0
+     - +7.7
+     - --
+     - 0
+     - --
+   * - ir48-2
+     - f366098
+     - power and IR checks on ``cistus48-8``: VSS 2.17%, VDD 1.98%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
