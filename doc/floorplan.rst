@@ -509,3 +509,65 @@ d48-pins``) placed them after global placement within those sides, and their
 section of its placed DEF is committed as ``flow/cistus48_pins.def``. Every
 later layout reads them from that file and fixes them, as release 1.2 does
 with the pins of release 1.1.
+
+Power grid
+~~~~~~~~~~
+
+The core grid is that of release 1.2, and the supply points follow the same
+rule on both levels: a 25 um grid for each rail, the VSS grid 12.5 um east of
+the VDD grid, each point on the nearest M9 strap of its rail
+(``scripts/power_sources.tcl``). On ``cistus48-6`` the sign-off's static
+analysis found 2.88% on VSS at the Z hand-off register file (``ir48-1``). The
+register file draws 11.7 mW in 8.36 by 28 um, and stands flush with the east
+edge, 6.9 um beyond the last VSS column (x = 226.1 um), while the last VDD
+column crosses it. The cells beside it sat at 1.1% on VSS against 0.4% beside
+the X hand-off register file, which stands between two columns: its current
+ran sideways over the three VSS M8 straps of its height to the column, and
+1.75% more lay in the straps and vias above it.
+
+The derivative's grid script (``flow/power_grid_cistus48.tcl``) adds one rule,
+derived from the macro positions: for each memory that lies wholly between a
+rail's outermost supply column and the core's edge, the rail takes M8 straps
+halfway between the core grid's pairs over the memory's height, across the
+core (M8 carries no signals), and the memory takes M5 straps at 1.35 um,
+half the core grid's pitch, with their vias to its M4 rails and to M6. In
+``cistus48`` it selects the Z hand-off register file and the two history
+memories, all three for VSS. The core grid elsewhere and the supply points
+are unchanged, and ``cistus`` keeps its grid script, so releases 1.0 to 1.2
+rebuild to their checksums.
+
+================================  ==========  ==========  ==========  ==========
+drop at the Z hand-off            ``ir48-1``  ``grid-1``  ``grid-3``  ``ir48-2``
+================================  ==========  ==========  ==========  ==========
+VSS                               2.88%       2.68%       2.17%       2.17%
+VDD                               2.16%       1.98%       1.98%       1.98%
+================================  ==========  ==========  ==========  ==========
+
+Denser straps over the memory alone (``grid-1``, and with M6 too ``grid-2``)
+took 0.2% off. The M8 straps over its height took the cells beside it from
+1.1% to 0.9% and the register file to 2.17%. The layout of release 1.3 is
+``cistus48-8`` (``ir48-2``).
+
+.. image:: ../runs/ir48-2-vss.png
+   :width: 100%
+
+VSS drop on ``cistus48-8`` (``ir48-2``), red at 3%; the map before is
+``runs/ir48-1-vss.png``.
+
+Correction port
+~~~~~~~~~~~~~~~
+
+The 130 correction pins lie in 12.4 um of the east edge, 5.1 to 17.5 um above
+the south edge, below the Z column. In ``cistus48-6`` global placement spread
+the registers that drive the port over the 33 um correction region, and with
+320 ps of the cycle given to the chip outside, the repair after the clock
+tree put slew and repair buffers between them and their pins: 15 of 130
+drivers stood 20.0 to 31.6 um from their pins. In release 1.3, after global
+placement, each output buffer of the port and the register behind it are set
+down at the pin, for detailed placement to legalize
+(``flow/regions_release_cistus48.tcl``): the 129 output drivers stand within
+3.9 um (``cistus48-8``). A strip region that held the registers at the edge
+during global placement instead drew the engines' registers away from their
+memories (``port-2``, ``cistus48-7``). The input ``cor_ready`` fans out to the
+correction buffer's control and keeps its place, 25.4 um from its pin, so
+that its hold is not shortened; it is listed in ``signoff/pending``.
