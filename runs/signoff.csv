@@ -16,19 +16,19 @@ cistus,timed_endpoints,97686
 cistus,wire_length_um,961612
 cistus48,bench_cycles,112279
 cistus48,bench_round_cycles,1862
-cistus48,cell_area_um2,14373.3
+cistus48,cell_area_um2,14466.7
 cistus48,core_area_um2,40096.5
 cistus48,die_area_um2,40980.6
 cistus48,excepted_endpoints,4
 cistus48,exceptions,6
-cistus48,hold_slack_ns,0.005548
+cistus48,hold_slack_ns,0.004604
 cistus48,max_delays_ns,10.714
 cistus48,period_ns,0.714
-cistus48,power_mw,133.091
-cistus48,setup_slack_ns,0.029207
+cistus48,power_mw,133.125
+cistus48,setup_slack_ns,0.04484
 cistus48,synth_cells,79887
 cistus48,timed_endpoints,80794
-cistus48,wire_length_um,719136
+cistus48,wire_length_um,722839
 cistus_dataflow,bench_cycles,80045
 cistus_dataflow,bench_round_cycles,1196
 cistus_dataflow,cell_area_um2,18453.5
