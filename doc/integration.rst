@@ -26,14 +26,24 @@ their cycle behaviour, the clock, the modes, the constraints, the budgets and
 the scan interface are those of ``cistus``; a round takes 1,862 cycles instead
 of 1,196 (specification, section Derivative cistus48). It is a hard macro of
 its own, with the cell name ``cistus48`` in every view, so that a library can
-hold both blocks. It is not yet released. The figures are from
-``cistus48-6`` and its whole sign-off ``signoff48-3``.
+hold both blocks. It is release 1.3, on the layout of ``cistus48-8``; the
+sign-off figures are from its whole run ``signoff48-4`` and the flow's from
+``cistus48-8``.
+
+What changed against ``cistus48-6``, the layout signed off before
+(``signoff48-3``): the outline, the pins, the ports, the clock entry and the
+macros are the same; the grid has more VSS M8 straps over the height of the Z
+hand-off register file and of the history memories and denser M5 straps over
+them (floorplan note, section Power grid), the correction port's output
+buffers and their registers stand at their pins (section Correction port),
+and placement, the tree and the routing are new. The views must be taken
+again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The abstract (``cistus48.lef``) is 242.460 by 169.020 um (40,981 um2), equal to
-the die, a ratio of 1.43:1. It is as tall as the root memories allow
+The abstract (``cistus48.lef``) is 242.460 by 169.020 um (40,981 um2, within
+the locked goal of 41,000 um2), equal to the die, a ratio of 1.43:1. It is as tall as the root memories allow
 (floorplan note, section Derivative cistus48). It has the 295 signal pins of
 ``cistus`` and the supply pins ``VDD`` and ``VSS``, on the same sides and
 layers:
@@ -57,9 +67,11 @@ Clock
 ~~~~~
 
 ``core_clk`` enters 4.1 um under the north-east corner, as in ``cistus``. The
-tree reaches the registers at 265.7 ps of latency with 24.8 ps of skew at SS in
-sign-off (``signoff48-3``), and every port register lies within 11.1 ps of the
-mean at SS and 9.6 ps at FF. The chip's tree must balance the mean register
+tree reaches the registers at 273.7 ps of mean latency with 39.2 ps of skew at
+SS in sign-off (``signoff48-4``; 265.7 ps and 24.8 ps on ``cistus48-6``), and
+every port register lies within 18.2 ps of the mean at SS and 13.6 ps at FF.
+The mean register arrival is 273.7 ps at SS, 217.3 ps at TT and 188.6 ps at
+FF. The chip's tree must balance the mean register
 arrival, which the timing models carry in every arc (``cistus48_ss.lib``,
 ``cistus48_ff.lib``), as for ``cistus``.
 
@@ -68,30 +80,59 @@ Port timing
 
 Every port meets the budgets of the specification, section Constraints
 (285 ps outside the block on the syndrome port, 320 ps on the correction
-port, 0 ps of hold), with the driver and load that they assume. In sign-off
-(``signoff48-3``):
+port, 0 ps of hold), with the driver and load that they assume. Worst slack
+of each group in sign-off (``signoff48-4``, mode ``func``):
 
-=================================  ================  ================
-figure                             SS                FF
-=================================  ================  ================
-correction outputs, setup          +106.2 ps         +221.5 ps
-correction outputs, hold           +71.6 ps          +36.7 ps
-=================================  ================  ================
+==================================  ===========  ===========
+ports                               SS           FF
+==================================  ===========  ===========
+correction outputs, setup           +189.7 ps    +272.4 ps
+correction outputs, hold            +69.5 ps     +32.7 ps
+``cor_ready``, setup                +61.8 ps     +183.1 ps
+``cor_ready``, hold                 +27.4 ps     +7.8 ps
+``syn_data``, setup                 +167.2 ps    +275.4 ps
+``syn_data``, hold                  +36.8 ps     +5.9 ps
+``syn_valid``, hold                 +36.5 ps     +13.6 ps
+``syn_ready``, setup                +169.8 ps    +271.3 ps
+==================================  ===========  ===========
 
-The models' port arcs read within 7.2 ps of the routed netlist at SS and
-6.3 ps at FF (view check in CI on ``fb803a3``): worst setup at ``cor_ready``
-(56.9 ps at SS) and worst hold at ``cor_ready`` at SS (33.4 ps) and at
-``syn_data[12]`` at FF (7.8 ps).
+Against ``cistus48-6``, timed by the same check (run ``slack48-1``: its
+layout rebuilt byte for byte from ``02eaba4`` and timed with ``--only slack``,
+which gave the +29.2 ps and +5.5 ps of ``signoff48-3`` again):
+
+==================================  ===================  ===================
+worst slack (ps)                    SS: 48-6 to 48-8     FF: 48-6 to 48-8
+==================================  ===================  ===================
+correction outputs, setup           +106.2 to +189.7     +221.5 to +272.4
+correction outputs, hold            +71.6 to +69.5       +36.7 to +32.7
+``cor_ready``, hold                 +33.1 to +27.4       +7.4 to +7.8
+``syn_data``, hold                  +41.8 to +36.8       +7.5 to +5.9
+``syn_valid``, hold                 +42.8 to +36.5       +9.3 to +13.6
+``syn_ready``, setup                +131.2 to +169.8     +239.6 to +271.3
+==================================  ===================  ===================
+
+At FF, the corner where hold is tightest, ``cor_ready`` gains 0.4 ps and the
+syndrome data inputs lose 1.5 ps, to +5.9 ps; those inputs enter on the west
+edge, across the die from the correction port, their paths pass nowhere near
+the port's cells, and they moved with the new placement and tree. ``cor_ready`` loses 5.6 ps of
+hold at SS, to +27.4 ps: the register behind ``cor_valid``, which it loads,
+now stands at the pins.
+
+The models' port arcs read within 10.5 ps of the routed netlist at SS and
+5.4 ps at FF (``make views LEVEL=cistus48`` on ``cistus48-8``): worst setup
+at ``cor_ready`` (61.3 ps at SS), worst hold at ``cor_ready`` at SS
+(28.2 ps) and at ``syn_data[108]`` at FF (8.1 ps).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 On the workload run at TT the block draws 133.1 mW, 102.4 mW of it in the 12
-memories (``signoff48-3``; estimated from their Liberty, which has a typical
+memories (``signoff48-4``; estimated from their Liberty, which has a typical
 view only, with 4 mW added for each macro as the requirements assume). The
-static drop is 2.16% on VDD and 2.88% on VSS, at the Z hand-off register
-file, against 3% per rail. The grid is fed from bumps on a 25 um grid for each
-rail (70 for VDD and 63 for VSS, ``signoff/power_sources_cistus48.toml``).
+static drop is 1.98% on VDD and 2.17% on VSS, both at the Z hand-off register
+file, against 3% per rail (2.16% and 2.88% on ``cistus48-6``). The grid is
+fed from bumps on a 25 um grid for each rail (70 for VDD and 63 for VSS,
+``signoff/power_sources_cistus48.toml``, unchanged).
 
 What the chip must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,7 +143,7 @@ What the chip must provide
 * ``core_clk`` at 714 ps, balanced to the mean register arrival, and the
   chip's own registers timed against the models.
 * Supply bumps on a 25 um grid on the M9 straps, with the static drop of the
-  chip's own grid shared with the block's 2.88%, since their drops add.
+  chip's own grid shared with the block's 2.17%, since their drops add.
 * Drivers and loads at the ports no weaker than the budgets assume.
 
 Release 1.2

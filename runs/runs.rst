@@ -21,7 +21,10 @@ onward; its engine deadline at 1.5 us is recorded in ``deadline-2``. The
 trials of its grid rule are ``grid-1`` to ``grid-3`` and those of its
 correction port ``port-1`` to ``port-4``; ``ir48-1`` and ``ir48-2`` are the
 sign-off's power and IR checks on ``cistus48-6`` and ``cistus48-8``, with the
-drop maps.
+drop maps; ``slack48-1`` times ``cistus48-6`` again for the ports' slack.
+``signoff48-4`` recorded release 1.3's figures, ``signoff-10`` was killed
+for memory, and ``signoff-11`` is ``make signoff`` of both levels with the
+release bars on the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +440,33 @@ drop maps.
      - --
      - --
      - --
+     - --
+     - --
+     - --
+   * - signoff48-4
+     - 9bd4e5e
+     - whole sign-off of ``cistus48-8`` from a clean checkout with ``--record``, ``SIGNOFF PASS``, 28 checks
+     - +44.8
+     - 0.0
+     - +4.6
+     - as ``cistus48-8``
+     - 0
+     - 14,467
+   * - signoff-10
+     - 9bd4e5e
+     - ``make signoff``, both levels; killed for memory during ``cistus``'s checks, no verdict
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - slack48-1
+     - 02eaba4
+     - slack check alone on ``cistus48-6`` rebuilt, for the ports' slack
+     - +29.2
+     - 0.0
+     - +5.5
      - --
      - --
      - --
