@@ -7,7 +7,7 @@ sure of, and two union-find engines decode the residual detection events over
 a 22-round sliding window. It is one flat ASAP7 block, `cistus`, built for
 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, with 12 SRAM macros. A derivative,
 `cistus48`, is the same RTL at 48 lanes for a round every 1.5 us, in an
-outline of its own.
+outline of its own; it is release 1.3.
 
 ![Routed layout of release 1.2, run dataflow-7](runs/dataflow-7.png)
 
@@ -52,58 +52,84 @@ uncertainty, and hold at FF with 10 ps, on the routed layout's extraction.
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
 | power | workload activity | 147.9 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated from their Liberty, see `signoff-8`; 1.1: 150.1 mW) | `signoff-8` |
 
-## Derivative cistus48
+## Derivative cistus48: release 1.3
 
 `cistus48` is the RTL of release 1.1 at `LANE_SITES` = 6 (48 lanes) under the
 top module `cistus48`, made by the patch in `derivative/` on a copy of the 1.1
 RTL, for a controller that sends a round every 1.5 us. It has the floorplan of
 release 1.2 on its own outline (floorplan note, section Derivative cistus48),
 its own sign-off configuration `signoff/cistus48.toml` with the locked limits
-`signoff/cistus48.limits.toml`, and the cell name `cistus48` in every view. It
-is not released yet. The roots cannot lie turned as its plan had them, since
-the router reaches no pin of a turned root (`cistus48-1`), so the core is as
-tall as a root and keeps 63% at 1.43:1 instead of 1.6:1.
+`signoff/cistus48.limits.toml`, and the cell name `cistus48` in every view.
+**Release 1.3 is `cistus48` on the layout of `cistus48-8`, commit `5a3d21f`
+(tag `v1.3`), final DEF SHA-256 `d8839f2c...2811`.** Release 1.2 stays the
+release of `cistus`. Against `cistus48-6`, the layout signed off before, the
+grid takes more M8 straps over the height of a memory beyond a rail's last
+supply column and denser M5 straps over it, which brings the VSS drop at the
+Z hand-off register file from 2.88% to 2.17%, and the correction port's output
+buffers and their registers are set down at their pins, which brings the 129
+output drivers within 3.9 um (floorplan note, sections Power grid and
+Correction port). Sign-off figures are from `signoff48-4` (the whole run with
+`--record` on a clean checkout of `9bd4e5e`, the same layout) and `SIGNOFF`;
+flow figures from `cistus48-8`. A row marked MISS is open and stands in
+`signoff/pending`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps | +21.7 ps WNS in the flow; +29.2 ps in sign-off (aim +25) | `cistus48-6`, `signoff48-3` |
-| hold, FF | met (aim +5 ps) | +7.1 ps in the flow; +5.5 ps in sign-off | `cistus48-6`, `signoff48-3` |
-| round cycles | 2,100 at most (1.5 us) | 1,862 (`test=workload`) | `signoff48-3`, `bench-2` |
+| clock, SS 0.63 V 100 C | 714 ps (aim +25 ps in sign-off) | +35.8 ps WNS in the flow; +44.8 ps in sign-off | `cistus48-8`, `signoff48-4` |
+| hold, FF | met (aim +5 ps in sign-off) | +7.7 ps in the flow; +4.6 ps in sign-off, at a memory write-data pin: limit met, aim missed by 0.4 ps (MISS of the aim) | `cistus48-8`, `signoff48-4` |
+| round cycles | 2,100 at most (1.5 us) | 1,862 (`test=workload`) | `signoff48-4`, `bench-2` |
 | union-find window, mean | 23,100 cycles at most | 6,440 at 1%, 18,576 at 3%; `syn_ready` falls only at 5% | `deadline-2` |
-| synthesized cells | 101,700 (twice the requirements' figure for 48 lanes) | 79,899 | `make d48-synth` |
-| placed cells | about 84,000 (budget) | 86,429 | `signoff48-3`, see `signoff/pending` |
-| outline | 1.6:1 at 63% | 1.44:1 (core), 63.0%; core 240.300 x 166.860 um, die 242.460 x 169.020 um (40,981 um2) | `cistus48-2`, frozen |
-| router violations | none | 0 | `cistus48-6` |
-| insertion delay, skew | 380 ps, 60 ps | 288.0 ps, 40.7 ps | `cistus48-6` (`make clock-tree LEVEL=cistus48`) |
-| static IR drop | 3% per rail | 2.16% VDD, 2.88% VSS | `signoff48-3` |
-| hold cells | none on a path under 50 ps of setup | 877 (61.2 um2), 2 on paths with 25 to 50 ps | `cistus48-6`, see `signoff/pending` |
-| units in their regions | 90% | pre-decoder, X and Z engines 100.0% each | `cistus48-6` |
-| engine registers to memory address pins | 50 um | root address registers up to 105.3 um | `cistus48-6`, see `signoff/pending` |
-| correction drivers at their pins | 20 um (release 1.2's mark) | 15 of 130 beyond, up to 31.6 um | `cistus48-6`, see `signoff/pending` |
-| rows | none missing | 0 um2 without rows | `cistus48-6` (`make rows LEVEL=cistus48`) |
-| SLVT share | 28% | 8.2% | `cistus48-6` |
+| synthesized cells | 101,700 (twice the requirements' figure for 48 lanes) | 79,887 | `signoff48-4` |
+| placed cells | about 84,000 (budget) | 87,250 (MISS) | `signoff48-4`, see `signoff/pending` |
+| die area | at most 41,000 um2 (locked goal) | 40,980.6 um2, die 242.460 x 169.020 um | `signoff48-4` |
+| outline | 1.6:1 at 63% | 1.44:1 (core), 63.0%; core 240.300 x 166.860 um (MISS: the roots must stand upright) | `cistus48-2`, frozen, see `signoff/pending` |
+| router violations | none | 0 | `cistus48-8` |
+| clock latency, skew | 380 ps, 60 ps | 273.7 ps, 39.2 ps at SS in sign-off; 303.1 ps and 51.2 ps in our own report | `signoff48-4`, `cistus48-8` |
+| static IR drop | 3% per rail (aim 2.5%) | 1.98% VDD, 2.17% VSS, both at the Z hand-off register file (`cistus48-6`: 2.16%, 2.88%) | `signoff48-4`, `ir48-2` |
+| hold cells | none on a path under 50 ps of setup | 1,025 (72.6 um2), 2 on paths with 25 to 50 ps (MISS) | `cistus48-8`, see `signoff/pending` |
+| units in their regions | 90% | pre-decoder, X and Z engines 100.0% each | `cistus48-8` |
+| engine registers to memory address pins | 50 um | state registers within 37.5 um; root address registers up to 105.3 um (X) and 105.8 um (Z) (MISS) | `cistus48-8`, see `signoff/pending` |
+| correction drivers at their pins | 20 um (release 1.2's mark) | 129 output drivers within 3.9 um; `cor_ready`'s input buffer 25.4 um (MISS, 1 of 130) | `cistus48-8`, see `signoff/pending` |
+| port hold at FF | not given away for the correction port | `cor_ready` +7.8 ps (`cistus48-6`: +7.4), `syn_data` +5.9 ps (+7.5), `syn_valid` +13.6 ps (+9.3) | `signoff48-4`, `slack48-1` |
+| rows | none missing | 0 um2 without rows | `cistus48-8` |
+| SLVT share | 28% | 11.0% | `cistus48-8` |
 | lane latency | 10 cycles | 8 | `bench-2` |
-| broadcast fanout after cloning | 24 | 24 | `cistus48-6` |
-| stage balance | 107 ps | 88.1 ps | `cistus48-6` |
-| power | workload activity | 133.1 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated) | `signoff48-3` |
+| broadcast fanout after cloning | 24 | 24 | `cistus48-8` |
+| stage balance | 107 ps | 89.4 ps | `cistus48-8` |
+| power | workload activity | 133.1 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated) | `signoff48-4` |
+| bench run time | 40 s | 54.6 s (MISS) | `signoff48-4`, see `signoff/pending` |
 
-`make` builds release 1.2 and `cistus48`; `make d48-final` builds the
-derivative alone (`build/cistus48/final.def` and `final.gds`), and
-`make signoff` signs off both levels (`LEVEL=cistus` or `LEVEL=cistus48`
-selects one). Our own checks and simulations take `LEVEL=cistus48`.
+`make` builds releases 1.2 and 1.3; `make release-1.3` builds the derivative
+alone (`build/cistus48/final.def` and `final.gds`) and fails unless its final
+DEF has the SHA-256 of `cistus48-8`, and `make signoff` signs off both levels
+(`LEVEL=cistus` or `LEVEL=cistus48` selects one). Our own checks and
+simulations take `LEVEL=cistus48`.
 
-**`cistus48` is signed off on the layout of `cistus48-6`.** `make signoff
-LEVEL=cistus48 SIGNOFF_FLAGS=--record` from a clean checkout of `9d0f3d9`,
-beside the locked copy and with an empty home folder, rebuilt the final DEF of
-`cistus48-6` (`41692e02...d79e`) and ended in `SIGNOFF PASS` with 28 checks
-passed, the lock among them, and wrote the derivative's figures into
-`runs/signoff.csv` (run `signoff48-3`). What stays open stands in
-`signoff/pending` under keys beginning with `cistus48_`: placed cells over the
-budget, the engines' distances to their memories' address pins, 2 hold cells
-on paths under 50 ps of setup, 15 correction-port drivers more than 20 um from
-their pins, and the bench's 53 s.
+**`cistus48` is signed off on the layout of `cistus48-8`.** The whole
+sign-off with `--record` from a clean checkout of `9bd4e5e`, beside the
+locked copy and with empty build and home folders, rebuilt the final DEF of
+`cistus48-8` and ended in `SIGNOFF PASS` with 28 checks passed, the lock and
+the die-area goal among them (run `signoff48-4`); its figures are in
+`runs/signoff.csv` from the release commit on. The run with the release bars
+and `make signoff` of both levels is `signoff-11`.
+
+What stays open for `cistus48` stands in `signoff/pending` under keys
+beginning with `cistus48_`, each with its figure and run: the outline's
+1.44:1 against 1.6:1 (`cistus48-1`, `cistus48-2`), 87,250 placed cells
+against the budget's about 84,000 (`signoff48-4`), the root address registers
+up to 105.8 um from the roots' address pins (`cistus48-8`), 2 hold cells on
+paths under 50 ps of setup (`cistus48-8`), `cor_ready`'s input buffer 25.4 um
+from its pin (`cistus48-8`), and the bench's 54.6 s (`signoff48-4`). The
+hold slack in sign-off, +4.6 ps at FF, is 0.4 ps short of the +5 ps aimed at
+(`signoff48-4`); it meets the limit.
 
 ## Status
+
+**Release 1.3** is the derivative `cistus48`, commit `5a3d21f` (tag `v1.3`),
+on the layout of `cistus48-8`; what it changed, its figures, its sign-off and
+what stays open are in the section Derivative cistus48: release 1.3. Release
+1.2 stays the release of `cistus`, and releases 1.0 to 1.2 rebuild to their
+final DEFs.
 
 **Release 1.2** places and routes the RTL of release 1.1 again, on a
 floorplan that follows the data flow, with half the hold cells or fewer. In
@@ -214,14 +240,16 @@ checkout creates it as a plain folder.
 
 ### Rebuilding each release
 
-The three releases build from this repository and the installed tools, on 8
-layout threads (`NUM_CORES`), which the figures assume.
+The four releases build from this repository and the installed tools, on 8
+layout threads (`NUM_CORES`), which the figures assume. Releases 1.0 to 1.2
+are `cistus`, release 1.3 is `cistus48`.
 
 | release | command | what it builds |
 |---|---|---|
 | 1.0 | `make release-1.0` | synthesis of `rtl/` through placement, clock tree, routing and the post-route ECO to the final DEF and GDS in `build/flow/`; fails unless the final DEF has the SHA-256 of `route-8` (`8007f035...69cc`) |
 | 1.1 | `make release-1.1` | release 1.0 as above, then the patched RTL copy in `build/eco/rtl`, its synthesis (the equivalence reference of 1.1 and 1.2), the functional ECO on the 1.0 final database, the post-route ECO stage and the final DEF and GDS in `build/eco/`; fails unless the final DEF has the SHA-256 of `eco-2` (`bb7c518d...8464`) |
 | 1.2 | `make release-1.2` | release 1.1 as above, then the synthesis of the 1.1 RTL placed and routed again on the data-flow floorplan (`flow/dataflow.mk`), with every pin taken from the 1.1 final DEF, to the final DEF and GDS in `build/dataflow/`; fails unless the final DEF has the SHA-256 of `dataflow-7` (`9ea806da...d955`) |
+| 1.3 | `make release-1.3` | the patched RTL of release 1.1 copied and patched again to six lane sites (`derivative/`), its synthesis under the top `cistus48`, and its layout on the derivative's floorplan (`flow/cistus48.mk`) to the final DEF and GDS in `build/cistus48/`; fails unless the final DEF has the SHA-256 of `cistus48-8` (`d8839f2c...2811`). It needs none of the layouts of releases 1.0 to 1.2 |
 
 `make signoff` builds the release named by `RELEASE` (1.2 by default), runs
 the whole sign-off with its configuration (`signoff/cistus_dataflow.toml` for
@@ -232,8 +260,8 @@ passes `--record` or `--release` to the sign-off command.
 
 ### Derivative cistus48
 
-`make d48-final` builds the layout of the derivative `cistus48` in
-`build/cistus48/`. `LEVEL=cistus48` on the command line points our own layout
+`make release-1.3` (or `make d48-final`, without the checksum) builds the
+layout of the derivative `cistus48` in `build/cistus48/`. `LEVEL=cistus48` on the command line points our own layout
 checks, the equivalence check, `make early` and `make views` at that layout,
 with `signoff/cistus48.toml`, reports in `build/checks-cistus48` and views in
 `build/views-cistus48`; `RELEASE` is then not used. The derivative's open
@@ -284,8 +312,8 @@ deadline, the clock-gate and memory activity of the workload, the hand-off
 views, the negative runs of our own checks, and the ECO on a damaged copy of
 the 1.0 routed design. Our own checks there read release 1.2. For
 `cistus48` it runs the sign-off of the sources (lock, design, bench,
-coverage, mutants), the engine deadline at 1.5 us, its layout through
-detailed routing, the ECO and GDS, `signoff run --early` on its placed
+coverage, mutants), the engine deadline at 1.5 us, the rebuild of release
+1.3 through GDS with its checksum, `signoff run --early` on its placed
 design, the equivalence check of its routed netlist, its views and every own
 check of its layout and RTL, and the negative runs of those checks.
 
@@ -298,9 +326,12 @@ sources and the engine deadline while the three releases are built, and the
 frozen, early and view checks side by side with the short checks; each step
 that runs beside others prints its own log, result and time when it is
 joined. If a release fails to build, the steps after it run one at a time.
-On a clean checkout of `fb803a3` with an empty home folder, CI passed all 29
-steps in 1,658 s (28 minutes, with a whole sign-off of `cistus48` running
-beside it for all of them). Before the derivative, on `bc19989` alone, it
+On a clean checkout of `2b7c2ff` (release 1.3's scripts and layout) with an
+empty home folder, CI passed all 29 steps in 2,214 s (37 minutes), with a
+whole sign-off of `cistus48` running beside it all the time and a whole
+sign-off of `cistus` for its first 20 minutes; release 1.3's rebuild took
+484 s of it. On `fb803a3`, before release 1.3, it passed 29 steps in 1,658 s
+(28 minutes) beside one whole sign-off. Before the derivative, on `bc19989` alone, it
 passed 24 steps in 982 s (16 minutes).
 
 Releases 1.0 and 1.1 rebuild byte for byte, which the checksums show, so
