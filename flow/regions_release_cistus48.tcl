@@ -11,10 +11,12 @@ set block [ord::get_db_block]
 # tree put slew and repair buffers between them and their pins, 15 of them
 # more than 20 um from their pins. After global placement, each output buffer
 # of the port is set down at its pin and the register behind it just west of
-# it, for detailed placement to legalize. The input cor_ready and its loads
-# keep their places, so that its hold is not shortened. (Kept in a strip by a
-# region during global placement instead, the registers drew the engines'
-# registers away from their memories: port-1.)
+# it, for detailed placement to legalize. The input buffer of cor_ready keeps
+# its place, so that its hold is not shortened; the register behind cor_valid,
+# one of its loads, moves with the outputs (cor_ready's hold at FF went from
+# +7.4 to +7.8 ps in sign-off, slack48-1). (Kept in a strip by a region during
+# global placement instead, the registers drew the engines' registers away
+# from their memories: port-2, cistus48-7.)
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set buffers 0
