@@ -470,3 +470,12 @@ release bars on the release commit.
      - --
      - --
      - --
+   * - signoff-11
+     - 5a3d21f
+     - ``make signoff`` of both levels with ``--release`` from a clean checkout of the release commit: ``SIGNOFF PASS`` on both (30 and 29 checks)
+     - +44.8
+     - 0.0
+     - +4.6
+     - as ``cistus48-8``
+     - 0
+     - 14,467

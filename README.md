@@ -68,36 +68,37 @@ supply column and denser M5 straps over it, which brings the VSS drop at the
 Z hand-off register file from 2.88% to 2.17%, and the correction port's output
 buffers and their registers are set down at their pins, which brings the 129
 output drivers within 3.9 um (floorplan note, sections Power grid and
-Correction port). Sign-off figures are from `signoff48-4` (the whole run with
-`--record` on a clean checkout of `9bd4e5e`, the same layout) and `SIGNOFF`;
-flow figures from `cistus48-8`. A row marked MISS is open and stands in
+Correction port). Sign-off figures are from `signoff-11` (`make signoff` with the release bars
+on a clean checkout of the release commit) and equal those of `signoff48-4`
+(the whole run with `--record`, same layout); flow figures are from
+`cistus48-8`. A row marked MISS is open and stands in
 `signoff/pending`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 714 ps (aim +25 ps in sign-off) | +35.8 ps WNS in the flow; +44.8 ps in sign-off | `cistus48-8`, `signoff48-4` |
-| hold, FF | met (aim +5 ps in sign-off) | +7.7 ps in the flow; +4.6 ps in sign-off, at a memory write-data pin: limit met, aim missed by 0.4 ps (MISS of the aim) | `cistus48-8`, `signoff48-4` |
-| round cycles | 2,100 at most (1.5 us) | 1,862 (`test=workload`) | `signoff48-4`, `bench-2` |
+| clock, SS 0.63 V 100 C | 714 ps (aim +25 ps in sign-off) | +35.8 ps WNS in the flow; +44.8 ps in sign-off | `cistus48-8`, `signoff-11` |
+| hold, FF | met (aim +5 ps in sign-off) | +7.7 ps in the flow; +4.6 ps in sign-off, at a memory write-data pin: limit met, aim missed by 0.4 ps (MISS of the aim) | `cistus48-8`, `signoff-11` |
+| round cycles | 2,100 at most (1.5 us) | 1,862 (`test=workload`) | `signoff-11`, `bench-2` |
 | union-find window, mean | 23,100 cycles at most | 6,440 at 1%, 18,576 at 3%; `syn_ready` falls only at 5% | `deadline-2` |
-| synthesized cells | 101,700 (twice the requirements' figure for 48 lanes) | 79,887 | `signoff48-4` |
-| placed cells | about 84,000 (budget) | 87,250 (MISS) | `signoff48-4`, see `signoff/pending` |
-| die area | at most 41,000 um2 (locked goal) | 40,980.6 um2, die 242.460 x 169.020 um | `signoff48-4` |
+| synthesized cells | 101,700 (twice the requirements' figure for 48 lanes) | 79,887 | `signoff-11` |
+| placed cells | about 84,000 (budget) | 87,250 (MISS) | `signoff-11`, see `signoff/pending` |
+| die area | at most 41,000 um2 (locked goal) | 40,980.6 um2, die 242.460 x 169.020 um | `signoff-11` |
 | outline | 1.6:1 at 63% | 1.44:1 (core), 63.0%; core 240.300 x 166.860 um (MISS: the roots must stand upright) | `cistus48-2`, frozen, see `signoff/pending` |
 | router violations | none | 0 | `cistus48-8` |
-| clock latency, skew | 380 ps, 60 ps | 273.7 ps, 39.2 ps at SS in sign-off; 303.1 ps and 51.2 ps in our own report | `signoff48-4`, `cistus48-8` |
-| static IR drop | 3% per rail (aim 2.5%) | 1.98% VDD, 2.17% VSS, both at the Z hand-off register file (`cistus48-6`: 2.16%, 2.88%) | `signoff48-4`, `ir48-2` |
+| clock latency, skew | 380 ps, 60 ps | 273.7 ps, 39.2 ps at SS in sign-off; 303.1 ps and 51.2 ps in our own report | `signoff-11`, `cistus48-8` |
+| static IR drop | 3% per rail (aim 2.5%) | 1.98% VDD, 2.17% VSS, both at the Z hand-off register file (`cistus48-6`: 2.16%, 2.88%) | `signoff-11`, `ir48-2` |
 | hold cells | none on a path under 50 ps of setup | 1,025 (72.6 um2), 2 on paths with 25 to 50 ps (MISS) | `cistus48-8`, see `signoff/pending` |
 | units in their regions | 90% | pre-decoder, X and Z engines 100.0% each | `cistus48-8` |
 | engine registers to memory address pins | 50 um | state registers within 37.5 um; root address registers up to 105.3 um (X) and 105.8 um (Z) (MISS) | `cistus48-8`, see `signoff/pending` |
 | correction drivers at their pins | 20 um (release 1.2's mark) | 129 output drivers within 3.9 um; `cor_ready`'s input buffer 25.4 um (MISS, 1 of 130) | `cistus48-8`, see `signoff/pending` |
-| port hold at FF | not given away for the correction port | `cor_ready` +7.8 ps (`cistus48-6`: +7.4), `syn_data` +5.9 ps (+7.5), `syn_valid` +13.6 ps (+9.3) | `signoff48-4`, `slack48-1` |
+| port hold at FF | not given away for the correction port | `cor_ready` +7.8 ps (`cistus48-6`: +7.4), `syn_data` +5.9 ps (+7.5), `syn_valid` +13.6 ps (+9.3) | `signoff-11`, `slack48-1` |
 | rows | none missing | 0 um2 without rows | `cistus48-8` |
 | SLVT share | 28% | 11.0% | `cistus48-8` |
 | lane latency | 10 cycles | 8 | `bench-2` |
 | broadcast fanout after cloning | 24 | 24 | `cistus48-8` |
 | stage balance | 107 ps | 89.4 ps | `cistus48-8` |
-| power | workload activity | 133.1 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated) | `signoff48-4` |
-| bench run time | 40 s | 54.6 s (MISS) | `signoff48-4`, see `signoff/pending` |
+| power | workload activity | 133.1 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated) | `signoff-11` |
+| bench run time | 40 s | 45.1 s (MISS; 54.6 s in `signoff48-4`) | `signoff-11`, see `signoff/pending` |
 
 `make` builds releases 1.2 and 1.3; `make release-1.3` builds the derivative
 alone (`build/cistus48/final.def` and `final.gds`) and fails unless its final
@@ -110,8 +111,14 @@ sign-off with `--record` from a clean checkout of `9bd4e5e`, beside the
 locked copy and with empty build and home folders, rebuilt the final DEF of
 `cistus48-8` and ended in `SIGNOFF PASS` with 28 checks passed, the lock and
 the die-area goal among them (run `signoff48-4`); its figures are in
-`runs/signoff.csv` from the release commit on. The run with the release bars
-and `make signoff` of both levels is `signoff-11`.
+`runs/signoff.csv` from the release commit on. `make signoff
+SIGNOFF_FLAGS=--release`, both levels, from a clean checkout of the release
+commit `5a3d21f` beside the locked copy, with empty build and home folders,
+rebuilt releases 1.0 to 1.3 to their checksums and ended in `SIGNOFF PASS` on
+both levels with the release bars: 30 checks for `cistus` (release 1.2) and
+29 for `cistus48`, the record among them, whose figures equal those above,
+and our own checks passed with their listed misses (run `signoff-11`, 112
+minutes). The sign-off figures in this section are that run's.
 
 What stays open for `cistus48` stands in `signoff/pending` under keys
 beginning with `cistus48_`, each with its figure and run: the outline's
@@ -119,7 +126,7 @@ beginning with `cistus48_`, each with its figure and run: the outline's
 against the budget's about 84,000 (`signoff48-4`), the root address registers
 up to 105.8 um from the roots' address pins (`cistus48-8`), 2 hold cells on
 paths under 50 ps of setup (`cistus48-8`), `cor_ready`'s input buffer 25.4 um
-from its pin (`cistus48-8`), and the bench's 54.6 s (`signoff48-4`). The
+from its pin (`cistus48-8`), and the bench's 45.1 s (`signoff-11`). The
 hold slack in sign-off, +4.6 ps at FF, is 0.4 ps short of the +5 ps aimed at
 (`signoff48-4`); it meets the limit.
 
