@@ -18,7 +18,7 @@ modes                       ``func`` (714 ps), ``shift`` (10 ns)
 syndrome port (west)        ``syn_valid``, ``syn_ready``, ``syn_data[127:0]``
 correction port (east)      ``cor_valid``, ``cor_ready``, ``cor_data[127:0]``
 scan (south)                ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-sizing parameter            ``LANE_SITES`` (sites per pass, 6 to 16, built at 12)
+sizing parameter            ``LANE_SITES`` (sites per pass, 6 to 16, built at 10)
 throughput figure           the bench prints ``FIGURE round_cycles N``
 ==========================  ==========================================
 
@@ -103,6 +103,8 @@ address         content
 116             shifts, 5 bits each: ``[4:0]`` layer 1, ``[12:8]`` layer 2,
                 ``[20:16]`` layer 3
 ==============  ==========================================================
+
+Other bits of words 107 to 116 are ignored.
 
 Network
 -------

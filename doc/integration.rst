@@ -257,9 +257,9 @@ change either.
 
 Inside the block, sign-off reads setup +37.2 ps at SS and hold +2.5 ps at FF
 in release 1.2, against +25.4 and +7.6 ps in 1.1. Power on the workload is
-147.9 mW, 102.4 mW of it in the memories, against 150.1 mW, and the static
-drop 2.36% on VDD and 2.09% on VSS, against 2.27% and 2.10%, with the same
-bumps (``signoff-8``).
+147.9 mW, 102.4 mW of it in the memories, against 150.1 mW (``signoff-8``).
+The section Power gives the static drop and the chip's share of it, with the
+same bumps as 1.1.
 
 Release 1.1
 -----------
@@ -485,20 +485,22 @@ at least that dense.
 =================================  ======================  ==============
 figure                             value                   run
 =================================  ======================  ==============
-power, ``test=workload``, TT       150.1 mW, estimate      ``signoff-4``
-current at 0.70 V                  about 214 mA, estimate  from the above
-static drop, ``VDD``               2.27%, estimate         ``signoff-4``
-static drop, ``VSS``               2.10%, estimate         ``signoff-4``
-left for the chip's grid, ``VDD``  0.73%                   of the 3%
-left for the chip's grid, ``VSS``  0.90%                   of the 3%
+power, ``test=workload``, TT       147.9 mW, estimate      ``signoff-8``
+current at 0.70 V                  about 211 mA, estimate  from the above
+static drop, ``VDD``               2.36%, estimate         ``signoff-8``
+static drop, ``VSS``               2.09%, estimate         ``signoff-8``
+left for the chip's grid, ``VDD``  0.64%                   of the 3%
+left for the chip's grid, ``VSS``  0.91%                   of the 3%
 =================================  ======================  ==============
 
 The specification allows 3% of static drop on each rail from the bumps to the
 cells. The block's drop and the chip's add, since the block's figure assumes
 ideal sources at the bump points. The chip's grid and bumps may therefore drop
-at most 0.73% on ``VDD`` and 0.90% on ``VSS`` at the block's M9 straps. The
-worst drop inside the block sits at the Z hand-off register file, at the east
-side of the engines. Eight instances draw about 1.7 A together at TT.
+at most 0.64% on ``VDD`` and 0.91% on ``VSS`` at the block's M9 straps
+(release 1.2). The worst drop inside the block sits at the X hand-off
+register file, between the pre-decoder and the X engine, on ``VDD``, and at
+the Z hand-off register file, at the east edge, on ``VSS``. Eight instances
+draw about 1.7 A together at TT.
 
 Routing and keep-outs
 ---------------------
@@ -554,13 +556,11 @@ memories' delays. The estimates in this note are these:
 * the block's internal setup and hold slack on paths into and out of the
   memories (part of the ``signoff-4`` figures above),
 * the hold of about 1,000 memory inputs, which need 50 ps at every corner,
-* the power of 150.1 mW and the current derived from it. The power check's
-  instance table (``signoff-6``, the same in both releases) gives 102.1 mW
-  over all instances, of which the 12 memories' Liberty views give 54.4 mW,
-  mostly the clock pin's energy in every cycle, and the limits add 4 mW a
-  memory, 48 mW. The memories thus draw about 102 mW of the 150.1 mW and the
-  cells about 48 mW,
-* the static drop of 2.27% and 2.10%, which adds 4 mW to each memory's own
+* the power in the section Power and the current derived from it, of which
+  the memories draw 102.4 mW (``signoff-8``): their Liberty views' energy,
+  mostly the clock pin's in every cycle, and 4 mW a memory that the limits
+  add,
+* the static drop in the section Power, which adds 4 mW to each memory's own
   power,
 * the insertion delay and skew, as far as the memories' clock pin loads go.
 

@@ -52,7 +52,8 @@ A packet moves at a rising edge of ``core_clk`` at which both valid and ready
 are high. Either side may raise or drop its own signal at any edge. The block
 keeps ``cor_valid`` high and ``cor_data`` unchanged until the packet is taken.
 The sender on the syndrome port may withdraw an offered packet, because the
-block only looks at ``syn_data`` in a cycle where it takes it.
+block only looks at ``syn_data`` in a cycle where it takes it. The
+correction port may leave idle cycles between packets.
 
 The syndrome port takes one packet a cycle while the block keeps up. It sits
 behind a two-entry skid buffer, so ``syn_ready`` can come from a register,
@@ -102,6 +103,10 @@ swap packet one status packet. Within a kind, packets leave in round order
 (window order for commits, packet order for status). The order between
 kinds is free, and a testbench must not depend on it.
 
+Round ``r`` is committed by window ``k = floor(r / 11)``, which starts only
+after round ``11k + 21`` is written, so the last 11 to 21 rounds of a run get
+no commit packet; there is no flush.
+
 The status field ``[31:16]`` carries ``w``, the number of rounds taken before
 the swap packet, for a refused swap too. For an accepted swap it is the first
 round decoded with the new bank.
@@ -129,7 +134,8 @@ accepted swap exchanges the two.
   or swap packet that reaches the head of the skid buffer while a swap is
   pending waits there, and every packet behind it waits with it (a round
   too). Rounds ahead of it are taken as usual, and the pending swap always
-  completes with the rounds already taken, so the port does not hang.
+  completes with the rounds already taken, so the port does not hang. A
+  reserved packet never waits.
 * Until the first accepted swap after reset, the pre-decoder applies no flip:
   kind 0 and kind 1 packets carry an empty mask.
 
@@ -194,9 +200,12 @@ the testbench (``+test=NAME``) and the unit benches under ``tests/unit``
      - ``front_end_tb``, ``config_swap``
    * - swap while rounds before ``w`` are still in the lane array
      - accepted at once and pending. The rounds before ``w`` finish with the
-       old bank, the new bank's layer-1 words, biases and shifts are copied
-       in about 40 cycles, and only then does round ``w`` start. Rounds
-       behind the swap packet are taken into the history meanwhile
+       old bank, the new bank's layer-1 words, biases and shifts are copied,
+       and only then does round ``w`` start. Rounds behind the swap packet
+       are taken into the history meanwhile. A config or swap packet behind
+       it waits: the third packet behind the swap (two fit in the skid
+       buffer) is taken at most 44 cycles after the flip packets of round
+       ``w - 1`` leave
      - ``config_swap`` (swap while the lane array lags)
    * - swap on a bank with an unwritten word
      - refused, status bit 0 low

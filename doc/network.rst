@@ -5,7 +5,7 @@ The pre-decoder runs the three-layer network of the Unit contract (section
 Network) once per round, on the events of the round and of the two rounds
 before it. It is output stationary: lane ``(s, c)`` accumulates output channel
 ``c`` of the ``s``-th site of a pass, and a pass covers the next ``LANE_SITES``
-sites (``S``) in site order. There are ``8 S`` lanes, 96 at the built size.
+sites (``S``) in site order. There are ``8 S`` lanes, 80 at the built size.
 
 The unit contains the sequencer, the weight store (two weight banks, the
 layer-1 weight registers and the bias and shift registers), the round event
@@ -294,7 +294,8 @@ so rounds before the first read count as zero.
 A swap is served when the sequencer is idle and its next round number equals
 ``swap_round``. The active bank flips, the 27 layer-1 words, the biases and
 the shifts (words 0 to 26 and 107 to 116) are read from the new bank into
-registers, and ``swap_done`` pulses. This takes 40 cycles. Flips are forced
+registers, and ``swap_done`` pulses. The interface, section Collisions,
+gives how long this holds the syndrome port. Flips are forced
 to zero until the first swap after reset, and until then the sequencer issues
 no weight-bank reads, so a bank that was never written is never read. After
 reset bank 0 is active, so the first configuration is expected in bank 1.

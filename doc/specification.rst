@@ -42,7 +42,8 @@ Data flow
        activation banks. It gives each round's X and Z flips.
    * - residual unit
      - XORs the applied flips into the round's events, writes the residual to
-       the hand-off and emits the flips as a Pauli-frame update.
+       the hand-off and emits the flips as a Pauli-frame update; it sends a
+       round's flips without waiting for its hand-off write.
    * - hand-off
      - X and Z two-port rings of 64 rounds between the residual unit and the
        engines.
@@ -81,7 +82,8 @@ A window may run over its 15,400 cycles as long as the backlog fits the
 hand-off, which holds 42 rounds beyond the window being decoded. A lone window
 may take 58,800 cycles, and a run of slow windows may pile up 43,400 cycles
 over the deadline in all, before the residual unit waits. The history's 256
-rounds come after that, and only when they are full does ``syn_ready`` fall.
+rounds come after that, and with rounds arriving once an interval,
+``syn_ready`` falls only when they are full.
 With every detection event left to the engines, the block keeps real time up
 to a 2% physical error rate. A pre-decoder that removes defects raises that
 rate, and one whose wrong flips add defects lowers it. The union-find chapter, section Deadline, derives
