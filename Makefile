@@ -126,7 +126,7 @@ slvt-share: CHECK_DB = $(CHECK_RESULTS)/6_final.odb
 stage-balance clone-fanout slvt-share: $(CHECK_DB)
 	@mkdir -p $(CHECK_REPORTS)
 	CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_$(subst -,_,$@).tcl > $(CHECK_REPORTS)/$@.log 2>&1; \
-		status=$$?; sed -n '/^$(subst -,_,$@):/,$$p' $(CHECK_REPORTS)/$@.log; \
+		status=$$?; sed -n '/^$(subst -,_,$@)\(_registers\)\?:/,$$p' $(CHECK_REPORTS)/$@.log; \
 		grep -q '^PASS' $(CHECK_REPORTS)/$@.log && [ $$status -eq 0 ]
 
 # CLOCK TREE

@@ -27,6 +27,54 @@ set stages {
 }
 set period [get_property [get_clocks core_clk] period]
 set failures 0
+
+# EVERY REGISTER OF THE LANE PIPELINE IN A STAGE
+# The lane pipeline is every flip-flop of the lane array, the partial-sum
+# buffer and the requantizer. Each must match the pattern of exactly one
+# stage, so that no register is left out of the balance.
+set pipeline_units {u_predecoder.u_lanes. u_predecoder.u_partial_sums. u_predecoder.u_requantize.}
+set pipeline_registers 0
+set unstaged {}
+foreach cell [all_registers -edge_triggered -cells] {
+    set name [get_full_name $cell]
+    set inside 0
+    foreach unit $pipeline_units {
+        if {[string first $unit $name] == 0} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        continue
+    }
+    incr pipeline_registers
+    set matches {}
+    foreach {stage pattern} $stages {
+        if {[string match $pattern $name]} {
+            lappend matches $stage
+        }
+    }
+    if {[llength $matches] != 1} {
+        lappend unstaged [list $name $matches]
+    }
+}
+puts "stage_balance_registers: $pipeline_registers registers of the lane pipeline, [llength $unstaged] in no single stage"
+if {$pipeline_registers == 0} {
+    puts "FAIL no register of the lane pipeline found"
+    incr failures
+}
+# The first 20 are named; the count covers them all.
+foreach item [lrange $unstaged 0 19] {
+    lassign $item name matches
+    if {[llength $matches] == 0} {
+        puts "FAIL register $name of the lane pipeline falls in no stage"
+    } else {
+        puts "FAIL register $name of the lane pipeline falls in stages $matches"
+    }
+}
+if {[llength $unstaged] > 20} {
+    puts "FAIL [expr {[llength $unstaged] - 20}] more registers of the lane pipeline fall in no single stage"
+}
+incr failures [llength $unstaged]
 set rows {}
 foreach {stage pattern} $stages {
     set pins [get_pins -quiet $pattern/D]
@@ -59,7 +107,7 @@ foreach row $rows {
     puts [format "%-5s %6d %12.1f %10.1f  %s -> %s" $stage $count $arrival $slack $start $end]
 }
 if {$failures || [llength $rows] != [llength $stages] / 2} {
-    puts "FAIL $failures stages could not be measured"
+    puts "FAIL $failures registers or stages could not be measured"
     exit 1
 }
 
