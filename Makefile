@@ -228,9 +228,10 @@ rows: $(CHECK_RESULTS)/6_final.odb
 # that no row lists, the clock tree report on the placed design, which has no
 # tree yet, the placed-design reports with limits that the design cannot
 # meet (SLVT share 1%, stage spread 10 ps, 4 sinks, utilization 50%), the
-# region report on route-8, whose X engine stands east of the roots (for
-# cistus48, on its placement without regions), and the hold cell report with
-# a limit of 100 cells.
+# stage-balance report with the flip registers' stage left out, so that they
+# fall in no stage, the region report on route-8, whose X engine stands east
+# of the roots (for cistus48, on its placement without regions), and the hold
+# cell report with a limit of 100 cells.
 own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log $(NEGATIVE_BUILD)
 	printf 'violation type: Short\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' > $(CHECK_REPORTS)/bad_drc.rpt
 	! tclsh scripts/route_gate.tcl $(CHECK_REPORTS)/bad_drc.rpt $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log /dev/null
@@ -240,6 +241,8 @@ own-negative: $(CHECK_REPORTS)/routed_SS.log $(CHECK_REPORTS)/routed_FF.log $(NE
 	grep '^FAIL' $(CHECK_REPORTS)/bad_slvt_share.log
 	! CHECK_LIMIT=10 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_stage_balance.tcl > $(CHECK_REPORTS)/bad_stage_balance.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_stage_balance.log
+	! CHECK_DROP_STAGE=FLIP CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_stage_balance.tcl > $(CHECK_REPORTS)/bad_stage_list.log 2>&1
+	grep '^FAIL register .*flips_x.* falls in no stage' $(CHECK_REPORTS)/bad_stage_list.log
 	! CHECK_LIMIT=4 CHECK_DB=$(CHECK_DB) $(CHECK_SHELL) -threads 4 -exit -no_init scripts/report_clone_fanout.tcl > $(CHECK_REPORTS)/bad_clone_fanout.log 2>&1
 	grep '^FAIL' $(CHECK_REPORTS)/bad_clone_fanout.log
 	! CHECK_LIMIT=0.5 CHECK_DB=$(NEGATIVE_PLACED_DB) FLOW_CONFIG=$(NEGATIVE_CONFIG) $(CHECK_SHELL) -exit -no_init scripts/check_floorplan.tcl > $(CHECK_REPORTS)/bad_utilization.log 2>&1

@@ -16,14 +16,42 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # WORST PATH INTO EACH STAGE
-# Stages are found by the register name prefixes of the lane pipeline.
-set stages {
-    OP   u_predecoder.u_lanes.*.op_*
-    MUL1 u_predecoder.u_lanes.*.mul1_*
-    MUL2 u_predecoder.u_lanes.*.mul2_*
-    ACC  u_predecoder.u_lanes.*.acc_*
-    RQ1  u_predecoder.u_requantize.rq1_*
-    WR   u_predecoder.u_requantize.wr_*
+# Stages are found by register name, in the order of the pre-decoder
+# chapter, section Lane pipeline, counted from the last operand read at R.
+# A stage may hold several patterns; a register name matches one of them.
+#   OP    R+1  operand registers, and the result tags loaded with the last
+#              operand (last_site_valid, done_layer, done_row, done_column)
+#   MUL1  R+2  partial products reduced to sum and carry
+#   MUL2  R+3  the product
+#   ACC   R+4  accumulator, and the done flag and its select copies
+#   RQ1   R+5  site select and bias add (layer 3 at R+7, behind the buffer)
+#   WR    R+6  the written word, its layer flags and write address
+#   PSB   R+5  layer 3: the partial-sum buffer's input registers
+#   SUM   R+6  layer 3: the buffer's entries, their written flags and the
+#              drain registers
+#   FLIP  R+8  layer 3: the flip registers
+set stage_patterns {
+    OP   {u_predecoder.u_lanes.*.op_* u_predecoder.u_lanes.*.last_site_valid*
+          u_predecoder.u_lanes.*.done_layer* u_predecoder.u_lanes.*.done_row*
+          u_predecoder.u_lanes.*.done_column* u_predecoder.u_lanes.*.done_stamp*}
+    MUL1 {u_predecoder.u_lanes.*.mul1_*}
+    MUL2 {u_predecoder.u_lanes.*.mul2_*}
+    ACC  {u_predecoder.u_lanes.*.acc_* u_predecoder.u_lanes.*.done$* u_predecoder.u_lanes.*.done\[*
+          u_predecoder.u_lanes.*.done_lanes*}
+    RQ1  {u_predecoder.u_requantize.rq1_*}
+    WR   {u_predecoder.u_requantize.wr_* u_predecoder.u_requantize.address_restart*}
+    PSB  {u_predecoder.u_partial_sums.psb_*}
+    SUM  {u_predecoder.u_partial_sums.*.stored* u_predecoder.u_partial_sums.touched*
+          u_predecoder.u_partial_sums.drain_*}
+    FLIP {u_predecoder.u_requantize.flips_x* u_predecoder.u_requantize.flips_z*}
+}
+# A negative run leaves one stage out, so that its registers fall in no stage.
+if {[info exists ::env(CHECK_DROP_STAGE)]} {
+    if {![dict exists $stage_patterns $::env(CHECK_DROP_STAGE)]} {
+        puts "FAIL unknown stage $::env(CHECK_DROP_STAGE)"
+        exit 1
+    }
+    dict unset stage_patterns $::env(CHECK_DROP_STAGE)
 }
 set period [get_property [get_clocks core_clk] period]
 set failures 0
@@ -35,6 +63,7 @@ set failures 0
 set pipeline_units {u_predecoder.u_lanes. u_predecoder.u_partial_sums. u_predecoder.u_requantize.}
 set pipeline_registers 0
 set unstaged {}
+set stage_pins [dict map {stage patterns} $stage_patterns {list}]
 foreach cell [all_registers -edge_triggered -cells] {
     set name [get_full_name $cell]
     set inside 0
@@ -48,14 +77,30 @@ foreach cell [all_registers -edge_triggered -cells] {
     }
     incr pipeline_registers
     set matches {}
-    foreach {stage pattern} $stages {
-        if {[string match $pattern $name]} {
-            lappend matches $stage
+    dict for {stage patterns} $stage_patterns {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend matches $stage
+                break
+            }
         }
     }
     if {[llength $matches] != 1} {
         lappend unstaged [list $name $matches]
+        continue
     }
+    set data ""
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            set data $pin
+        }
+    }
+    if {$data eq ""} {
+        puts "FAIL register $name has no D pin"
+        incr failures
+        continue
+    }
+    dict lappend stage_pins [lindex $matches 0] $data
 }
 puts "stage_balance_registers: $pipeline_registers registers of the lane pipeline, [llength $unstaged] in no single stage"
 if {$pipeline_registers == 0} {
@@ -76,10 +121,9 @@ if {[llength $unstaged] > 20} {
 }
 incr failures [llength $unstaged]
 set rows {}
-foreach {stage pattern} $stages {
-    set pins [get_pins -quiet $pattern/D]
+dict for {stage pins} $stage_pins {
     if {[llength $pins] == 0} {
-        puts "FAIL stage $stage: no register input matches $pattern"
+        puts "FAIL stage $stage: no register matches [dict get $stage_patterns $stage]"
         incr failures
         continue
     }
@@ -106,7 +150,7 @@ foreach row $rows {
     lassign $row stage count arrival slack start end
     puts [format "%-5s %6d %12.1f %10.1f  %s -> %s" $stage $count $arrival $slack $start $end]
 }
-if {$failures || [llength $rows] != [llength $stages] / 2} {
+if {$failures || [llength $rows] != [dict size $stage_patterns]} {
     puts "FAIL $failures registers or stages could not be measured"
     exit 1
 }
