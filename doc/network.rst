@@ -231,6 +231,12 @@ The buffer adds them at ``R + 5`` and holds a completed qubit in its drain
 register at ``R + 6``. RQ1 follows at ``R + 7``, and the flip register holds
 the result at ``R + 8``.
 
+The stage-balance report (``scripts/report_stage_balance.tcl``) measures
+nine stages: the six above and layer 3's buffer input (PSB, ``R + 5``),
+entries and drain (SUM, ``R + 6``) and flip registers (FLIP, ``R + 8``). It
+fails unless every flip-flop of the lane array, the partial-sum buffer and
+the requantizer falls in exactly one of them.
+
 ===========  =======  =====
 output       latency  limit
 ===========  =======  =====

@@ -8,7 +8,7 @@ sign-off runs are recorded in ``signoff-1`` to ``signoff-5``, and
 ``signoff.csv`` holds the figures that the sign-off command wrote with
 ``--record`` on the layout of ``route-8`` (``signoff-4`` records how); it is
 generated and not edited. The stage-balance runs are recorded in
-``checks-1`` to ``checks-3``.
+``checks-1`` to ``checks-4``.
 The engines' sustained-arrival runs are recorded in ``deadline-1``.
 The layouts of release 1.2 are ``dataflow-1`` to ``dataflow-7``, the release
 being ``dataflow-7``; ``signoff-8`` records its whole sign-off, and
@@ -479,3 +479,12 @@ release bars on the release commit.
      - as ``cistus48-8``
      - 0
      - 14,467
+   * - checks-4
+     - 571e21a
+     - stage-balance report over all nine lane stages on the placed and final databases of releases 1.2 and 1.3 (layouts unchanged)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -46,7 +46,7 @@ uncertainty, and hold at FF with 10 ps, on the routed layout's extraction.
 | insertion delay, skew | 380 ps, 60 ps | 332.5 ps, 51.0 ps | `dataflow-7` |
 | static IR drop | 3% per rail | 2.36% VDD, 2.09% VSS | `signoff-8` |
 | broadcast fanout after cloning | 24 sinks | 24 | `dataflow-7` |
-| stage balance | 107 ps | 95.0 ps on the placed database, 88.0 ps on the final one | `dataflow-7` |
+| stage balance | 107 ps | 95.0 ps on the placed database, 88.0 ps on the final one, over all nine lane stages (layer 3's buffer input, entries and drain, and flips included) | `dataflow-7`, `checks-4` |
 | scan | 16 chains, shift simulation | 16 chains, stitched again for the new placement | `signoff-8` |
 | pins | syndrome west, correction east, clock NE, scan south | those of 1.1, from its final DEF, fixed | floorplan check, `signoff-8` |
 | layers | signals M1 to M7 | set in the flow, checked | floorplan check |
@@ -96,7 +96,7 @@ on a clean checkout of the release commit) and equal those of `signoff48-4`
 | SLVT share | 28% | 11.0% | `cistus48-8` |
 | lane latency | 10 cycles | 8 | `bench-2` |
 | broadcast fanout after cloning | 24 | 24 | `cistus48-8` |
-| stage balance | 107 ps | 89.4 ps | `cistus48-8` |
+| stage balance | 107 ps | 89.4 ps on the placed database, 85.6 ps on the final one, over all nine lane stages | `cistus48-8`, `checks-4` |
 | power | workload activity | 133.1 mW at TT on `test=workload`, 102.4 mW of it in the memories (estimated) | `signoff-11` |
 | bench run time | 40 s | 45.1 s (MISS; 54.6 s in `signoff48-4`) | `signoff-11`, see `signoff/pending` |
 
