@@ -333,8 +333,10 @@ sources and the engine deadline while the three releases are built, and the
 frozen, early and view checks side by side with the short checks; each step
 that runs beside others prints its own log, result and time when it is
 joined. If a release fails to build, the steps after it run one at a time.
-On a clean checkout of `898c213` with an empty home folder, alone on the
-machine, CI passed all 29 steps in 1,518 s (25 minutes). On `2b7c2ff`
+On a clean checkout of `76a7d60` with an empty home folder, alone on the
+machine, CI passed all 29 steps in about 1,650 s (27.5 minutes, from the
+build folder's creation to the log's last line). On `898c213` it passed all
+29 in 1,518 s (25 minutes). On `2b7c2ff`
 (release 1.3's scripts and layout) it passed 29 steps in 2,214 s (37 minutes)
 with a whole sign-off of `cistus48` beside it all the time and one of `cistus`
 for its first 20 minutes; release 1.3's rebuild took 484 s of it. On `fb803a3`, before release 1.3, it passed 29 steps in 1,658 s
