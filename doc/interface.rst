@@ -128,14 +128,21 @@ accepted swap exchanges the two.
   marked the swap is accepted. Otherwise it is refused, reported with bit 0
   low, and nothing else changes.
 * An accepted swap applies from round ``w``. It takes effect once the
-  pre-decoder has finished every round before ``w``, which does not need round
-  ``w`` to have arrived.
+  pre-decoder has finished every round before ``w`` and has copied the new
+  bank's layer-1 words, biases and shifts into registers, which does not
+  need round ``w`` to have arrived. So even with the lane array idle the
+  copy keeps the swap pending for some cycles (the bound on the third packet
+  below gives how long it holds the port).
 * From an accepted swap until it takes effect, the swap is pending. A config
   or swap packet that reaches the head of the skid buffer while a swap is
   pending waits there, and every packet behind it waits with it (a round
   too). Rounds ahead of it are taken as usual, and the pending swap always
   completes with the rounds already taken, so the port does not hang. A
   reserved packet never waits.
+* For a swap that does not itself wait, the third packet behind it (two fit
+  in the skid buffer) is taken at most 44 cycles after the later of the swap
+  packet and the flip packets of round ``w - 1``. With the lane array idle,
+  the later of the two is the swap packet.
 * Until the first accepted swap after reset, the pre-decoder applies no flip:
   kind 0 and kind 1 packets carry an empty mask.
 
@@ -203,9 +210,7 @@ the testbench (``+test=NAME``) and the unit benches under ``tests/unit``
        old bank, the new bank's layer-1 words, biases and shifts are copied,
        and only then does round ``w`` start. Rounds behind the swap packet
        are taken into the history meanwhile. A config or swap packet behind
-       it waits: the third packet behind the swap (two fit in the skid
-       buffer) is taken at most 44 cycles after the flip packets of round
-       ``w - 1`` leave
+       it waits, for as long as section Configuration and swap gives
      - ``config_swap`` (swap while the lane array lags)
    * - swap on a bank with an unwritten word
      - refused, status bit 0 low

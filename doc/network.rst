@@ -300,8 +300,8 @@ so rounds before the first read count as zero.
 A swap is served when the sequencer is idle and its next round number equals
 ``swap_round``. The active bank flips, the 27 layer-1 words, the biases and
 the shifts (words 0 to 26 and 107 to 116) are read from the new bank into
-registers, and ``swap_done`` pulses. The interface, section Collisions,
-gives how long this holds the syndrome port. Flips are forced
+registers, and ``swap_done`` pulses. The interface, section Configuration
+and swap, gives how long this holds the syndrome port. Flips are forced
 to zero until the first swap after reset, and until then the sequencer issues
 no weight-bank reads, so a bank that was never written is never read. After
 reset bank 0 is active, so the first configuration is expected in bank 1.
